@@ -1,0 +1,173 @@
+=========================
+Hydroid-FSC design review
+=========================
+
+The plan was reviewed against the requirements, and the table below keeps the
+result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - Slice 2 takes all of its look-ahead from stage 1. A pilot at sample 46
+       of word 1000 is then correlated with samples 48 to 63 of word 1001, so
+       16 of its 24 taps are wrong and a quarter of the pilot positions are
+       lost.
+     - serious
+     - Each slice takes the look-ahead signs with index below 64 from stage 2
+       and those from 64 on from stage 1.
+     - bench run boundaries
+   * - 2
+     - A gap in ``stream_valid`` (1, 0, 1). Stage 1 still holds word n when
+       slices 2 and 3 load it as the look-ahead of word n, so the last word
+       before each gap is miscorrelated.
+     - serious
+     - Stages 1 and 2 advance together on the valid enable, and the slice input
+       loads one cycle later, so word n is correlated once word n+1 has
+       arrived.
+     - bench run gaps
+   * - 3
+     - A pilot in the last HOLDOFF_WORDS words of a frame (FRAME_WORDS 1024,
+       HOLDOFF_WORDS 60, pilot at word 1000) never settles before the wrap. It
+       repeats at the same place, so no seed is ever sent. A peak at word 0,
+       sample -1 reads as 2^24 - 1.
+     - serious
+     - The closing frame's candidate keeps settling in a second register into
+       the next frame. Positions are reduced modulo 64 x FRAME_WORDS.
+     - bench run frame_edge
+   * - 4
+     - Clock gates are closed during reset, so gated flops with a synchronous
+       reset do not see it. Valid and metric flops stay unknown and
+       ``seed_valid`` is X after reset in a four-state simulation. In silicon,
+       random metrics win the first frame.
+     - serious
+     - Each gate enable is ORed with the synchronized reset of its domain.
+       Valid bits are never gated and are cleared while disabled.
+     - four-state simulation, bench run disable
+   * - 5
+     - A ring reset alone with a copy of the configuration on each side. The
+       ring copy returns to disabled and zero templates while the core runs on
+       the old values, and later template writes reach the core piecemeal
+       while enabled or are lost without notice.
+     - serious
+     - The configuration exists once, in the core domain. The ring node reaches
+       it over a four-phase handshake with each side on its own reset, and an
+       access during a core reset is answered with an error.
+     - bench runs resets, after_reset and ring
+   * - 6
+     - The history address is derived from the frame word. With FRAME_WORDS
+       1000, word 10 of frame 1 was written at address 242, but the request can
+       only be formed as 10, which holds a word 232 words older, and nothing
+       flags it.
+     - serious
+     - Each slice passes the history address of the word with its candidate,
+       and the frame candidate keeps it.
+     - bench run frame300
+   * - 7
+     - A peak partition of 52 x 70 um gives 0.117 um2 per cell at 58%, less
+       than a slice gets, and faces ``u_slice1`` across 31 um against the
+       12 um channel limit.
+     - serious
+     - The peak partition is 52 x 86 um at (261, 26) and faces only
+       ``u_slice3``, across 12 um.
+     - floorplan check in CI
+   * - 8
+     - A count from the plan's own operators gives about 12,400 cells a slice
+       at 24 taps and 14,600 at 32, so the 125,000-cell total may be out of
+       reach within the accepted correlator lengths.
+     - serious
+     - CORR_TAPS is set at the first synthesis to the value whose total lies
+       nearest 125,000. Pins and areas are planned for 32 taps. If the count
+       is still off, the planned size is corrected and never padded.
+     - run record of the first synthesis
+   * - 9
+     - History left from before a core reset. A pilot at word 0, lag 0 reads
+       address 255, which still holds data from before the reset.
+     - minor
+     - The valid map is cleared in reset and while disabled and is set only by
+       candidate sets since the latest enable. Such a window is withheld and
+       counted in SKIPPED.
+     - bench run after_reset
+   * - 10
+     - An X/Y skew of 3 samples falls outside a window of two lags either side,
+       and the parabola then uses an edge point without a flag.
+     - minor
+     - Nine lags, four either side, and a seed flag when a pilot's maximum lies
+       on the window edge.
+     - bench run skew
+   * - 11
+     - In ``u_slice2`` about 100 of the east-edge output pins would face the
+       keep-out across 3.9 um, with no room for their top registers.
+     - minor
+     - No slice pin lies in slice-local y 64 to 93 um on the east edge.
+     - floorplan check in CI
+   * - 12
+     - Placing a top register beside every port group of the peak partition as
+       well would add a cycle to both latency tables (13 of 13 and 8 of 8).
+     - minor
+     - Top registers sit beside every slice port group. The long top wires
+       land on the peak partition's own ports, which have their own budgets.
+     - flat timing, latency script
+   * - 13
+     - The plan's 23 look-ahead signs at 24 taps include one that no lag
+       reads, because the last lag starts at local sample 14. An unread slice
+       input fails the structure check.
+     - minor
+     - N - 2 signs a lane are wired, so each slice input is read.
+     - structure check, bench run boundaries
+   * - 14
+     - The frame position counts from a private word counter whose origin
+       depends on when the enable landed over the asynchronous ring. The same
+       stream enabled one word later reports a position 64 samples
+       different, and nothing at the ports shows the origin.
+     - serious
+     - Frames count from the first word after the enable, and ``seed_valid``
+       is sent exactly 8 cycles after word 0 of a frame is sampled. The seed
+       of frame f leaves at the start of frame f+2.
+     - all bench runs, which check the cycle of each seed
+   * - 15
+     - A false peak erases the pilot. With HOLDOFF_WORDS 63, a header pattern
+       at word 100 above THRESHOLD settles, and its history read takes the
+       SRAM cycle of one slice about 75 words later. The pilot lies in that
+       word, so its write is dropped. The pilot then wins the frame, but its
+       window holds a dropped address, and no seed is sent in any frame.
+     - serious
+     - A one-entry bypass register per slice keeps the dropped word and serves
+       later reads of it. Only a second drop in the same slice loses a word,
+       and the read return reports it.
+     - bench run false_peak
+   * - 16
+     - Old state survives a disable. A strong candidate kept through a
+       disable, a template reload and an enable masks the new, weaker pilot,
+       and its window counts as valid and is correlated against the new
+       templates. A pilot at sample 0 of the first enabled word uses a history
+       word from before the disable.
+     - serious
+     - A disable clears both candidate registers, the results, the engine and
+       the valid map, so validity counts from the latest enable.
+     - bench run disable
+   * - 17
+     - A short core reset lets a write take effect after it was answered with
+       an error. With ring edges at 3, 7 and 11 ns and a core reset from 0 to
+       6 ns, the node raises a write request at 3 ns and answers with an error
+       at 11 ns, but the core, out of reset at 6 ns, sees the request still
+       high at 8 ns and performs the write.
+     - serious
+     - The core reset is latched in a flag that stays set until the ring node
+       acknowledges it, after lowering its request. The core ignores requests
+       while the flag is set.
+     - bench runs ring and resets
+   * - 18
+     - A ring reset released between two bytes of another node's multi-byte
+       write. The next payload byte is parsed as a header and may change a
+       register, because the plan gives no packet boundary.
+     - serious
+     - The strobe is high through a packet and low between packets, and after
+       a reset the node discards bytes until it has seen the strobe low.
+     - bench run ring

@@ -1,0 +1,403 @@
+=====================
+Hydroid-FSC interface
+=====================
+
+Hydroid-FSC takes the dispersion-compensated stream on its south edge, sends
+one seed per frame to timing recovery on its east edge and is programmed over
+the register ring, also on its east edge. The stream, the seed and all of the
+datapath run on ``clk``. The ring node runs on ``ring_clk``, which is
+asynchronous to it. How the values are computed is given in the
+*Hydroid-FSC specification*, and this document holds what can be observed
+from outside, fully enough to verify the block from.
+
+
+Top ports
+=========
+
+Budgets count from the mean clock arrival at the registers. Inputs are driven
+by ``BUFx2_ASAP7_75t_R``, and each port carries the load given.
+
+==================== ======= === ===== ========== ============== ===========
+port                 width   dir edge  clock      budget         load
+==================== ======= === ===== ========== ============== ===========
+``stream_data``      1536    in  south clk        input 330 ps   2 fF
+``stream_valid``     1       in  south clk        input 330 ps   2 fF
+``seed_data``        64      out east  clk        output 470 ps  10 fF
+``seed_valid``       1       out east  clk        output 470 ps  10 fF
+``ring_in_data``     8       in  east  ring_clk   input 1.8 ns   5 fF
+``ring_in_strobe``   1       in  east  ring_clk   input 1.8 ns   5 fF
+``ring_out_data``    8       out east  ring_clk   output 1.8 ns  5 fF
+``ring_out_strobe``  1       out east  ring_clk   output 1.8 ns  5 fF
+``clk``              1       in  south            941 ps
+``rst_n``            1       in  south            asynchronous   5 fF
+``ring_clk``         1       in  east             4.0 ns
+``ring_rst_n``       1       in  east             asynchronous   5 fF
+``scan_en``          1       in  west  both       held (func),   5 fF
+                                                  3.0 ns (shift)
+``scan_in``          113     in  west  both       3.0 ns (shift) 5 fF
+``scan_out``         113     out west  both       3.0 ns (shift) 5 fF
+==================== ======= === ===== ========== ============== ===========
+
+In mode ``func``, ``scan_en`` is 0 and the scan ports carry nothing. In mode
+``shift`` both clocks run at 100 MHz, ``scan_en`` is 1 and the chains shift
+from ``scan_in`` to ``scan_out``. Both resets must be held low for at least
+three cycles of their own clock.
+
+=================== ========================== ================
+scan bits           chains                     clock
+=================== ========================== ================
+``[16k+15:16k]``    slice k (k = 0 to 3)       clk
+``[79:64]``         peak partition             clk
+``[111:80]``        top                        clk
+``[112]``           top (ring node)            ring_clk
+=================== ========================== ================
+
+
+Stream
+======
+
+Sample s (0 is the earliest, 63 the latest) of lane L is
+``stream_data[384*L + 6*s + 5 : 384*L + 6*s]``, a 6-bit two's complement
+number.
+
+==== ======= ========================
+lane carries bits
+==== ======= ========================
+0    XI      ``stream_data[383:0]``
+1    XQ      ``stream_data[767:384]``
+2    YI      ``stream_data[1151:768]``
+3    YQ      ``stream_data[1535:1152]``
+==== ======= ========================
+
+A word is taken at a rising edge of ``clk`` when ``stream_valid`` is 1, the
+core is out of reset and the correlator is enabled. Any other word is
+ignored, whatever its data. There is no backpressure, and each word taken is
+processed. Frame positions and history addresses count taken words, so a gap
+in ``stream_valid`` changes no result.
+
+A write of CTRL.enable takes effect at the stream port at most 8 ``clk``
+cycles after the core performs it, and always before the status byte of a 0x00
+reply leaves the ring node. To make word 0 definite, ``stream_valid`` is held
+low from the header of the write that sets CTRL.enable until its status byte
+has been received. Word 0 is then the first word taken after it. Words taken
+before a disable takes effect are processed as usual.
+
+
+Seed word
+=========
+
+========= ============ ===== ================== ========================= ======================================
+bits      field        width format             unit                      value
+========= ============ ===== ================== ========================= ======================================
+63:40     frame_pos    24    unsigned           sample                    ``T256 >> 8``
+39:32     phase        8     unsigned           1/256 sample              ``T256 & 255``
+31:16     freq         16    two's complement   2^-16 turn per N/2        CORDIC angle ``a mod 65536``
+                                                samples
+15:4      skew         12    two's complement   1/64 sample               ``S >>> 2``
+3         weak         1                                                  candidate metric < 2 * THRESHOLD
+2         skew range   1                                                  ``|S| > 768`` (beyond three samples)
+1         Y edge       1                                                  ``d*_Y`` is -4 or +4
+0         X edge       1                                                  ``d*_X`` is -4 or +4
+========= ============ ===== ================== ========================= ======================================
+
+T256, S, ``d*`` and the CORDIC angle are defined in the
+*Hydroid-FSC specification*, section Measurement. The candidate metric is the
+sign metric of the measured candidate. frame_pos and phase together give the
+pilot position of pilot X in 1/256 sample from the start of its frame, reduced
+modulo the frame, so a pilot just before word 0 reads as
+``64 * FRAME_WORDS - 1`` or a little less. An edge flag leaves that pilot's
+fractional part at 0.
+
+Seed release
+------------
+
+Frames are counted in taken words from the enable, and word 0 of frame g is
+taken word ``g * FRAME_WORDS``. At the start of frame g the block sends the
+seed of frame g-2, if that frame has one. The start of frames 0 and 1 sends
+nothing.
+
+If word 0 of frame g is taken at rising edge k, the seed output register
+loads ``seed_valid = 1`` at edge k+8 and 0 again at edge k+9, so a receiver
+samples it high at edge k+9 only. ``seed_data`` changes at edge k+8 and holds
+until the next seed. A frame has no seed when no candidate of it reached
+THRESHOLD and settled, or when its window was withheld (counted in SKIPPED).
+SEEDS counts the seeds sent. A core reset clears ``seed_valid`` and
+``seed_data`` to 0, and a disable leaves ``seed_data`` as it was.
+
+
+Register ring
+=============
+
+Packet
+------
+
+``ring_in_strobe`` is high through all bytes of a packet and low for at least
+one ``ring_clk`` cycle between packets. One byte arrives per cycle.
+
+========= ===================================================================
+byte      content
+========= ===================================================================
+0         header: [7:4] node id, [3:0] op (4'h1 write, 4'h2 read)
+1         register address
+2 to 5    write data, least significant byte first (ignored by a read)
+6 to 11   gap, forwarded as received
+12 to 15  reply data, least significant byte first, replaced by the node
+16        reply status, replaced by the node
+========= ===================================================================
+
+Each byte is forwarded from ``ring_in_*`` to ``ring_out_*`` one ``ring_clk``
+cycle later, through an input and an output register. A packet whose id is
+not 4'h3, or whose op is neither 1 nor 2, passes unchanged. So do bytes beyond
+16. For a packet addressed to this node, bytes 0 to 11 pass unchanged and
+bytes 12 to 16 carry the reply.
+
+The access starts when byte 5 has been received, over a four-phase request
+and acknowledge with the core, and the address and data are held until it
+completes. If the strobe falls before byte 5 there is no access. If it falls
+later, the access still happens and the rest of the reply is not sent. The
+reply data is the register's value after the access, which for a write
+includes any clamping, and it is 0 whenever the status is not 0x00.
+
+===== ==================================================================
+code  status
+===== ==================================================================
+0x00  done
+0x01  core in reset, nothing changed
+0x02  write ignored, protected register while CTRL.enable = 1
+0x03  no register at this address (a read gives 0, a write is ignored)
+0x04  no acknowledge by byte 12
+===== ==================================================================
+
+Only one access is outstanding at a time, and a later access starts only
+once the previous handshake has returned to idle. After 0x04 the handshake
+still completes, so a write answered 0x04 may take effect later, and the
+master reads the register back.
+
+
+Registers
+=========
+
+Registers are 32 bits wide and live in the core domain. Unimplemented bits
+read 0 and ignore writes.
+
+========== ================ ================================================ ============ =================
+address    name             bits                                             reset        access
+========== ================ ================================================ ============ =================
+0x00       CTRL             [0] enable                                       0            RW
+0x01       STATUS           [0] enable, [1] write ignored (sticky)           0            [0] R, [1] W1C
+0x02       FRAME_WORDS      [15:0], a write below 256 stores 256             1024         RW, protected
+0x03       HOLDOFF_WORDS    [5:0], a write below 2 stores 2                  32           RW, protected
+0x04       THRESHOLD        [12:0]                                           512          RW, protected
+0x05       SKIPPED          [15:0] withheld measurements, saturating         0            R, write clears
+0x06       SEEDS            [15:0] seeds sent, saturating                    0            R, write clears
+0x10       TMPL_XI          [N-1:0] template of pilot X, I                   0            RW, protected
+0x11       TMPL_XQ          [N-1:0] template of pilot X, Q                   0            RW, protected
+0x12       TMPL_YI          [N-1:0] template of pilot Y, I                   0            RW, protected
+0x13       TMPL_YQ          [N-1:0] template of pilot Y, Q                   0            RW, protected
+0x1F       ID               32'h4653_4300 + N (32'h4653_4318 at N = 24)      constant     R
+========== ================ ================================================ ============ =================
+
+- A write to a protected register while CTRL.enable = 1 is ignored, sets
+  STATUS[1] and is answered 0x02. CTRL itself is not protected.
+- Writing CTRL.enable = 0 disables the correlator and clears its state (see
+  the *Hydroid-FSC specification*, section Disable). Writing 1 while it is
+  already 1 changes nothing, so a restart needs a 0 and then a 1.
+- A write of any value to SKIPPED or SEEDS clears it. Both stop at 65,535.
+- A write to ID is ignored and answered 0x00 with the ID value.
+- Template bit t = 1 stands for -1 and 0 for +1. The templates and the
+  configuration reach the slices and the peak partition through registers
+  beside each of them and are static while enabled.
+- Any other address reads 0, ignores writes and is answered 0x03.
+
+
+Resets
+======
+
+Each reset enters through a two-flop synchronizer in its own domain. The
+first edge out of reset is the third rising edge of the domain's clock at
+which its reset port is high.
+
+A core reset alone (``rst_n`` low) does the following:
+
+- The stream stages, the slices, the frame tracker, the measurement engine,
+  the result slots, the valid map, the counters and the seed output are
+  cleared, with ``seed_valid`` and ``seed_data`` at 0.
+- All registers return to their reset values, so the correlator stays disabled
+  until CTRL.enable is written again. The stream port takes no word.
+- The ring node keeps forwarding. An access addressed to it is answered 0x01
+  with data 0 and changes nothing while the core reset flag is set.
+- The flag stays set after ``rst_n`` rises until the ring node has
+  acknowledged it. An access whose byte 5 arrives at least 10 ``ring_clk``
+  cycles after ``rst_n`` falls and at least 5 after it rises completes
+  normally. An access whose header arrives in the first ring cycle after
+  ``rst_n`` rises therefore completes with 0x00 if the reset lasted at least
+  5 ring cycles.
+
+A ring reset alone (``ring_rst_n`` low) does the following:
+
+- The ring node and any access in flight are cleared, and the reply is lost.
+  ``ring_out_data`` and ``ring_out_strobe`` are 0 during the reset, and bytes
+  arriving then are not forwarded.
+- The core keeps running on its configuration. The stream and the seeds are
+  not affected.
+- After the reset the node discards bytes, without forwarding them, until it
+  has seen the strobe low. The strobe is sampled during the reset too. So a
+  packet whose header arrives at the first edge out of reset is accepted if
+  the strobe was low in the cycle before it.
+
+When both resets are applied, both outcomes hold, and the node answers 0x01
+until the core reset flag has been acknowledged.
+
+
+Where requests meet
+===================
+
+History read and write in one slice
+   The word written in the cycle of a read is kept in the slice's bypass
+   register, and a later read of its address returns it. A read therefore
+   returns the word last written at that address, unless a second write was
+   dropped in the same slice while the bypass still held an older word. That
+   older word is lost, the read return reports it (``rd_lost_valid``,
+   ``rd_lost_addr``), the peak partition marks it not valid and any window
+   that holds it is withheld. A read and a write of the same address in one
+   cycle return the old word and do not happen in use. The cycle rules are in
+   the *Hydroid-FSC specification*, section Memories and the history read.
+
+A template or configuration write while enabled
+   It is ignored, sets STATUS[1] and is answered 0x02. The correlator keeps
+   running on the old values. Configuration and CTRL.enable reach the
+   partitions at most 8 ``clk`` cycles after the core performs the write, and
+   two accesses are at least 7 ring cycles apart, so a configuration written
+   while disabled is in place before a later enable takes effect.
+
+A ring access during a core reset
+   It is answered 0x01 with data 0 and changes nothing, however long the
+   request has been raised, until the core reset flag has cleared.
+
+A short core reset overlapping an access
+   If the core took the request before the reset, the access took effect and
+   the reset then restored the reset values. The node answers 0x00 if it saw
+   the acknowledge first, and 0x01 otherwise. If the reset came first, the
+   request is ignored while the flag is set, even when it is still high after
+   the core leaves reset, and the node answers 0x01. A write answered 0x01
+   therefore does not leave its value behind.
+
+A ring reset with an access in flight
+   The reply is lost. A write that the core had acknowledged took effect. A
+   write whose request had not yet passed the core's synchronizer may or may
+   not take effect, and the order is free, so the master reads the register
+   back.
+
+A ring reset in the middle of another node's packet
+   The node discards the rest of that packet and does not forward it, so the
+   nodes downstream see it end early. Payload bytes are not taken as a
+   header. The next packet after the strobe has been low is handled normally.
+
+A new maximum while a window is being read
+   The measurement in progress goes on with the old candidate and writes the
+   slot of its frame. The new candidate enters TRK with age 0 and asks for a
+   measurement once it has settled. Its result then replaces the slot, or a
+   withheld window empties it.
+
+Two frames' candidates waiting for the one engine
+   The closing frame's candidate (CLS) is measured first. A waiting request
+   of the current frame is dropped if TRK is replaced before it starts.
+
+Disable while a measurement runs
+   The measurement is abandoned. It writes no result, sends no seed and does
+   not count in SKIPPED. Results, history validity and the frame count start
+   again from the next enable, so the first seed after it leaves at the start
+   of frame 2.
+
+A frame start close to a disable
+   A seed whose frame start was taken less than 8 cycles before the disable
+   took effect may or may not be sent, and the order is free.
+
+Two requests on the status counters
+   SKIPPED and SEEDS count independently, both in the same cycle if need be.
+   A write that clears a counter in the cycle of an increment leaves it at 1,
+   so no event is lost. A read that meets an increment returns the count from
+   before or after it, and the order is free.
+
+A candidate set and a lost report on one valid-map entry
+   This needs a word 256 words old and does not happen in use. The order is
+   free.
+
+
+Partition ports
+===============
+
+Each partition port is registered next to its pin inside the partition.
+
+fsc_slice
+---------
+
+Inputs are on the south edge and outputs on the east edge. The slice input
+register loads all inputs at each edge. A word at the input register in
+cycle 3 gives its candidate in cycle 8, and a read request at the input
+register in cycle r+2 gives its return in cycle r+4.
+
+====================== ========== === ===================================================
+port                   width      dir meaning
+====================== ========== === ===================================================
+``clk``                1          in  core clock
+``rst_n``              1          in  synchronous reset, active low, from the top
+``enable``             1          in  CTRL.enable, clears the valid pipeline and bypass
+                                      while low
+``word_valid``         1          in  the word at the input is valid
+``word_data``          384        in  owned samples, bit ``96*lane + 6*i + b`` is bit b
+                                      of sample 16k+i
+``word_lookahead``     4(N-2)     in  bit ``(N-2)*lane + i`` is the sign of sample
+                                      16k+16+i
+``word_addr``          8          in  history address of the word
+``tmpl_xi`` to         N each     in  templates
+``tmpl_yq``
+``rd_req``             1          in  history read of this slice
+``rd_addr``            8          in  history read address
+``scan_en``            1          in  scan shift enable
+``scan_in``            16         in  scan chains
+``cand_valid``         1          out candidate of a valid word
+``cand_metric``        13         out largest metric of the 8 lags
+``cand_lag``           3          out smallest lag with that metric
+``cand_addr``          8          out history address of the word
+``rd_data``            384        out read word, layout of ``word_data``, 0 when not read
+``rd_lost_valid``      1          out a dropped word was lost, 0 when not read
+``rd_lost_addr``       8          out address of the lost word, 0 when not read
+``scan_out``           16         out scan chains
+====================== ========== === ===================================================
+
+fsc_peak
+--------
+
+====================== ========== === ===================================================
+port                   width      dir meaning
+====================== ========== === ===================================================
+``clk``                1          in  core clock
+``rst_n``              1          in  synchronous reset, active low, from the top
+``enable``             1          in  CTRL.enable, clears the tracker, engine, slots and
+                                      valid map while low
+``frame_words``        16         in  FRAME_WORDS as stored
+``holdoff_words``      6          in  HOLDOFF_WORDS as stored
+``threshold``          13         in  THRESHOLD
+``tmpl_xi`` to         N each     in  templates
+``tmpl_yq``
+``cand_valid``         1          in  candidate set valid, from slice 0 (all four load
+                                      together)
+``cand_metric``        52         in  slice k at ``[13k+12:13k]``
+``cand_lag``           12         in  slice k at ``[3k+2:3k]``
+``cand_addr``          32         in  slice k at ``[8k+7:8k]``
+``hist_rd_data``       384        in  OR of the four read returns
+``hist_lost_valid``    1          in  OR of the four lost flags, belongs to the slice read
+                                      7 cycles earlier
+``hist_lost_addr``     8          in  OR of the four lost addresses
+``frame_start``        1          in  pulse from the register loaded at edge k+2, when
+                                      word 0 of a frame was taken at edge k
+``scan_en``            1          in  scan shift enable
+``scan_in``            16         in  scan chains
+``rd_req``             4          out one-hot slice of a history read
+``rd_addr``            8          out history read address
+``seed_valid``         1          out one-cycle seed strobe
+``seed_data``          64         out seed word, held until the next seed
+``frame_skipped``      1          out one-cycle pulse for a withheld measurement
+``scan_out``           16         out scan chains
+====================== ========== === ===================================================

@@ -1,0 +1,718 @@
+=========================
+Hydroid-FSC specification
+=========================
+
+Hydroid-FSC is the pilot acquisition correlator of a metro coherent DSP. It
+taps the dispersion-compensated stream at 64 samples per clock on each of four
+lanes (X and Y, I and Q, 6 bits), finds the pilot of each frame, measures it
+at full precision and hands a 64-bit seed to timing recovery, which starts its
+Gardner loop from it. The seed carries the frame position, the timing phase,
+the frequency offset and the X/Y skew. Throughput is one 64-sample word per
+lane per clock, and the stream has no backpressure.
+
+The block is built in ASAP7 for 1.0625 GHz at the slow corner (SS, 0.63 V,
+100 C). It is a top level with two hardened partitions. The slice correlates
+the signs of 16 sample phases of each word and keeps the last 256 words of
+them at full precision. It is hardened once and placed four times. The peak
+partition tracks the largest candidate of each frame, reads its window back
+from the slices, re-correlates it and forms the seed. It is placed once.
+
+What is seen at the ports and registers, with the exact seed fields, the
+register ring and the outcome of each collision, is specified in the
+*Hydroid-FSC interface*. This document holds the function and its
+implementation.
+
+
+Levels and names
+================
+
+========== ========== ====================== ============ ============
+level      module     instances              own cells    ceiling
+                                             (estimate)   in the limits
+========== ========== ====================== ============ ============
+top        fsc_top    one                    11,000       22,000
+slice      fsc_slice  u_slice0 to u_slice3   24,000 each  48,000
+peak       fsc_peak   u_peak                 18,000       36,000
+========== ========== ====================== ============ ============
+
+The total is about 125,000 cells and twelve SRAMs. All cell counts are
+estimates until the first synthesis.
+
+All sizes come from the common header ``rtl/fsc_defines.vh``, because a
+hardened block is instantiated without parameter overrides.
+
+===================== ============================ =============================
+macro                 value                        meaning
+===================== ============================ =============================
+``FSC_CORR_TAPS``     24                           N, correlator length (even,
+                                                   16 to 32)
+``FSC_LOOK``          N - 2                        look-ahead signs per lane and
+                                                   slice
+``FSC_METRIC_W``      13                           sign metric width
+``FSC_ADDR_W``        8                            history address width
+``FSC_FRAME_W``       16                           FRAME_WORDS width
+``FSC_HOLDOFF_W``     6                            HOLDOFF_WORDS width
+``FSC_SEED_LATENCY``  8                            cycles from frame start to
+                                                   seed_valid
+``FSC_SLICE_CHAINS``  16                           scan chains per slice
+``FSC_PEAK_CHAINS``   16                           scan chains of the peak
+``FSC_TOP_CHAINS``    32                           top chains on clk
+``FSC_RING_CHAINS``   1                            top chains on ring_clk
+``FSC_SCAN_W``        113                          top scan port width
+``FSC_NODE_ID``       4'h3                         register ring node id
+===================== ============================ =============================
+
+CORR_TAPS is set at the first synthesis from the counted cells. We take the
+even value from 16 to 32 whose total lies nearest 125,000 cells. The chosen
+value and the counts per level are in the run record of the first synthesis,
+and until then CORR_TAPS = 24. A count of the operators of this design gives
+only about 12,400 cells a slice at 24 taps and 14,600 at 32, so pins and
+areas are planned for N = 32. If the count is still off at the chosen length,
+the planned size is corrected. Logic is never added to reach a size.
+
+RTL freeze is not yet declared.
+
+
+Function
+========
+
+Samples and signs
+-----------------
+
+A sample is a 6-bit two's complement number (-32 to 31). Lanes 0 to 3 carry
+XI, XQ, YI and YQ. The received polarization X uses lanes 0 (I) and 1 (Q),
+and Y uses lanes 2 and 3. The sign of a sample is its bit 5, and
+``sigma(v)`` is +1 for v >= 0 and -1 otherwise.
+
+The four templates TMPL_XI, TMPL_XQ, TMPL_YI and TMPL_YQ hold N bits each.
+Template bit t = 1 means -1 and 0 means +1, so a sign bit and a template bit
+that are equal give a product of +1. We write ``s_TI[t]`` and ``s_TQ[t]`` for
+pilot T (X or Y).
+
+Samples are numbered from the enable. The global index is ``g = 64*n + s``,
+where n counts the valid words since the correlator was enabled and s is the
+sample in the word (0 is the earliest). Word 0 is the first valid word sampled
+after the enable took effect.
+
+Sign correlator
+---------------
+
+Slice k owns samples 16k to 16k+15 of each word and correlates at the 8 even
+positions among them, ``p = 16k + 2j`` for lag j = 0 to 7. For lag j,
+pilot T and received polarization R, over the taps t = 0 to N-1 at
+``g = 64*n + p + t``::
+
+   a  = number of t with  sign(r_RI[g]) == T_I[t]
+   b  = number of t with  sign(r_RQ[g]) == T_Q[t]
+   c  = number of t with  sign(r_RQ[g]) == T_I[t]
+   d  = number of t with  sign(r_RI[g]) == T_Q[t]
+
+   cr = a + b - N
+   ci = c - d
+   |C_RT|^2 = cr^2 + ci^2
+
+   P_X = |C_XX|^2 + |C_YX|^2
+   P_Y = |C_XY|^2 + |C_YY|^2
+   metric_j = P_X + P_Y
+
+Here ``sign()`` is the sign bit of a sample, ``r_RI`` and ``r_RQ`` are the I
+and Q lanes of received polarization R, and ``T_I[t]`` and ``T_Q[t]`` are the
+template bits of pilot T. cr and ci are half the real and imaginary parts of
+the sum of
+``sigma(r) * conj(s)``, so they are exact integers from -N to N. Each pilot's
+power is summed over both received polarizations, so a polarization rotation
+cannot fade the peak. The metric is at most 4N^2 (4096 at N = 32) and is
+13 bits wide.
+
+The slice reduces its 8 lags to one candidate per word: ``cand_metric`` is
+the largest metric, ``cand_lag`` the smallest j that reaches it and
+``cand_addr`` the history address of the word. Samples with index 64 and above
+belong to the next valid word. The last lag starts at local sample 14 and
+reads up to local sample 13+N, so each slice needs the signs of local samples
+16 to 13+N, which are N - 2 samples a lane.
+
+Measurement
+-----------
+
+The peak partition measures a candidate of word w (history address A) from
+slice k at lag j, with ``p = 16k + 2j``. It re-correlates the full-precision
+samples at nine offsets d = -4 to 4 around p, with the two halves of the pilot
+kept apart (H0 for taps t < N/2, H1 for t >= N/2). Template values are
+``s = +1`` for bit 0 and -1 for bit 1, and r are the 6-bit samples of
+polarization R at ``g = 64*w + p + d + t``::
+
+   re_h   = sum over t in h of ( rI[g]*s_TI[t] + rQ[g]*s_TQ[t] )
+   im_h   = sum over t in h of ( rQ[g]*s_TI[t] - rI[g]*s_TQ[t] )
+   re     = re_0 + re_1
+   im     = im_0 + im_1
+   P_T(d) = sum over R of ( re^2 + im^2 )
+
+The peak of pilot T is ``d*_T``, the d with the largest ``P_T(d)`` (ties go
+to the smallest d). A parabola through the three points around it gives the
+fractional part ``delta_T`` in 1/256 sample::
+
+   num = P_T(d*+1) - P_T(d*-1)
+   D   = 2*P_T(d*) - P_T(d*-1) - P_T(d*+1)
+
+   delta_T = 0                                   if d* is -4 or +4, or D == 0
+   delta_T = sign(num) * floor(|num|*128 / D)    otherwise
+
+At an interior maximum ``|num| <= D``, so delta lies from -128 to 128. A peak
+on -4 or +4 sets the pilot's edge flag. The quotient comes from a sequential
+restoring divider with 8 quotient bits.
+
+Position and skew follow from both pilots, with wf the frame word of the
+candidate (see `Frame tracking`_)::
+
+   T256 = ( 256*(64*wf + p + d*_X) + delta_X )  mod  (256*64*FRAME_WORDS)
+   S    = 256*(d*_Y - d*_X) + delta_Y - delta_X
+
+T256 is taken non-negative, so a peak just before word 0 reads as the end of
+the frame. The frequency offset is the phase step between the pilot halves,
+found from::
+
+   H_h(d) = re_h(d) + j*im_h(d)
+   z      = sum over T and R of  conj(H0_RT(d*_T)) * H1_RT(d*_T)
+
+where ``conj(a)*b = (ar*br + ai*bi) + j*(ar*bi - ai*br)``. A CORDIC in
+vectoring mode turns z into an angle, with 30-bit signed registers and
+arithmetic shifts (``>>>``)::
+
+   if zr < 0:  x = -zr,  y = -zi,  a = 32768
+   else:       x =  zr,  y =  zi,  a = 0
+   for i in 0 .. 13, all three updated at once:
+       if y >= 0:  x, y, a = x + (y >>> i), y - (x >>> i), a + ATAN[i]
+       else:       x, y, a = x - (y >>> i), y + (x >>> i), a - ATAN[i]
+
+   ATAN = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1
+
+The angle ``a mod 65536`` is in units of 2^-16 turn per N/2 samples. The
+fields, widths and flags that the seed word carries are defined in the
+*Hydroid-FSC interface*, section Seed word.
+
+
+Pipeline
+========
+
+The top registers the stream in two stages. Stage 1 (S1) sits at the south
+pins and stage 2 (S2) is split into one part beside each slice. Both load on
+the same enable, ``stream_valid`` and enabled, so they form a two-word shift
+register: S2 always holds the previous valid word and S1 the next one, however
+long the gap between them. S2 for slice k holds its 384 owned bits and copies
+of the look-ahead signs of the same word.
+
+Word n is correlated in the cycle after word n+1 is sampled. Its look-ahead
+signs with index below 64 come from S2, and those with index 64 and above come
+from S1, which already holds word n+1. The slice input register loads on the
+stage enable delayed by one cycle.
+
+======= ========================== ============================ =============
+slice   look-ahead samples         from S2 (index < 64)         from S1
+======= ========================== ============================ =============
+0       16 to 13+N                 all                          none
+1       32 to 29+N                 all                          none
+2       48 to 45+N                 48 to 63                     64 to 45+N
+3       64 to 61+N                 none                         all
+======= ========================== ============================ =============
+
+At N = 24 that is 22 signs a lane for each slice, and slice 2 takes 6 of them
+from S1. Slices 2 and 3 read S1 directly, which is why they sit in the bottom
+row beside it.
+
+Two valid-holding bits follow the pair. ``s1_full`` is set when S1 holds a
+word sampled since the enable, and ``s2_full`` likewise for S2. On each
+advance ``s2_full <= s1_full`` and ``s1_full <= 1``. A slice receives
+``word_valid`` one cycle after an advance when ``s2_full`` is set. The history
+address of word n is ``n mod 256``, from a counter in the top that is held at
+0 while disabled, and it travels with the word.
+
+The cycles below count registered stages after the edge that samples a word at
+the stream port, on a steady stream.
+
+===== ============================================================
+cycle register
+===== ============================================================
+1     S1 at the south pins
+2     S2 beside the slice, owned samples and same-word look-ahead
+3     slice input register, history write address at the SRAM
+4, 5  sign products (XNOR) and popcounts, cr and ci
+6     powers per pilot and their sum (metric per lag)
+7     lag maximum 8 to 2
+8     lag maximum 2 to 1, slice output register
+9     top register beside the slice
+10    peak input register
+11    maximum over the four slices (ties to the lowest slice)
+12    frame candidate register
+===== ============================================================
+
+The frame candidate register is the twelfth stage, loaded 11 edges after the
+sampling edge, against the specification's bound of 13 cycles. A cycle without ``stream_valid`` advances
+nothing, so frame and history positions count valid words. The last word
+before a gap waits for the next valid word, because its look-ahead is in that
+word. This is the only added delay, and it comes from the data, not from
+contention.
+
+The frame start travels a separate short path so that the seed leaves a fixed
+time after word 0 of a frame is sampled. Edge k is the one that samples
+word 0.
+
+===== ==========================================================
+edge  register
+===== ==========================================================
+k     frame start pulse, beside S1
+k+1   top register
+k+2   top register, drives ``u_peak.frame_start``
+k+3   peak input register
+k+7   peak seed output register
+k+8   top seed output register (``seed_valid``, ``seed_data``)
+===== ==========================================================
+
+
+Memories and the history read
+=============================
+
+Each slice writes its 384 full-precision bits (16 samples, four lanes, 6 bits)
+into three ``fakeram_256x128`` SRAMs for each valid word, at the history address
+that the top sends with the word. SRAM j holds bits ``128j`` to ``128j+127``.
+Within a word, bit ``96*lane + 6*i + b`` is bit b of sample 16k+i on that
+lane. Twelve SRAMs are placed in all, behind the wrapper ``fsc_hist_ram``,
+with their clock pins on the register tree. All SRAM inputs come straight
+from a slice input register.
+
+The SRAM has one port. The peak partition reads the history with a request
+(slice, address) that reaches the slice input register two cycles later. A
+read takes that slice's SRAM cycle, so the word written in the same cycle is
+not lost but moved into a one-entry bypass register (``byp_valid``,
+``byp_addr``, ``byp_data``). Later reads of that address are served from the
+bypass. A word is lost only when a second write is dropped in the same slice
+while the bypass still holds an older word, and the read return then reports
+it.
+
+With ``wr`` the word valid, ``rd`` the read request and
+``hit = byp_valid and byp_addr == rd_addr``, each cycle at the slice input
+stage does the following:
+
+- Write alone. The SRAM writes the word. A bypass entry at the same address is
+  superseded, so ``byp_valid`` is cleared.
+- Read that hits. The return is ``byp_data``. A write in the same cycle goes to
+  the SRAM as usual, and if it is to ``byp_addr`` the bypass is cleared after
+  the read has taken the old value.
+- Read that misses. The SRAM reads ``rd_addr`` and the return is its data. A
+  write in the same cycle is dropped into the bypass. If the bypass held a
+  word at another address, that word is lost, and the return carries
+  ``rd_lost_valid = 1`` and ``rd_lost_addr`` = the old ``byp_addr``.
+- A read and a write of the same address need a window 256 words old and do
+  not happen in use. If they do, the read returns the SRAM's old data and the
+  write is dropped into the bypass as above.
+
+``byp_valid`` is cleared while disabled and in reset. A slice drives zeros on
+``rd_data``, ``rd_lost_valid`` and ``rd_lost_addr`` when it was not read, so
+the top combines the four returns with an OR.
+
+===== ====================================================
+cycle history read step
+===== ====================================================
+r     peak request register
+r+1   top register beside the slice
+r+2   slice input register, address at the SRAM
+r+3   SRAM read edge
+r+4   slice output register
+r+5   top register beside the slice
+r+6   top OR-combine register beside the peak
+r+7   peak input register
+===== ====================================================
+
+The round trip is 7 cycles, against the specification's bound of 8.
+
+
+The peak partition
+==================
+
+Frame tracking
+--------------
+
+Each valid candidate set (one per word) advances the word counter wc modulo
+FRAME_WORDS, and wf is the count of that word. Frame f counts frames since the
+enable. The four-slice maximum (cycle 11) keeps the metric, slice, lag,
+address and wf of the best slice, with ties going to the lowest slice index.
+
+The tracking register TRK holds the candidate of the current frame:
+
+- The first candidate of a frame (wf = 0) is taken whatever its metric.
+- Any later candidate replaces TRK only if its metric is strictly larger, so
+  ties keep the earlier position. On replacement the age and the requested
+  flag are cleared. Otherwise the age counts words, saturating at 63.
+- At the frame boundary TRK moves to the closing register CLS with its age and
+  flags, and the new word's candidate enters TRK. CLS keeps counting its age
+  on the new frame's words.
+
+A register (TRK or CLS) whose age reaches HOLDOFF_WORDS, whose metric is at
+least THRESHOLD and which has not yet requested asks once for a measurement.
+CLS goes first when both wait. A waiting TRK request is cancelled when TRK is
+replaced. Only a disable or a reset aborts a measurement in progress. So a
+pilot in the last HOLDOFF_WORDS words of a frame is still measured, one frame
+later, from CLS.
+
+HOLDOFF_WORDS is at least 2 because the window can reach into the next word,
+whose candidate set must have arrived before the window is checked. It is at
+most 63, so the window is always younger than 256 words when it is read.
+
+Window and validity
+-------------------
+
+The window of a candidate at p in word w holds samples p-4 to p+N+3 relative
+to word w (N + 8 samples). It covers the 16-sample blocks
+``floor((p-4)/16)`` to ``floor((p+N+3)/16)``. Block b lies in word
+``w + floor(b/4)``, slice ``b mod 4``, at address
+``(A + floor(b/4)) mod 256``. A window has at most four blocks and touches
+each slice at most once. A candidate at lag 0 or 1 of slice 0 reaches back
+into the previous word.
+
+The valid map holds one bit per slice and address (4 x 256). All four bits of
+an address are set when a candidate set with that address arrives. A bit is
+cleared when a read return from that slice reports a lost word. The whole map
+is cleared while disabled, so validity counts from the latest enable and no
+history from before it is used. A window with any block not valid is
+withheld: it is not measured, its frame's result slot is emptied and
+``frame_skipped`` pulses once, which the top counts in SKIPPED.
+
+Measurement engine
+------------------
+
+The engine reads the window one block a cycle on successive cycles, collects
+the returns 7 cycles later and assembles the N + 8 samples of the four lanes.
+It then forms the half sums of the nine offsets, the powers and their maxima,
+the two parabolas on the shared divider and the CORDIC, and writes the seed
+fields into the result slot. Its registers sit behind a clock gate that is
+open only while a measurement runs.
+
+A measurement, from the request to the written slot, must take at most
+90 cycles. The closing frame's candidate is registered 11 cycles after word 0
+of the next frame is sampled, settles at most 63 words later and can wait for
+one measurement in progress, because CLS goes first. Its result must be in the
+slot when the frame start after that reaches the peak, which is
+FRAME_WORDS + 3 cycles after the same word 0 on a steady stream. With the
+smallest frame of 256 words this leaves 256 + 3 - 11 - 63 = 185 cycles for two
+measurements. Gaps in the stream only add cycles.
+
+Results and seed release
+------------------------
+
+Results are kept in two slots by frame parity. A finished measurement writes
+the slot of the frame whose candidate it measured, which is the current frame
+for TRK and the previous one for CLS. A later measurement of the same frame
+replaces it, and since candidates only grow that one is the better. A
+withheld measurement empties the slot.
+
+The top sends ``frame_start`` for each word 0 of a frame, counting valid
+words at S1 since the enable modulo FRAME_WORDS. At the start of frame g the
+peak sends the slot of frame g-2 if it is full, and empties it. So the seed of
+frame f leaves at the start of frame f+2, a fixed number of cycles after
+word 0 of that frame is sampled, and timing recovery knows the frame origin
+from it.
+
+Disable
+-------
+
+While the correlator is disabled, the full bits of S1 and S2, the slice valid
+pipeline and bypass, the tracker (TRK, CLS, ages and requests), the
+measurement engine, the result slots, the valid map and the frame and address
+counters are all held clear. A measurement in progress is abandoned.
+
+
+The top
+=======
+
+The top holds:
+
+- the reset synchronizers of both domains and the registers that carry the
+  synchronized core reset to each partition
+- stage 1 at the south pins, stage 2 beside each slice, the full bits, the
+  history address counter and the frame counter with its frame start path
+- the registers beside each slice port group, for the enable, templates and
+  read request going in and the candidate and read return coming out
+- the OR-combine of the read returns beside the peak partition
+- the register ring node in the ``ring_clk`` domain
+- the configuration and status registers in the core domain, with the
+  request and acknowledge handshake to the ring node and the SKIPPED and SEEDS
+  counters
+- the broadcast of templates and configuration to the slices and the peak,
+  through registers beside each of them
+- the seed output registers by the east pins
+
+The enable reaches the slices and the peak partition no later than it reaches
+stage 1, so the first word after an enable is not dropped inside. The long
+top wires, up to about 290 um from beside ``u_slice2`` to the peak partition,
+land on the peak partition's own ports and carry no logic.
+
+Synchronizers (``fsc_sync``), reset synchronizers (``fsc_reset_sync``) and
+clock gates (``fsc_clock_gate`` on ``ICGx1_ASAP7_75t_R``) are wrapped, like
+the SRAMs.
+
+
+Clocks, resets and modes
+========================
+
+============ ============= ========= ======== ==================================
+clock        port          func      shift    reaches
+============ ============= ========= ======== ==================================
+core         ``clk``       941 ps    10 ns    every register of both partitions,
+                                              the SRAMs and most of the top
+ring         ``ring_clk``  4.0 ns    10 ns    the ring node only
+============ ============= ========= ======== ==================================
+
+- The core period is written as exactly 941 ps. The two clocks are
+  asynchronous.
+- Setup uncertainty is 3% of each period (28.2 ps, 120 ps and 300 ps). Hold
+  uncertainty is 8 ps in both modes.
+- Constraints are in ps and fF.
+- In mode ``func``, ``scan_en`` is held at 0. In mode ``shift`` both clock
+  ports run at 100 MHz and ``scan_en`` is held at 1.
+- ``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the ports.
+  Each enters through a two-flop reset synchronizer in its own domain, and
+  all registers use a synchronous reset, because no ASAP7 scan flop has an
+  asynchronous one.
+- Configuration exists once, in the core domain. The ring node passes each
+  access to it over a four-phase request and acknowledge, each side held by
+  its own reset.
+- A core reset sets ``core_rst_flag``, which stays set after the reset until
+  the ring node has acknowledged it. The node acknowledges only after its
+  request is low, and raises the acknowledge at least one ring cycle after
+  lowering the request, so the core sees the request low before it clears the
+  flag. Without this a short core reset could let the core take a request
+  that the node had already answered with an error.
+
+The outcome of a reset of each domain alone is specified in the
+*Hydroid-FSC interface*, section Resets.
+
+
+Floorplan and clocking
+======================
+
+First cut
+---------
+
+The outline is about 1.4 times as wide as tall. The numbers below are the
+first cut, and the outline is fixed from measured areas at RTL freeze.
+
+============================ ========== ============== ===========
+object                       size (um)  lower left     orientation
+============================ ========== ============== ===========
+die                          316 x 226  0, 0
+keep-out (placement, M1-M5)  25 x 25    113.9, 77.9
+``u_slice2``                 108 x 100  2, 12          R0
+``u_slice3``                 108 x 100  141, 12        R0
+``u_slice0``                 108 x 100  2, 124         R0
+``u_slice1``                 108 x 100  122, 124       R0
+``u_peak``                   52 x 86    261, 26        R0
+============================ ========== ============== ===========
+
+- The south band (y 0 to 12 um) holds stage 1. The channel between the rows
+  holds stage 2 for the upper slices, and stage 2 of the lower slices sits in
+  the south band beside stage 1.
+- The peak partition faces ``u_slice3`` across a 12 um channel and is near
+  the east edge, where the seed pins are. The ring node, the configuration and
+  the seed output registers sit above it in the east column (x 230 to 316 um),
+  by the ring pins.
+- Every slice is placed R0, so its pins are the same in all four contexts.
+  Inputs are on its south edge and outputs on its east edge. No slice pin lies
+  in slice-local y 64 to 93 um on the east edge, because in ``u_slice2`` that
+  stretch faces the keep-out.
+- The peak partition has its seed, ``frame_skipped``, enable, configuration
+  and template pins on its north edge, facing the east column. All its other
+  pins are on its west edge, facing ``u_slice3`` and the OR-combine.
+- The top routes long buses on M6 and M7 over the slices and buffers them in
+  the channels.
+- Inside a slice the three SRAMs stand upright (84 um along y) along the west
+  side, mirrored (MY) so that their pin edges face east. Each pin edge faces
+  either the logic or a channel wide enough for the 267 signal pins of one
+  SRAM (on M4 at 0.288 um over its full 84 um edge) and their hold buffers.
+
+Sizes and margins
+-----------------
+
+The keep-out is centred 40% in from the west edge and 40% up from the south
+edge, at (126.4, 90.4), so its lower left corner is at
+(126.4 - 12.5, 90.4 - 12.5) = (113.9, 77.9) and its upper right at
+(138.9, 102.9). The outline ratio is 316 / 226 = 1.40.
+
+==================================== ========= =====================
+gap                                  width     limit
+==================================== ========= =====================
+between the rows (y 112 to 124)      12 um     at most 12 um
+``u_slice0`` to ``u_slice1``         12 um     at most 12 um
+``u_slice3`` to ``u_peak``           12 um     at most 12 um
+keep-out to ``u_slice2`` (east)      3.9 um    at least 2 um
+keep-out to ``u_slice3`` (west)      2.1 um    at least 2 um
+keep-out to the upper row            21.1 um   at least 2 um
+==================================== ========= =====================
+
+The 31 um column between ``u_slice2`` and ``u_slice3`` holds the keep-out and
+top logic above and below it, so it is not a plain channel. In slice-local
+terms of ``u_slice2`` the keep-out spans y 65.9 to 90.9 um, which the
+pin-free band of 64 to 93 um covers with 1.9 um and 2.1 um to spare.
+
+Utilization is standard-cell area over the core less macros and hard
+blockages. The core of each partition is its outline less a margin of
+1.08 um (four rows) on every side.
+
+=========== ============== ============ =========== ======== ============ ===============
+partition   core           macros       placeable   target   cell area    area per cell
+=========== ============== ============ =========== ======== ============ ===============
+slice       105.84 x 97.84 4,213.4 um2  6,142.0 um2 52%      3,194 um2    0.133 um2
+            (10,355.4 um2) (3 SRAMs)                                      (24,000 cells)
+peak        49.84 x 83.84  none         4,178.6 um2 58%      2,424 um2    0.135 um2
+            (4,178.6 um2)                                                 (18,000 cells)
+=========== ============== ============ =========== ======== ============ ===============
+
+Each SRAM is 16.72 x 84 um. Both partitions thus offer about the same area per
+estimated cell. In the slice the first SRAM sits at (1.08, 8.1) and the next
+two follow with pin channels of 8.1 um, so the SRAM column ends near x = 1.08
++ 3 x 16.72 + 2 x 8.1 = 67.4 um (rounded up to sites). The logic takes the
+39.4 um east of it and the bands of about 7 um below and above the SRAMs. The
+top keeps 71,416 - 43,200 - 4,472 - 625 = 23,119 um2 of the die outside the
+partitions and the keep-out for its own 11,000 cells and the buffers of its
+long wires.
+
+The slice edges are checked at N = 32, the largest accepted length.
+
+============= ============================================== ======= ========== ===============
+slice edge    pins                                           count   layer      span at 0.144 um
+============= ============================================== ======= ========== ===============
+south (in)    384 data, 4(N-2) look-ahead, 4N templates,     670     M3         96.5 of 108 um
+              8 word address, 8 read address, read request,
+              16 scan in, scan_en, clk, rst_n, enable,
+              word_valid
+east (out)    384 read data, 8 lost address, lost valid,     434     M4         62.5 of 71 um
+              13 metric, 3 lag, 8 address, candidate valid,
+              16 scan out
+============= ============================================== ======= ========== ===============
+
+A pin spacing of 0.144 um (four M3 tracks or three M4 tracks) fits both edges,
+and 0.192 um would not (670 pins would need 128.6 um). On the east edge only y
+0 to 64 um and 93 to 100 um take pins. At N = 24 the south edge has 606 pins.
+The die's south edge takes 1,539 pins (stream, valid, clk, rst_n) in 221.6 um
+of 316 um at the same pitch.
+
+Clocking
+--------
+
+``clk`` enters on the south edge. The top's tree feeds its own registers and
+the ``clk`` pins of the five partitions, and each partition builds its own
+tree from its pin. Port budgets count from the mean clock arrival at the
+registers, so the top's tree is balanced to the insertion delay that each
+partition reports in its timing views. ``ring_clk`` enters on the east edge
+and reaches only the ring node in the east column. The clock gates are
+``ICGx1_ASAP7_75t_R`` cells inside the core tree.
+
+
+Power
+=====
+
+- Slices use M1 to M5 with power pins on M5, the peak partition M1 to M6 with
+  pins on M6. The top uses M1 to M7 for signals and an M8 and M9 mesh for
+  power, and reaches each partition's pins through macro grids.
+- SLVT cells are at most 32% of the cells at each level.
+- Each SRAM counts 6 mW, 18 mW a slice and 72 mW in all.
+
+The specification allows a static IR drop of 3% per rail. The drops of the
+levels add, so the limit is shared out.
+
+================================================ ======== ========
+part                                             share    at 0.63 V
+================================================ ======== ========
+top, from the feed points to the partition pins  2.0%     12.6 mV
+and its own cells
+each partition, from its pins                    1.0%     6.3 mV
+total per rail                                   3.0%     18.9 mV
+================================================ ======== ========
+
+The feed points are a bump pattern on M9, not the whole top strap. The M9
+straps are vertical, 1.6 um wide, in VDD and VSS pairs on a 20 um pitch, with
+VDD centred at x = 5.88 + 20m um and VSS 4.8 um east of it. VDD and VSS bumps
+each lie on a 40 um grid. VDD bumps sit on the VDD strap of every second
+pair, and VSS bumps on the VSS strap of the pairs between, with their rows
+offset by 20 um. The two rails are thus staggered.
+
+===== ========================== ======================== =======
+rail  x (um)                     y (um)                   bumps
+===== ========================== ======================== =======
+VDD   5.88 + 40i, i = 0 to 7     23 + 40j, j = 0 to 4     40
+VSS   30.68 + 40i, i = 0 to 7    43 + 40j, j = 0 to 4     40
+===== ========================== ======================== =======
+
+Each bump is a 4 x 4 um point centred on its site, which covers the width of
+its own strap and stays 2 um clear of the other rail's. The IR analysis takes
+it as three source points on the strap, at the site and 2 um above and below
+it. The bump sites move with the M9 straps if the mesh changes.
+
+
+Timing budgets
+==============
+
+Every partition port is registered inside the partition next to its pin, and
+the top places a register next to each slice port group. So each slice
+boundary path is a short register-to-register path, and the slice budget does
+not depend on which of the four places it is in. One slice constraint set
+serves all four instances.
+
+The first budgets give the top side 60% of the period on each partition
+port. Both sides also carry the setup uncertainty.
+
+====================================== ====== =========== ==================
+port group                             mode   top side    partition side
+====================================== ====== =========== ==================
+slice inputs (south edge)              func   564.6 ps    376.4 ps
+slice outputs (east edge)              func   564.6 ps    376.4 ps
+peak inputs (candidates, read return,  func   564.6 ps    376.4 ps
+configuration, templates, frame_start)
+peak outputs (read request, seed,      func   564.6 ps    376.4 ps
+frame_skipped)
+every port of both partitions          shift  6,000 ps    4,000 ps
+====================================== ====== =========== ==================
+
+A partition input gets an input delay of 564.6 ps and a partition output an
+output delay of 564.6 ps, both from the mean clock arrival, with minimum
+delays of 0 ps. The long top wires to the peak partition must fit the top
+side's 564.6 ps less 28.2 ps of uncertainty. Hold across the boundaries is
+judged in flat timing.
+
+The budgets are revised once from flat timing with extracted parasitics
+across both levels, the partitions are hardened again, and each port group's
+budget before and after is recorded with the constraints.
+
+Early estimates put the slowest slice stage near 850 ps and the SRAM read
+path near 590 ps of the 941 ps period.
+
+
+Test
+====
+
+All flops are on scan chains. A chain holds at most 256 flops and flops of
+one clock domain only, and no chain ends on a synchronizer's first stage.
+Each partition has its own chains and scan ports in its RTL, so its LEF and
+RTL agree. In the RTL the scan outputs are tied to 0 and the scan inputs are
+unread, and the chains are stitched by location after placement.
+
+============== ======= ============= ===============================
+level          chains  flops at most scan port bits
+============== ======= ============= ===============================
+slice (each)   16      4,096         ``scan_in[16k+15:16k]``
+peak           16      4,096         ``scan_in[79:64]``
+top, clk       32      8,192         ``scan_in[111:80]``
+top, ring_clk  1       256           ``scan_in[112]``
+total          113                   ``scan_in[112:0]``
+============== ======= ============= ===============================
+
+Clock gates sit on:
+
+- the slice datapath, closed while the correlator is disabled
+- the peak's measurement engine, closed between candidates
+- the stream stage registers, closed when no valid word arrives
+- the configuration registers, closed between writes
+
+Each gate's enable is ORed with the synchronized reset of its domain, so the
+synchronous reset reaches gated registers. The test enable of each gate is
+``scan_en``. Valid bits are never gated, and they are cleared while the
+correlator is disabled, so no stale word leaves the pipeline when it is
+enabled again.
