@@ -1,0 +1,482 @@
+#!/usr/bin/env python3
+import cmath
+import math
+import random
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+import fsc_model as model
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+TAPS = model.read_taps()
+# The largest noise metric grows with N and the metric of a pilot one sample
+# off the nearest lag with N squared, so THRESHOLD follows N to the power 1.5.
+THRESHOLD = 4 * round(512 * (TAPS / 24) ** 1.5 / 4)
+CHIP = 4
+SIZE_LIMIT = 60000
+
+# Words the measurement engine may stay busy after a request, and words after
+# a read during which the slice may drop its write into the bypass.
+BUSY_WORDS = 100
+DROP_WORDS = 24
+EVENT_MARGIN = 24
+
+
+# PILOT SYNTHESIS
+@dataclass
+class Pilot:
+    sample: int                # global sample of the first X tap
+    amplitude: float = 16.0
+    delay: float = 0.0         # fractional delay, samples
+    rotation: float = 0.0      # polarization rotation, degrees
+    freq: float = 0.0          # frequency offset, cycles per sample
+    phase: float = 0.0         # carrier phase, degrees
+    skew: int = 0              # Y pilot delay, samples
+    sent: str = "XY"           # transmitted pilots
+    flips: int = 0             # taps sent with inverted sign
+    expect: str = "seed"       # seed, weak, none, skip, measured or None (any)
+    frame: tuple = None        # (segment, frame) that measures it, if not its own
+
+
+def symbols(pilot, i_bits, q_bits):
+    values = [complex(-1 if (i_bits >> t) & 1 else 1, -1 if (q_bits >> t) & 1 else 1)
+              for t in range(TAPS)]
+    for k in range(pilot.flips):
+        t = (k * TAPS) // pilot.flips
+        values[t] = -values[t]
+    return values
+
+
+def pilot_field(pilot, templates):
+    """Complex received X and Y contributions of one pilot, by global sample."""
+    sent = {}
+    for name, first, skew in (("X", 0, 0), ("Y", 2, pilot.skew)):
+        if name not in pilot.sent:
+            continue
+        chips = symbols(pilot, templates[first], templates[first + 1])
+        for i in range(TAPS + 1):
+            value = 0j
+            if i < TAPS:
+                value += (1 - pilot.delay) * chips[i]
+            if i > 0:
+                value += pilot.delay * chips[i - 1]
+            if value == 0:
+                continue
+            g = pilot.sample + skew + i
+            turn = pilot.freq * (skew + i) + pilot.phase / 360
+            value *= pilot.amplitude * cmath.exp(2j * math.pi * turn)
+            pair = sent.setdefault(g, [0j, 0j])
+            pair[0 if name == "X" else 1] += value
+    cos = math.cos(math.radians(pilot.rotation))
+    sin = math.sin(math.radians(pilot.rotation))
+    return {g: (cos * x - sin * y, sin * x + cos * y) for g, (x, y) in sent.items()}
+
+
+def rounded(value):
+    return math.floor(value + 0.5)
+
+
+def apply_pilots(stream, pilots, templates):
+    total = {}
+    for pilot in pilots:
+        for g, (x, y) in pilot_field(pilot, templates).items():
+            pair = total.setdefault(g, [0j, 0j])
+            pair[0] += x
+            pair[1] += y
+    overrides = []
+    for g in sorted(total):
+        x, y = total[g]
+        noise = stream.noise(g)
+        values = tuple(model.saturate(n + rounded(v))
+                       for n, v in zip(noise, (x.real, x.imag, y.real, y.imag)))
+        if values != noise:
+            overrides.append((g, values))
+    for g, values in overrides:
+        stream.override(g, values)
+    return overrides
+
+
+# CASE CONSTRUCTION
+def complex_chips(i_bits, q_bits):
+    return [complex(i, q) for i, q in zip(model.template_signs(i_bits, TAPS),
+                                          model.template_signs(q_bits, TAPS))]
+
+
+def correlation(first, second, shift, taps=None):
+    taps = range(len(first)) if taps is None else taps
+    total = sum(first[t] * second[t + shift].conjugate()
+                for t in taps if 0 <= t + shift < len(second))
+    return abs(total) / (2 * len(taps))
+
+
+def pick_templates(rng):
+    """Templates whose X and Y pilots and own side lobes stay apart.
+
+    X and Y templates that share chips add their noise powers coherently, which
+    raised the largest noise metric from about 440 to over 600 in trials. The
+    cross-talk between the pilots within each half sets the error of the
+    frequency estimate, and with three chips a half it cannot go below 1/3.
+    """
+    half = TAPS // 2
+    while True:
+        templates = tuple(chip_template(rng) for _ in range(4))
+        pilot_x = complex_chips(*templates[:2])
+        pilot_y = complex_chips(*templates[2:])
+        cross = max(correlation(pilot_x, pilot_y, shift) for shift in range(-4, 5))
+        halves = max(correlation(pilot_x, pilot_y, 0, taps)
+                     for taps in (range(half), range(half, TAPS)))
+        side = max(correlation(chips, chips, shift) for chips in (pilot_x, pilot_y)
+                   for shift in range(CHIP, half + 1))
+        if cross <= 0.4 and halves <= 0.34 and side <= 0.5:
+            return templates
+
+
+def chip_template(rng):
+    """Random chips, each held for CHIP samples."""
+    bits = 0
+    for t in range(TAPS):
+        if t % CHIP == 0:
+            chip = rng.getrandbits(1)
+        bits |= chip << t
+    return bits
+
+
+class Case:
+    def __init__(self, name, seed, frame_words=256, holdoff=32, noise_bits=4, gap_seed=0,
+                 gap_mask=0, flags=0):
+        self.name = name
+        self.rng = random.Random(seed)
+        templates = pick_templates(self.rng)
+        self.config = model.Config(TAPS, frame_words, holdoff, THRESHOLD, templates)
+        self.noise_seed = self.rng.getrandbits(32) | 1
+        self.noise_bits = noise_bits
+        self.gap_seed = gap_seed
+        self.gap_mask = gap_mask
+        self.flags = flags
+        self.starts = [0]
+        self.events = []
+        self.pilots = []
+
+    def event(self, m, code):
+        self.events.append((m, code))
+        if code in (model.EVENT_DISABLE, model.EVENT_CORE_RESET):
+            self.starts.append(m)
+
+    def sample(self, frame, word, sample, segment=-1):
+        start = self.starts[segment]
+        return model.SAMPLES * (start + frame * self.config.frame_words + word) + sample
+
+    def add(self, pilot):
+        self.pilots.append(pilot)
+        return pilot
+
+    def normal(self, g, **values):
+        """A pilot with random, moderate impairments."""
+        rng = self.rng
+        # Keep the carrier phase within 15 degrees of an axis, because the sign
+        # metric of a pilot near 45 degrees falls to about half.
+        settings = dict(amplitude=rng.uniform(14, 20), delay=rng.random(),
+                        rotation=rng.uniform(0, 15), freq=rng.uniform(-0.002, 0.002),
+                        phase=90 * rng.randrange(4) + rng.uniform(-15, 15))
+        settings.update(values)
+        return self.add(Pilot(g, **settings))
+
+    def gap_before(self, m):
+        """Idle cycles between stream word m - 1 and word m."""
+        state = self.gap_seed
+        for _ in range(m):
+            state ^= (state << 13) & 0xFFFFFFFF
+            state ^= state >> 17
+            state ^= (state << 5) & 0xFFFFFFFF
+        return (state >> 8) & self.gap_mask
+
+    def build(self, words):
+        stream = model.Stream(words, self.noise_seed, self.noise_bits)
+        overrides = apply_pilots(stream, self.pilots, self.config.templates)
+        result = model.run(stream, self.config, words, self.events)
+        problems = check_pilots(self, result) + check_engine(self, result)
+        problems += check_events(self, result)
+        case = model.CaseFile(self.config, self.noise_seed, self.noise_bits, self.gap_seed,
+                              self.gap_mask, words, overrides,
+                              [(m0, seed) for m0, seed, _, _ in result.seeds],
+                              sorted(self.events), result.skipped, result.seed_count,
+                              self.flags)
+        text = model.encode_case(case)
+        if len(text) > SIZE_LIMIT:
+            problems.append(f"file is {len(text)} bytes")
+        return text, result, problems
+
+
+# CASE CHECKS
+def frame_of(case, g):
+    """(segment, frame, frame-relative sample) of global sample g."""
+    m = g // model.SAMPLES
+    segment = max(i for i, start in enumerate(case.starts) if start <= m)
+    offset = g - model.SAMPLES * case.starts[segment]
+    period = model.SAMPLES * case.config.frame_words
+    return segment, offset // period, offset % period
+
+
+def check_pilots(case, result):
+    """Every pilot gives the outcome it was placed for, and noise gives no seed."""
+    problems = []
+    seeds = {}
+    for m0, seed, frame, _ in result.seeds:
+        segment = max(i for i, start in enumerate(case.starts) if start <= m0)
+        seeds[segment, frame] = seed
+    withheld = {(r.segment, r.candidate.frame) for r in result.requests if not r.valid}
+    measured = {}
+    for request in result.requests:
+        if request.valid:
+            key = (request.segment, request.candidate.frame)
+            measured.setdefault(key, []).append(request.measurement.frame_pos)
+    period = model.SAMPLES * case.config.frame_words
+
+    def near(found, offset):
+        return abs((found - offset + period // 2) % period - period // 2) <= 2
+
+    wanted = set()
+    for pilot in case.pilots:
+        segment, frame, offset = frame_of(case, pilot.sample + round(pilot.delay))
+        if pilot.frame is not None:
+            segment, frame = pilot.frame
+        key = (segment, frame)
+        label = f"pilot at {pilot.sample} (segment {segment}, frame {frame})"
+        if pilot.expect not in ("none", "skip"):
+            wanted.add(key)
+        if pilot.expect in ("seed", "weak"):
+            if key not in seeds:
+                problems.append(f"{label}: no seed")
+                continue
+            fields = model.seed_fields(seeds[key])
+            if not near(fields["frame_pos"], offset):
+                problems.append(f"{label}: frame_pos {fields['frame_pos']}, placed at {offset}")
+            if pilot.expect == "weak" and not fields["flags"] & 8:
+                problems.append(f"{label}: weak flag {fields['flags'] >> 3 & 1}")
+        elif pilot.expect == "none" and key in seeds:
+            problems.append(f"{label}: unexpected seed")
+        elif pilot.expect == "skip" and key not in withheld:
+            problems.append(f"{label}: not withheld")
+        elif pilot.expect == "measured":
+            if not any(near(found, offset) for found in measured.get(key, [])):
+                problems.append(f"{label}: not measured")
+    for key in seeds:
+        if key not in wanted:
+            problems.append(f"seed of segment {key[0]}, frame {key[1]} from no pilot")
+    return problems
+
+
+def check_engine(case, result):
+    """Reject cases whose outcome could depend on cycle timing the model does not see."""
+    problems = []
+    free = {}
+    reads = []
+    ends = case.starts[1:] + [None]
+    for request in result.requests:
+        segment = request.segment
+        begin = max(request.word, free.get(segment, 0))
+        end = None if ends[segment] is None else ends[segment] - case.starts[segment]
+        waited = begin > request.word
+        label = f"{request.register} request at word {request.start + request.word}"
+        if waited and request.register == "TRK" and request.replaced is not None:
+            problems.append(f"{label}: waits for the engine and may be cancelled")
+        if not request.valid and end is not None and begin + 3 >= end:
+            problems.append(f"{label}: withheld too close to the end of its segment")
+        if request.valid:
+            free[segment] = begin + BUSY_WORDS
+            blocks = {}
+            for offset, slice_index in model.window_blocks(request.candidate.position, TAPS):
+                blocks[slice_index] = request.start + request.candidate.word + offset
+            first = request.start + request.word
+            reads.append((blocks, range(first, first + (begin - request.word) + DROP_WORDS)))
+
+    # A drop lost to a later read in the same slice must not be needed afterwards
+    for a, (blocks_a, drops_a) in enumerate(reads):
+        for b in range(a + 1, len(reads)):
+            blocks_b, drops_b = reads[b]
+            if drops_b.start > drops_a.stop + model.HISTORY_WORDS:
+                break
+            for c in range(b + 1, len(reads)):
+                blocks_c, drops_c = reads[c]
+                if drops_c.start > drops_a.stop + model.HISTORY_WORDS:
+                    break
+                for slice_index, word in blocks_c.items():
+                    if slice_index in blocks_a and slice_index in blocks_b \
+                            and word in drops_a and blocks_b[slice_index] != word:
+                        problems.append(f"history word {word} in slice {slice_index} "
+                                        f"may be lost before it is read")
+    return problems
+
+
+def check_events(case, result):
+    """A disable or core reset must not cut off a seed that is still on its way out."""
+    problems = []
+    for m, code in case.events:
+        if code not in (model.EVENT_DISABLE, model.EVENT_CORE_RESET):
+            continue
+        for m0, _, _, _ in result.seeds:
+            if m - EVENT_MARGIN < m0 < m:
+                problems.append(f"event {code} at word {m} follows the seed of word {m0}")
+    return problems
+
+
+# CASES
+def workload():
+    case = Case("workload", 101, flags=1)
+    for frame in range(14):
+        case.normal(case.sample(frame, 100, 20))
+    return case, 15 * 256 + 16
+
+
+def boundaries():
+    case = Case("boundaries", 202)
+    positions = sorted({0, 1, 14, 15, 16, 17, 30, 31} | set(range(32, 64)))
+    for frame, sample in enumerate(positions):
+        case.normal(case.sample(frame, 128, sample), delay=0.0)
+    return case, (len(positions) + 2) * 256 + 16
+
+
+def gaps():
+    case = Case("gaps", 303, gap_seed=0x2545F491, gap_mask=3)
+    frame = 0
+    for sample in (52, 56, 60, 62, 63, 44, 48):
+        word = 90
+        while case.gap_before(case.sample(frame, word + 1, 0) // model.SAMPLES) == 0:
+            word += 1
+        case.normal(case.sample(frame, word, sample))
+        frame += 1
+    return case, (frame + 2) * 256 + 16
+
+
+def frame_edge():
+    case = Case("frame_edge", 404)
+    frame_words = case.config.frame_words
+    for frame in range(4):
+        case.normal(case.sample(frame, frame_words - 5, 30))
+    for frame in range(4, 8):
+        case.normal(case.sample(frame, 0, -1), delay=0.7, frame=(0, frame))
+    return case, 10 * 256 + 16
+
+
+def disable():
+    case = Case("disable", 505)
+    for frame in range(4):
+        case.add(Pilot(case.sample(frame, 100, 20), amplitude=20,
+                       expect="seed" if frame < 2 else "none"))
+    start = case.sample(3, 110, 0) // model.SAMPLES
+    case.event(start, model.EVENT_DISABLE)
+    for frame in range(4):
+        case.normal(case.sample(frame, 0, 0), delay=0.0, phase=25, rotation=10,
+                    expect="skip" if frame == 0 else "seed")
+    return case, start + 5 * 256 + 16
+
+
+def resets():
+    case = Case("resets", 606)
+    for frame in range(6):
+        case.normal(case.sample(frame, 60, 24), expect="seed" if frame < 4 else "none")
+    case.event(4 * 256 - 4, model.EVENT_RING_RESET)
+    start = 5 * 256 + 60 + 32 + 8
+    case.event(start, model.EVENT_CORE_RESET)
+    for frame in range(4):
+        case.normal(case.sample(frame, 60, 24))
+    case.event(start + 2 * 256 + 60 + 32 + 3, model.EVENT_RING_RESET)
+    return case, start + 5 * 256 + 16
+
+
+def frame300():
+    case = Case("frame300", 707, frame_words=300)
+    for frame in range(10):
+        # Every third pilot sits in the closing words of its frame. The others
+        # sit on a history address wrap, so their windows span addresses 255 and 0.
+        if frame % 3 == 2:
+            word = 296
+        else:
+            word = (255 - 300 * frame) % 256
+        case.normal(case.sample(frame, word, 50))
+    return case, 12 * 300 + 16
+
+
+def after_reset():
+    case = Case("after_reset", 808)
+    length = 3 * 256 + 32
+    plan = [(0, None, "skip"), (8, model.EVENT_CORE_RESET, "seed"),
+            (2, model.EVENT_DISABLE, "skip"), (1, model.EVENT_DISABLE, "skip"),
+            (3, model.EVENT_DISABLE, None)]
+    for index, (sample, code, expect) in enumerate(plan):
+        if code is not None:
+            case.event(index * length, code)
+        for frame in range(2):
+            case.normal(case.sample(frame, 0, sample), delay=0.0,
+                        expect=expect if frame == 0 else "seed")
+    return case, len(plan) * length
+
+
+def skew():
+    case = Case("skew", 909)
+    plan = [(0, 0.0), (2, 0.0), (4, 0.0), (-2, 0.0), (0, 0.003),
+            (0, -0.003), (2, 0.001), (4, 0.0), (0, 0.006), (-4, 0.0)]
+    for frame, (samples, freq) in enumerate(plan):
+        # A skew of four samples leaves only one pilot at the sign peak, so
+        # keep that pilot clean to stay above THRESHOLD.
+        clean = dict(rotation=0, phase=0, amplitude=18, delay=0.0) if abs(samples) == 4 else {}
+        case.normal(case.sample(frame, 120, 24), skew=samples, freq=freq, **clean)
+    return case, (len(plan) + 2) * 256 + 16
+
+
+def ring():
+    case = Case("ring", 1010)
+    case.normal(case.sample(0, 40, 12))
+    case.event(200, model.EVENT_PROTECTED_WRITE)
+    return case, 2 * 256 + 16
+
+
+def false_peak():
+    # The header settles HOLDOFF words after it arrives and its history read
+    # drops the words written about 12 to 16 words later, where the pilot sits.
+    case = Case("false_peak", 1111, holdoff=61)
+    for frame in range(8):
+        case.add(Pilot(case.sample(frame, 20, 10), amplitude=16, sent="X",
+                       expect="measured"))
+        case.normal(case.sample(frame, 95, 30), delay=0.0, rotation=0, phase=0)
+    return case, 10 * 256 + 16
+
+
+def mixed():
+    case = Case("mixed", 1212)
+    case.normal(case.sample(0, 80, 18))
+    case.normal(case.sample(2, 80, 18), phase=45, rotation=15, delay=0.5, expect="weak")
+    case.normal(case.sample(3, 80, 18), flips=TAPS // 3, expect="none")
+    case.normal(case.sample(4, 50, 40), delay=0.0, rotation=0, phase=0)
+    case.normal(case.sample(4, 160, 8), flips=2, expect=None)
+    case.normal(case.sample(5, 50, 40), flips=2, expect="measured")
+    case.normal(case.sample(5, 160, 8), delay=0.0, rotation=0, phase=0)
+    case.normal(case.sample(6, 80, 18))
+    case.normal(case.sample(8, 80, 18))
+    return case, 10 * 256 + 16
+
+
+GENERATORS = [workload, boundaries, gaps, frame_edge, disable, resets, frame300, after_reset,
+              skew, ring, false_peak, mixed]
+
+
+def main(names):
+    CASES.mkdir(parents=True, exist_ok=True)
+    status = 0
+    for generator in GENERATORS:
+        if names and generator.__name__ not in names:
+            continue
+        case, words = generator()
+        text, result, problems = case.build(words)
+        (CASES / f"{case.name}.hex").write_text(text)
+        print(f"{case.name}: W {words}, {len(result.seeds)} seeds, SKIPPED {result.skipped}, "
+              f"SEEDS {result.seed_count}, {len(text)} bytes")
+        for line in problems:
+            print(f"  {line}")
+            status = 1
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
