@@ -1,0 +1,57 @@
+# TOOLS
+SYNTHESIS_TOOL ?= gatesyn
+LAYOUT_TOOL ?= laypnr
+SIMULATOR ?= poppy
+EQUIVALENCE_TOOL ?= eqcheck
+
+SYNTH_THREADS ?= 8
+SYNTH_EFFORT ?= medium
+
+# STAGE COMMANDS
+# $(1) is the log file. Stage settings come in through the environment.
+run_synthesis = $(SYNTHESIS_TOOL) tools/synth.tcl > $(1) 2>&1
+# $(1) is the stage script, $(2) the log file.
+run_layout = $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1
+
+# VERSIONS
+tool-versions:
+	@$(SYNTHESIS_TOOL) --version
+	@$(LAYOUT_TOOL) -version
+	@$(SIMULATOR) --version
+	@$(EQUIVALENCE_TOOL) --version
+
+.PHONY: tool-versions
+
+# EQUIVALENCE
+# $(1) top module, $(2) work folder, $(3) netlist, $(4) RTL files, $(5) black
+# boxes, $(6) clocks. The checker refuses inputs in its own folder and paths
+# through a symbolic link, so the inputs go one folder below a real path.
+# Scan stays off, as in the RTL. With two clocks the pulse rule is off, so
+# the crossings are left to the crossing check.
+equivalence_libs = $(shell echo 'source flow/settings/common.tcl; puts [concat $$slow_libs [list $$sram_lib]]' | tclsh)
+
+define run_equivalence
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	cp $(3) $(2)/in/net.v
+	$(SYNTHESIS_TOOL) ref --top $(1) $(foreach lib,$(equivalence_libs),--lib $(lib)) -I rtl \
+	    $(foreach box,$(5),--blackbox $(box)) --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(4) > $(2)/ref.log 2>&1
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(patsubst %,'%',$(equivalence_libs)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(eval) ,$(comma) ,$(patsubst %,'%',$(6)))]"; \
+	  $(if $(word 2,$(6)),echo "control_rule: off";) \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(SYNTH_THREADS)"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "report_json: 'report.json'"; } > $(2)/job.yaml
+	cd $(2) && $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1
+endef
+
+comma := ,
