@@ -1,0 +1,33 @@
+# CLOCKS
+set period 941
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# Scan shift is timed in its own mode, so the scan enable is held off here.
+set_case_analysis 0 [get_ports scan_en] ;# scan held off here
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM has a typical view only, so its cells get twice the margin.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+# Every port is registered on both sides, and the top owns 60% of the period.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set budget [expr {0.6 * $period}]
+set inputs [all_inputs -no_clocks]
+
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $budget [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

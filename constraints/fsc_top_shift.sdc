@@ -1,0 +1,98 @@
+# CLOCKS
+# Both clocks shift at 100 MHz and stay asynchronous. Their crossings are
+# bounded one by one below, as in the functional mode.
+set period 10000
+set ring_period 10000
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks clk]
+set_clock_uncertainty -setup [expr {0.03 * $ring_period}] [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+
+# MODE
+set_case_analysis 1 [get_ports scan_en] ;# scan shift held on
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM has a typical view only, so its cells get twice the margin.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 2 [get_ports stream_*]
+set_load 10 [get_ports seed_*]
+set_load 5 [get_ports {ring_* scan_*}]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+set port_budget 3000
+
+# SCAN PORTS
+# The last scan bit is the ring_clk chain, all others shift on clk.
+set ring_chain_in [get_ports {scan_in[112]}]
+set ring_chain_out [get_ports {scan_out[112]}]
+set core_chain_in {}
+set core_chain_out {}
+foreach port [get_ports scan_in*] {
+    if {[get_full_name $port] ne "scan_in\[112\]"} {
+        lappend core_chain_in $port
+    }
+}
+foreach port [get_ports scan_out*] {
+    if {[get_full_name $port] ne "scan_out\[112\]"} {
+        lappend core_chain_out $port
+    }
+}
+set_input_delay {*}$core_outside -max $port_budget [concat $core_chain_in [get_ports scan_en]]
+set_input_delay {*}$core_outside -min 0 [concat $core_chain_in [get_ports scan_en]]
+set_output_delay {*}$core_outside -max $port_budget $core_chain_out
+set_output_delay {*}$core_outside -min 0 $core_chain_out
+set_input_delay {*}$ring_outside -max $port_budget $ring_chain_in
+set_input_delay {*}$ring_outside -min 0 $ring_chain_in
+set_output_delay {*}$ring_outside -max $port_budget $ring_chain_out
+set_output_delay {*}$ring_outside -min 0 $ring_chain_out
+
+# FUNCTIONAL PORTS
+set core_inputs [get_ports {stream_*}]
+set ring_inputs [get_ports {ring_in_data* ring_in_strobe}]
+set ring_outputs [get_ports {ring_out_data* ring_out_strobe}]
+set_input_delay {*}$core_outside -max $port_budget $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max $port_budget [get_ports seed_*]
+set_output_delay {*}$core_outside -min 0 [get_ports seed_*]
+set_input_delay {*}$ring_outside -max $port_budget $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max $port_budget $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# ASYNCHRONOUS RESETS
+# Each reset enters a two-flop synchronizer. The bound keeps the first stage
+# near its pin, and the hold check is void for an asynchronous edge.
+set_input_delay {*}$core_outside 0 [get_ports rst_n]
+set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency 470 -from [get_ports rst_n] ;# reset synchronizer input
+set_max_delay -ignore_clock_latency 2000 -from [get_ports ring_rst_n] ;# reset synchronizer input
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}] ;# launched by another clock
+
+# CLOCK DOMAIN CROSSINGS
+# Request, acknowledge and the reset flags cross through two-flop
+# synchronizers. The functional bounds stand, and hold is void because the
+# launch is asynchronous.
+set into_core [get_pins u_ring_port.u_ring_sync.stage1*/D]
+set into_ring [get_pins u_ring_node.u_core_sync.stage1*/D]
+set_max_delay -ignore_clock_latency 941 -from [get_clocks ring_clk] -to $into_core ;# into a synchronizer
+set_false_path -hold -from [get_clocks ring_clk] -to $into_core ;# launched by another clock
+set_max_delay -ignore_clock_latency 4000 -from [get_clocks clk] -to $into_ring ;# into a synchronizer
+set_false_path -hold -from [get_clocks clk] -to $into_ring ;# launched by another clock
+
+# The access fields and the reply are held while the other side reads them.
+set ring_fields [get_cells {u_ring_node.access_write* u_ring_node.access_addr* u_ring_node.access_wdata*}]
+set core_replies [get_cells {u_ring_port.reply_data* u_ring_port.reply_status*}]
+set_max_delay -ignore_clock_latency 941 -from $ring_fields -to [get_clocks clk] ;# access fields held stable
+set_false_path -hold -from $ring_fields -to [get_clocks clk] ;# launched by another clock
+set_max_delay -ignore_clock_latency 4000 -from $core_replies -to [get_clocks ring_clk] ;# reply held stable
+set_false_path -hold -from $core_replies -to [get_clocks ring_clk] ;# launched by another clock

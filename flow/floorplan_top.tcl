@@ -1,0 +1,57 @@
+source [file join [file dirname [info script]] open.tcl]
+
+# NETLIST
+read_libraries
+read_verilog $build_dir/synth.v
+link_design $design
+set_wire_values
+set misses [read_constraints func]
+
+# OUTLINE
+lassign $die_size die_width die_height
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# PARTITIONS
+set block [ord::get_db_block]
+foreach {name origin} $partitions {
+    place_macro -macro_name $name -location $origin -orientation R0 -exact
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+# KEEP-OUT
+# The keep-out blocks placement and the routing layers below M6, and no
+# rail may cross it.
+set dbu [$block getDbUnitsPerMicron]
+lassign [lmap value $keep_out { expr {round($value * $dbu)} }] x0 y0 x1 y1
+odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+set tech [[ord::get_db] getTech]
+foreach layer $keep_out_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+}
+
+cut_rows_at $x0 $y0 $x1 $y1
+set illegal [count_illegal_macros]
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $partition_halo -halo_width_y $partition_halo
+
+# PINS
+foreach side {south east west} region {bottom right left} {
+    set ports {}
+    foreach pattern [set ${side}_ports] {
+        lappend ports {*}[get_ports $pattern]
+    }
+    set_io_pin_constraint -pin_names $ports -region $region:*
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+    -min_distance $pin_min_distance -corner_avoidance 2.0 -exclude top:*
+
+save_stage floorplan
+report_utilization $build_dir/floorplan_utilization.rpt
+if {$misses || $illegal} {
+    error "floorplan: $misses SDC queries match nothing, $illegal macro faults"
+}

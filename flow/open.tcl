@@ -1,0 +1,272 @@
+# LEVEL AND PATHS
+set flow_dir [file dirname [file normalize [info script]]]
+set level $::env(LEVEL)
+set design fsc_$level
+set build_dir $::env(BUILD_DIR)
+
+source $flow_dir/settings/common.tcl
+source $flow_dir/settings/$level.tcl
+
+set_thread_count $place_threads
+
+# LIBRARIES
+proc read_libraries {{corner slow}} {
+    global tech_lef cell_lefs sram_lef sram_lib block_views
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    read_lef $sram_lef
+    foreach block $block_views {
+        read_lef $block.lef
+    }
+    foreach lib [corner_libs $corner] {
+        read_liberty $lib
+    }
+    read_liberty $sram_lib
+    foreach block $block_views {
+        read_liberty ${block}_$corner.lib
+    }
+}
+
+proc set_wire_values {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+
+    # The platform leaves M8 and M9 without resistance, which stops drop analysis.
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+}
+
+# STAGE CHECKPOINTS
+proc open_stage {stage {corner slow}} {
+    global build_dir
+    read_libraries $corner
+    read_db $build_dir/$stage.odb
+    set_wire_values
+}
+
+proc save_stage {stage} {
+    global build_dir
+    write_db $build_dir/$stage.odb
+    write_def $build_dir/$stage.def
+}
+
+# FLOORPLAN
+# The tap step cuts rows at macros only, so rows under a hard blockage are
+# split by hand before it runs. Coordinates are in database units.
+proc cut_rows_at {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+        set name [$row getName]
+        set site [$row getSite]
+        set step [$row getSpacing]
+        set row_x [$box xMin]
+        set row_y [$box yMin]
+        set orient [$row getOrient]
+        set sites [$row getSiteCount]
+        odb::dbRow_destroy $row
+        set left_sites [expr {max(0, ($x0 - $row_x) / $step)}]
+        set right_start [expr {$row_x + (($x1 - $row_x + $step - 1) / $step) * $step}]
+        set right_sites [expr {$sites - ($right_start - $row_x) / $step}]
+        if {$left_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $left_sites $step
+        }
+        if {$right_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $right_start $row_y $orient HORIZONTAL $right_sites $step
+        }
+    }
+}
+
+# CONSTRAINTS
+# An SDC query that matches nothing is counted, so a stale name fails the run.
+set sdc_misses {}
+proc count_sdc_miss {query arguments result} {
+    if {[llength $result] == 0 && "-quiet" ni $arguments} {
+        lappend ::sdc_misses "$query $arguments"
+    }
+    return $result
+}
+
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    if {[info commands sdc_$query] eq ""} {
+        rename $query sdc_$query
+        proc $query {args} "count_sdc_miss $query \$args \[sdc_$query {*}\$args\]"
+    }
+}
+
+proc read_constraints {mode} {
+    global design flow_dir
+    set ::sdc_misses {}
+    read_sdc [file dirname $flow_dir]/constraints/${design}_$mode.sdc
+    foreach miss $::sdc_misses {
+        puts "SDC query matches nothing: $miss"
+    }
+    return [llength $::sdc_misses]
+}
+
+# Endpoints listed in unconstrained_waived are reported but not counted.
+proc count_unconstrained {} {
+    global unconstrained_waived
+    with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks }
+    puts $text
+    set count 0
+    set listing 0
+    foreach line [split $text \n] {
+        if {[regexp {There (?:is|are) (\d+) (.*)} $line -> found what]} {
+            set listing [string match "unconstrained endpoint*" $what]
+            if {!$listing} {
+                incr count $found
+            }
+        } elseif {$listing && [regexp {^\s+(\S+)} $line -> endpoint]} {
+            set waived 0
+            foreach pattern $unconstrained_waived {
+                if {[string match $pattern $endpoint]} {
+                    set waived 1
+                }
+            }
+            if {!$waived} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+# REPORTS
+proc report_vt_mix {file} {
+    set counts [dict create L 0 R 0 SL 0 other 0]
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavor]} {
+            if {[string match TAPCELL* $master]} continue
+            dict incr counts $flavor
+        } else {
+            dict incr counts other
+        }
+        incr total
+    }
+    set out [open $file w]
+    puts $out [format "%-6s %8s %7s" flavor cells share]
+    dict for {flavor count} $counts {
+        puts $out [format "%-6s %8d %6.1f%%" $flavor $count [expr {$total ? 100.0 * $count / $total : 0}]]
+    }
+    puts $out [format "%-6s %8d" total $total]
+    close $out
+}
+
+# Standard-cell area over the core less macros and hard blockages.
+proc report_utilization {file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set macro_area 0.0
+    set tap_area 0.0
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {[string match TAPCELL* [$master getName]]} {
+            set tap_area [expr {$tap_area + $area}]
+        } elseif {![$master isFiller]} {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set blocked_area 0.0
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+        set box [$blockage getBBox]
+        set blocked_area [expr {$blocked_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+    }
+    set free [expr {$core_area - $macro_area - $blocked_area}]
+    set out [open $file w]
+    puts $out [format "core_area_um2 %.1f" $core_area]
+    puts $out [format "macro_area_um2 %.1f" $macro_area]
+    puts $out [format "blocked_area_um2 %.1f" $blocked_area]
+    puts $out [format "tap_area_um2 %.1f" $tap_area]
+    puts $out [format "cell_area_um2 %.1f" $cell_area]
+    puts $out [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $free}]]
+    puts $out [format "utilization_with_taps_pct %.1f" [expr {100.0 * ($cell_area + $tap_area) / $free}]]
+    close $out
+}
+
+# Macros must lie inside the core, on the manufacturing grid and clear of
+# each other and of hard blockages.
+proc count_illegal_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set tech [[ord::get_db] getTech]
+    set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+        set box [$blockage getBBox]
+        lappend boxes [list blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set faults 0
+    foreach item $boxes {
+        lassign $item name x0 y0 x1 y1
+        if {$name eq "blockage"} continue
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            puts "macro $name is not fixed"
+            incr faults
+        }
+        if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+            puts "macro $name leaves the core"
+            incr faults
+        }
+        if {$x0 % $grid || $y0 % $grid} {
+            puts "macro $name is off the manufacturing grid"
+            incr faults
+        }
+        foreach other $boxes {
+            lassign $other other_name ox0 oy0 ox1 oy1
+            if {$other_name eq $name} continue
+            if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+                puts "macro $name overlaps $other_name"
+                incr faults
+            }
+        }
+    }
+    return $faults
+}
+
+proc count_open_supplies {} {
+    set unconnected 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr unconnected
+            }
+        }
+    }
+    return $unconnected
+}
+
+proc report_timing_summary {file} {
+    with_output_to_variable text {
+        report_wns -digits 1
+        report_tns -digits 1
+        report_wns -min -digits 1
+        report_tns -min -digits 1
+        report_checks -path_delay max -group_path_count 5 -format end
+        report_checks -path_delay max -fields {slew capacitance fanout} -digits 1
+    }
+    set out [open $file w]
+    puts $out $text
+    close $out
+}

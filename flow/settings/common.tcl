@@ -1,0 +1,64 @@
+# PDK
+if {[info exists ::env(PLATFORM_DIR)]} {
+    set platform_dir $::env(PLATFORM_DIR)
+} else {
+    set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set sram_lef $platform_dir/lef/fakeram_256x128.lef
+set sram_lib $lib_dir/fakeram_256x128.lib
+
+set vt_flavors {L R SL}
+set cell_lefs {}
+foreach flavor $vt_flavors {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+
+# The SRAM has one Liberty file, read at every corner.
+set corners {slow SS typical TT fast FF}
+
+proc corner_libs {corner} {
+    global lib_dir vt_flavors corners
+    set tag [dict get $corners $corner]
+    set libs {}
+    foreach flavor $vt_flavors {
+        foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+            lassign [split $group _] kind stamp
+            lappend libs $lib_dir/asap7sc7p5t_${kind}_${flavor}VT_${tag}_nldm_$stamp.lib.gz
+        }
+        lappend libs $lib_dir/asap7sc7p5t_SEQ_${flavor}VT_${tag}_nldm_220123.lib
+    }
+    return $libs
+}
+set slow_libs [corner_libs slow]
+
+# CELLS
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tie_low {TIELOx1_ASAP7_75t_R L}
+
+# The fractional sizes are barred for pin access, and DFFHQx4 because it has
+# no scan twin. Synthesis also leaves the scan flops to the swap, and the
+# layout adds no clock gates of its own.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*}
+
+# SCAN
+set scan_flops {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+    DFFHQx4  SDFHx4
+}
+set scan_inverter INVx2_ASAP7_75t_R
+
+# PLACEMENT
+set pin_min_distance 0.144
+set macro_halo 1.0
+set tap_distance 25
+set place_threads 4
+set place_seed 1
+
+# TIMING REPAIR
+set setup_margin 0

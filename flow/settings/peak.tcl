@@ -1,0 +1,31 @@
+set block_views {}
+set unconstrained_waived {}
+
+# FLOORPLAN
+set die_size {60.0 100.0}
+set core_margin 1.08
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Seed, configuration and templates meet the top's east column above the
+# block, and every other port faces slice 3 across the west channel.
+set north_ports {seed_* frame_skipped frame_words* holdoff_words* threshold* tmpl_* enable}
+
+# POWER
+# Straps are {layer width pitch offset} in um, from the lowest up.
+set pdn_pin_layer M6
+set rail_layers {M1 M2}
+set core_straps {
+    {M5 0.12 5.4 0.3}
+    {M6 0.288 5.4 0.513}
+}
+set cut_pitches {}
+set macro_grids {}
+set macro_connects {}
+
+# PLACEMENT
+set place_options {}
+set place_density 0.65
+
+# ROUTING
+set signal_layers M1-M6

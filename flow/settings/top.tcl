@@ -1,0 +1,61 @@
+set views_dir [file dirname $build_dir]
+set block_views [list $views_dir/views/fsc_slice $views_dir/views/fsc_peak]
+
+# Until the partitions' chains are stitched, their scan outputs are tied off
+# inside, so their views give these ports no arcs.
+set unconstrained_waived {scan_out*}
+
+# FLOORPLAN
+set die_size {316.0 226.0}
+set core_margin 1.08
+
+# Partitions by lower-left corner, all R0, so every slice has the same pins.
+set partitions {
+    u_slice2 {2.0 12.0}
+    u_slice3 {141.0 12.0}
+    u_slice0 {2.0 124.0}
+    u_slice1 {122.0 124.0}
+    u_peak   {253.0 12.0}
+}
+set partition_halo 1.0
+
+# The thermal and process monitor sits under this keep-out.
+set keep_out {113.9 77.9 138.9 102.9}
+set keep_out_layers {M1 M2 M3 M4 M5}
+
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set south_ports {stream_* clk rst_n}
+set east_ports {seed_* ring_*}
+set west_ports {scan_*}
+
+# POWER
+# Straps are {layer width pitch offset} in um, from the lowest up.
+set pdn_pin_layer M9
+set rail_layers {M1 M2}
+set core_straps {
+    {M5 0.12 10.8 0.3}
+    {M8 1.6 20.0 4.0}
+    {M9 1.6 20.0 4.0}
+}
+# The M8 to M9 vias need a wider cut pitch than the grid builder's default
+# to pass the spacing rules of the kit.
+set cut_pitches {{M8 M9} {-cut_pitch 0.114}}
+
+# Slice supply pins are M5 straps, met by the M8 mesh; the peak's are M6,
+# met by M9.
+set macro_grids {
+    {slices fsc_slice {1.0 1.0 1.0 1.0}}
+    {peak fsc_peak {1.0 1.0 1.0 1.0}}
+}
+set macro_connects {
+    slices {{M5 M8}}
+    peak {{M6 M9}}
+}
+
+# PLACEMENT
+set place_options {}
+set place_density 0.55
+
+# ROUTING
+set signal_layers M1-M7

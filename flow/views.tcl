@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] open.tcl]
+
+# Each corner is written in a session of its own. With several corners
+# loaded, every view would take the slow clock-to-output.
+set corner $::env(VIEW_CORNER)
+set stage $::env(VIEW_STAGE)
+set views_dir $::env(VIEWS_DIR)
+open_stage $stage $corner
+
+# CONSTRAINTS
+# The driving cell is left out, because the model would count it into every
+# arc and the top already times its own driver.
+set source [open [file dirname $flow_dir]/constraints/${design}_func.sdc]
+set copy [open $build_dir/views_func_$corner.sdc w]
+foreach line [split [read $source] \n] {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+        puts $copy $line
+    }
+}
+close $source
+close $copy
+
+if {$stage ne "place"} {
+    set ::clock_tree_built 1
+}
+read_sdc $build_dir/views_func_$corner.sdc
+
+# PARASITICS
+if {$stage eq "place"} {
+    estimate_parasitics -placement
+} else {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+}
+
+# VIEWS
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+}
+write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
