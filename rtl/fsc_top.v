@@ -171,11 +171,30 @@ module fsc_top (
     wire [3:0]            return_lost_valid;
     wire [4*ADDR_W-1:0]   return_lost_addr;
 
+    // Buses to and from the four slice instances, slice k at its k-th field.
+    wire [3:0]             slice_enable;
+    wire [3:0]             slice_word_valid;
+    wire [4*384-1:0]       slice_word_data;
+    wire [4*4*LOOK-1:0]    slice_word_look;
+    wire [4*ADDR_W-1:0]    slice_word_addr;
+    wire [4*TAPS-1:0]      slice_tmpl_xi;
+    wire [4*TAPS-1:0]      slice_tmpl_xq;
+    wire [4*TAPS-1:0]      slice_tmpl_yi;
+    wire [4*TAPS-1:0]      slice_tmpl_yq;
+    wire [3:0]             slice_rd_req;
+    wire [4*ADDR_W-1:0]    slice_rd_addr;
+    wire [4*METRIC_W-1:0]  out_cand_metric;
+    wire [4*3-1:0]         out_cand_lag;
+    wire [4*ADDR_W-1:0]    out_cand_addr;
+    wire [4*384-1:0]       out_rd_data;
+    wire [3:0]             out_rd_lost_valid;
+    wire [4*ADDR_W-1:0]    out_rd_lost_addr;
+
     genvar slice;
     genvar lane;
     genvar index;
     generate
-        for (slice = 0; slice < 4; slice = slice + 1) begin : g_slice
+        for (slice = 0; slice < 4; slice = slice + 1) begin : g_side
             // Slice k owns samples 16k to 16k+15 and reads the signs of the
             // LOOK samples after them, wrapping into the next word.
             wire [383:0]        s1_owned;
@@ -253,33 +272,130 @@ module fsc_top (
                 .return_lost_addr    (return_lost_addr[ADDR_W*slice +: ADDR_W])
             );
 
-            fsc_slice u_slice (
-                .clk            (clk),
-                .rst_n          (slice_rst_n[slice]),
-                .enable         (side_enable),
-                .word_valid     (word_valid),
-                .word_data      (word_data),
-                .word_lookahead (word_lookahead),
-                .word_addr      (word_addr),
-                .tmpl_xi        (tmpl_xi),
-                .tmpl_xq        (tmpl_xq),
-                .tmpl_yi        (tmpl_yi),
-                .tmpl_yq        (tmpl_yq),
-                .rd_req         (rd_req),
-                .rd_addr        (rd_addr),
-                .scan_en        (scan_en),
-                .scan_in        (scan_in[16*slice +: 16]),
-                .cand_valid     (slice_cand_valid[slice]),
-                .cand_metric    (slice_cand_metric),
-                .cand_lag       (slice_cand_lag),
-                .cand_addr      (slice_cand_addr),
-                .rd_data        (slice_rd_data),
-                .rd_lost_valid  (slice_rd_lost_valid),
-                .rd_lost_addr   (slice_rd_lost_addr),
-                .scan_out       (scan_out[16*slice +: 16])
-            );
+            assign slice_enable[slice]                   = side_enable;
+            assign slice_word_valid[slice]               = word_valid;
+            assign slice_word_data[384*slice +: 384]     = word_data;
+            assign slice_word_look[4*LOOK*slice +: 4*LOOK] = word_lookahead;
+            assign slice_word_addr[ADDR_W*slice +: ADDR_W] = word_addr;
+            assign slice_tmpl_xi[TAPS*slice +: TAPS]     = tmpl_xi;
+            assign slice_tmpl_xq[TAPS*slice +: TAPS]     = tmpl_xq;
+            assign slice_tmpl_yi[TAPS*slice +: TAPS]     = tmpl_yi;
+            assign slice_tmpl_yq[TAPS*slice +: TAPS]     = tmpl_yq;
+            assign slice_rd_req[slice]                   = rd_req;
+            assign slice_rd_addr[ADDR_W*slice +: ADDR_W] = rd_addr;
+            assign slice_cand_metric = out_cand_metric[METRIC_W*slice +: METRIC_W];
+            assign slice_cand_lag    = out_cand_lag[3*slice +: 3];
+            assign slice_cand_addr   = out_cand_addr[ADDR_W*slice +: ADDR_W];
+            assign slice_rd_data     = out_rd_data[384*slice +: 384];
+            assign slice_rd_lost_valid = out_rd_lost_valid[slice];
+            assign slice_rd_lost_addr  = out_rd_lost_addr[ADDR_W*slice +: ADDR_W];
         end
     endgenerate
+
+    // SLICE INSTANCES
+    fsc_slice u_slice0 (
+        .clk            (clk),
+        .rst_n          (slice_rst_n[0]),
+        .enable         (slice_enable[0]),
+        .word_valid     (slice_word_valid[0]),
+        .word_data      (slice_word_data[384*0 +: 384]),
+        .word_lookahead (slice_word_look[4*LOOK*0 +: 4*LOOK]),
+        .word_addr      (slice_word_addr[ADDR_W*0 +: ADDR_W]),
+        .tmpl_xi        (slice_tmpl_xi[TAPS*0 +: TAPS]),
+        .tmpl_xq        (slice_tmpl_xq[TAPS*0 +: TAPS]),
+        .tmpl_yi        (slice_tmpl_yi[TAPS*0 +: TAPS]),
+        .tmpl_yq        (slice_tmpl_yq[TAPS*0 +: TAPS]),
+        .rd_req         (slice_rd_req[0]),
+        .rd_addr        (slice_rd_addr[ADDR_W*0 +: ADDR_W]),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in[`FSC_SLICE_CHAINS*0 +: `FSC_SLICE_CHAINS]),
+        .cand_valid     (slice_cand_valid[0]),
+        .cand_metric    (out_cand_metric[METRIC_W*0 +: METRIC_W]),
+        .cand_lag       (out_cand_lag[3*0 +: 3]),
+        .cand_addr      (out_cand_addr[ADDR_W*0 +: ADDR_W]),
+        .rd_data        (out_rd_data[384*0 +: 384]),
+        .rd_lost_valid  (out_rd_lost_valid[0]),
+        .rd_lost_addr   (out_rd_lost_addr[ADDR_W*0 +: ADDR_W]),
+        .scan_out       (scan_out[`FSC_SLICE_CHAINS*0 +: `FSC_SLICE_CHAINS])
+    );
+
+    fsc_slice u_slice1 (
+        .clk            (clk),
+        .rst_n          (slice_rst_n[1]),
+        .enable         (slice_enable[1]),
+        .word_valid     (slice_word_valid[1]),
+        .word_data      (slice_word_data[384*1 +: 384]),
+        .word_lookahead (slice_word_look[4*LOOK*1 +: 4*LOOK]),
+        .word_addr      (slice_word_addr[ADDR_W*1 +: ADDR_W]),
+        .tmpl_xi        (slice_tmpl_xi[TAPS*1 +: TAPS]),
+        .tmpl_xq        (slice_tmpl_xq[TAPS*1 +: TAPS]),
+        .tmpl_yi        (slice_tmpl_yi[TAPS*1 +: TAPS]),
+        .tmpl_yq        (slice_tmpl_yq[TAPS*1 +: TAPS]),
+        .rd_req         (slice_rd_req[1]),
+        .rd_addr        (slice_rd_addr[ADDR_W*1 +: ADDR_W]),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in[`FSC_SLICE_CHAINS*1 +: `FSC_SLICE_CHAINS]),
+        .cand_valid     (slice_cand_valid[1]),
+        .cand_metric    (out_cand_metric[METRIC_W*1 +: METRIC_W]),
+        .cand_lag       (out_cand_lag[3*1 +: 3]),
+        .cand_addr      (out_cand_addr[ADDR_W*1 +: ADDR_W]),
+        .rd_data        (out_rd_data[384*1 +: 384]),
+        .rd_lost_valid  (out_rd_lost_valid[1]),
+        .rd_lost_addr   (out_rd_lost_addr[ADDR_W*1 +: ADDR_W]),
+        .scan_out       (scan_out[`FSC_SLICE_CHAINS*1 +: `FSC_SLICE_CHAINS])
+    );
+
+    fsc_slice u_slice2 (
+        .clk            (clk),
+        .rst_n          (slice_rst_n[2]),
+        .enable         (slice_enable[2]),
+        .word_valid     (slice_word_valid[2]),
+        .word_data      (slice_word_data[384*2 +: 384]),
+        .word_lookahead (slice_word_look[4*LOOK*2 +: 4*LOOK]),
+        .word_addr      (slice_word_addr[ADDR_W*2 +: ADDR_W]),
+        .tmpl_xi        (slice_tmpl_xi[TAPS*2 +: TAPS]),
+        .tmpl_xq        (slice_tmpl_xq[TAPS*2 +: TAPS]),
+        .tmpl_yi        (slice_tmpl_yi[TAPS*2 +: TAPS]),
+        .tmpl_yq        (slice_tmpl_yq[TAPS*2 +: TAPS]),
+        .rd_req         (slice_rd_req[2]),
+        .rd_addr        (slice_rd_addr[ADDR_W*2 +: ADDR_W]),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in[`FSC_SLICE_CHAINS*2 +: `FSC_SLICE_CHAINS]),
+        .cand_valid     (slice_cand_valid[2]),
+        .cand_metric    (out_cand_metric[METRIC_W*2 +: METRIC_W]),
+        .cand_lag       (out_cand_lag[3*2 +: 3]),
+        .cand_addr      (out_cand_addr[ADDR_W*2 +: ADDR_W]),
+        .rd_data        (out_rd_data[384*2 +: 384]),
+        .rd_lost_valid  (out_rd_lost_valid[2]),
+        .rd_lost_addr   (out_rd_lost_addr[ADDR_W*2 +: ADDR_W]),
+        .scan_out       (scan_out[`FSC_SLICE_CHAINS*2 +: `FSC_SLICE_CHAINS])
+    );
+
+    fsc_slice u_slice3 (
+        .clk            (clk),
+        .rst_n          (slice_rst_n[3]),
+        .enable         (slice_enable[3]),
+        .word_valid     (slice_word_valid[3]),
+        .word_data      (slice_word_data[384*3 +: 384]),
+        .word_lookahead (slice_word_look[4*LOOK*3 +: 4*LOOK]),
+        .word_addr      (slice_word_addr[ADDR_W*3 +: ADDR_W]),
+        .tmpl_xi        (slice_tmpl_xi[TAPS*3 +: TAPS]),
+        .tmpl_xq        (slice_tmpl_xq[TAPS*3 +: TAPS]),
+        .tmpl_yi        (slice_tmpl_yi[TAPS*3 +: TAPS]),
+        .tmpl_yq        (slice_tmpl_yq[TAPS*3 +: TAPS]),
+        .rd_req         (slice_rd_req[3]),
+        .rd_addr        (slice_rd_addr[ADDR_W*3 +: ADDR_W]),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in[`FSC_SLICE_CHAINS*3 +: `FSC_SLICE_CHAINS]),
+        .cand_valid     (slice_cand_valid[3]),
+        .cand_metric    (out_cand_metric[METRIC_W*3 +: METRIC_W]),
+        .cand_lag       (out_cand_lag[3*3 +: 3]),
+        .cand_addr      (out_cand_addr[ADDR_W*3 +: ADDR_W]),
+        .rd_data        (out_rd_data[384*3 +: 384]),
+        .rd_lost_valid  (out_rd_lost_valid[3]),
+        .rd_lost_addr   (out_rd_lost_addr[ADDR_W*3 +: ADDR_W]),
+        .scan_out       (scan_out[`FSC_SLICE_CHAINS*3 +: `FSC_SLICE_CHAINS])
+    );
 
     // CANDIDATE VALID
     // All four slices load on the same word, so the valid bit that reaches
@@ -362,13 +478,13 @@ module fsc_top (
         .hist_lost_addr  (hist_lost_addr),
         .frame_start     (peak_frame_start),
         .scan_en         (scan_en),
-        .scan_in         (scan_in[64 +: 16]),
+        .scan_in         (scan_in[4*`FSC_SLICE_CHAINS +: `FSC_PEAK_CHAINS]),
         .rd_req          (peak_rd_req),
         .rd_addr         (peak_rd_addr),
         .seed_valid      (peak_seed_valid),
         .seed_data       (peak_seed_data),
         .frame_skipped   (frame_skipped),
-        .scan_out        (scan_out[64 +: 16])
+        .scan_out        (scan_out[4*`FSC_SLICE_CHAINS +: `FSC_PEAK_CHAINS])
     );
 
     // SEED OUTPUT

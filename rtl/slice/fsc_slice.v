@@ -16,7 +16,7 @@ module fsc_slice (
     input  wire                      rd_req,
     input  wire [`FSC_ADDR_W-1:0]    rd_addr,
     input  wire                      scan_en,
-    input  wire [15:0]               scan_in,
+    input  wire [`FSC_SLICE_CHAINS-1:0] scan_in,
     output reg                       cand_valid,
     output wire [`FSC_METRIC_W-1:0]  cand_metric,
     output wire [2:0]                cand_lag,
@@ -24,7 +24,7 @@ module fsc_slice (
     output wire [383:0]              rd_data,
     output wire                      rd_lost_valid,
     output wire [`FSC_ADDR_W-1:0]    rd_lost_addr,
-    output wire [15:0]               scan_out
+    output wire [`FSC_SLICE_CHAINS-1:0] scan_out
 );
 
     localparam TAPS     = `FSC_CORR_TAPS;
@@ -35,7 +35,7 @@ module fsc_slice (
     localparam SUM_W    = $clog2(4 * TAPS * TAPS + 1);
 
     // Chains are stitched after placement.
-    assign scan_out = 16'b0;
+    assign scan_out = {`FSC_SLICE_CHAINS{1'b0}};
 
     // CONTROL INPUT REGISTERS
     reg              reset_n;
