@@ -99,8 +99,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/fsc_top_func.sdc",
-      "constraints/fsc_top_shift.sdc"
+      "constraints/fsc_top_func.sdc"
     ]
   },
   "goal": {

@@ -88,8 +88,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/fsc_peak_func.sdc",
-      "constraints/fsc_peak_shift.sdc"
+      "constraints/fsc_peak_func.sdc"
     ]
   },
   "goal": {

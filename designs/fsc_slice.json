@@ -90,8 +90,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/fsc_slice_func.sdc",
-      "constraints/fsc_slice_shift.sdc"
+      "constraints/fsc_slice_func.sdc"
     ]
   },
   "goal": {

@@ -32,6 +32,17 @@ gds = "build/fsc_peak/final.gds"
 lib = { slow = "build/views/fsc_peak_slow.lib", typical = "build/views/fsc_peak_typical.lib", fast = "build/views/fsc_peak_fast.lib" }
 report = "build/signoff/fsc_peak/report.json"
 
+# SCAN PORTS IN FUNCTION MODE
+# The limits give scan ports a budget in shift mode only; in func mode they
+# keep the same 3.0 ns, as scan_en is held low and the ports are idle.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
