@@ -3,7 +3,8 @@ Hydroid-FSC design review
 =========================
 
 The plan was reviewed against the requirements, and the table below keeps the
-result.
+result. Row 19 was added after the review, as a limit of the plan found in
+later work.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +75,9 @@ result.
        than a slice gets, and faces ``u_slice1`` across 31 um against the
        12 um channel limit.
      - serious
-     - The peak partition is 52 x 86 um at (261, 26) and faces only
-       ``u_slice3``, across 12 um.
+     - The peak partition faces only ``u_slice3``. It was first set to
+       52 x 86 um at (261, 26), across 12 um, and then corrected from its
+       synthesized area to 60 x 100 um at (253, 12), across 4 um.
      - floorplan check in CI
    * - 8
      - A count from the plan's own operators gives about 12,400 cells a slice
@@ -84,7 +86,9 @@ result.
      - serious
      - CORR_TAPS is set at the first synthesis to the value whose total lies
        nearest 125,000. Pins and areas are planned for 32 taps. If the count
-       is still off, the planned size is corrected and never padded.
+       is still off, the planned size is corrected and never padded. The
+       first synthesis gave 124,104 cells at 32 taps, and the planned sizes
+       were corrected to its counts.
      - run record of the first synthesis
    * - 9
      - History left from before a core reset. A pilot at word 0, lag 0 reads
@@ -171,3 +175,12 @@ result.
      - The strobe is high through a packet and low between packets, and after
        a reset the node discards bytes until it has seen the strobe low.
      - bench run ring
+   * - 19
+     - The sign correlator works at even lags only. With one chip a sample, a
+       pilot at an odd position is a sample off both neighbouring lags and
+       scores about 200 against a noise maximum of about 450, so it is lost.
+     - serious
+     - No change to the design. The *Hydroid-FSC specification*, section
+       Pilot chips, requires chips of at least two samples and states the
+       loss of sign metric at odd positions.
+     - bench run boundaries, with pilots at odd samples

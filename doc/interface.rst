@@ -34,8 +34,8 @@ port                 width   dir edge  clock      budget         load
 ``ring_rst_n``       1       in  east             asynchronous   5 fF
 ``scan_en``          1       in  west  both       held (func),   5 fF
                                                   3.0 ns (shift)
-``scan_in``          113     in  west  both       3.0 ns (shift) 5 fF
-``scan_out``         113     out west  both       3.0 ns (shift) 5 fF
+``scan_in``          121     in  west  both       3.0 ns (shift) 5 fF
+``scan_out``         121     out west  both       3.0 ns (shift) 5 fF
 ==================== ======= === ===== ========== ============== ===========
 
 In mode ``func``, ``scan_en`` is 0 and the scan ports carry nothing. In mode
@@ -47,9 +47,9 @@ three cycles of their own clock.
 scan bits           chains                     clock
 =================== ========================== ================
 ``[16k+15:16k]``    slice k (k = 0 to 3)       clk
-``[79:64]``         peak partition             clk
-``[111:80]``        top                        clk
-``[112]``           top (ring node)            ring_clk
+``[87:64]``         peak partition             clk
+``[119:88]``        top                        clk
+``[120]``           top (ring node)            ring_clk
 =================== ========================== ================
 
 
@@ -170,8 +170,10 @@ code  status
 
 Only one access is outstanding at a time, and a later access starts only
 once the previous handshake has returned to idle. After 0x04 the handshake
-still completes, so a write answered 0x04 may take effect later, and the
-master reads the register back.
+still completes, so a write answered 0x04 may take effect later. An access
+that is still waiting for the previous handshake when the next header for
+this node arrives is dropped and never performed, so a write answered 0x04 may
+also never take effect. The master reads the register back in both cases.
 
 
 Registers
@@ -185,8 +187,8 @@ address    name             bits                                             res
 ========== ================ ================================================ ============ =================
 0x00       CTRL             [0] enable                                       0            RW
 0x01       STATUS           [0] enable, [1] write ignored (sticky)           0            [0] R, [1] W1C
-0x02       FRAME_WORDS      [15:0], a write below 256 stores 256             1024         RW, protected
-0x03       HOLDOFF_WORDS    [5:0], a write below 2 stores 2                  32           RW, protected
+0x02       FRAME_WORDS      [15:0], see the clamps below                     1024         RW, protected
+0x03       HOLDOFF_WORDS    [5:0], see the clamps below                      32           RW, protected
 0x04       THRESHOLD        [12:0]                                           512          RW, protected
 0x05       SKIPPED          [15:0] withheld measurements, saturating         0            R, write clears
 0x06       SEEDS            [15:0] seeds sent, saturating                    0            R, write clears
@@ -194,7 +196,7 @@ address    name             bits                                             res
 0x11       TMPL_XQ          [N-1:0] template of pilot X, Q                   0            RW, protected
 0x12       TMPL_YI          [N-1:0] template of pilot Y, I                   0            RW, protected
 0x13       TMPL_YQ          [N-1:0] template of pilot Y, Q                   0            RW, protected
-0x1F       ID               32'h4653_4300 + N (32'h4653_4318 at N = 24)      constant     R
+0x1F       ID               32'h4653_4300 + N (32'h4653_4320 at N = 32)      constant     R
 ========== ================ ================================================ ============ =================
 
 - A write to a protected register while CTRL.enable = 1 is ignored, sets
@@ -202,8 +204,13 @@ address    name             bits                                             res
 - Writing CTRL.enable = 0 disables the correlator and clears its state (see
   the *Hydroid-FSC specification*, section Disable). Writing 1 while it is
   already 1 changes nothing, so a restart needs a 0 and then a 1.
+- A write stores only the bits of the field, and the clamp applies to the
+  stored field. FRAME_WORDS takes write data [15:0] and stores 256 if they are
+  below 256, so 32'h0001_0000 stores 256. HOLDOFF_WORDS takes [5:0] and stores
+  2 if they are below 2, so 0x47 stores 7 and 64 stores 2.
 - A write of any value to SKIPPED or SEEDS clears it. Both stop at 65,535.
-- A write to ID is ignored and answered 0x00 with the ID value.
+  SKIPPED counts the windows found not valid when the engine takes a request.
+- A write to ID changes nothing and is answered 0x00 with the ID value.
 - Template bit t = 1 stands for -1 and 0 for +1. The templates and the
   configuration reach the slices and the peak partition through registers
   beside each of them and are static while enabled.
@@ -241,9 +248,11 @@ A ring reset alone (``ring_rst_n`` low) does the following:
 - The core keeps running on its configuration. The stream and the seeds are
   not affected.
 - After the reset the node discards bytes, without forwarding them, until it
-  has seen the strobe low. The strobe is sampled during the reset too. So a
-  packet whose header arrives at the first edge out of reset is accepted if
-  the strobe was low in the cycle before it.
+  has seen the strobe low. The strobe is sampled during the reset too. Let
+  edge a be the first ``ring_clk`` edge that samples ``ring_rst_n`` high. A
+  header sampled at edge a+1 or later is accepted if the strobe was sampled
+  low at the edge before it. Bytes sampled at edge a or earlier are
+  discarded.
 
 When both resets are applied, both outcomes hold, and the node answers 0x01
 until the core reset flag has been acknowledged.
@@ -299,9 +308,19 @@ A new maximum while a window is being read
    measurement once it has settled. Its result then replaces the slot, or a
    withheld window empties it.
 
+A new maximum in the cycle the engine takes TRK
+   The old candidate is measured. The new one enters TRK with age 0 and
+   waits for its own hold-off.
+
 Two frames' candidates waiting for the one engine
    The closing frame's candidate (CLS) is measured first. A waiting request
-   of the current frame is dropped if TRK is replaced before it starts.
+   of the current frame is dropped if TRK is replaced before it starts. The
+   dropped request is not counted in SKIPPED.
+
+A seed release and a result for the same slot
+   The release wins. It sends the slot as it was and empties it, and the
+   result is lost. This needs a result of frame f as frame f+2 starts, which
+   cannot happen with FRAME_WORDS of 256 or more.
 
 Disable while a measurement runs
    The measurement is abandoned. It writes no result, sends no seed and does
@@ -320,8 +339,8 @@ Two requests on the status counters
    before or after it, and the order is free.
 
 A candidate set and a lost report on one valid-map entry
-   This needs a word 256 words old and does not happen in use. The order is
-   free.
+   The lost report wins, and the entry ends not valid. This needs a word
+   256 words old and does not happen in use.
 
 
 Partition ports
@@ -343,7 +362,7 @@ port                   width      dir meaning
 ``clk``                1          in  core clock
 ``rst_n``              1          in  synchronous reset, active low, from the top
 ``enable``             1          in  CTRL.enable, clears the valid pipeline and bypass
-                                      while low
+                                      while low (history reads are still served)
 ``word_valid``         1          in  the word at the input is valid
 ``word_data``          384        in  owned samples, bit ``96*lane + 6*i + b`` is bit b
                                       of sample 16k+i
@@ -360,7 +379,8 @@ port                   width      dir meaning
 ``cand_metric``        13         out largest metric of the 8 lags
 ``cand_lag``           3          out smallest lag with that metric
 ``cand_addr``          8          out history address of the word
-``rd_data``            384        out read word, layout of ``word_data``, 0 when not read
+``rd_data``            384        out read word, layout of ``word_data``, 0 when not
+                                      read and in reset
 ``rd_lost_valid``      1          out a dropped word was lost, 0 when not read
 ``rd_lost_addr``       8          out address of the lost word, 0 when not read
 ``scan_out``           16         out scan chains
@@ -393,11 +413,11 @@ port                   width      dir meaning
 ``frame_start``        1          in  pulse from the register loaded at edge k+2, when
                                       word 0 of a frame was taken at edge k
 ``scan_en``            1          in  scan shift enable
-``scan_in``            16         in  scan chains
+``scan_in``            24         in  scan chains
 ``rd_req``             4          out one-hot slice of a history read
 ``rd_addr``            8          out history read address
 ``seed_valid``         1          out one-cycle seed strobe
 ``seed_data``          64         out seed word, held until the next seed
 ``frame_skipped``      1          out one-cycle pulse for a withheld measurement
-``scan_out``           16         out scan chains
+``scan_out``           24         out scan chains
 ====================== ========== === ===================================================

@@ -19,7 +19,8 @@ from the slices, re-correlates it and forms the seed. It is placed once.
 
 What is seen at the ports and registers, with the exact seed fields, the
 register ring and the outcome of each collision, is specified in the
-*Hydroid-FSC interface*. This document holds the function and its
+*Hydroid-FSC interface*, and what the block needs from the chip around it in
+the *Hydroid-FSC integration notes*. This document holds the function and its
 implementation.
 
 
@@ -28,15 +29,16 @@ Levels and names
 
 ========== ========== ====================== ============ ============
 level      module     instances              own cells    ceiling
-                                             (estimate)   in the limits
+                                             (planned)    in the limits
 ========== ========== ====================== ============ ============
-top        fsc_top    one                    11,000       22,000
-slice      fsc_slice  u_slice0 to u_slice3   24,000 each  48,000
-peak       fsc_peak   u_peak                 18,000       36,000
+top        fsc_top    one                    13,700       22,000
+slice      fsc_slice  u_slice0 to u_slice3   22,000 each  48,000
+peak       fsc_peak   u_peak                 22,400       36,000
 ========== ========== ====================== ============ ============
 
-The total is about 125,000 cells and twelve SRAMs. All cell counts are
-estimates until the first synthesis.
+The total is about 124,000 cells and twelve SRAMs. The planned sizes are the
+counts of the first synthesis at 32 taps, rounded. The first estimates were
+11,000 cells for the top, 24,000 a slice and 18,000 for the peak partition.
 
 All sizes come from the common header ``rtl/fsc_defines.vh``, because a
 hardened block is instantiated without parameter overrides.
@@ -44,7 +46,7 @@ hardened block is instantiated without parameter overrides.
 ===================== ============================ =============================
 macro                 value                        meaning
 ===================== ============================ =============================
-``FSC_CORR_TAPS``     24                           N, correlator length (even,
+``FSC_CORR_TAPS``     32                           N, correlator length (even,
                                                    16 to 32)
 ``FSC_LOOK``          N - 2                        look-ahead signs per lane and
                                                    slice
@@ -55,20 +57,33 @@ macro                 value                        meaning
 ``FSC_SEED_LATENCY``  8                            cycles from frame start to
                                                    seed_valid
 ``FSC_SLICE_CHAINS``  16                           scan chains per slice
-``FSC_PEAK_CHAINS``   16                           scan chains of the peak
+``FSC_PEAK_CHAINS``   24                           scan chains of the peak
 ``FSC_TOP_CHAINS``    32                           top chains on clk
 ``FSC_RING_CHAINS``   1                            top chains on ring_clk
-``FSC_SCAN_W``        113                          top scan port width
+``FSC_SCAN_W``        121                          top scan port width
 ``FSC_NODE_ID``       4'h3                         register ring node id
 ===================== ============================ =============================
 
-CORR_TAPS is set at the first synthesis from the counted cells. We take the
-even value from 16 to 32 whose total lies nearest 125,000 cells. The chosen
-value and the counts per level are in the run record of the first synthesis,
-and until then CORR_TAPS = 24. A count of the operators of this design gives
-only about 12,400 cells a slice at 24 taps and 14,600 at 32, so pins and
-areas are planned for N = 32. If the count is still off at the chosen length,
-the planned size is corrected. Logic is never added to reach a size.
+Correlator length
+-----------------
+
+CORR_TAPS was set at the first synthesis from counted cells, as the even
+length from 16 to 32 whose total lies nearest 125,000 cells. We synthesized
+every level at 24, 28 and 32 taps at the slow corner, with the LVT, RVT and
+SLVT cells and all registers kept.
+
+====== ======== ======== ======== ===============================
+taps   slice    peak     top      total (4 slices, peak, top)
+====== ======== ======== ======== ===============================
+24     17,132   20,826   13,051   102,405
+28     19,244   21,785   13,365   112,126
+32     22,017   22,367   13,669   124,104
+====== ======== ======== ======== ===============================
+
+The total stays below 125,000 over the accepted range, so 32 taps lie nearest
+and CORR_TAPS = 32. The planned sizes in the table of levels were corrected to
+these counts, and no logic was added to reach a size. The runs are described
+in the run record *First synthesis and the correlator length*.
 
 RTL freeze is not yet declared.
 
@@ -130,6 +145,19 @@ the largest metric, ``cand_lag`` the smallest j that reaches it and
 belong to the next valid word. The last lag starts at local sample 14 and
 reads up to local sample 13+N, so each slice needs the signs of local samples
 16 to 13+N, which are N - 2 samples a lane.
+
+Pilot chips
+-----------
+
+The correlator works at even positions only. The pilot must therefore be sent
+with chips of at least two samples (two samples per symbol or more). With one
+chip a sample, a pilot at an odd position is one sample off both neighbouring
+lags, and its sign metric falls to about 200, below the noise maximum of about
+450 in a frame, so the pilot is lost. With chips of c samples the neighbouring
+lags keep about ((c - 1) / c)^2 of the metric, a quarter with two-sample chips
+and about 55% with four-sample chips, and the measurement at full precision
+then finds the odd position. THRESHOLD must lie below the metric kept at odd
+positions. The testbench's pilots use four-sample chips.
 
 Measurement
 -----------
@@ -215,7 +243,7 @@ slice   look-ahead samples         from S2 (index < 64)         from S1
 3       64 to 61+N                 none                         all
 ======= ========================== ============================ =============
 
-At N = 24 that is 22 signs a lane for each slice, and slice 2 takes 6 of them
+At N = 32 that is 30 signs a lane for each slice, and slice 2 takes 14 of them
 from S1. Slices 2 and 3 read S1 directly, which is why they sit in the bottom
 row beside it.
 
@@ -235,8 +263,9 @@ cycle register
 1     S1 at the south pins
 2     S2 beside the slice, owned samples and same-word look-ahead
 3     slice input register, history write address at the SRAM
-4, 5  sign products (XNOR) and popcounts, cr and ci
-6     powers per pilot and their sum (metric per lag)
+4     sign products (XNOR) and popcounts a, b, c and N - d
+5     squares cr^2 and ci^2 of each of the four correlations
+6     sum of the eight squares (metric per lag)
 7     lag maximum 8 to 2
 8     lag maximum 2 to 1, slice output register
 9     top register beside the slice
@@ -245,12 +274,17 @@ cycle register
 12    frame candidate register
 ===== ============================================================
 
+Cycle 4 counts the disagreements of the fourth product, which gives N - d, so
+``ci = c + (N - d) - N`` is formed with the same adder as ``cr = a + b - N``.
+The squares are registered apart in cycle 5 to keep the carry chain of the
+sum out of that stage.
+
 The frame candidate register is the twelfth stage, loaded 11 edges after the
-sampling edge, against the specification's bound of 13 cycles. A cycle without ``stream_valid`` advances
-nothing, so frame and history positions count valid words. The last word
-before a gap waits for the next valid word, because its look-ahead is in that
-word. This is the only added delay, and it comes from the data, not from
-contention.
+sampling edge, against the specification's bound of 13 cycles. A cycle without
+``stream_valid`` advances nothing, so frame and history positions count valid
+words. The last word before a gap waits for the next valid word, because its
+look-ahead is in that word. This is the only added delay, and it comes from
+the data, not from contention.
 
 The frame start travels a separate short path so that the seed leaves a fixed
 time after word 0 of a frame is sampled. Edge k is the one that samples
@@ -305,9 +339,11 @@ stage does the following:
   not happen in use. If they do, the read returns the SRAM's old data and the
   write is dropped into the bypass as above.
 
-``byp_valid`` is cleared while disabled and in reset. A slice drives zeros on
-``rd_data``, ``rd_lost_valid`` and ``rd_lost_addr`` when it was not read, so
-the top combines the four returns with an OR.
+``byp_valid`` is cleared while disabled and in reset. A read is still served
+while the slice is disabled, from the SRAM, because the bypass is empty then.
+A slice drives zeros on ``rd_data``, ``rd_lost_valid`` and ``rd_lost_addr``
+when it was not read and throughout a reset, so the top combines the four
+returns with an OR.
 
 ===== ====================================================
 cycle history read step
@@ -342,16 +378,17 @@ The tracking register TRK holds the candidate of the current frame:
 - Any later candidate replaces TRK only if its metric is strictly larger, so
   ties keep the earlier position. On replacement the age and the requested
   flag are cleared. Otherwise the age counts words, saturating at 63.
-- At the frame boundary TRK moves to the closing register CLS with its age and
-  flags, and the new word's candidate enters TRK. CLS keeps counting its age
-  on the new frame's words.
+- At the frame boundary TRK moves to the closing register CLS with its flags
+  and its age unchanged (the boundary word does not add to the age). The new
+  word's candidate enters TRK. CLS keeps counting its age on the new frame's
+  words.
 
 A register (TRK or CLS) whose age reaches HOLDOFF_WORDS, whose metric is at
 least THRESHOLD and which has not yet requested asks once for a measurement.
 CLS goes first when both wait. A waiting TRK request is cancelled when TRK is
-replaced. Only a disable or a reset aborts a measurement in progress. So a
-pilot in the last HOLDOFF_WORDS words of a frame is still measured, one frame
-later, from CLS.
+replaced, and it is not counted in SKIPPED. Only a disable or a reset aborts a
+measurement in progress. So a pilot in the last HOLDOFF_WORDS words of a frame
+is still measured, one frame later, from CLS.
 
 HOLDOFF_WORDS is at least 2 because the window can reach into the next word,
 whose candidate set must have arrived before the window is checked. It is at
@@ -387,13 +424,27 @@ fields into the result slot. Its registers sit behind a clock gate that is
 open only while a measurement runs.
 
 A measurement, from the request to the written slot, must take at most
-90 cycles. The closing frame's candidate is registered 11 cycles after word 0
-of the next frame is sampled, settles at most 63 words later and can wait for
-one measurement in progress, because CLS goes first. Its result must be in the
-slot when the frame start after that reaches the peak, which is
-FRAME_WORDS + 3 cycles after the same word 0 on a steady stream. With the
-smallest frame of 256 words this leaves 256 + 3 - 11 - 63 = 185 cycles for two
-measurements. Gaps in the stream only add cycles.
+90 cycles. As built it takes 58 + b + a cycles from the cycle in which the
+engine takes the request:
+
+- one cycle for the window check
+- b + 8 cycles to fetch the b blocks (3 or 4) and collect their returns
+- a cycles to align the window, one for each shift by four or by one sample
+  (0 to 5)
+- 22 cycles of re-correlation and 27 to interpolate, run the CORDIC and write
+  the slot
+
+At N = 32 that is 62 to 66 cycles, depending on the lag. A withheld window
+frees the engine after the check.
+
+The closing frame's candidate is registered 11 cycles after word 0 of the next
+frame is sampled, settles at most 63 words later and can wait for one
+measurement in progress, because CLS goes first. Its result must be in the
+slot when the frame start after that reaches the peak, which is FRAME_WORDS +
+3 cycles after the same word 0 on a steady stream. With the smallest frame of
+256 words this leaves 256 + 3 - 11 - 63 = 185 cycles for two measurements,
+which take at most 2 x 66 = 132 cycles at N = 32. Gaps in the stream only add
+cycles.
 
 Results and seed release
 ------------------------
@@ -489,11 +540,13 @@ The outcome of a reset of each domain alone is specified in the
 Floorplan and clocking
 ======================
 
-First cut
----------
+Outline and partitions
+----------------------
 
-The outline is about 1.4 times as wide as tall. The numbers below are the
-first cut, and the outline is fixed from measured areas at RTL freeze.
+The outline is about 1.4 times as wide as tall. The partition outlines were
+corrected from the synthesized areas at 32 taps, which moved only the peak
+partition (52 x 86 um at (261, 26) in the first cut). The die outline is fixed
+from measured areas at RTL freeze.
 
 ============================ ========== ============== ===========
 object                       size (um)  lower left     orientation
@@ -504,14 +557,15 @@ keep-out (placement, M1-M5)  25 x 25    113.9, 77.9
 ``u_slice3``                 108 x 100  141, 12        R0
 ``u_slice0``                 108 x 100  2, 124         R0
 ``u_slice1``                 108 x 100  122, 124       R0
-``u_peak``                   52 x 86    261, 26        R0
+``u_peak``                   60 x 100   253, 12        R0
 ============================ ========== ============== ===========
 
 - The south band (y 0 to 12 um) holds stage 1. The channel between the rows
   holds stage 2 for the upper slices, and stage 2 of the lower slices sits in
   the south band beside stage 1.
-- The peak partition faces ``u_slice3`` across a 12 um channel and is near
-  the east edge, where the seed pins are. The ring node, the configuration and
+- The peak partition faces ``u_slice3`` across a 4 um channel, faces no other
+  slice and is near the east edge, where the seed pins are. Its north edge
+  lines up with the lower row at y 112 um. The ring node, the configuration and
   the seed output registers sit above it in the east column (x 230 to 316 um),
   by the ring pins.
 - Every slice is placed R0, so its pins are the same in all four contexts.
@@ -525,8 +579,10 @@ keep-out (placement, M1-M5)  25 x 25    113.9, 77.9
   the channels.
 - Inside a slice the three SRAMs stand upright (84 um along y) along the west
   side, mirrored (MY) so that their pin edges face east. Each pin edge faces
-  either the logic or a channel wide enough for the 267 signal pins of one
-  SRAM (on M4 at 0.288 um over its full 84 um edge) and their hold buffers.
+  either the logic or a channel of 4.32 um that holds the hold buffers of the
+  267 signal pins of one SRAM (on M4 at 0.288 um over its full 84 um edge).
+  Only M5 crosses a macro, so the SRAM nets leave the channels through the
+  bands above and below the SRAMs.
 
 Sizes and margins
 -----------------
@@ -541,7 +597,7 @@ gap                                  width     limit
 ==================================== ========= =====================
 between the rows (y 112 to 124)      12 um     at most 12 um
 ``u_slice0`` to ``u_slice1``         12 um     at most 12 um
-``u_slice3`` to ``u_peak``           12 um     at most 12 um
+``u_slice3`` to ``u_peak``           4 um      at most 12 um
 keep-out to ``u_slice2`` (east)      3.9 um    at least 2 um
 keep-out to ``u_slice3`` (west)      2.1 um    at least 2 um
 keep-out to the upper row            21.1 um   at least 2 um
@@ -554,25 +610,37 @@ pin-free band of 64 to 93 um covers with 1.9 um and 2.1 um to spare.
 
 Utilization is standard-cell area over the core less macros and hard
 blockages. The core of each partition is its outline less a margin of
-1.08 um (four rows) on every side.
+1.08 um (four rows) on every side, cut down to whole rows (0.27 um) and sites
+(0.054 um). The cell area is that of the synthesized netlist at 32 taps.
 
-=========== ============== ============ =========== ======== ============ ===============
-partition   core           macros       placeable   target   cell area    area per cell
-=========== ============== ============ =========== ======== ============ ===============
-slice       105.84 x 97.84 4,213.4 um2  6,142.0 um2 52%      3,194 um2    0.133 um2
-            (10,355.4 um2) (3 SRAMs)                                      (24,000 cells)
-peak        49.84 x 83.84  none         4,178.6 um2 58%      2,424 um2    0.135 um2
-            (4,178.6 um2)                                                 (18,000 cells)
-=========== ============== ============ =========== ======== ============ ===============
+=========== =============== ============ =========== ======== ============== ===========
+partition   core            macros       placeable   target   cell area      utilization
+=========== =============== ============ =========== ======== ============== ===========
+slice       105.84 x 97.74  4,213.4 um2  6,131 um2   52%      3,066 um2      50.0%
+            (10,344.8 um2)  (3 SRAMs)                         (22,017 cells)
+peak        57.83 x 97.74   none         5,653 um2   58%      3,379 um2      59.8%
+            (5,652.7 um2)                                     (22,367 cells)
+=========== =============== ============ =========== ======== ============== ===========
 
-Each SRAM is 16.72 x 84 um. Both partitions thus offer about the same area per
-estimated cell. In the slice the first SRAM sits at (1.08, 8.1) and the next
-two follow with pin channels of 8.1 um, so the SRAM column ends near x = 1.08
-+ 3 x 16.72 + 2 x 8.1 = 67.4 um (rounded up to sites). The logic takes the
-39.4 um east of it and the bands of about 7 um below and above the SRAMs. The
-top keeps 71,416 - 43,200 - 4,472 - 625 = 23,119 um2 of the die outside the
-partitions and the keep-out for its own 11,000 cells and the buffers of its
-long wires.
+The floorplan check holds the utilization at the floorplan within 3 points of
+the target, and after placement, with the repair buffers, below the target
+plus 15 points.
+
+The peak partition takes 0.151 um2 a cell against 0.139 um2 in the slice,
+because a larger share of its cells are flip-flops (4,992 of 22,367, against
+3,053 of 22,017). Its valid map, window registers and re-correlator take most
+of the area. In the first-cut outline of 52 x 86 um it ran at 81% at the
+floorplan. At 58% it needs about 3,379 / 0.58 = 5,830 um2 of core. The outline
+of 60 x 100 um gives 5,653 um2 and 59.8%, within the 3 points of the check,
+and keeps the height of the lower row.
+
+Each SRAM is 16.72 x 84 um. In the slice the first SRAM sits at (1.08, 8.1)
+and the next two follow with pin channels of 4.32 um, rounded up to sites, at
+x = 22.14 and 43.20 um. The SRAM column thus ends at x = 59.92 um. The logic
+takes the 47.0 um east of it and the bands of about 7 um below and above the
+SRAMs. A wider channel would take area from the logic. The top keeps
+71,416 - 43,200 - 6,000 - 625 = 21,591 um2 of the die outside the partitions
+and the keep-out for its own 13,700 cells and the buffers of its long wires.
 
 The slice edges are checked at N = 32, the largest accepted length.
 
@@ -590,7 +658,24 @@ east (out)    384 read data, 8 lost address, lost valid,     434     M4         
 
 A pin spacing of 0.144 um (four M3 tracks or three M4 tracks) fits both edges,
 and 0.192 um would not (670 pins would need 128.6 um). On the east edge only y
-0 to 64 um and 93 to 100 um take pins. At N = 24 the south edge has 606 pins.
+0 to 64 um and 93 to 100 um take pins.
+
+The peak partition's edges are checked the same way. Its west edge takes the
+pins on M4 and its north edge on M5.
+
+============= ============================================== ======= ========== ===============
+peak edge     pins                                           count   layer      span at 0.144 um
+============= ============================================== ======= ========== ===============
+north         64 seed data, seed valid, frame_skipped,       230     M5         33.1 of 60 um
+              enable, 16 frame words, 6 hold-off,
+              13 threshold, 4N templates
+west          384 read return, 8 lost address, lost valid,   554     M4         79.8 of 100 um
+              4 x 13 metric, 4 x 3 lag, 4 x 8 address,
+              candidate valid, frame_start, 4 read request,
+              8 read address, 24 scan in, 24 scan out,
+              scan_en, clk, rst_n
+============= ============================================== ======= ========== ===============
+
 The die's south edge takes 1,539 pins (stream, valid, clk, rst_n) in 221.6 um
 of 316 um at the same pitch.
 
@@ -681,8 +766,10 @@ The budgets are revised once from flat timing with extracted parasitics
 across both levels, the partitions are hardened again, and each port group's
 budget before and after is recorded with the constraints.
 
-Early estimates put the slowest slice stage near 850 ps and the SRAM read
-path near 590 ps of the 941 ps period.
+After placement, with ideal clocks and before routing, all three levels meet
+941 ps at the slow corner once repair has run. Before repair the slice's worst
+paths end in the counts of cycle 4 and the squares of cycle 5. The figures are
+in the run record *Placement of the three levels at 32 taps*.
 
 
 Test
@@ -694,15 +781,18 @@ Each partition has its own chains and scan ports in its RTL, so its LEF and
 RTL agree. In the RTL the scan outputs are tied to 0 and the scan inputs are
 unread, and the chains are stitched by location after placement.
 
-============== ======= ============= ===============================
-level          chains  flops at most scan port bits
-============== ======= ============= ===============================
-slice (each)   16      4,096         ``scan_in[16k+15:16k]``
-peak           16      4,096         ``scan_in[79:64]``
-top, clk       32      8,192         ``scan_in[111:80]``
-top, ring_clk  1       256           ``scan_in[112]``
-total          113                   ``scan_in[112:0]``
-============== ======= ============= ===============================
+============== ======= ============= ============ ===============================
+level          chains  flops at most flops at     scan port bits
+                                     N = 32
+============== ======= ============= ============ ===============================
+slice (each)   16      4,096         3,053        ``scan_in[16k+15:16k]``
+peak           24      6,144         4,992        ``scan_in[87:64]``
+top, clk       32      8,192         6,744 (both  ``scan_in[119:88]``
+top, ring_clk  1       256           domains)     ``scan_in[120]``
+total          121                                ``scan_in[120:0]``
+============== ======= ============= ============ ===============================
+
+The peak partition needs at least 20 chains for its 4,992 flops and has 24.
 
 Clock gates sit on:
 

@@ -1,0 +1,146 @@
+=============================
+Hydroid-FSC integration notes
+=============================
+
+Hydroid-FSC is placed as one hard block of 316 x 226 um in ASAP7. It abuts
+the dispersion compensator on its south edge, which drives the stream, and
+sends its seed east to timing recovery, one block away. It is programmed over
+the register ring on its east edge. These notes list what the block needs
+from the chip around it. The ports, the seed word and the registers are
+specified in the *Hydroid-FSC interface*, and the function, floorplan and
+power grid in the *Hydroid-FSC specification*.
+
+
+Clocks and resets
+=================
+
+=============== ============= ======== =========================================
+port            period (func) edge     notes
+=============== ============= ======== =========================================
+``clk``         941 ps        south    stream, seed and all of the datapath
+``ring_clk``    4.0 ns        east     register ring node only
+``rst_n``       asynchronous  south    core reset, active low
+``ring_rst_n``  asynchronous  east     ring reset, active low
+``scan_en``     held at 0     west     1 in scan shift, both clocks at 100 MHz
+=============== ============= ======== =========================================
+
+- The two clocks are asynchronous to each other, and the block needs no
+  phase relation between them. Every crossing is inside the block.
+- Port budgets count from the mean clock arrival at the block's registers, so
+  the chip balances its ``clk`` and ``ring_clk`` trees to the insertion delay
+  that the block's timing view reports.
+- Each reset is synchronized inside the block by two flops of its own clock
+  and must be held low for at least 3 cycles of that clock. Either reset may
+  be applied alone. After a core reset the configuration is back at its reset
+  values and the correlator is disabled until it is programmed and enabled
+  again.
+
+
+Stream and seed timing
+======================
+
+The stream has no backpressure. A word is taken at a ``clk`` edge with
+``stream_valid`` high while the correlator is enabled, and frames count taken
+words from the enable. To make word 0 definite, ``stream_valid`` is held low
+from the header of the ring write that sets CTRL.enable until the status byte
+of its reply has been received.
+
+Timing recovery uses the seed strobe to find the frame origin. Let edge k be
+the ``clk`` edge that took word 0 of frame g. Then:
+
+- ``seed_valid`` is 1 for one cycle only and is sampled high at edge k+9
+  (the output register loads it at edge k+8)
+- the seed belongs to frame g-2, whose word 0 was taken 2 x FRAME_WORDS taken
+  words before the word taken at edge k
+- frame_pos and phase count from sample 0 of that word, in samples and
+  1/256 sample, reduced modulo the frame
+- ``seed_data`` holds until the next seed, a core reset clears it to 0, and a
+  disable leaves it as it was
+
+Frames 0 and 1 after an enable send no seed, and a frame without a settled
+candidate above THRESHOLD sends none.
+
+
+Register ring
+=============
+
+The node id is 4'h3 and must be unique on the ring. A packet is 17 bytes
+(header, address, four data bytes, six gap bytes, four reply data bytes and
+a status byte), with ``ring_in_strobe`` high through the packet and low for at
+least one ``ring_clk`` cycle between packets. The node forwards every byte one
+``ring_clk`` cycle later and replaces bytes 12 to 16 of its own packets with
+the reply. An access that the core has not acknowledged by byte 12 is
+answered 0x04. While ``ring_rst_n`` is low the node drives ``ring_out_data``
+and ``ring_out_strobe`` low and forwards nothing, so the nodes downstream see
+the packets in flight end early.
+
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. It
+takes its supply from a bump pattern on its M9 straps, 40 VDD and 40 VSS feed
+points of 4 x 4 um, placed as the *Hydroid-FSC specification* gives in section
+Power. The static IR drop of 3% per rail is counted from these feed points,
+2.0% for the top down to the partition pins and 1.0% for each partition from
+its pins. The chip's own grid must therefore deliver the full supply at the
+feed points.
+
+The SRAMs are counted at 6 mW each, 72 mW for the twelve. The power of the
+logic has not been estimated yet.
+
+
+Keep-out
+========
+
+A keep-out of 25 x 25 um from (113.9, 77.9) to (138.9, 102.9) in block
+coordinates holds the chip's thermal and process monitor. The block places no
+cells there and leaves M1 to M5 free, and its standard-cell rails stop at the
+keep-out edge. Above it, M6 and M7 carry the block's signals and M8 and M9
+its power mesh. The partitions keep at least 2.1 um from it.
+
+
+Pins
+====
+
+========= ================================================================ ==========
+edge      ports                                                            layers
+========= ================================================================ ==========
+south     ``stream_data[1535:0]``, ``stream_valid``, ``clk``, ``rst_n``    M5, M7
+east      ``seed_data[63:0]``, ``seed_valid``, ``ring_in_*``,              M4, M6
+          ``ring_out_*``, ``ring_clk``, ``ring_rst_n``
+west      ``scan_en``, ``scan_in[120:0]``, ``scan_out[120:0]``             M4, M6
+north     none
+========= ================================================================ ==========
+
+Pins keep a spacing of at least 0.144 um. The 1,539 south pins take 221.6 um
+of the 316 um edge.
+
+
+Hand-off views
+==============
+
+The views for the chip are to come from ``make``. The table gives their
+state.
+
+============ =============================================== =========================
+view         source                                          state
+============ =============================================== =========================
+GDS          routed databases of the three levels, merged    not yet built
+LEF          ``make views-LEVEL``                            partitions, from placement
+Liberty      ``make views-LEVEL``, slow, typical and fast    partitions, from placement
+netlist      routed netlist of each level                    placed netlists only
+SPEF         extraction of the routed levels                 not yet built
+SDC          ``constraints/fsc_top_func.sdc`` and            written
+             ``constraints/fsc_top_shift.sdc``
+============ =============================================== =========================
+
+
+Not yet done
+============
+
+The clock trees, routing, extraction, the GDS and sign-off are still open,
+and so are the flat timing and the revision of the partition budgets. The
+top's views for the chip have not been built. No route is planned yet for the
+monitor's wires out of the keep-out, because the block uses M1 to M7 all
+around it. The README keeps the state of the work.

@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is one run of the flow or of the checks, at the commit named. WNS
+and TNS are setup at the slow corner after the last stage reached, hold is
+with ideal clocks before the tree. Records of the runs that decided
+something are beside this table.
+
+==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ================================
+date        commit   run               stage reached   WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC    cell um2      record
+==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ================================
+2026-12-21  fde1938  synthesis N=24    synthesis       n/a        n/a       n/a        n/a       n/a    n/a           first_synthesis.rst
+2026-12-21  fde1938  synthesis N=28    synthesis       n/a        n/a       n/a        n/a       n/a    n/a           first_synthesis.rst
+2026-12-21  fde1938  slice N=32        placement       0          0         -10.0      n/a       n/a    3,490         placement_n32.rst
+2026-12-21  fde1938  peak 52 x 86      placement       0          0         -7.0       n/a       n/a    3,823         placement_n32.rst
+2026-12-21  9f5c237  peak 60 x 100     placement       0          0         -7.0       n/a       n/a    3,830         placement_n32.rst
+2026-12-21  9f5c237  top N=32          placement       0          0         -1.5       n/a       n/a    3,953         placement_n32.rst
+==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ================================
