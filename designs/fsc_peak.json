@@ -1,10 +1,7 @@
 {
   "top": "fsc_peak",
   "files": [
-    "rtl/fsc_sync.v",
-    "rtl/fsc_reset_sync.v",
     "rtl/fsc_clock_gate.v",
-    "rtl/fsc_hist_ram.v",
     "rtl/peak/fsc_cordic.v",
     "rtl/peak/fsc_divider.v",
     "rtl/peak/fsc_frame_tracker.v",
@@ -38,7 +35,6 @@
     "files": [
       "rtl/fsc_sync.v",
       "rtl/fsc_reset_sync.v",
-      "rtl/fsc_clock_gate.v",
       "rtl/fsc_hist_ram.v",
       "rtl/slice/fsc_lag_max.v",
       "rtl/slice/fsc_popcount.v",

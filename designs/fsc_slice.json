@@ -1,8 +1,6 @@
 {
   "top": "fsc_slice",
   "files": [
-    "rtl/fsc_sync.v",
-    "rtl/fsc_reset_sync.v",
     "rtl/fsc_clock_gate.v",
     "rtl/fsc_hist_ram.v",
     "rtl/slice/fsc_lag_max.v",
@@ -33,8 +31,6 @@
     "files": [
       "rtl/fsc_sync.v",
       "rtl/fsc_reset_sync.v",
-      "rtl/fsc_clock_gate.v",
-      "rtl/fsc_hist_ram.v",
       "rtl/peak/fsc_cordic.v",
       "rtl/peak/fsc_divider.v",
       "rtl/peak/fsc_frame_tracker.v",

@@ -14,6 +14,10 @@ sdc = ["constraints/fsc_peak_func.sdc"]
 name = "shift"
 sdc = ["constraints/fsc_peak_shift.sdc"]
 
+# The bench builds the whole top, whose slices hold the SRAMs.
+[[macro]]
+name = "fakeram_256x128"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
