@@ -35,16 +35,23 @@ class Pilot:
     skew: int = 0              # Y pilot delay, samples
     sent: str = "XY"           # transmitted pilots
     flips: int = 0             # taps sent with inverted sign
+    changes: tuple = ()        # (pilot, tap, part) sent inverted, part "I", "Q" or "IQ"
     expect: str = "seed"       # seed, weak, none, skip, measured or None (any)
     frame: tuple = None        # (segment, frame) that measures it, if not its own
+    metric: int = None         # exact sign metric of its candidate, if required
 
 
-def symbols(pilot, i_bits, q_bits):
+def symbols(pilot, name, i_bits, q_bits):
     values = [complex(-1 if (i_bits >> t) & 1 else 1, -1 if (q_bits >> t) & 1 else 1)
               for t in range(TAPS)]
     for k in range(pilot.flips):
         t = (k * TAPS) // pilot.flips
         values[t] = -values[t]
+    for changed, t, part in pilot.changes:
+        if changed == name:
+            real = -values[t].real if "I" in part else values[t].real
+            imag = -values[t].imag if "Q" in part else values[t].imag
+            values[t] = complex(real, imag)
     return values
 
 
@@ -54,7 +61,7 @@ def pilot_field(pilot, templates):
     for name, first, skew in (("X", 0, 0), ("Y", 2, pilot.skew)):
         if name not in pilot.sent:
             continue
-        chips = symbols(pilot, templates[first], templates[first + 1])
+        chips = symbols(pilot, name, templates[first], templates[first + 1])
         for i in range(TAPS + 1):
             value = 0j
             if i < TAPS:
@@ -95,6 +102,47 @@ def apply_pilots(stream, pilots, templates):
     for g, values in overrides:
         stream.override(g, values)
     return overrides
+
+
+# EXACT SIGN METRICS
+def sign_bits(values):
+    i_bits = sum(1 << t for t, v in enumerate(values) if v.real < 0)
+    q_bits = sum(1 << t for t, v in enumerate(values) if v.imag < 0)
+    return i_bits, q_bits
+
+
+def pilot_metric(templates, pilot):
+    """Sign metric at the lag of a strong, unskewed pilot on whole samples."""
+    received = (sign_bits(symbols(pilot, "X", templates[0], templates[1])),
+                sign_bits(symbols(pilot, "Y", templates[2], templates[3])))
+    pilots = ((templates[0], templates[1]), (templates[2], templates[3]))
+    metric = 0
+    for r_i, r_q in received:
+        for t_i, t_q in pilots:
+            cr = TAPS - (r_i ^ t_i).bit_count() - (r_q ^ t_q).bit_count()
+            ci = (r_i ^ t_q).bit_count() - (r_q ^ t_i).bit_count()
+            metric += cr * cr + ci * ci
+    return metric
+
+
+def find_changes(case, target, tries=4000):
+    """Tap inversions that give a strong pilot exactly the sign metric target."""
+    templates = case.config.templates
+    rng = case.rng
+    changes = []
+    error = abs(pilot_metric(templates, Pilot(0)) - target)
+    for _ in range(tries):
+        if error == 0:
+            return tuple(changes)
+        trial = list(changes)
+        if trial and rng.random() < 0.3:
+            trial.pop(rng.randrange(len(trial)))
+        else:
+            trial.append((rng.choice("XY"), rng.randrange(TAPS), rng.choice(("I", "Q", "IQ"))))
+        trial_error = abs(pilot_metric(templates, Pilot(0, changes=tuple(trial))) - target)
+        if trial_error <= error:
+            changes, error = trial, trial_error
+    return None
 
 
 # CASE CONSTRUCTION
@@ -227,10 +275,12 @@ def check_pilots(case, result):
         seeds[segment, frame] = seed
     withheld = {(r.segment, r.candidate.frame) for r in result.requests if not r.valid}
     measured = {}
+    metrics = {}
     for request in result.requests:
         if request.valid:
             key = (request.segment, request.candidate.frame)
             measured.setdefault(key, []).append(request.measurement.frame_pos)
+            metrics.setdefault(key, []).append(request.candidate.metric)
     period = model.SAMPLES * case.config.frame_words
 
     def near(found, offset):
@@ -261,6 +311,8 @@ def check_pilots(case, result):
         elif pilot.expect == "measured":
             if not any(near(found, offset) for found in measured.get(key, [])):
                 problems.append(f"{label}: not measured")
+        if pilot.metric is not None and pilot.metric not in metrics.get(key, []):
+            problems.append(f"{label}: metric {metrics.get(key)}, placed for {pilot.metric}")
     for key in seeds:
         if key not in wanted:
             problems.append(f"seed of segment {key[0]}, frame {key[1]} from no pilot")
@@ -329,12 +381,45 @@ def workload():
     return case, 15 * 256 + 16
 
 
+def tie_pairs(case, first_frame, changes, step, shift):
+    """Two identical strong pilots a frame, so the earlier one must win.
+
+    The earlier pilot of frame first_frame + i sits at lag position 2i and the
+    later one at 2((step * i + shift) mod 32), so each visits every lag of
+    every slice once. Their words move from frame to frame to spread the
+    history addresses.
+    """
+    metric = pilot_metric(case.config.templates, Pilot(0, changes=changes))
+    lags = model.SAMPLES // 2
+    spread = case.config.frame_words - 12
+    for index in range(lags):
+        frame = first_frame + index
+        word = 2 + (spread * index) // lags + (step * index) % 7
+        later = 2 * ((step * index + shift) % lags)
+        case.add(Pilot(case.sample(frame, word, 2 * index), changes=changes, metric=metric))
+        case.add(Pilot(case.sample(frame, word + 6, later), changes=changes, expect=None))
+    return first_frame + lags
+
+
+def complement_changes(case):
+    """Tap inversions whose metric has bits 2 to 11 of the clean metric inverted, or most of them."""
+    clean = pilot_metric(case.config.templates, Pilot(0))
+    targets = sorted(range(case.config.threshold + 200, 4 * TAPS * TAPS, 4),
+                     key=lambda value: -((value ^ clean) & 0xFFC).bit_count())
+    for target in targets[:40]:
+        changes = find_changes(case, target)
+        if changes is not None:
+            return changes
+    raise ValueError("no complementary metric found")
+
+
 def boundaries():
     case = Case("boundaries", 202)
-    positions = sorted({0, 1, 14, 15, 16, 17, 30, 31} | set(range(32, 64)))
-    for frame, sample in enumerate(positions):
-        case.normal(case.sample(frame, 128, sample), delay=0.0)
-    return case, (len(positions) + 2) * 256 + 16
+    frame = tie_pairs(case, 0, (), 5, 1)
+    for sample in (1, 3, 15, 17, 29, 31, 33, 35, 47, 49, 61, 63):
+        case.normal(case.sample(frame, 128, sample), delay=0.0, rotation=0)
+        frame += 1
+    return case, (frame + 2) * 256 + 16
 
 
 def gaps():
@@ -346,6 +431,10 @@ def gaps():
             word += 1
         case.normal(case.sample(frame, word, sample))
         frame += 1
+
+    # Tie pairs whose real parts of XX and YY are one or two below N
+    changes = (("X", TAPS // 4, "I"), ("X", 3 * TAPS // 4, "I"), ("Y", TAPS // 2, "Q"))
+    frame = tie_pairs(case, frame, changes, 9, 5)
     return case, (frame + 2) * 256 + 16
 
 
@@ -395,7 +484,8 @@ def frame300():
         else:
             word = (255 - 300 * frame) % 256
         case.normal(case.sample(frame, word, 50))
-    return case, 12 * 300 + 16
+    frame = tie_pairs(case, 10, complement_changes(case), 13, 3)
+    return case, (frame + 2) * 300 + 16
 
 
 def after_reset():
@@ -414,7 +504,7 @@ def after_reset():
 
 
 def skew():
-    case = Case("skew", 909)
+    case = Case("skew", 909, noise_bits=1)
     plan = [(0, 0.0), (2, 0.0), (4, 0.0), (-2, 0.0), (0, 0.003),
             (0, -0.003), (2, 0.001), (4, 0.0), (0, 0.006), (-4, 0.0)]
     for frame, (samples, freq) in enumerate(plan):
@@ -422,7 +512,30 @@ def skew():
         # keep that pilot clean to stay above THRESHOLD.
         clean = dict(rotation=0, phase=0, amplitude=18, delay=0.0) if abs(samples) == 4 else {}
         case.normal(case.sample(frame, 120, 24), skew=samples, freq=freq, **clean)
-    return case, (len(plan) + 2) * 256 + 16
+    frame = len(plan)
+
+    # Y four samples after X at lag 0 and before X at lag 7 of every slice. A
+    # candidate lag one step off moves one pilot onto the window edge.
+    for first in range(0, model.SAMPLES, 16):
+        for sample, samples in ((first, 4), (first + 14, -4)):
+            case.add(Pilot(case.sample(frame, 60 + first, sample), amplitude=18, skew=samples))
+            frame += 1
+
+    # Weak and strong pilots at fractional delays, for the range of the divider
+    for amplitude in (2, 2.5, 3, 4, 6, 9, 13, 20, 26, 30):
+        delay = case.rng.random()
+        sample = 6 * (frame % 10) + 2 - round(delay)
+        case.normal(case.sample(frame, 40 + 9 * (frame % 16), sample), amplitude=amplitude, delay=delay,
+                    freq=case.rng.uniform(-0.006, 0.006))
+        frame += 1
+
+    # Pilots of amplitude 1 keep their signs over noise of one bit and give
+    # the smallest divisors. Every second one is sent on X alone.
+    for index in range(12):
+        case.add(Pilot(case.sample(frame, 30 + 17 * index, 4 + 6 * (index % 10)), amplitude=1,
+                       sent="XY" if index % 2 else "X"))
+        frame += 1
+    return case, (frame + 2) * 256 + 16
 
 
 def ring():
@@ -433,14 +546,20 @@ def ring():
 
 
 def false_peak():
-    # The header settles HOLDOFF words after it arrives and its history read
-    # drops the words written about 12 to 16 words later, where the pilot sits.
+    # The header settles HOLDOFF words after it arrives, and its history read
+    # drops the words written about 14 words later into the bypass registers.
+    # The pilot sits at the same sample, so its window uses the same slices,
+    # and its word distance from the header grows by one a frame. At sample
+    # 30 the distances 75 to 77 make the pilot's window read slices 1, 2, then
+    # 3 and 0 from a bypass register, and at sample 2 the distances 76 to 78
+    # make it read slices 3 and 0, 1, then 2.
     case = Case("false_peak", 1111, holdoff=61)
-    for frame in range(8):
-        case.add(Pilot(case.sample(frame, 20, 10), amplitude=16, sent="X",
+    for frame in range(12):
+        sample, distance = (30, 73 + frame) if frame < 6 else (2, 68 + frame)
+        case.add(Pilot(case.sample(frame, 20, sample), amplitude=16, sent="X",
                        expect="measured"))
-        case.normal(case.sample(frame, 95, 30), delay=0.0, rotation=0, phase=0)
-    return case, 10 * 256 + 16
+        case.normal(case.sample(frame, 20 + distance, sample), delay=0.0, rotation=0, phase=0)
+    return case, 14 * 256 + 16
 
 
 def mixed():
@@ -454,7 +573,19 @@ def mixed():
     case.normal(case.sample(5, 160, 8), delay=0.0, rotation=0, phase=0)
     case.normal(case.sample(6, 80, 18))
     case.normal(case.sample(8, 80, 18))
-    return case, 10 * 256 + 16
+
+    # Candidates exactly at 2 * THRESHOLD (not weak) and at THRESHOLD (measured, weak)
+    for threshold in range(THRESHOLD, THRESHOLD + 200, 4):
+        strong = find_changes(case, 2 * threshold)
+        weak = find_changes(case, threshold)
+        if strong is not None and weak is not None:
+            break
+    else:
+        raise ValueError("no tap inversions reach THRESHOLD and twice it")
+    case.config.threshold = threshold
+    case.add(Pilot(case.sample(9, 80, 34), changes=strong, metric=2 * threshold))
+    case.add(Pilot(case.sample(10, 80, 52), changes=weak, metric=threshold, expect="weak"))
+    return case, 12 * 256 + 16
 
 
 GENERATORS = [workload, boundaries, gaps, frame_edge, disable, resets, frame300, after_reset,

@@ -733,6 +733,46 @@ module fsc_tb;
         end
     endtask
 
+    // Writes to every address one bit away from SKIPPED or SEEDS must leave both
+    // counts alone, and each clear must reach its own counter only.
+    task automatic check_counter_decode(input [31:0] skipped, input [31:0] seeds);
+        integer    index;
+        reg [31:0] skipped_now;
+        reg [31:0] seeds_now;
+        begin
+            for (index = 0; index < 8; index = index + 1) begin
+                check_write(REG_SKIPPED ^ (8'h01 << index), 32'hFFFF_FFFE);
+                check_write(REG_SEEDS ^ (8'h01 << index), 32'hFFFF_FFFE);
+            end
+            check_read(REG_CTRL);
+            check_read(REG_STATUS);
+            read_counter(REG_SKIPPED, skipped_now);
+            read_counter(REG_SEEDS, seeds_now);
+            if (skipped_now !== skipped || seeds_now !== seeds) begin
+                fail($sformatf("SKIPPED %0d and SEEDS %0d after writes to other addresses, expected %0d and %0d",
+                               skipped_now, seeds_now, skipped, seeds));
+            end
+
+            check_write(REG_SEEDS, 32'h0);
+            read_counter(REG_SKIPPED, skipped_now);
+            read_counter(REG_SEEDS, seeds_now);
+            if (skipped_now !== skipped || seeds_now !== 32'h0) begin
+                fail($sformatf("SKIPPED %0d and SEEDS %0d after a write to SEEDS, expected %0d and 0",
+                               skipped_now, seeds_now, skipped));
+            end
+
+            check_write(REG_SKIPPED, 32'h0);
+            read_counter(REG_SKIPPED, skipped_now);
+            read_counter(REG_SEEDS, seeds_now);
+            if (skipped_now !== 32'h0 || seeds_now !== 32'h0) begin
+                fail($sformatf("SKIPPED %0d and SEEDS %0d after a write to SKIPPED, expected 0 and 0",
+                               skipped_now, seeds_now));
+            end
+            check_write(REG_STATUS, 32'h2);
+            check_read(REG_STATUS);
+        end
+    endtask
+
     // CONFIGURATION
     task automatic program_configuration(input bit after_reset);
         integer index;
@@ -1126,16 +1166,18 @@ module fsc_tb;
     task automatic ring_core_reset_overlap;
         integer    trial;
         integer    core_reset_replies;
+        integer    done_replies;
         reg [7:0]  status;
         reg [31:0] data;
         reg [7:0]  read_status;
         reg [31:0] read_data;
         begin
             core_reset_replies = 0;
-            for (trial = 0; trial < 18; trial = trial + 1) begin
+            done_replies = 0;
+            for (trial = 0; trial < 48; trial = trial + 1) begin
                 build_access({NODE_ID, OP_WRITE}, REG_THRESHOLD, 32'h0000_0ABC, 17);
-                core_pulse_byte = 2 + trial / 2;
-                core_pulse_delay = (trial % 2) * 1.9 + 0.3;
+                core_pulse_byte = 2 + trial / 4;
+                core_pulse_delay = (trial % 4) * 0.95 + 0.3;
                 core_pulse_cycles = 4;
                 ring_send(1);
                 status = reply[16];
@@ -1154,8 +1196,9 @@ module fsc_tb;
                         fail($sformatf("write answered 01 (data %h) but THRESHOLD reads %h after the reset", data, read_data));
                     end
                 end else if (status === ST_DONE) begin
-                    // A reset between the acknowledge and the reply may clear the returned value.
-                    if ((data !== 32'h0ABC && data !== 32'h0) || (read_data !== 32'd512 && read_data !== 32'h0ABC)) begin
+                    // The reply holds the value after the write even when the reset has already cleared it.
+                    done_replies = done_replies + 1;
+                    if (data !== 32'h0ABC || (read_data !== 32'd512 && read_data !== 32'h0ABC)) begin
                         fail($sformatf("write answered 00 with data %h, THRESHOLD reads %h", data, read_data));
                     end
                 end else begin
@@ -1163,8 +1206,9 @@ module fsc_tb;
                 end
                 check_read(REG_CTRL);
             end
-            if (core_reset_replies == 0) begin
-                fail("no write overlapped by a core reset was answered 01");
+            if (core_reset_replies == 0 || done_replies == 0) begin
+                fail($sformatf("writes overlapped by a core reset: %0d answered 01 and %0d answered 00, expected some of each",
+                               core_reset_replies, done_replies));
             end
 
             // a long core reset answers every access with 01
@@ -1300,6 +1344,7 @@ module fsc_tb;
             fail($sformatf("SEEDS reads %0d, %0d seeds seen since the last core reset", seeds, seeds_since_reset));
         end
         check_read(REG_STATUS);
+        check_counter_decode(skipped, seeds);
         if (seed_next < seed_count) begin
             fail($sformatf("only %0d of %0d seeds seen", seed_next, seed_count));
         end
