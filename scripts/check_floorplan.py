@@ -53,6 +53,7 @@ TARGETS = {
     },
 }
 CHAIN_LIMIT = 256
+SLVT_LIMIT = 32.0
 
 # The synthesized netlist is held to the planned utilization within this many
 # points, and the placed one, with its repair buffers, below a routable ceiling.
@@ -302,6 +303,16 @@ def check(level, def_path, floorplan_path, lefs, settings_dir, header, fails):
     for pin in design["pins"]:
         if pin["layer"] and int(pin["layer"][1:]) > int(target["signal_layers"].split("-M")[-1]):
             fail("routing_layers", f"pin {pin['name']} on {pin['layer']}")
+
+    # THRESHOLD VOLTAGE
+    # Share of super-low-threshold cells among the standard cells, taps aside.
+    flavored = [c["master"] for c in design["components"] if re.search(r"_ASAP7_75t_(L|R|SL)$", c["master"])
+                and not c["master"].startswith("TAPCELL")]
+    slvt = sum(1 for master in flavored if master.endswith("_SL"))
+    share = 100.0 * slvt / max(1, len(flavored))
+    print(f"{level}: SLVT share {share:.1f}% of {len(flavored)} cells")
+    if share > SLVT_LIMIT:
+        fail("slvt", f"{share:.1f}% of cells are SLVT, at most {SLVT_LIMIT}%")
 
     # SCAN
     flops = [c for c in design["components"] if re.match(r"(SDF|DFF)", c["master"])]

@@ -21,4 +21,9 @@ text, count = re.subn(r"(fakeram_256x128 \+ FIXED \( -?\d+ -?\d+ \) )FN", r"\1N"
 if count != 1:
     sys.exit("no mirrored SRAM in " + source)
 
+# Enough cells move to the super-low threshold to pass the limit.
+components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+turned = re.sub(r"(- \S+ \w+_ASAP7_75t_)(?:L|R)( )", r"\1SL\2", components[1])
+text = text[:components.start(1)] + turned + text[components.end(1):]
+
 open(target, "w").write(text)
