@@ -11,7 +11,7 @@ SYNTH_EFFORT ?= medium
 # $(1) is the log file. Stage settings come in through the environment.
 run_synthesis = $(SYNTHESIS_TOOL) tools/synth.tcl > $(1) 2>&1
 # $(1) is the stage script, $(2) the log file.
-run_layout = $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1
+run_layout = LAYOUT_OPTIONS=$(abspath tools/layout_options.tcl) $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1
 
 # VERSIONS
 tool-versions:
@@ -26,15 +26,17 @@ tool-versions:
 # $(1) top module, $(2) work folder, $(3) netlist, $(4) RTL files, $(5) black
 # boxes, $(6) clocks. The checker refuses inputs in its own folder and paths
 # through a symbolic link, so the inputs go one folder below a real path.
-# Scan stays off, as in the RTL. With two clocks the pulse rule is off, so
+# Scan stays off, as in the RTL. The stitched chains drive scan_out, which
+# the RTL ties low, so the port leaves the reference and becomes a plain
+# wire in the copy of the netlist. With two clocks the pulse rule is off, so
 # the crossings are left to the crossing check.
 equivalence_libs = $(shell echo 'source flow/settings/common.tcl; puts [concat $$slow_libs [list $$sram_lib]]' | tclsh)
 
 define run_equivalence
 	rm -rf $(2)
 	mkdir -p $(2)/in
-	cp $(3) $(2)/in/net.v
-	$(SYNTHESIS_TOOL) ref --top $(1) $(foreach lib,$(equivalence_libs),--lib $(lib)) -I rtl \
+	sed -e '/^ *scan_out,$$/d' -e 's/^\( *\)output \(\[[0-9]*:0\] \)scan_out;/\1wire \2scan_out;/' $(3) > $(2)/in/net.v
+	$(SYNTHESIS_TOOL) ref --top $(1) $(foreach lib,$(equivalence_libs),--lib $(lib)) -I rtl --remove-port scan_out \
 	    $(foreach box,$(5),--blackbox $(box)) --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(4) > $(2)/ref.log 2>&1
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -60,3 +62,7 @@ comma := ,
 # $(1) is the bench's plusargs, $(2) the log file. The simulator runs the
 # bench in four states, so an unknown control output after reset fails it.
 run_four_state = $(SIMULATOR) sim -f tb/bench.f --top fsc_tb --seed 1 $(1) +period_ns=0.941 > $(2) 2>&1
+
+# SCAN SHIFT
+# $(1) is the folder that scripts/scan_shift.py prepared, $(2) the log file.
+run_scan_shift = $(SIMULATOR) sim -f $(1)/files.f --top scan_shift_tb --threads 4 > $(2) 2>&1
