@@ -1,6 +1,6 @@
 BUILD := build
 LEVELS := slice peak top
-STAGES := synth floorplan scan pdn place views
+STAGES := synth floorplan scan pdn place views cts route final
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -18,8 +18,9 @@ CLOCKS_slice := clk
 CLOCKS_peak := clk
 CLOCKS_top := clk ring_clk
 VIEWS_top := $(foreach block,slice peak,$(BUILD)/views/fsc_$(block).lef $(BUILD)/views/fsc_$(block)_slow.lib)
+GDS_top := $(foreach block,slice peak,$(BUILD)/fsc_$(block)/final.gds)
 
-FLOW_COMMON = flow/open.tcl flow/settings/common.tcl flow/settings/$*.tcl
+FLOW_COMMON = flow/open.tcl flow/settings/common.tcl flow/settings/$*.tcl tools/layout_options.tcl
 CONSTRAINTS = constraints/fsc_$*_func.sdc constraints/fsc_$*_shift.sdc
 
 # CONTENT STAMPS
@@ -71,10 +72,31 @@ $(BUILD)/fsc_%/pdn.odb: $(BUILD)/fsc_%/pdn.md5
 	$(layout_env) $(call run_layout,flow/pdn.tcl,$(@D)/pdn.log)
 
 $(BUILD)/fsc_%/place.md5: $(BUILD)/fsc_%/pdn.odb FORCE
-	$(call stamp,$(@D)/pdn.def flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call stamp,$(@D)/pdn.def flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(BUILD)/fsc_%/place.odb: $(BUILD)/fsc_%/place.md5
 	$(layout_env) $(call run_layout,flow/place.tcl,$(@D)/place.log)
+
+# Clock tree, routing and fill follow placement. Routing stops before
+# detailed routing on overflow or on timing far from met.
+$(BUILD)/fsc_%/cts.md5: $(BUILD)/fsc_%/place.odb FORCE
+	$(call stamp,$(@D)/place.def flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(BUILD)/fsc_%/cts.odb: $(BUILD)/fsc_%/cts.md5
+	$(layout_env) $(call run_layout,flow/cts.tcl,$(@D)/cts.log)
+
+$(BUILD)/fsc_%/route.md5: $(BUILD)/fsc_%/cts.odb FORCE
+	$(call stamp,$(@D)/cts.def flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(BUILD)/fsc_%/route.odb: $(BUILD)/fsc_%/route.md5
+	$(layout_env) $(call run_layout,flow/route.tcl,$(@D)/route.log)
+
+# The top's GDS takes in the partitions' own.
+$(BUILD)/fsc_%/final.md5: $(BUILD)/fsc_%/route.odb $$(GDS_$$*) FORCE
+	$(call stamp,$(@D)/route.def flow/finish.tcl flow/merge_gds.py $(FLOW_COMMON) $(GDS_$*))
+
+$(BUILD)/fsc_%/final.odb $(BUILD)/fsc_%/final.gds &: $(BUILD)/fsc_%/final.md5
+	$(layout_env) $(call run_layout,flow/finish.tcl,$(@D)/final.log)
 
 $(BUILD)/fsc_%/modes.md5: $(BUILD)/fsc_%/place.odb FORCE
 	$(call stamp,$(@D)/place.def flow/check_modes.tcl $(FLOW_COMMON) $(CONSTRAINTS))
@@ -92,24 +114,44 @@ $(BUILD)/fsc_%/equivalence.log: $(BUILD)/fsc_%/equivalence.md5
 	$(call run_equivalence,fsc_$*,$(realpath $(@D))/equivalence,$(@D)/place.v,$(abspath $(RTL_$*)),$(BOXES_$*),$(CLOCKS_$*))
 	cp $(@D)/equivalence/equivalence.log $@
 
+# A pattern shifts through every chain of the placed netlist with scan_en
+# held high. The top runs with its partitions' netlists.
+scan_blocks = $(patsubst fsc_%,%,$(BOXES_$(1)))
+scan_libs = $(shell echo 'source flow/settings/common.tcl; puts $$slow_libs' | tclsh)
+scan_prepare = python3 scripts/scan_shift.py fsc_$(1) $(2) \
+	$(foreach level,$(1) $(call scan_blocks,$(1)),--netlist $(BUILD)/fsc_$(level)/place.v) \
+	$(foreach lib,$(call scan_libs),--lib $(lib)) $(foreach clock,$(CLOCKS_$(1)),--clock $(clock))
+
+$(BUILD)/fsc_%/scan_shift.md5: $(BUILD)/fsc_%/place.odb $$(foreach block,$$(call scan_blocks,$$*),$(BUILD)/fsc_$$(block)/place.odb) FORCE
+	$(call stamp,$(foreach level,$* $(call scan_blocks,$*),$(BUILD)/fsc_$(level)/place.v) scripts/scan_shift.py tools/tools.mk)
+
+$(BUILD)/fsc_%/scan_shift.log: $(BUILD)/fsc_%/scan_shift.md5
+	$(call scan_prepare,$*,$(@D)/scan_shift) > $(@D)/scan_shift.chains
+	$(call run_scan_shift,$(@D)/scan_shift,$(@D)/scan_shift/shift.log)
+	tail -1 $(@D)/scan_shift/shift.log | grep -qx "SCAN PASS"
+	cat $(@D)/scan_shift.chains $(@D)/scan_shift/shift.log > $@
+
 # Block views for the top, one session a corner. They come from the placed
-# block unless VIEWS_FROM names a later stage (final, once it is routed).
+# block unless VIEWS_FROM, or VIEWS_FROM_slice or VIEWS_FROM_peak for one
+# block, names a later stage (cts, or final once the block is routed).
 VIEWS_FROM ?= place
+VIEWS_FROM_slice ?= $(VIEWS_FROM)
+VIEWS_FROM_peak ?= $(VIEWS_FROM)
 CORNERS := slow typical fast
 
-$(BUILD)/fsc_%/views.md5: $(BUILD)/fsc_%/$(VIEWS_FROM).odb FORCE
-	$(call stamp,$(@D)/$(VIEWS_FROM).def flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS),$(VIEWS_FROM))
+$(BUILD)/fsc_%/views.md5: $(BUILD)/fsc_%/$$(VIEWS_FROM_$$*).odb FORCE
+	$(call stamp,$(@D)/$(VIEWS_FROM_$*).def flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS),$(VIEWS_FROM_$*))
 
 $(BUILD)/views/fsc_%.lef $(foreach corner,$(CORNERS),$(BUILD)/views/fsc_%_$(corner).lib) &: $(BUILD)/fsc_%/views.md5
 	@mkdir -p $(@D)
 	for corner in $(CORNERS); do \
 	    LEVEL=$* BUILD_DIR=$(abspath $(BUILD)/fsc_$*) VIEWS_DIR=$(abspath $(@D)) \
-	    VIEW_STAGE=$(VIEWS_FROM) VIEW_CORNER=$$corner \
+	    VIEW_STAGE=$(VIEWS_FROM_$*) VIEW_CORNER=$$corner \
 	    $(call run_layout,flow/views.tcl,$(BUILD)/fsc_$*/views_$$corner.log) || exit 1; \
 	done
 
 # TARGETS
-stage_file = $(if $(filter synth,$(1)),fsc_$(2)/synth.v,$(if $(filter views,$(1)),views/fsc_$(2).lef,fsc_$(2)/$(1).odb))
+stage_file = $(if $(filter synth,$(1)),fsc_$(2)/synth.v,$(if $(filter views,$(1)),views/fsc_$(2).lef,$(if $(filter final,$(1)),fsc_$(2)/final.gds,fsc_$(2)/$(1).odb)))
 
 $(foreach stage,$(STAGES),$(foreach level,$(LEVELS),\
   $(eval $(stage)-$(level): $(BUILD)/$(call stage_file,$(stage),$(level)))\
@@ -118,11 +160,12 @@ $(foreach stage,$(STAGES),$(foreach level,$(LEVELS),\
 $(foreach level,$(LEVELS),\
   $(eval modes-$(level): $(BUILD)/fsc_$(level)/modes.rpt)\
   $(eval equivalence-$(level): $(BUILD)/fsc_$(level)/equivalence.log)\
-  $(eval .PHONY: modes-$(level) equivalence-$(level)))
+  $(eval scan-shift-$(level): $(BUILD)/fsc_$(level)/scan_shift.log)\
+  $(eval .PHONY: modes-$(level) equivalence-$(level) scan-shift-$(level)))
 
-# The slice from RTL through placement, with every constraint mode checked
-# and the placed netlist proved against the RTL.
-flow-ci: place-slice modes-slice equivalence-slice
+# The slice from RTL through placement, with every constraint mode checked,
+# the placed netlist proved against the RTL and its scan chains shifted.
+flow-ci: place-slice modes-slice equivalence-slice scan-shift-slice
 
 clean-%:
 	rm -rf $(BUILD)/fsc_$*
@@ -146,20 +189,72 @@ check-floorplan: place-slice place-peak place-top
 	$(FLOORPLAN_CHECK) peak $(BUILD)/fsc_peak/place.def --floorplan $(BUILD)/fsc_peak/floorplan.def
 	$(FLOORPLAN_CHECK) top $(BUILD)/fsc_top/place.def $(BLOCK_LEFS)
 
-# The floorplan check must fail on a slice with a pin in the east band and a
-# turned SRAM.
+# Latency from the stream port to the frame candidate and of the history
+# read, against the bounds of 13 and 8 cycles; with the bounds lowered by
+# one below the design's figures the bench must fail.
+LATENCY_BUILD := $(BUILD)/latency
+
+latency:
+	@mkdir -p $(LATENCY_BUILD)
+	verilator --binary --timing -Wno-fatal -Irtl --top-module latency_tb --Mdir $(abspath $(LATENCY_BUILD)) \
+	    -o latency_tb $(sort $(wildcard rtl/*.v rtl/*/*.v)) tb/models/*.v tests/latency_tb.sv > $(LATENCY_BUILD)/build.log 2>&1
+	$(LATENCY_BUILD)/latency_tb | tee $(LATENCY_BUILD)/run.log
+	! $(LATENCY_BUILD)/latency_tb +max_candidate=11 +max_history=6 > $(LATENCY_BUILD)/fault.log 2>&1
+	@echo "latency bench fails on bounds below the design's, as it must"
+
+# Flat timing across the hierarchy: every level's netlist linked under the
+# top, each with its own parasitics, at the slow and fast corners in both
+# modes. FLAT_STAGE picks the netlists (final after routing, place before).
+FLAT_STAGE ?= final
+FLAT_DIR := $(BUILD)/flat
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	for corner in slow fast; do for mode in func shift; do \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_STAGE=$(FLAT_STAGE) FLAT_BUILD=$(BUILD) \
+	    FLAT_REPORT=$(FLAT_DIR)/$(FLAT_STAGE)_$${corner}_$$mode.rpt \
+	    sta -exit flow/flat_timing.tcl > $(FLAT_DIR)/$(FLAT_STAGE)_$${corner}_$$mode.log 2>&1 || exit 1; \
+	done; done
+	cat $(FLAT_DIR)/$(FLAT_STAGE)_*.rpt
+
+# No control output may be unknown once both resets have acted; the bench
+# checks it, and these runs give it four states.
+FOUR_STATE_RUNS := resets disable ring
+
+four-state:
+	@mkdir -p $(CI)/four_state
+	for run in $(FOUR_STATE_RUNS); do \
+	    $(call run_four_state,+test=$$run,$(CI)/four_state/$$run.log) || exit 1; \
+	    tail -1 $(CI)/four_state/$$run.log | grep -qx "BENCH PASS" || exit 1; \
+	done
+	@echo "four-state runs passed: $(FOUR_STATE_RUNS)"
+
+# The floorplan check must fail on a slice with a pin in the east band, a
+# turned SRAM and too many SLVT cells.
 check-floorplan-fault: place-slice
 	@mkdir -p $(CI)/fault
 	python3 scripts/plant_floorplan_fault.py $(BUILD)/fsc_slice/place.def $(CI)/fault/place.def
 	! $(FLOORPLAN_CHECK) slice $(CI)/fault/place.def > $(CI)/fault/check.log
 	grep -q "FAIL slice: pin_band: cand_metric\[0\]" $(CI)/fault/check.log
 	grep -q "FAIL slice: macro_orientation" $(CI)/fault/check.log
+	grep -q "FAIL slice: slvt" $(CI)/fault/check.log
 	@echo "floorplan check fails on the planted faults, as it must"
 
-# Function checks on the RTL, with mutants at the top, whose draw covers
+# The scan shift must fail on a slice whose chain 5 is cut in the middle,
+# and on no other chain.
+scan-shift-fault: place-slice
+	@mkdir -p $(CI)/scan_fault
+	$(call scan_prepare,slice,$(CI)/scan_fault) --cut 5 > $(CI)/scan_fault/prepare.log
+	$(call run_scan_shift,$(CI)/scan_fault,$(CI)/scan_fault/shift.log)
+	tail -1 $(CI)/scan_fault/shift.log | grep -qx "SCAN FAIL"
+	test "$$(grep -c '^chain .* FAIL$$' $(CI)/scan_fault/shift.log)" -eq 1
+	grep -q '^chain 5: .* FAIL$$' $(CI)/scan_fault/shift.log
+	@echo "scan shift fails on the cut chain, as it must"
+
+# Function checks on the RTL, with coverage and mutants at the top, whose draw covers
 # every module of every level.
 ci-function:
-	$(SIGNOFF) run signoff/fsc_top.toml --only lock,design,bench,mutants --out $(CI)/fsc_top
+	$(SIGNOFF) run signoff/fsc_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/fsc_top
 	$(SIGNOFF) run signoff/fsc_slice.toml --only lock,design,bench --out $(CI)/fsc_slice
 	$(SIGNOFF) run signoff/fsc_peak.toml --only lock,design,bench --out $(CI)/fsc_peak
 
@@ -169,6 +264,12 @@ ci-early: place-slice place-peak place-top
 	$(SIGNOFF) run signoff/fsc_peak.toml --early $(BUILD)/fsc_peak/place.def --out $(CI)/fsc_peak.early
 	$(SIGNOFF) run signoff/fsc_top.toml --early $(BUILD)/fsc_top/place.def --out $(CI)/fsc_top.early
 
-ci: ci-function flow-ci ci-early check-floorplan check-floorplan-fault
+ci: ci-function four-state latency flow-ci ci-early check-floorplan check-floorplan-fault scan-shift-fault
 
-.PHONY: bench cases check-floorplan check-floorplan-fault ci-function ci-early ci
+# The README's picture, drawn from the top's latest layout.
+picture: place-top
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/fsc_top/place.def \
+	PICTURE_LEFS="$(BUILD)/views/fsc_slice.lef $(BUILD)/views/fsc_peak.lef" \
+	PICTURE_OUT=doc/layout.png openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+
+.PHONY: bench cases check-floorplan check-floorplan-fault ci-function ci-early ci picture four-state latency flat-timing scan-shift-fault

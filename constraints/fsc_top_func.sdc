@@ -50,16 +50,45 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # SCAN PORTS
 # Scan data moves only in shift mode. Here the ports keep the shift budget of
 # 3.0 ns, so their paths stay constrained while scan_en is held low.
-set_input_delay {*}$core_outside -max 3000 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 3000 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# The last scan bit is the ring_clk chain, all others shift on clk.
+set ring_bit [expr {[llength [get_ports scan_out*]] - 1}]
+set ring_chain_in [get_ports "scan_in\[$ring_bit\]"]
+set ring_chain_out [get_ports "scan_out\[$ring_bit\]"]
+set core_chain_in {}
+set core_chain_out {}
+foreach port [get_ports scan_in*] {
+    if {[get_full_name $port] ne "scan_in\[$ring_bit\]"} {
+        lappend core_chain_in $port
+    }
+}
+foreach port [get_ports scan_out*] {
+    if {[get_full_name $port] ne "scan_out\[$ring_bit\]"} {
+        lappend core_chain_out $port
+    }
+}
+set_input_delay {*}$core_outside -max 3000 $core_chain_in
+set_input_delay {*}$core_outside -min 0 $core_chain_in
+set_output_delay {*}$core_outside -max 3000 $core_chain_out
+set_output_delay {*}$core_outside -min 0 $core_chain_out
+set_input_delay {*}$ring_outside -max 3000 $ring_chain_in
+set_input_delay {*}$ring_outside -min 0 $ring_chain_in
+set_output_delay {*}$ring_outside -max 3000 $ring_chain_out
+set_output_delay {*}$ring_outside -min 0 $ring_chain_out
+
+# The core chains' budget spans four clk periods. Nothing samples scan data
+# while scan_en is low, so those port paths get four periods as well.
+set_multicycle_path 4 -setup -from $core_chain_in ;# scan data idle in this mode
+set_multicycle_path 3 -hold -from $core_chain_in ;# scan data idle in this mode
+set_multicycle_path 4 -setup -to $core_chain_out ;# scan data idle in this mode
+set_multicycle_path 3 -hold -to $core_chain_out ;# scan data idle in this mode
 
 # ASYNCHRONOUS RESETS
 # Each reset enters a two-flop synchronizer. Half a period keeps the first
 # stage near its pin, and the hold check is void for an asynchronous edge.
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# The bound ignores clock latency, so the launch takes no reference register
+# either, whose latency would otherwise count against the bound.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency [expr {0.5 * $period}] -from [get_ports rst_n] ;# reset synchronizer input
 set_max_delay -ignore_clock_latency [expr {0.5 * $ring_period}] -from [get_ports ring_rst_n] ;# reset synchronizer input
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}] ;# launched by another clock

@@ -33,17 +33,18 @@ set port_budget 3000
 
 # SCAN PORTS
 # The last scan bit is the ring_clk chain, all others shift on clk.
-set ring_chain_in [get_ports {scan_in[112]}]
-set ring_chain_out [get_ports {scan_out[112]}]
+set ring_bit [expr {[llength [get_ports scan_out*]] - 1}]
+set ring_chain_in [get_ports "scan_in\[$ring_bit\]"]
+set ring_chain_out [get_ports "scan_out\[$ring_bit\]"]
 set core_chain_in {}
 set core_chain_out {}
 foreach port [get_ports scan_in*] {
-    if {[get_full_name $port] ne "scan_in\[112\]"} {
+    if {[get_full_name $port] ne "scan_in\[$ring_bit\]"} {
         lappend core_chain_in $port
     }
 }
 foreach port [get_ports scan_out*] {
-    if {[get_full_name $port] ne "scan_out\[112\]"} {
+    if {[get_full_name $port] ne "scan_out\[$ring_bit\]"} {
         lappend core_chain_out $port
     }
 }
@@ -72,8 +73,10 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # ASYNCHRONOUS RESETS
 # Each reset enters a two-flop synchronizer. The bound keeps the first stage
 # near its pin, and the hold check is void for an asynchronous edge.
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# The bound ignores clock latency, so the launch takes no reference register
+# either, whose latency would otherwise count against the bound.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 470 -from [get_ports rst_n] ;# reset synchronizer input
 set_max_delay -ignore_clock_latency 2000 -from [get_ports ring_rst_n] ;# reset synchronizer input
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}] ;# launched by another clock

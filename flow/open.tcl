@@ -9,8 +9,17 @@ source $flow_dir/settings/$level.tcl
 
 set_thread_count $place_threads
 
+# Options that only the layout tool named in tools/ takes come from there.
+# Without them each command runs with OpenROAD's own options.
+set cts_bounds {}
+set repair_design_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)]} {
+    source $::env(LAYOUT_OPTIONS)
+}
+
 # LIBRARIES
-proc read_libraries {{corner slow}} {
+# With more than one corner, each corner's libraries are read under its name.
+proc read_libraries {{corners slow}} {
     global tech_lef cell_lefs sram_lef sram_lib block_views
     read_lef $tech_lef
     foreach lef $cell_lefs {
@@ -20,12 +29,21 @@ proc read_libraries {{corner slow}} {
     foreach block $block_views {
         read_lef $block.lef
     }
-    foreach lib [corner_libs $corner] {
-        read_liberty $lib
+    set ::loaded_corners $corners
+    set scene {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    read_liberty $sram_lib
-    foreach block $block_views {
-        read_liberty ${block}_$corner.lib
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set scene [list -corner $corner]
+        }
+        foreach lib [concat [corner_libs $corner] [list $sram_lib]] {
+            read_liberty {*}$scene $lib
+        }
+        foreach block $block_views {
+            read_liberty {*}$scene ${block}_$corner.lib
+        }
     }
 }
 
@@ -39,9 +57,9 @@ proc set_wire_values {} {
 }
 
 # STAGE CHECKPOINTS
-proc open_stage {stage {corner slow}} {
+proc open_stage {stage {corners slow}} {
     global build_dir
-    read_libraries $corner
+    read_libraries $corners
     read_db $build_dir/$stage.odb
     set_wire_values
 }
@@ -255,6 +273,48 @@ proc count_open_supplies {} {
         }
     }
     return $unconnected
+}
+
+# Hold is repaired with the kit's delay cells, of which one does the work of
+# about three buffers. They stay barred from every other repair, which would
+# use them as slow buffers.
+proc repair_hold {hold_margin setup_margin} {
+    global hold_cells
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    set_dont_use $hold_cells
+}
+
+proc save_report {file args} {
+    with_output_to_variable text { {*}$args }
+    set out [open $file w]
+    puts $out $text
+    close $out
+}
+
+# The router writes one "violation type" line a marker.
+proc count_route_violations {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set source [open $file]
+    set count [regexp -all -line {^\s*violation type:} [read $source]]
+    close $source
+    return $count
+}
+
+# Worst setup and hold slack and their negative sums, in ps, at each corner
+# of the session.
+proc report_corner_slack {file} {
+    set out [open $file w]
+    puts $out [format "%-8s %12s %12s %12s %12s" corner setup_slack setup_tns hold_slack hold_tns]
+    foreach corner $::loaded_corners {
+        set scene [expr {[llength $::loaded_corners] > 1 ? [list -corner $corner] : {}}]
+        puts $out [format "%-8s %12.1f %12.1f %12.1f %12.1f" $corner \
+            [worst_slack -max {*}$scene] [total_negative_slack -max {*}$scene] \
+            [worst_slack -min {*}$scene] [total_negative_slack -min {*}$scene]]
+    }
+    close $out
 }
 
 proc report_timing_summary {file} {

@@ -15,6 +15,10 @@ if {$misses || $unconstrained || $illegal} {
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven {*}$place_options -density $place_density -random_seed $place_seed
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 estimate_parasitics -placement
 save_stage global
 report_timing_summary $build_dir/global_timing.rpt
@@ -23,7 +27,7 @@ report_utilization $build_dir/global_utilization.rpt
 # REPAIR
 # The scan enable is held by case analysis in this mode, and would keep all
 # its loads without -case_ports.
-repair_design -case_ports
+repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin $setup_margin
 
 # DETAILED PLACEMENT

@@ -26,10 +26,12 @@ if {$stage ne "place"} {
 read_sdc $build_dir/views_func_$corner.sdc
 
 # PARASITICS
-if {$stage eq "place"} {
-    estimate_parasitics -placement
-} else {
+if {$stage in {route final}} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/views_$corner.spef
+    read_spef $build_dir/views_$corner.spef
+} else {
+    estimate_parasitics -placement
 }
 
 # VIEWS

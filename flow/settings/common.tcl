@@ -11,9 +11,12 @@ set sram_lib $lib_dir/fakeram_256x128.lib
 
 set vt_flavors {L R SL}
 set cell_lefs {}
+set cell_gds {}
 foreach flavor $vt_flavors {
     lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+    lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds
 }
+set klayout_tech $platform_dir/KLayout/asap7.lyt
 
 # The SRAM has one Liberty file, read at every corner.
 set corners {slow SS typical TT fast FF}
@@ -52,6 +55,7 @@ set scan_flops {
     DFFHQx4  SDFHx4
 }
 set scan_inverter INVx2_ASAP7_75t_R
+set scan_max_length 256
 
 # PLACEMENT
 set pin_min_distance 0.144
@@ -62,3 +66,40 @@ set place_seed 1
 
 # TIMING REPAIR
 set setup_margin 0
+
+# CLOCK TREE
+set closing_threads 8
+set sram_master fakeram_256x128
+set sram_clock_pin clk
+
+# Large buffers and wide leaf clusters keep the tree shallow. Every port's
+# hold check pays the derates on the whole latency, because the launch is
+# counted from a reference register whose clock path the timer does not
+# credit as shared.
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts_max_skew 30
+set cts_max_slew 60
+set cts_cluster_size 64
+set cts_cluster_diameter 40
+
+# Hold is repaired with a margin for the few ps that flat timing of a block
+# reads worse than the block alone.
+set cts_setup_margin 10
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# ROUTING
+# Clocks route from M4 up, as the platform does, clear of the pin layers.
+set clock_bottom_layer M4
+set route_iterations 64
+set route_seed 1
+set route_setup_margin 5
+
+# Detailed routing starts only if setup and hold miss by less than this at
+# global route (ps).
+set route_slack_limit 20
+
+# FINISH
+# The kit's SRAM model has no drawn layout and stays a black box in the GDS.
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set gds_allow_empty {fakeram.*}

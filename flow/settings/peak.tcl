@@ -1,4 +1,5 @@
 set block_views {}
+set block_gds {}
 set unconstrained_waived {}
 
 # FLOORPLAN
@@ -27,5 +28,18 @@ set macro_connects {}
 set place_options {}
 set place_density 0.65
 
+# SCAN
+# Chains by clock: first scan port and chain count.
+set scan_chains {clk {0 24}}
+set scan_end_barred {}
+set scan_band_direction horizontal
+
+# CLOCK TREE
+# The platform's estimate for clock wires has 2.5 times the resistance of
+# the upper layers that carry the trunks.
+set clock_layer M5
+
 # ROUTING
 set signal_layers M1-M6
+set route_adjustments {M1-M6 0.25}
+set route_options {}

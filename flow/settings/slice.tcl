@@ -1,4 +1,5 @@
 set block_views {}
+set block_gds {}
 set unconstrained_waived {}
 
 # FLOORPLAN
@@ -31,9 +32,27 @@ set macro_grids {
 }
 set macro_connects {sram {{M4 M5}}}
 
+# CLOCK TREE
+# The platform's estimate for clock wires has 2.5 times the resistance of
+# the upper layers that carry the trunks.
+set clock_layer M5
+
 # ROUTING
 set signal_layers M1-M5
+# The bands above and below the SRAMs carry every net between the SRAM
+# column and the logic, so they get the full track count, and the global
+# route spends no tracks on timing-driven detours.
+set route_adjustments {M1-M5 0.0}
+set route_options {-critical_nets_percentage 0}
 
 # PLACEMENT
 set place_options {-routability_driven}
 set place_density 0.60
+
+# SCAN
+# Chains by clock: first scan port and chain count.
+set scan_chains {clk {0 16}}
+set scan_end_barred {}
+# Only M5 crosses the SRAMs, and it runs north to south, so a chain steps
+# across them in columns.
+set scan_band_direction vertical

@@ -1,9 +1,8 @@
-set views_dir [file dirname $build_dir]
-set block_views [list $views_dir/views/fsc_slice $views_dir/views/fsc_peak]
+set build_root [file dirname $build_dir]
+set block_views [list $build_root/views/fsc_slice $build_root/views/fsc_peak]
+set block_gds [list $build_root/fsc_slice/final.gds $build_root/fsc_peak/final.gds]
 
-# Until the partitions' chains are stitched, their scan outputs are tied off
-# inside, so their views give these ports no arcs.
-set unconstrained_waived {scan_out*}
+set unconstrained_waived {}
 
 # FLOORPLAN
 set die_size {316.0 226.0}
@@ -57,5 +56,21 @@ set macro_connects {
 set place_options {}
 set place_density 0.55
 
+# SCAN
+# Chains by clock: first scan port and chain count. The ports below 88
+# belong to the partitions' own chains and pass straight through.
+set scan_chains {clk {88 32} ring_clk {120 1}}
+set scan_end_barred {u_ring_port.u_ring_sync.* u_ring_node.u_core_sync.* u_core_reset_sync.* u_ring_reset_sync.*}
+set scan_band_direction horizontal
+
+# CLOCK TREE
+# The platform's estimate for clock wires has 2.5 times the resistance of
+# the upper layers that carry the trunks.
+set clock_layer M7
+
 # ROUTING
 set signal_layers M1-M7
+set route_adjustments {M1-M7 0.25}
+# Timing-driven detours crowd the channel between u_slice3 and the peak
+# partition, so the global route leaves timing to the repair after it.
+set route_options {-critical_nets_percentage 0}

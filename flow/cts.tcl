@@ -1,0 +1,108 @@
+source [file join [file dirname [info script]] open.tcl]
+
+set_thread_count $closing_threads
+open_stage place {slow fast}
+set misses [read_constraints func]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+set_wire_rc -clock -layer $clock_layer
+estimate_parasitics -placement
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well before the registers around them. Their clock pins are taken off the
+# clock net here and hung on the register tree once it is built.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] ne $sram_master} continue
+    set pin [$inst findITerm $sram_clock_pin]
+    set net [$pin getNet]
+    if {$net eq "NULL"} continue
+    lappend sram_clocks [list $pin [$net getName]]
+    $pin disconnect
+}
+puts "clock pins taken off the tree: [llength $sram_clocks]"
+
+# CLOCK TREE
+clock_tree_synthesis {*}$cts_bounds -buf_list $cts_buffers \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -apply_ndr none
+
+# Each SRAM takes the leaf of its own clock's tree whose driver stands
+# nearest its clock pin. The walk passes tree buffers only, never a clock
+# gate, so the SRAM keeps the clock that the netlist gave it.
+proc register_leaves {root_name} {
+    set leaves {}
+    set front [list [[ord::get_db_block] findNet $root_name]]
+    while {[llength $front]} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$master getName]]} {
+                lappend front [[[$iterm getInst] findITerm Y] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential]} {
+                incr registers
+            }
+        }
+        if {$registers} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+foreach entry $sram_clocks {
+    lassign $entry pin root_name
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance Inf
+    foreach net [register_leaves $root_name] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] driver_x driver_y
+            set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no register leaf of $root_name for [[$pin getInst] getName]"
+    }
+    $pin connect $best
+    puts "[[$pin getInst] getName] clocked from [$best getName]"
+}
+
+# REPAIR
+# Port budgets follow the tree, so the constraints are read again now that
+# the clocks are propagated.
+set ::clock_tree_built 1
+incr misses [read_constraints func]
+estimate_parasitics -placement
+save_report $build_dir/cts_skew.rpt report_clock_skew -digits 1
+report_corner_slack $build_dir/cts_tree_slack.rpt
+
+repair_design {*}$repair_design_options
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_hold $hold_margin $cts_setup_margin
+
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+
+save_stage cts
+report_cts -out_file $build_dir/cts.rpt
+save_report $build_dir/cts_skew.rpt report_clock_skew -digits 1
+report_corner_slack $build_dir/cts_slack.rpt
+report_timing_summary $build_dir/cts_timing.rpt
+report_utilization $build_dir/cts_utilization.rpt
+if {$misses} {
+    error "$misses SDC queries match nothing"
+}

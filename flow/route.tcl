@@ -1,0 +1,69 @@
+source [file join [file dirname [info script]] open.tcl]
+
+set_thread_count $closing_threads
+open_stage cts {slow fast}
+set ::clock_tree_built 1
+set misses [read_constraints func]
+set_dont_use $dont_use_cells
+set top_layer [lindex [split $signal_layers -] end]
+set_routing_layers -signal $signal_layers -clock $clock_bottom_layer-$top_layer
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# GLOBAL ROUTE
+# Overflow stops the run here, with the congested route saved for a look.
+set congested [catch {
+    global_route -congestion_report_file $build_dir/route_congestion.rpt {*}$route_options
+} message]
+if {$congested} {
+    save_stage groute
+    error "global route overflows: $message"
+}
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_corner_slack $build_dir/groute_before_repair_slack.rpt
+
+# Slew and load were repaired after the tree. Repaired again on global
+# routes, they would gain buffers on every net that crosses a partition.
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin
+repair_hold $hold_margin $route_setup_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt
+check_placement
+
+estimate_parasitics -global_routing
+save_stage groute
+report_corner_slack $build_dir/groute_slack.rpt
+report_timing_summary $build_dir/groute_timing.rpt
+
+# Detailed routing is only worth its time on a design that nearly meets.
+set setup_slack [worst_slack -max -corner slow]
+set hold_slack [worst_slack -min -corner fast]
+puts "at global route: setup $setup_slack ps at slow, hold $hold_slack ps at fast"
+if {$setup_slack < -$route_slack_limit || $hold_slack < -$route_slack_limit} {
+    error "timing is too far off at global route to start detailed routing"
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter $route_iterations \
+    -or_seed $route_seed -verbose 1
+set violations [count_route_violations $build_dir/route_drc.rpt]
+set antennas [check_antennas -report_file $build_dir/route_antenna.rpt]
+puts "after detailed routing: $violations violations, $antennas antenna faults"
+
+save_stage route
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
+report_corner_slack $build_dir/route_slack.rpt
+report_timing_summary $build_dir/route_timing.rpt
+save_report $build_dir/route_wire.rpt report_wire_length -summary
+save_report $build_dir/route_skew.rpt report_clock_skew -digits 1
+if {$misses || $violations || $antennas} {
+    error "routing: $misses SDC misses, $violations violations, $antennas antenna faults"
+}
