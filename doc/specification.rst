@@ -766,6 +766,32 @@ The budgets are revised once from flat timing with extracted parasitics
 across both levels, the partitions are hardened again, and each port group's
 budget before and after is recorded with the constraints.
 
+Timing exceptions
+-----------------
+
+The partitions carry no exception besides the case analysis on
+``scan_en``. The top's exceptions, all in its two SDCs:
+
+- ``scan_en`` is held at 0 in func and at 1 in shift, which defines the
+  modes.
+- ``rst_n`` and ``ring_rst_n`` are asynchronous. Each is bounded by a
+  maximum delay into its two-flop synchronizer, with no hold check. The
+  crossing check covers them as resets.
+- The handshake between the ring node and the core crosses between
+  asynchronous clocks. The request, the acknowledge and the core reset flag
+  are bounded into their synchronizers. The access fields (write flag,
+  address, data) and the reply (status, data) are held stable from before
+  the request or acknowledge rises until after it falls, so they are bounded
+  by one period of the capturing clock with no hold check. The bench's ring
+  run checks every access, and the crossing check covers them.
+- In func mode the core scan ports get four ``clk`` periods for setup and
+  keep their hold check. This is a path inside one clock, and it is false in
+  that mode: ``scan_in`` reaches only scan inputs, which ``scan_en`` = 0
+  deselects, and the tester samples ``scan_out`` only while shifting. The
+  proof is the equivalence run of every level, which holds ``scan_en`` at 0
+  and proves the placed netlist equal to the RTL, in which the scan inputs
+  are unread. Shift mode times these ports against their 3.0 ns budget.
+
 After placement, with ideal clocks and before routing, all three levels meet
 941 ps at the slow corner once repair has run. Before repair the slice's worst
 paths end in the counts of cycle 4 and the squares of cycle 5. The figures are
