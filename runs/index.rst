@@ -16,3 +16,10 @@ date        commit   run               stage reached   WNS (ps)   TNS (ps)  hold
 2026-12-21  9f5c237  peak 60 x 100     placement       0          0         -7.0       n/a       n/a    3,830         placement_n32.rst
 2026-12-21  9f5c237  top N=32          placement       0          0         -1.5       n/a       n/a    3,953         placement_n32.rst
 ==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ================================
+
+CI on a clean checkout of b8beb92 (``.ci/run``, empty HOME) passed in 17 min
+37 s: lock, design, bench, coverage and mutants at the top, lock, design and
+bench at each partition, the four-state runs, the latency bench, the slice
+through placement with its modes, equivalence proof and scan shift, the early
+checks of all three levels on their placed designs, the floorplan check and
+the planted faults of both own checks.
