@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow or of the checks, at the commit named. WNS
-and TNS are setup at the slow corner after the last stage reached, hold is
-with ideal clocks before the tree. Records of the runs that decided
+and TNS are setup at the slow corner after the last stage reached, and hold
+is the worst corner's at that stage (with ideal clocks before the tree). Records of the runs that decided
 something are beside this table.
 
 ==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ================================
@@ -15,6 +15,7 @@ date        commit   run               stage reached   WNS (ps)   TNS (ps)  hold
 2026-12-21  fde1938  peak 52 x 86      placement       0          0         -7.0       n/a       n/a    3,823         placement_n32.rst
 2026-12-21  9f5c237  peak 60 x 100     placement       0          0         -7.0       n/a       n/a    3,830         placement_n32.rst
 2026-12-21  9f5c237  top N=32          placement       0          0         -1.5       n/a       n/a    3,953         placement_n32.rst
+2026-12-21  36be7bf  peak sign-off     GDS             +27.9      0         +8.8       0         1      4,005         peak_signoff_first.rst
 ==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ================================
 
 CI on a clean checkout of b8beb92 (``.ci/run``, empty HOME) passed in 17 min
