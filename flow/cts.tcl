@@ -8,6 +8,13 @@ set_routing_layers -signal $signal_layers
 set_wire_rc -clock -layer $clock_layer
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Every port that switches meets a buffer of its own. The scan enable is held
+# by case analysis in this mode, which the port buffering skips, so it gets
+# its buffer by hand.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+insert_buffer -net scan_en -buffer_cell $port_buffer -buffer_name scan_en_buffer -net_name scan_en_buffered
+
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well before the registers around them. Their clock pins are taken off the
@@ -85,7 +92,7 @@ foreach entry $sram_clocks {
 set ::clock_tree_built 1
 incr misses [read_constraints func]
 estimate_parasitics -placement
-save_report $build_dir/cts_skew.rpt report_clock_skew -digits 1
+save_report $build_dir/cts_tree_skew.rpt report_clock_skew -digits 1
 report_corner_slack $build_dir/cts_tree_slack.rpt
 
 repair_design {*}$repair_design_options

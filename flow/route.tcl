@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 set misses [read_constraints func]
 set_dont_use $dont_use_cells
 set top_layer [lindex [split $signal_layers -] end]
-set_routing_layers -signal $signal_layers -clock $clock_bottom_layer-$top_layer
+set_routing_layers -signal $route_bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
 foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }

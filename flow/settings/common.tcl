@@ -69,6 +69,7 @@ set setup_margin 0
 
 # CLOCK TREE
 set closing_threads 8
+set port_buffer BUFx2_ASAP7_75t_R
 set sram_master fakeram_256x128
 set sram_clock_pin clk
 
@@ -89,7 +90,9 @@ set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ROUTING
-# Clocks route from M4 up, as the platform does, clear of the pin layers.
+# Signals route from M2 up and clocks from M4 up, as the platform does. M1
+# wires beside the cells' contacts break the kit's rule V0.M1.AUX.3.
+set route_bottom_layer M2
 set clock_bottom_layer M4
 set route_iterations 64
 set route_seed 1

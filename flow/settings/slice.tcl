@@ -13,7 +13,7 @@ set east_pin_gap {64.0 93.0}
 # faces east into a channel or, for the last one, the logic. Bands above and
 # below them carry the SRAM nets east, since only M5 crosses the macros.
 # Wider channels starve the logic east of the SRAMs and route worse.
-set sram_origin {1.08 8.1}
+set sram_origin {1.08 8.112}
 set sram_channel 4.32
 set sram_orient MY
 
@@ -40,9 +40,10 @@ set clock_layer M5
 # ROUTING
 set signal_layers M1-M5
 # The bands above and below the SRAMs carry every net between the SRAM
-# column and the logic, so they get the full track count, and the global
+# column and the logic, so they get every track from M1 up, and the global
 # route spends no tracks on timing-driven detours.
 set route_adjustments {M1-M5 0.0}
+set route_bottom_layer M1
 set route_options {-critical_nets_percentage 0}
 
 # PLACEMENT
