@@ -48,9 +48,8 @@ set_output_delay {*}$ring_outside -max 1800 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # SCAN PORTS
-# Scan data moves only in shift mode. Here the ports keep the shift budget of
-# 3.0 ns, so their paths stay constrained while scan_en is held low.
-# The last scan bit is the ring_clk chain, all others shift on clk.
+# The ports carry their shift budget of 3.0 ns here too. The last scan bit is
+# the ring_clk chain, all others shift on clk.
 set ring_bit [expr {[llength [get_ports scan_out*]] - 1}]
 set ring_chain_in [get_ports "scan_in\[$ring_bit\]"]
 set ring_chain_out [get_ports "scan_out\[$ring_bit\]"]
@@ -75,12 +74,12 @@ set_input_delay {*}$ring_outside -min 0 $ring_chain_in
 set_output_delay {*}$ring_outside -max 3000 $ring_chain_out
 set_output_delay {*}$ring_outside -min 0 $ring_chain_out
 
-# The core chains' budget spans four clk periods. Nothing samples scan data
-# while scan_en is low, so those port paths get four periods as well.
-set_multicycle_path 4 -setup -from $core_chain_in ;# scan data idle in this mode
-set_multicycle_path 3 -hold -from $core_chain_in ;# scan data idle in this mode
-set_multicycle_path 4 -setup -to $core_chain_out ;# scan data idle in this mode
-set_multicycle_path 3 -hold -to $core_chain_out ;# scan data idle in this mode
+# Nothing samples scan data while scan_en is low: scan_in reaches only
+# deselected scan inputs and the tester reads scan_out only in shift mode,
+# which times these ports. So setup through them is void here, and their
+# hold checks stay.
+set_false_path -setup -from [concat $core_chain_in $ring_chain_in] ;# scan data idle in this mode
+set_false_path -setup -to [concat $core_chain_out $ring_chain_out] ;# scan data idle in this mode
 
 # ASYNCHRONOUS RESETS
 # Each reset enters a two-flop synchronizer. Half a period keeps the first

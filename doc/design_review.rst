@@ -77,7 +77,7 @@ later work.
      - serious
      - The peak partition faces only ``u_slice3``. It was first set to
        52 x 86 um at (261, 26), across 12 um, and then corrected from its
-       synthesized area to 60 x 100 um at (253, 12), across 4 um.
+       synthesized area to 54 x 111.9 um at (259, 12), across 10 um.
      - floorplan check in CI
    * - 8
      - A count from the plan's own operators gives about 12,400 cells a slice

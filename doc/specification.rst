@@ -557,17 +557,20 @@ keep-out (placement, M1-M5)  25 x 25    113.9, 77.9
 ``u_slice3``                 108 x 100  141, 12        R0
 ``u_slice0``                 108 x 100  2, 124         R0
 ``u_slice1``                 108 x 100  122, 124       R0
-``u_peak``                   60 x 100   253, 12        R0
+``u_peak``                   54 x 111.9 259, 12        R0
 ============================ ========== ============== ===========
 
+- Each partition corner is moved to the nearest routing tracks of the top,
+  by at most 16 nm, so that every partition pin has an access point. The
+  slice's SRAMs stand at y 8.112 um for the same reason on their M4 pins.
 - The south band (y 0 to 12 um) holds stage 1. The channel between the rows
   holds stage 2 for the upper slices, and stage 2 of the lower slices sits in
   the south band beside stage 1.
-- The peak partition faces ``u_slice3`` across a 4 um channel, faces no other
+- The peak partition faces ``u_slice3`` across a 10 um channel, faces no other
   slice and is near the east edge, where the seed pins are. Its north edge
-  lines up with the lower row at y 112 um. The ring node, the configuration and
-  the seed output registers sit above it in the east column (x 230 to 316 um),
-  by the ring pins.
+  lies at y 123.9 um, just below the upper row. The ring node, the
+  configuration and the seed output registers sit above it in the east
+  column (x 230 to 316 um), by the ring pins.
 - Every slice is placed R0, so its pins are the same in all four contexts.
   Inputs are on its south edge and outputs on its east edge. No slice pin lies
   in slice-local y 64 to 93 um on the east edge, because in ``u_slice2`` that
@@ -597,7 +600,7 @@ gap                                  width     limit
 ==================================== ========= =====================
 between the rows (y 112 to 124)      12 um     at most 12 um
 ``u_slice0`` to ``u_slice1``         12 um     at most 12 um
-``u_slice3`` to ``u_peak``           4 um      at most 12 um
+``u_slice3`` to ``u_peak``           10 um     at most 12 um
 keep-out to ``u_slice2`` (east)      3.9 um    at least 2 um
 keep-out to ``u_slice3`` (west)      2.1 um    at least 2 um
 keep-out to the upper row            21.1 um   at least 2 um
@@ -618,8 +621,8 @@ partition   core            macros       placeable   target   cell area      uti
 =========== =============== ============ =========== ======== ============== ===========
 slice       105.84 x 97.74  4,213.4 um2  6,131 um2   52%      3,066 um2      50.0%
             (10,344.8 um2)  (3 SRAMs)                         (22,017 cells)
-peak        57.83 x 97.74   none         5,653 um2   58%      3,379 um2      59.8%
-            (5,652.7 um2)                                     (22,367 cells)
+peak        51.84 x 109.62  none         5,683 um2   58%      3,379 um2      59.5%
+            (5,682.7 um2)                                     (22,367 cells)
 =========== =============== ============ =========== ======== ============== ===========
 
 The floorplan check holds the utilization at the floorplan within 3 points of
@@ -630,9 +633,12 @@ The peak partition takes 0.151 um2 a cell against 0.139 um2 in the slice,
 because a larger share of its cells are flip-flops (4,992 of 22,367, against
 3,053 of 22,017). Its valid map, window registers and re-correlator take most
 of the area. In the first-cut outline of 52 x 86 um it ran at 81% at the
-floorplan. At 58% it needs about 3,379 / 0.58 = 5,830 um2 of core. The outline
-of 60 x 100 um gives 5,653 um2 and 59.8%, within the 3 points of the check,
-and keeps the height of the lower row.
+floorplan. At 58% it needs about 3,379 / 0.58 = 5,830 um2 of core. We first took
+60 x 100 um at (253, 12), which left a 4 um channel to ``u_slice3``; the top's
+router could not bring the peak's west-edge nets through it. The outline of
+54 x 111.9 um at (259, 12) gives 5,683 um2 and 59.5%, within the 3 points of
+the check, leaves 10 um to ``u_slice3``, and ends 84 nm below the upper row,
+so it faces no other slice.
 
 Each SRAM is 16.72 x 84 um. In the slice the first SRAM sits at (1.08, 8.1)
 and the next two follow with pin channels of 4.32 um, rounded up to sites, at
@@ -666,10 +672,10 @@ pins on M4 and its north edge on M5.
 ============= ============================================== ======= ========== ===============
 peak edge     pins                                           count   layer      span at 0.144 um
 ============= ============================================== ======= ========== ===============
-north         64 seed data, seed valid, frame_skipped,       230     M5         33.1 of 60 um
+north         64 seed data, seed valid, frame_skipped,       230     M5         33.1 of 54 um
               enable, 16 frame words, 6 hold-off,
               13 threshold, 4N templates
-west          384 read return, 8 lost address, lost valid,   554     M4         79.8 of 100 um
+west          384 read return, 8 lost address, lost valid,   554     M4         79.8 of 111.9 um
               4 x 13 metric, 4 x 3 lag, 4 x 8 address,
               candidate valid, frame_start, 4 read request,
               8 read address, 24 scan in, 24 scan out,
@@ -784,9 +790,9 @@ The partitions carry no exception besides the case analysis on
   the request or acknowledge rises until after it falls, so they are bounded
   by one period of the capturing clock with no hold check. The bench's ring
   run checks every access, and the crossing check covers them.
-- In func mode the core scan ports get four ``clk`` periods for setup and
-  keep their hold check. This is a path inside one clock, and it is false in
-  that mode: ``scan_in`` reaches only scan inputs, which ``scan_en`` = 0
+- In func mode setup through the scan ports is false, and their hold checks
+  stay. These are paths inside one clock, and they carry no data in that
+  mode: ``scan_in`` reaches only scan inputs, which ``scan_en`` = 0
   deselects, and the tester samples ``scan_out`` only while shifting. The
   proof is the equivalence run of every level, which holds ``scan_en`` at 0
   and proves the placed netlist equal to the RTL, in which the scan inputs

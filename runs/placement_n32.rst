@@ -21,9 +21,18 @@ peak partition takes 3,379 um2, which filled it to 81.1% at the floorplan and
 The valid map (4 x 256 bits with its read and clear logic), the window
 registers and the re-correlator make up most of it. We corrected the planned
 outline from the measured area: 58% needs about 5,830 um2 of core, and
-60 x 100 um at (253, 12) gives 5,653 um2. It still faces slice 3 alone, now
-across 4 um, so the channel rule holds. The floorplan check then passes at
-every level.
+60 x 100 um at (253, 12) gives 5,653 um2 (59.8%). It still faced slice 3
+alone, across 4 um, so the channel rule held and the floorplan check passed.
+
+The first detailed route of the top then left most of its violations along
+that 4 um channel, where the peak's west-edge nets come in (see the record of
+the first clock tree and routing runs). We moved the peak to 54 x 111.9 um at
+(259, 12): 5,683 um2 of core and 59.5% at the floorplan, 10 um to slice 3,
+and a north edge at y 123.9 um, just below the upper row, so it still faces
+no other slice. Every partition corner also moved onto the top's routing
+tracks, by at most 16 nm. The table below is for the 60 x 100 um outline;
+the new one placed with setup met at the peak and the top (67.3% after
+placement) and passes the floorplan check.
 
 Results
 -------

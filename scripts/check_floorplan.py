@@ -23,7 +23,7 @@ TARGETS = {
         "chains": ["FSC_SLICE_CHAINS"],
     },
     "peak": {
-        "die": (60.0, 100.0),
+        "die": (54.0, 111.9),
         "utilization": 58.0,
         "signal_layers": "M1-M6",
         "pdn_pin_layer": "M6",
@@ -44,7 +44,7 @@ TARGETS = {
         "pin_free": [],
         "macros": {"fsc_slice": ("N", 4), "fsc_peak": ("N", 1)},
         "places": {"u_slice2": (2.0, 12.0), "u_slice3": (141.0, 12.0), "u_slice0": (2.0, 124.0),
-                   "u_slice1": (122.0, 124.0), "u_peak": (253.0, 12.0)},
+                   "u_slice1": (122.0, 124.0), "u_peak": (259.0, 12.0)},
         "keepout": (113.9, 77.9, 25.0, 25.0),
         "keepout_layers": ["M1", "M2", "M3", "M4", "M5"],
         "keepout_margin": 2.0,
@@ -54,6 +54,10 @@ TARGETS = {
 }
 CHAIN_LIMIT = 256
 SLVT_LIMIT = 32.0
+
+# Partitions sit on the routing tracks nearest the plan's corners, so their
+# pins have access points; that moves a corner by a few nanometres.
+PLACE_TOLERANCE = 0.02
 
 # The synthesized netlist is held to the planned utilization within this many
 # points, and the placed one, with its repair buffers, below a routable ceiling.
@@ -206,7 +210,7 @@ def check(level, def_path, floorplan_path, lefs, settings_dir, header, fails):
         found = [c for c in macros if c["name"] == name]
         if not found:
             fail("places", f"{name} is missing")
-        elif abs(found[0]["x"] - px) > 0.001 or abs(found[0]["y"] - py) > 0.001:
+        elif abs(found[0]["x"] - px) > PLACE_TOLERANCE or abs(found[0]["y"] - py) > PLACE_TOLERANCE:
             fail("places", f"{name} at ({found[0]['x']}, {found[0]['y']}), the plan gives ({px}, {py})")
     boxes = {c["name"]: (c["x"], c["y"], c["x"] + sizes[c["master"]][0], c["y"] + sizes[c["master"]][1])
              for c in macros if c["x"] is not None}

@@ -10,11 +10,11 @@ set core_margin 1.08
 
 # Partitions by lower-left corner, all R0, so every slice has the same pins.
 set partitions {
-    u_slice2 {2.0 12.0}
-    u_slice3 {141.0 12.0}
-    u_slice0 {2.0 124.0}
-    u_slice1 {122.0 124.0}
-    u_peak   {253.0 12.0}
+    u_slice2 {2.016 12.0}
+    u_slice3 {141.012 12.0}
+    u_slice0 {2.016 123.984}
+    u_slice1 {122.004 123.984}
+    u_peak   {259.008 12.0}
 }
 set partition_halo 1.0
 
