@@ -15,10 +15,12 @@ date        commit   run               stage reached   WNS (ps)   TNS (ps)  hold
 2026-12-21  fde1938  peak 52 x 86      placement       0          0         -7.0       n/a       n/a    3,823         placement_n32.rst
 2026-12-21  9f5c237  peak 60 x 100     placement       0          0         -7.0       n/a       n/a    3,830         placement_n32.rst
 2026-12-21  9f5c237  top N=32          placement       0          0         -1.5       n/a       n/a    3,953         placement_n32.rst
-2026-12-21  36be7bf  peak sign-off     GDS             +27.9      0         +8.8       0         1      4,005         peak_signoff_first.rst
+2026-12-21  36be7bf  peak sign-off     GDS             +27.9      0         +8.8       0         1      4,005         peak_signoff.rst
 2026-12-21  36be7bf  slice route       global route    -501.6     n/a       -1.9       0         n/a    n/a           routing_first.rst
 2026-12-21  36be7bf  peak route        GDS             +21.4      0         +7.2       0         0      n/a           routing_first.rst
 2026-12-21  36be7bf  top route         global route    -31.2      -31.2     +9.4       11        n/a    n/a           routing_first.rst
+2026-12-21  95568a6  peak sign-off 2   GDS             +32.1      0         +9.2       0         0      4,011         peak_signoff.rst
+2026-12-21  d8079f9  peak sign-off 3   SIGNOFF PASS    +32.1      0         +9.2       0         0      4,011         peak_signoff.rst
 ==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ================================
 
 CI on a clean checkout of b8beb92 (``.ci/run``, empty HOME) passed in 17 min
