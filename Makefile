@@ -266,10 +266,20 @@ ci-early: place-slice place-peak place-top
 
 ci: ci-function four-state latency flow-ci ci-early check-floorplan check-floorplan-fault scan-shift-fault
 
+# Every level to GDS, the whole sign-off command at each (the partitions
+# first, since the top's levels check reads their runs), and the project's own
+# checks on the final layouts.
+signoff: final-slice final-peak final-top
+	$(SIGNOFF) run signoff/fsc_slice.toml
+	$(SIGNOFF) run signoff/fsc_peak.toml
+	$(SIGNOFF) run signoff/fsc_top.toml
+	$(MAKE) four-state latency scan-shift-slice scan-shift-peak scan-shift-top check-floorplan
+	$(MAKE) flat-timing FLAT_STAGE=final
+
 # The README's picture, drawn from the top's latest layout.
 picture: place-top
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/fsc_top/place.def \
 	PICTURE_LEFS="$(BUILD)/views/fsc_slice.lef $(BUILD)/views/fsc_peak.lef" \
 	PICTURE_OUT=doc/layout.png openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 
-.PHONY: bench cases check-floorplan check-floorplan-fault ci-function ci-early ci picture four-state latency flat-timing scan-shift-fault
+.PHONY: bench cases check-floorplan check-floorplan-fault ci-function ci-early ci picture four-state latency flat-timing signoff scan-shift-fault

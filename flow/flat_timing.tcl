@@ -23,14 +23,16 @@ foreach level {slice peak top} {
 link_design fsc_top
 
 # PARASITICS
+# The kit has one set of RC rules, so every corner reads the same extraction
+# of each level's routed layout.
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
-set spef_tag [dict get {slow max typical typical fast min} $corner]
-if {[file exists $build/fsc_top/$stage.$spef_tag.spef]} {
-    read_spef $build/fsc_top/$stage.$spef_tag.spef
+set extracted [lmap level {slice peak top} {file exists $build/fsc_$level/route.spef}]
+if {$stage eq "final" && [lsearch $extracted 0] < 0} {
+    read_spef $build/fsc_top/route.spef
     foreach instance $slices {
-        read_spef -path $instance $build/fsc_slice/$stage.$spef_tag.spef
+        read_spef -path $instance $build/fsc_slice/route.spef
     }
-    read_spef -path u_peak $build/fsc_peak/$stage.$spef_tag.spef
+    read_spef -path u_peak $build/fsc_peak/route.spef
     set parasitics extracted
 } else {
     set parasitics none
