@@ -22,6 +22,7 @@ date        commit   run               stage reached   WNS (ps)   TNS (ps)  hold
 2026-12-21  36be7bf  top route         global route    -31.2      -31.2     +9.4       11        n/a    n/a           Clock tree and routing, first runs
 2026-12-21  95568a6  peak sign-off 2   GDS             +32.1      0         +9.2       0         0      4,011         Full sign-off runs of the peak partition
 2026-12-21  d8079f9  peak sign-off 3   SIGNOFF PASS    +32.1      0         +9.2       0         0      4,011         Full sign-off runs of the peak partition
+2026-12-21  cd67371  top, peak moved   global route    -68.8      -310.3    +10.2      1         n/a    n/a           Clock tree and routing, first runs
 ==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ==================================================
 
 CI on a clean checkout of b8beb92 (``.ci/run``, empty HOME) passed in 17 min

@@ -172,6 +172,20 @@ What followed
   past the SRAM column. A taller slice and register fences in the SRAM
   channels are the next ideas to judge at global route.
 
+With the peak at 54 x 111.9 um, the partitions on the tracks and the
+slice's views taken after its clock tree, the top's tree met timing (setup
++40.9 ps at SS, hold +10.3 ps at FF), and its first global route left one
+gcell edge short, against 11 before. The route stage then stopped before
+detailed routing::
+
+   at global route: setup -68.8 ps at slow, hold 10.2 ps at fast
+   Error: route.tcl, 48 timing is too far off at global route to start
+   detailed routing
+
+The slice trials found the repair loop at global route optimistic rather
+than pessimistic, so this figure is not yet the top's real margin; the
+fresh-route loop of those trials is the next step here too.
+
 Not checked
 -----------
 
