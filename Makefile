@@ -1,6 +1,6 @@
 BUILD := build
 LEVELS := slice peak top
-STAGES := synth floorplan scan pdn place views cts route final
+STAGES := synth floorplan scan pdn place views cts route eco final
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -91,9 +91,17 @@ $(BUILD)/fsc_%/route.md5: $(BUILD)/fsc_%/cts.odb FORCE
 $(BUILD)/fsc_%/route.odb: $(BUILD)/fsc_%/route.md5
 	$(layout_env) $(call run_layout,flow/route.tcl,$(@D)/route.log)
 
+# Hold and setup misses left on the extracted wires are repaired on the
+# routed database, and only the nets that change are routed again.
+$(BUILD)/fsc_%/eco.md5: $(BUILD)/fsc_%/route.odb FORCE
+	$(call stamp,$(@D)/route.def $(@D)/route.spef flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(BUILD)/fsc_%/eco.odb: $(BUILD)/fsc_%/eco.md5
+	$(layout_env) $(call run_layout,flow/eco.tcl,$(@D)/eco.log)
+
 # The top's GDS takes in the partitions' own.
-$(BUILD)/fsc_%/final.md5: $(BUILD)/fsc_%/route.odb $$(GDS_$$*) FORCE
-	$(call stamp,$(@D)/route.def flow/finish.tcl flow/merge_gds.py $(FLOW_COMMON) $(GDS_$*))
+$(BUILD)/fsc_%/final.md5: $(BUILD)/fsc_%/eco.odb $$(GDS_$$*) FORCE
+	$(call stamp,$(@D)/eco.def flow/finish.tcl flow/merge_gds.py $(FLOW_COMMON) $(GDS_$*))
 
 $(BUILD)/fsc_%/final.odb $(BUILD)/fsc_%/final.gds &: $(BUILD)/fsc_%/final.md5
 	$(layout_env) $(call run_layout,flow/finish.tcl,$(@D)/final.log)
@@ -114,16 +122,18 @@ $(BUILD)/fsc_%/equivalence.log: $(BUILD)/fsc_%/equivalence.md5
 	$(call run_equivalence,fsc_$*,$(realpath $(@D))/equivalence,$(@D)/place.v,$(abspath $(RTL_$*)),$(BOXES_$*),$(CLOCKS_$*))
 	cp $(@D)/equivalence/equivalence.log $@
 
-# A pattern shifts through every chain of the placed netlist with scan_en
-# held high. The top runs with its partitions' netlists.
+# A pattern shifts through every chain with scan_en held high. The top runs
+# with its partitions' netlists. SCAN_STAGE picks the netlists (place in CI,
+# final after routing).
+SCAN_STAGE ?= place
 scan_blocks = $(patsubst fsc_%,%,$(BOXES_$(1)))
 scan_libs = $(shell echo 'source flow/settings/common.tcl; puts $$slow_libs' | tclsh)
 scan_prepare = python3 scripts/scan_shift.py fsc_$(1) $(2) \
-	$(foreach level,$(1) $(call scan_blocks,$(1)),--netlist $(BUILD)/fsc_$(level)/place.v) \
+	$(foreach level,$(1) $(call scan_blocks,$(1)),--netlist $(BUILD)/fsc_$(level)/$(SCAN_STAGE).v) \
 	$(foreach lib,$(call scan_libs),--lib $(lib)) $(foreach clock,$(CLOCKS_$(1)),--clock $(clock))
 
-$(BUILD)/fsc_%/scan_shift.md5: $(BUILD)/fsc_%/place.odb $$(foreach block,$$(call scan_blocks,$$*),$(BUILD)/fsc_$$(block)/place.odb) FORCE
-	$(call stamp,$(foreach level,$* $(call scan_blocks,$*),$(BUILD)/fsc_$(level)/place.v) scripts/scan_shift.py tools/tools.mk)
+$(BUILD)/fsc_%/scan_shift.md5: $(BUILD)/fsc_%/$(SCAN_STAGE).odb $$(foreach block,$$(call scan_blocks,$$*),$(BUILD)/fsc_$$(block)/$(SCAN_STAGE).odb) FORCE
+	$(call stamp,$(foreach level,$* $(call scan_blocks,$*),$(BUILD)/fsc_$(level)/$(SCAN_STAGE).v) scripts/scan_shift.py tools/tools.mk)
 
 $(BUILD)/fsc_%/scan_shift.log: $(BUILD)/fsc_%/scan_shift.md5
 	$(call scan_prepare,$*,$(@D)/scan_shift) > $(@D)/scan_shift.chains
@@ -230,7 +240,8 @@ four-state:
 	@echo "four-state runs passed: $(FOUR_STATE_RUNS)"
 
 # The floorplan check must fail on a slice with a pin in the east band, a
-# turned SRAM and too many SLVT cells.
+# turned SRAM and too many SLVT cells, and on the slice's utilization once
+# its row is taken off the pending list.
 check-floorplan-fault: place-slice
 	@mkdir -p $(CI)/fault
 	python3 scripts/plant_floorplan_fault.py $(BUILD)/fsc_slice/place.def $(CI)/fault/place.def
@@ -238,7 +249,11 @@ check-floorplan-fault: place-slice
 	grep -q "FAIL slice: pin_band: cand_metric\[0\]" $(CI)/fault/check.log
 	grep -q "FAIL slice: macro_orientation" $(CI)/fault/check.log
 	grep -q "FAIL slice: slvt" $(CI)/fault/check.log
-	@echo "floorplan check fails on the planted faults, as it must"
+	grep -v '^slice_utilization ' signoff/pending > $(CI)/fault/pending
+	! $(FLOORPLAN_CHECK) slice $(BUILD)/fsc_slice/place.def --floorplan $(BUILD)/fsc_slice/floorplan.def \
+	    --pending $(CI)/fault/pending > $(CI)/fault/unlisted.log
+	grep -q "FAIL slice: utilization" $(CI)/fault/unlisted.log
+	@echo "floorplan check fails on the planted faults and on a miss left off the pending list, as it must"
 
 # The scan shift must fail on a slice whose chain 5 is cut in the middle,
 # and on no other chain.
@@ -269,12 +284,15 @@ ci: ci-function four-state latency flow-ci ci-early check-floorplan check-floorp
 # Every level to GDS, the whole sign-off command at each (the partitions
 # first, since the top's levels check reads their runs), and the project's own
 # checks on the final layouts.
-signoff: final-slice final-peak final-top
+# The top is laid out on the routed partitions' views, and the scan shift
+# runs on the final netlists.
+signoff: final-slice final-peak
+	$(MAKE) VIEWS_FROM=final final-top
 	$(SIGNOFF) run signoff/fsc_slice.toml
 	$(SIGNOFF) run signoff/fsc_peak.toml
 	$(SIGNOFF) run signoff/fsc_top.toml
-	$(MAKE) four-state latency scan-shift-slice scan-shift-peak scan-shift-top check-floorplan
-	$(MAKE) flat-timing FLAT_STAGE=final
+	$(MAKE) VIEWS_FROM=final SCAN_STAGE=final four-state latency scan-shift-slice scan-shift-peak scan-shift-top check-floorplan
+	$(MAKE) VIEWS_FROM=final flat-timing FLAT_STAGE=final
 
 # The README's picture, drawn from the top's latest layout.
 picture: place-top

@@ -4,7 +4,8 @@ Hydroid-FSC design review
 
 The plan was reviewed against the requirements, and the table below keeps the
 result. Row 19 was added after the review, as a limit of the plan found in
-later work.
+later work, and row 20 for the change of the floorplan that routing the
+slice required.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +78,8 @@ later work.
      - serious
      - The peak partition faces only ``u_slice3``. It was first set to
        52 x 86 um at (261, 26), across 12 um, and then corrected from its
-       synthesized area to 54 x 111.9 um at (259, 12), across 10 um.
+       synthesized area to 54 x 111.9 um, across 10 um. In the die of
+       350 x 250 um it stands at (272.5, 12).
      - floorplan check in CI
    * - 8
      - A count from the plan's own operators gives about 12,400 cells a slice
@@ -107,9 +109,9 @@ later work.
      - bench run skew
    * - 11
      - In ``u_slice2`` about 100 of the east-edge output pins would face the
-       keep-out across 3.9 um, with no room for their top registers.
+       keep-out across 2.0 um, with no room for their top registers.
      - minor
-     - No slice pin lies in slice-local y 64 to 93 um on the east edge.
+     - No slice pin lies in slice-local y 73.5 to 102.5 um on the east edge.
      - floorplan check in CI
    * - 12
      - Placing a top register beside every port group of the peak partition as
@@ -184,3 +186,15 @@ later work.
        Pilot chips, requires chips of at least two samples and states the
        loss of sign metric at odd positions.
      - bench run boundaries, with pilots at odd samples
+   * - 20
+     - The slice of 108 x 100 um does not route within M1 to M5. The nets of
+       SRAMs 0 and 1 alone, more than 534, must cross the SRAM column in the
+       bands above and below it, which hold about 590 tracks and carry the
+       logic's own nets as well. The global route overflowed by 287 to 2,865
+       gcell edges in three attempts.
+     - serious
+     - The slice is 108 x 112 um, with the SRAM column centred between bands
+       of 12.8 um and soft placement blockages over the channels between the
+       SRAMs. The top is 350 x 250 um, with the keep-out centred at 40% /
+       40%, at (140, 100).
+     - the slice's routed layout and its sign-off run, floorplan check in CI

@@ -2,7 +2,7 @@
 Hydroid-FSC integration notes
 =============================
 
-Hydroid-FSC is placed as one hard block of 316 x 226 um in ASAP7. It abuts
+Hydroid-FSC is placed as one hard block of 350 x 250 um in ASAP7. It abuts
 the dispersion compensator on its south edge, which drives the stream, and
 sends its seed east to timing recovery, one block away. It is programmed over
 the register ring on its east edge. These notes list what the block needs
@@ -79,7 +79,7 @@ Power
 =====
 
 The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. It
-takes its supply from a bump pattern on its M9 straps, 40 VDD and 40 VSS feed
+takes its supply from a bump pattern on its M9 straps, 54 VDD and 48 VSS feed
 points of 4 x 4 um, placed as the *Hydroid-FSC specification* gives in section
 Power. The static IR drop of 3% per rail is counted from these feed points,
 2.0% for the top down to the partition pins and 1.0% for each partition from
@@ -93,11 +93,11 @@ logic has not been estimated yet.
 Keep-out
 ========
 
-A keep-out of 25 x 25 um from (113.9, 77.9) to (138.9, 102.9) in block
+A keep-out of 25 x 25 um from (127.5, 87.5) to (152.5, 112.5) in block
 coordinates holds the chip's thermal and process monitor. The block places no
 cells there and leaves M1 to M5 free, and its standard-cell rails stop at the
 keep-out edge. Above it, M6 and M7 carry the block's signals and M8 and M9
-its power mesh. The partitions keep at least 2.1 um from it.
+its power mesh. The partitions keep at least 2.0 um from it.
 
 
 Pins
@@ -114,7 +114,7 @@ north     none
 ========= ================================================================ ==========
 
 Pins keep a spacing of at least 0.144 um. The 1,539 south pins take 221.6 um
-of the 316 um edge.
+of the 350 um edge.
 
 
 Hand-off views

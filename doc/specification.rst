@@ -545,71 +545,88 @@ Outline and partitions
 
 The outline is about 1.4 times as wide as tall. The partition outlines were
 corrected from the synthesized areas at 32 taps, which moved only the peak
-partition (52 x 86 um at (261, 26) in the first cut). The die outline is fixed
-from measured areas at RTL freeze.
+partition (52 x 86 um at (261, 26) in the first cut). The slice was then made
+12 um taller, 108 x 112 um instead of 108 x 100 um, because its SRAM nets did
+not route within M1 to M5, and the die grew around it. The die outline is
+fixed from measured areas at RTL freeze.
 
 ============================ ========== ============== ===========
 object                       size (um)  lower left     orientation
 ============================ ========== ============== ===========
-die                          316 x 226  0, 0
-keep-out (placement, M1-M5)  25 x 25    113.9, 77.9
-``u_slice2``                 108 x 100  2, 12          R0
-``u_slice3``                 108 x 100  141, 12        R0
-``u_slice0``                 108 x 100  2, 124         R0
-``u_slice1``                 108 x 100  122, 124       R0
-``u_peak``                   54 x 111.9 259, 12        R0
+die                          350 x 250  0, 0
+keep-out (placement, M1-M5)  25 x 25    127.5, 87.5
+``u_slice2``                 108 x 112  17.5, 12       R0
+``u_slice3``                 108 x 112  154.5, 12      R0
+``u_slice0``                 108 x 112  17.5, 136      R0
+``u_slice1``                 108 x 112  137.5, 136     R0
+``u_peak``                   54 x 111.9 272.5, 12      R0
 ============================ ========== ============== ===========
 
-- Each partition corner is moved to the nearest routing tracks of the top,
-  by at most 16 nm, so that every partition pin has an access point. The
-  slice's SRAMs stand at y 8.112 um for the same reason on their M4 pins.
+- Each partition corner is moved onto the top's routing tracks so that every
+  partition pin has an access point. Slice corners lie on the M3 tracks in x
+  (0.036 um pitch) and the M4 tracks in y (0.048 um), and the peak
+  partition's on the M5 tracks in x (0.048 um). The slice corners are within
+  16 nm of the table, at (17.496, 12.0), (154.512, 12.0), (17.496, 135.984)
+  and (137.484, 135.984). The peak partition's is at (272.544, 12.0).
 - The south band (y 0 to 12 um) holds stage 1. The channel between the rows
   holds stage 2 for the upper slices, and stage 2 of the lower slices sits in
   the south band beside stage 1.
+- The strip along the west edge (x 0 to 17.5 um) holds the scan ports.
 - The peak partition faces ``u_slice3`` across a 10 um channel, faces no other
   slice and is near the east edge, where the seed pins are. Its north edge
-  lies at y 123.9 um, just below the upper row. The ring node, the
-  configuration and the seed output registers sit above it in the east
-  column (x 230 to 316 um), by the ring pins.
+  lies at y 123.9 um, level with the top of the lower row. The ring node, the
+  configuration and the seed output registers sit in the east column above
+  it (x 245.5 to 350 um above y 124 um) and beside it (x 326.5 to 350 um),
+  by the ring and seed pins on the east edge.
 - Every slice is placed R0, so its pins are the same in all four contexts.
   Inputs are on its south edge and outputs on its east edge. No slice pin lies
-  in slice-local y 64 to 93 um on the east edge, because in ``u_slice2`` that
-  stretch faces the keep-out.
+  in slice-local y 73.5 to 102.5 um on the east edge, because in ``u_slice2``
+  that stretch faces the keep-out.
 - The peak partition has its seed, ``frame_skipped``, enable, configuration
   and template pins on its north edge, facing the east column. All its other
   pins are on its west edge, facing ``u_slice3`` and the OR-combine.
 - The top routes long buses on M6 and M7 over the slices and buffers them in
   the channels.
 - Inside a slice the three SRAMs stand upright (84 um along y) along the west
-  side, mirrored (MY) so that their pin edges face east. Each pin edge faces
-  either the logic or a channel of 4.32 um that holds the hold buffers of the
-  267 signal pins of one SRAM (on M4 at 0.288 um over its full 84 um edge).
-  Only M5 crosses a macro, so the SRAM nets leave the channels through the
-  bands above and below the SRAMs.
+  side, mirrored (MY) so that their pin edges face east. The floorplan check
+  reads this orientation as FN in the DEF. Each pin edge faces either the
+  logic or a channel of 4.32 um that holds the hold buffers of the 267 signal
+  pins of one SRAM (on M4 at 0.288 um over its full 84 um edge).
+- Only M5 crosses a macro, so the SRAM nets leave the channels through the
+  bands above and below the SRAMs. Soft placement blockages cover the two
+  channels between SRAMs. They keep the placer's logic out, because logic in
+  a channel routes its own nets along it on the tracks that the SRAM nets
+  need, and buffers can still be legalized there.
 
 Sizes and margins
 -----------------
 
-The keep-out is centred 40% in from the west edge and 40% up from the south
-edge, at (126.4, 90.4), so its lower left corner is at
-(126.4 - 12.5, 90.4 - 12.5) = (113.9, 77.9) and its upper right at
-(138.9, 102.9). The outline ratio is 316 / 226 = 1.40.
+The height of the die follows from the rows. The south band of 12 um, two
+slices of 112 um with a 12 um channel between them and 2 um above the upper
+row give 250 um, and 1.4 times that gives a width of 350 um. The keep-out is
+centred 40% in from the west edge and 40% up from the south edge, at
+(140, 100), so its lower left corner is at (140 - 12.5, 100 - 12.5) =
+(127.5, 87.5) and its upper right at (152.5, 112.5). ``u_slice2`` and
+``u_slice3`` stand 2 um west and east of it, at x = 17.5 and 154.5 um. The
+upper row starts at y = 12 + 112 + 12 = 136 um. ``u_slice1`` is placed 12 um
+east of ``u_slice0``, and the peak partition 10 um east of ``u_slice3``. The
+outline ratio is 350 / 250 = 1.40.
 
-==================================== ========= =====================
-gap                                  width     limit
-==================================== ========= =====================
-between the rows (y 112 to 124)      12 um     at most 12 um
-``u_slice0`` to ``u_slice1``         12 um     at most 12 um
-``u_slice3`` to ``u_peak``           10 um     at most 12 um
-keep-out to ``u_slice2`` (east)      3.9 um    at least 2 um
-keep-out to ``u_slice3`` (west)      2.1 um    at least 2 um
-keep-out to the upper row            21.1 um   at least 2 um
-==================================== ========= =====================
+==================================== ========== =====================
+gap                                  width      limit
+==================================== ========== =====================
+between the rows (y 124 to 135.984)  11.984 um  at most 12 um
+``u_slice0`` to ``u_slice1``         11.988 um  at most 12 um
+``u_slice3`` to ``u_peak``           10.032 um  at most 12 um
+keep-out to ``u_slice2`` (east)      2.004 um   at least 2 um
+keep-out to ``u_slice3`` (west)      2.012 um   at least 2 um
+keep-out to the upper row            23.484 um  at least 2 um
+==================================== ========== =====================
 
-The 31 um column between ``u_slice2`` and ``u_slice3`` holds the keep-out and
+The 29 um column between ``u_slice2`` and ``u_slice3`` holds the keep-out and
 top logic above and below it, so it is not a plain channel. In slice-local
-terms of ``u_slice2`` the keep-out spans y 65.9 to 90.9 um, which the
-pin-free band of 64 to 93 um covers with 1.9 um and 2.1 um to spare.
+terms of ``u_slice2`` the keep-out spans y 75.5 to 100.5 um, which the
+pin-free band of 73.5 to 102.5 um covers with 2 um to spare on each side.
 
 Utilization is standard-cell area over the core less macros and hard
 blockages. The core of each partition is its outline less a margin of
@@ -619,8 +636,8 @@ blockages. The core of each partition is its outline less a margin of
 =========== =============== ============ =========== ======== ============== ===========
 partition   core            macros       placeable   target   cell area      utilization
 =========== =============== ============ =========== ======== ============== ===========
-slice       105.84 x 97.74  4,213.4 um2  6,131 um2   52%      3,066 um2      50.0%
-            (10,344.8 um2)  (3 SRAMs)                         (22,017 cells)
+slice       105.84 x 109.62 4,213.4 um2  7,388.8 um2 52%      3,066 um2      41.5%
+            (11,602.2 um2)  (3 SRAMs)                         (22,017 cells)
 peak        51.84 x 109.62  none         5,683 um2   58%      3,379 um2      59.5%
             (5,682.7 um2)                                     (22,367 cells)
 =========== =============== ============ =========== ======== ============== ===========
@@ -629,24 +646,45 @@ The floorplan check holds the utilization at the floorplan within 3 points of
 the target, and after placement, with the repair buffers, below the target
 plus 15 points.
 
+The slice misses its target by 10.5 points. Its outline is set by the routing
+of the SRAM nets within M1 to M5, not by its cell area, and at 108 x 100 um
+(50.0%) the slice did not route. The floorplan check reports the slice's
+utilization as a listed miss, under the key ``slice_utilization`` of the
+pending list.
+
 The peak partition takes 0.151 um2 a cell against 0.139 um2 in the slice,
 because a larger share of its cells are flip-flops (4,992 of 22,367, against
 3,053 of 22,017). Its valid map, window registers and re-correlator take most
 of the area. In the first-cut outline of 52 x 86 um it ran at 81% at the
-floorplan. At 58% it needs about 3,379 / 0.58 = 5,830 um2 of core. We first took
-60 x 100 um at (253, 12), which left a 4 um channel to ``u_slice3``; the top's
+floorplan. At 58% it needs about 3,379 / 0.58 = 5,830 um2 of core. We first
+took 60 x 100 um, which left a 4 um channel to ``u_slice3``, and the top's
 router could not bring the peak's west-edge nets through it. The outline of
-54 x 111.9 um at (259, 12) gives 5,683 um2 and 59.5%, within the 3 points of
-the check, leaves 10 um to ``u_slice3``, and ends 84 nm below the upper row,
-so it faces no other slice.
+54 x 111.9 um gives 5,683 um2 and 59.5%, within the 3 points of the check,
+and leaves 10 um to ``u_slice3``, the only slice that it faces.
 
-Each SRAM is 16.72 x 84 um. In the slice the first SRAM sits at (1.08, 8.1)
-and the next two follow with pin channels of 4.32 um, rounded up to sites, at
-x = 22.14 and 43.20 um. The SRAM column thus ends at x = 59.92 um. The logic
-takes the 47.0 um east of it and the bands of about 7 um below and above the
-SRAMs. A wider channel would take area from the logic. The top keeps
-71,416 - 43,200 - 6,000 - 625 = 21,591 um2 of the die outside the partitions
-and the keep-out for its own 13,700 cells and the buffers of its long wires.
+Each SRAM is 16.72 x 84 um. In the slice the first SRAM sits at
+(1.08, 13.92) and the next two follow with pin channels of 4.32 um, rounded
+up to sites, at x = 22.14 and 43.20 um. The SRAM column thus ends at
+x = 59.92 um. The SRAM y is a multiple of the M4 pitch (0.048 um), so every
+SRAM pin lies on a track. The logic takes the 47.0 um east of the column and
+the bands of about 12.8 um below and above it. A wider channel would take
+area from the logic.
+
+Below M6 only M2 and M4 run east to west, and the SRAMs block both. Every
+net between SRAMs 0 and 1 and the logic, more than 534 of them, therefore
+crosses the column in the two bands, beside the logic's own nets there. At
+108 x 100 um the bands were about 7 um high and held about 590 tracks. With
+the SRAMs on their tracks the global route overflowed by 287 to 2,865 gcell
+edges in three attempts, and where an earlier run did pass, the detours left
+setup about 500 ps short. Bands of about 12.8 um route. With the 84 um SRAMs
+and the core margins they give 2 x 1.08 + 2 x 12.8 + 84 = 111.8 um, rounded
+up to a slice height of 112 um. The runs are in the run records *Clock tree
+and routing, first runs* and *Slice floorplan trials for routing within M1
+to M5*.
+
+The top keeps 87,500 - 48,384 - 6,043 - 625 = 32,448 um2 of the die outside
+the partitions and the keep-out for its own 13,700 cells and the buffers of
+its long wires.
 
 The slice edges are checked at N = 32, the largest accepted length.
 
@@ -657,14 +695,14 @@ south (in)    384 data, 4(N-2) look-ahead, 4N templates,     670     M3         
               8 word address, 8 read address, read request,
               16 scan in, scan_en, clk, rst_n, enable,
               word_valid
-east (out)    384 read data, 8 lost address, lost valid,     434     M4         62.5 of 71 um
+east (out)    384 read data, 8 lost address, lost valid,     434     M4         62.5 of 83 um
               13 metric, 3 lag, 8 address, candidate valid,
               16 scan out
 ============= ============================================== ======= ========== ===============
 
 A pin spacing of 0.144 um (four M3 tracks or three M4 tracks) fits both edges,
 and 0.192 um would not (670 pins would need 128.6 um). On the east edge only y
-0 to 64 um and 93 to 100 um take pins.
+0 to 73.5 um and 102.5 to 112 um take pins.
 
 The peak partition's edges are checked the same way. Its west edge takes the
 pins on M4 and its north edge on M5.
@@ -683,7 +721,7 @@ west          384 read return, 8 lost address, lost valid,   554     M4         
 ============= ============================================== ======= ========== ===============
 
 The die's south edge takes 1,539 pins (stream, valid, clk, rst_n) in 221.6 um
-of 316 um at the same pitch.
+of 350 um at the same pitch.
 
 Clocking
 --------
@@ -728,14 +766,18 @@ offset by 20 um. The two rails are thus staggered.
 ===== ========================== ======================== =======
 rail  x (um)                     y (um)                   bumps
 ===== ========================== ======================== =======
-VDD   5.88 + 40i, i = 0 to 7     23 + 40j, j = 0 to 4     40
-VSS   30.68 + 40i, i = 0 to 7    43 + 40j, j = 0 to 4     40
+VDD   5.88 + 40i, i = 0 to 8     23 + 40j, j = 0 to 5     54
+VSS   30.68 + 40i, i = 0 to 7    43 + 40j, j = 0 to 5     48
 ===== ========================== ======================== =======
 
 Each bump is a 4 x 4 um point centred on its site, which covers the width of
 its own strap and stays 2 um clear of the other rail's. The IR analysis takes
 it as three source points on the strap, at the site and 2 um above and below
-it. The bump sites move with the M9 straps if the mesh changes.
+it. The pattern stops where a bump's points would pass the core edge,
+1.08 um inside the die. ``scripts/bump_sources.py`` writes the points into
+the top's sign-off configuration from the die size. The bump sites move with
+the M9 straps, so the script must be run again when the die or the mesh
+changes.
 
 
 Timing budgets

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] open.tcl]
 
 set_thread_count $closing_threads
-open_stage route
+open_stage eco
 
 # FILL
 # Fill cells hold only the rails, so they go in after routing and every row
@@ -15,6 +15,11 @@ set illegal [count_illegal_macros]
 save_stage final
 write_verilog $build_dir/final.v
 report_utilization $build_dir/final_utilization.rpt
+
+# PARASITICS
+# Flat timing reads the final layout's own extraction under each instance.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
 if {$open_supplies || $illegal} {
     error "after fill: $open_supplies open supply pins, $illegal macro faults"
 }

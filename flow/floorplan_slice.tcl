@@ -32,6 +32,19 @@ foreach name $srams {
 }
 puts "placed [llength $srams] SRAMs: $srams"
 
+# CHANNEL BLOCKAGES
+# Logic that the placer puts in a channel sends its nets along it, on the
+# tracks that the SRAM nets need to reach the bands. Soft blockages keep
+# global placement out, and buffers can still be legalized there.
+set boxes [lsort -integer -index 0 [lmap name $srams {
+    set box [[$block findInst $name] getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] {
+    set blockage [odb::dbBlockage_create $block [lindex $west 2] [lindex $west 1] [lindex $east 0] [lindex $west 3]]
+    $blockage setSoft
+}
+
 set illegal [count_illegal_macros]
 
 # TAPS

@@ -32,7 +32,11 @@ foreach layer $keep_out_layers {
     odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
 }
 
-cut_rows_at $x0 $y0 $x1 $y1
+# A rail along a row edge within spacing of the keep-out's M1 and M2
+# blockage is dropped, and the cells under it are cut off from the grid, so
+# the rows stop one row height short of the keep-out.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+cut_rows_at [expr {$x0 - $row_height}] [expr {$y0 - $row_height}] [expr {$x1 + $row_height}] [expr {$y1 + $row_height}]
 set illegal [count_illegal_macros]
 
 # TAPS

@@ -325,6 +325,7 @@ proc report_timing_summary {file} {
         report_tns -min -digits 1
         report_checks -path_delay max -group_path_count 5 -format end
         report_checks -path_delay max -fields {slew capacitance fanout} -digits 1
+        report_checks -path_delay min -fields {slew capacitance fanout} -digits 1
     }
     set out [open $file w]
     puts $out $text

@@ -12,29 +12,41 @@ foreach {layers adjustment} $route_adjustments {
 }
 
 # GLOBAL ROUTE
-# Overflow stops the run here, with the congested route saved for a look.
-set congested [catch {
-    global_route -congestion_report_file $build_dir/route_congestion.rpt {*}$route_options
-} message]
-if {$congested} {
-    save_stage groute
-    error "global route overflows: $message"
+# Overflow stops the run, with the congested route saved for a look.
+proc route_globally {} {
+    global build_dir route_options
+    if {[catch {
+        global_route -congestion_report_file $build_dir/route_congestion.rpt {*}$route_options
+    } message]} {
+        save_stage groute
+        error "global route overflows: $message"
+    }
+    estimate_parasitics -global_routing
 }
 
-# REPAIR ON GLOBAL ROUTES
-estimate_parasitics -global_routing
+route_globally
 report_corner_slack $build_dir/groute_before_repair_slack.rpt
 
+# REPAIR ON GLOBAL ROUTES
 # Slew and load were repaired after the tree. Repaired again on global
 # routes, they would gain buffers on every net that crosses a partition.
-global_route -start_incremental
+# Each round ends on a new global route of the whole block, because an
+# incremental route kept the old, short route of a net that a hold buffer
+# had split (1.2 fF of wire against 17 fF on a fresh route, at a slice input).
+for {set round 0} {$round < $route_repair_rounds} {incr round} {
+    repair_timing -setup -setup_margin $route_setup_margin
+    repair_hold $hold_margin $route_setup_margin
+    detailed_placement
+    route_globally
+}
+
+# Hold buffers are priced on estimated wires, so setup gets a last repair
+# on their routes.
 repair_timing -setup -setup_margin $route_setup_margin
-repair_hold $hold_margin $route_setup_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt
+route_globally
 check_placement
 
-estimate_parasitics -global_routing
 save_stage groute
 report_corner_slack $build_dir/groute_slack.rpt
 report_timing_summary $build_dir/groute_timing.rpt

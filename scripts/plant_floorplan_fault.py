@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a copy of a placed slice DEF with two floorplan faults, for the check's own test."""
+"""Write a copy of a placed slice DEF with three floorplan faults, for the check's own test."""
 
 import re
 import sys

@@ -97,10 +97,16 @@ set clock_bottom_layer M4
 set route_iterations 64
 set route_seed 1
 set route_setup_margin 5
+set route_repair_rounds 2
 
 # Detailed routing starts only if setup and hold miss by less than this at
 # global route (ps).
 set route_slack_limit 20
+
+# ECO
+# The routed block is repaired to the flow's hold margin on its extracted
+# wires, keeping this much setup slack.
+set eco_setup_margin 0
 
 # FINISH
 # The kit's SRAM model has no drawn layout and stays a black box in the GDS.

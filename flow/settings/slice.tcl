@@ -3,17 +3,21 @@ set block_gds {}
 set unconstrained_waived {}
 
 # FLOORPLAN
-set die_size {108.0 100.0}
+set die_size {108.0 112.0}
 set core_margin 1.08
 set pin_layer_south M3
 set pin_layer_east M4
-set east_pin_gap {64.0 93.0}
+set east_pin_gap {73.5 102.5}
 
 # Three SRAMs stand along the west side, each mirrored so that its pin edge
 # faces east into a channel or, for the last one, the logic. Bands above and
 # below them carry the SRAM nets east, since only M5 crosses the macros.
-# Wider channels starve the logic east of the SRAMs and route worse.
-set sram_origin {1.08 8.112}
+# Bands of about 7 um held too few M2 and M4 tracks for the 534 nets of the
+# two western SRAMs, so the outline is 12 um taller and the SRAMs stand in
+# its middle. Their y is a multiple of the M4 pitch (0.048 um), which puts
+# every pin on a track. Wider channels starve the logic east of the SRAMs and
+# route worse.
+set sram_origin {1.08 13.92}
 set sram_channel 4.32
 set sram_orient MY
 
@@ -45,6 +49,9 @@ set signal_layers M1-M5
 set route_adjustments {M1-M5 0.0}
 set route_bottom_layer M1
 set route_options {-critical_nets_percentage 0}
+# With the common margin of 5 ps, hold buffers at the inputs took the setup
+# slack that the next global route then showed missing.
+set route_setup_margin 20
 
 # PLACEMENT
 set place_options {-routability_driven}

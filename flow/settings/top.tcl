@@ -5,21 +5,21 @@ set block_gds [list $build_root/fsc_slice/final.gds $build_root/fsc_peak/final.g
 set unconstrained_waived {}
 
 # FLOORPLAN
-set die_size {316.0 226.0}
+set die_size {350.0 250.0}
 set core_margin 1.08
 
 # Partitions by lower-left corner, all R0, so every slice has the same pins.
 set partitions {
-    u_slice2 {2.016 12.0}
-    u_slice3 {141.012 12.0}
-    u_slice0 {2.016 123.984}
-    u_slice1 {122.004 123.984}
-    u_peak   {259.008 12.0}
+    u_slice2 {17.496 12.0}
+    u_slice3 {154.512 12.0}
+    u_slice0 {17.496 135.984}
+    u_slice1 {137.484 135.984}
+    u_peak   {274.512 24.0}
 }
 set partition_halo 1.0
 
 # The thermal and process monitor sits under this keep-out.
-set keep_out {113.9 77.9 138.9 102.9}
+set keep_out {127.5 87.5 152.5 112.5}
 set keep_out_layers {M1 M2 M3 M4 M5}
 
 set pin_layers_horizontal {M4 M6}

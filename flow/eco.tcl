@@ -1,0 +1,94 @@
+source [file join [file dirname [info script]] open.tcl]
+
+set_thread_count $closing_threads
+open_stage route {slow fast}
+set ::clock_tree_built 1
+set misses [read_constraints func]
+set_dont_use $dont_use_cells
+set top_layer [lindex [split $signal_layers -] end]
+set_routing_layers -signal $route_bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# EXTRACTED WIRES
+foreach corner $loaded_corners {
+    read_spef -corner $corner $build_dir/route.spef
+}
+report_corner_slack $build_dir/eco_before_slack.rpt
+
+# CELLS BEFORE
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REPAIR
+# Only new and resized cells may move, so the rest of the routing stands.
+global_route -start_incremental
+repair_hold $hold_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# CHANGED NETS
+# Every net on a new, resized or moved cell loses its wires and is routed
+# again.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $changed] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+check_placement
+
+# DETAILED ROUTE
+if {[dict size $changed]} {
+    detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $route_iterations \
+        -or_seed $route_seed -verbose 1
+    set violations [count_route_violations $build_dir/eco_drc.rpt]
+} else {
+    set violations 0
+}
+set antennas [check_antennas -report_file $build_dir/eco_antenna.rpt]
+puts "after the ECO route: $violations violations, $antennas antenna faults"
+
+save_stage eco
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco.spef
+foreach corner $loaded_corners {
+    read_spef -corner $corner $build_dir/eco.spef
+}
+report_corner_slack $build_dir/eco_slack.rpt
+report_timing_summary $build_dir/eco_timing.rpt
+if {$misses || $violations || $antennas} {
+    error "ECO: $misses SDC misses, $violations violations, $antennas antenna faults"
+}
