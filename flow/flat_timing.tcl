@@ -26,13 +26,17 @@ link_design fsc_top
 # The kit has one set of RC rules, so every corner reads the same extraction
 # of each level's routed layout.
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
-set extracted [lmap level {slice peak top} {file exists $build/fsc_$level/route.spef}]
-if {$stage eq "final" && [lsearch $extracted 0] < 0} {
-    read_spef $build/fsc_top/route.spef
-    foreach instance $slices {
-        read_spef -path $instance $build/fsc_slice/route.spef
+if {$stage eq "final"} {
+    foreach level {slice peak top} {
+        if {![file exists $build/fsc_$level/final.spef]} {
+            error "no extraction of the final $level layout"
+        }
     }
-    read_spef -path u_peak $build/fsc_peak/route.spef
+    read_spef $build/fsc_top/final.spef
+    foreach instance $slices {
+        read_spef -path $instance $build/fsc_slice/final.spef
+    }
+    read_spef -path u_peak $build/fsc_peak/final.spef
     set parasitics extracted
 } else {
     set parasitics none
@@ -53,7 +57,13 @@ proc worst {out label args} {
             puts $out [format "%-28s %-5s %s" $label $check "no path"]
             continue
         }
+        # One path comes back for each path group, so the worst is picked here.
         set path [lindex $paths 0]
+        foreach candidate $paths {
+            if {[$candidate slack] < [$path slack]} {
+                set path $candidate
+            }
+        }
         puts $out [format "%-28s %-5s %9.1f ps  %s" $label $check \
             [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
     }
@@ -72,6 +82,7 @@ foreach instance [concat $slices u_peak] {
     foreach pin [get_pins $instance/*] {
         set name [string range [get_full_name $pin] [string length $instance/] end]
         if {[string match scan_* $name] || $name eq "clk"} continue
+        regsub {\[[0-9]+\]$} $name {} name
         set group "[lindex [split $name _] 0] [get_property $pin direction]"
         dict lappend groups $group $pin
     }
