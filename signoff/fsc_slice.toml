@@ -14,6 +14,12 @@ sdc = ["constraints/fsc_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/fsc_slice_shift.sdc"]
 
+[[extra_bench]]
+top = "fsc_slice_tb"
+files = ["tb/fsc_slice_tb.sv"]
+inc = ["rtl"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 [[macro]]
 name = "fakeram_256x128"
 
