@@ -18,6 +18,8 @@ CLOCKS_slice := clk
 CLOCKS_peak := clk
 CLOCKS_top := clk ring_clk
 VIEWS_top := $(foreach block,slice peak,$(BUILD)/views/fsc_$(block).lef $(BUILD)/views/fsc_$(block)_slow.lib)
+# Every corner's view times the top from the clock tree on.
+TIMING_VIEWS_top = $(foreach block,slice peak,$(foreach corner,$(CORNERS),$(BUILD)/views/fsc_$(block)_$(corner).lib))
 GDS_top := $(foreach block,slice peak,$(BUILD)/fsc_$(block)/final.gds)
 
 FLOW_COMMON = flow/open.tcl flow/settings/common.tcl flow/settings/$*.tcl tools/layout_options.tcl
@@ -80,13 +82,13 @@ $(BUILD)/fsc_%/place.odb: $(BUILD)/fsc_%/place.md5
 # Clock tree, routing and fill follow placement. Routing stops before
 # detailed routing on overflow or on timing far from met.
 $(BUILD)/fsc_%/cts.md5: $(BUILD)/fsc_%/place.odb FORCE
-	$(call stamp,$(@D)/place.def flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call stamp,$(@D)/place.def flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(TIMING_VIEWS_$*))
 
 $(BUILD)/fsc_%/cts.odb: $(BUILD)/fsc_%/cts.md5
 	$(layout_env) $(call run_layout,flow/cts.tcl,$(@D)/cts.log)
 
 $(BUILD)/fsc_%/route.md5: $(BUILD)/fsc_%/cts.odb FORCE
-	$(call stamp,$(@D)/cts.def flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call stamp,$(@D)/cts.def flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(TIMING_VIEWS_$*))
 
 $(BUILD)/fsc_%/route.odb: $(BUILD)/fsc_%/route.md5
 	$(layout_env) $(call run_layout,flow/route.tcl,$(@D)/route.log)
@@ -94,7 +96,7 @@ $(BUILD)/fsc_%/route.odb: $(BUILD)/fsc_%/route.md5
 # Hold and setup misses left on the extracted wires are repaired on the
 # routed database, and only the nets that change are routed again.
 $(BUILD)/fsc_%/eco.md5: $(BUILD)/fsc_%/route.odb FORCE
-	$(call stamp,$(@D)/route.def $(@D)/route.spef flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call stamp,$(@D)/route.def $(@D)/route.spef flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(TIMING_VIEWS_$*))
 
 $(BUILD)/fsc_%/eco.odb: $(BUILD)/fsc_%/eco.md5
 	$(layout_env) $(call run_layout,flow/eco.tcl,$(@D)/eco.log)
@@ -227,6 +229,36 @@ flat-timing:
 	done; done
 	cat $(FLAT_DIR)/$(FLAT_STAGE)_*.rpt
 
+# Every partition instance's boundary paths in flat timing against the port
+# budgets: the partitions are timed alone at the slow corner, and the top side
+# of each group is the budget plus the partition's own slack less the flat
+# slack.
+BUDGET_DIR := $(BUILD)/budgets
+BUDGET_CHECK := python3 scripts/budget_check.py
+
+budget-check:
+	@mkdir -p $(BUDGET_DIR)
+	for level in slice peak; do \
+	    BLOCK_LEVEL=$$level BLOCK_CORNER=slow BLOCK_BUILD=$(BUILD) BLOCK_REPORT=$(BUDGET_DIR)/$$level.rpt \
+	    sta -exit flow/block_ports.tcl > $(BUDGET_DIR)/$$level.log 2>&1 || exit 1; \
+	done
+	$(BUDGET_CHECK) $(FLAT_DIR)/final_slow_func.rpt \
+	    --level slice $(BUDGET_DIR)/slice.rpt constraints/fsc_slice_func.sdc \
+	    --level peak $(BUDGET_DIR)/peak.rpt constraints/fsc_peak_func.sdc | tee $(BUDGET_DIR)/check.log
+
+# The budget check must fail on the reports of the first budgets, where the
+# top side of slice 3's candidate outputs took 640.5 ps of its 564.6 ps.
+BUDGET_CASES := tests/cases/budgets
+
+budget-check-fault:
+	@mkdir -p $(CI)
+	! $(BUDGET_CHECK) $(BUDGET_CASES)/flat_slow_func.rpt \
+	    --level slice $(BUDGET_CASES)/slice_alone.rpt $(BUDGET_CASES)/slice_first_budgets.sdc \
+	    --level peak $(BUDGET_CASES)/peak_alone.rpt $(BUDGET_CASES)/peak_first_budgets.sdc > $(CI)/budget_fault.log
+	grep -q "^u_slice3 *cand *output .*FAIL: over budget" $(CI)/budget_fault.log
+	test "$$(grep -c 'FAIL' $(CI)/budget_fault.log)" -eq 2
+	@echo "budget check fails on the first budgets' reports, as it must"
+
 # No control output may be unknown once both resets have acted; the bench
 # checks it, and these runs give it four states.
 FOUR_STATE_RUNS := resets disable ring
@@ -279,7 +311,7 @@ ci-early: place-slice place-peak place-top
 	$(SIGNOFF) run signoff/fsc_peak.toml --early $(BUILD)/fsc_peak/place.def --out $(CI)/fsc_peak.early
 	$(SIGNOFF) run signoff/fsc_top.toml --early $(BUILD)/fsc_top/place.def --out $(CI)/fsc_top.early
 
-ci: ci-function four-state latency flow-ci ci-early check-floorplan check-floorplan-fault scan-shift-fault
+ci: ci-function four-state latency flow-ci ci-early check-floorplan check-floorplan-fault scan-shift-fault budget-check-fault
 
 # Every level to GDS, the whole sign-off command at each (the partitions
 # first, since the top's levels check reads their runs), and the project's own
@@ -293,6 +325,7 @@ signoff: final-slice final-peak
 	$(SIGNOFF) run signoff/fsc_top.toml
 	$(MAKE) VIEWS_FROM=final SCAN_STAGE=final four-state latency scan-shift-slice scan-shift-peak scan-shift-top check-floorplan
 	$(MAKE) VIEWS_FROM=final flat-timing FLAT_STAGE=final
+	$(MAKE) VIEWS_FROM=final budget-check
 
 # The README's picture, drawn from the top's latest layout.
 picture: place-top
@@ -300,4 +333,4 @@ picture: place-top
 	PICTURE_LEFS="$(BUILD)/views/fsc_slice.lef $(BUILD)/views/fsc_peak.lef" \
 	PICTURE_OUT=doc/layout.png openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 
-.PHONY: bench cases check-floorplan check-floorplan-fault ci-function ci-early ci picture four-state latency flat-timing signoff scan-shift-fault
+.PHONY: bench budget-check budget-check-fault cases check-floorplan check-floorplan-fault ci-function ci-early ci picture four-state latency flat-timing signoff scan-shift-fault

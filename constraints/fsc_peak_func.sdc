@@ -17,13 +17,37 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
-# Every port is registered on both sides, and the top owns 60% of the period.
+# Every port is registered on both sides. The first budgets gave the top 60%
+# of the period on every port; each group's share was then revised once from
+# flat timing across the hierarchy (the budget table gives both).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set budget [expr {0.6 * $period}]
 set inputs [all_inputs -no_clocks]
 
-set_input_delay {*}$outside -max $budget $inputs
+# group      ports                         top side (ps)
+set input_budgets {
+    rst        {rst_n}                       215
+    enable     {enable}                      130
+    frame      {frame_words frame_start}     155
+    holdoff    {holdoff_words}               135
+    threshold  {threshold}                   150
+    tmpl       {tmpl_*}                      180
+    cand       {cand_*}                      390
+    hist       {hist_*}                      295
+    scan       {scan_en scan_in}             564.6
+}
+set output_budgets {
+    rd         {rd_req rd_addr}              485
+    seed       {seed_*}                      500
+    frame      {frame_skipped}               355
+    scan       {scan_out}                    564.6
+}
+
+foreach {group ports budget} $input_budgets {
+    set_input_delay {*}$outside -max $budget [get_ports $ports]
+}
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max $budget [all_outputs]
+foreach {group ports budget} $output_budgets {
+    set_output_delay {*}$outside -max $budget [get_ports $ports]
+}
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -25,15 +25,71 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
 
 # PORT BUDGETS
-# First budgets: the top side takes 60% of each period on every port, since
-# each port is registered on both sides of the boundary.
+# The top side's share of each port group, revised once from flat timing
+# (first budget 0.5646 ns on every port). The "*" entry carries the
+# loosest group, and each named entry holds a group to its own budget.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.5646]
-output_ns = [0.0, 0.5646]
+input_ns = [0.0, 0.130]
+output_ns = [0.0, 0.355]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.215]
+
+[[timing.port]]
+name = ["frame_words", "frame_start"]
+modes = ["func"]
+input_ns = [0.0, 0.155]
+
+[[timing.port]]
+name = ["holdoff_words"]
+modes = ["func"]
+input_ns = [0.0, 0.135]
+
+[[timing.port]]
+name = ["threshold"]
+modes = ["func"]
+input_ns = [0.0, 0.150]
+
+[[timing.port]]
+name = ["tmpl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.180]
+
+[[timing.port]]
+name = ["cand_*"]
+modes = ["func"]
+input_ns = [0.0, 0.390]
+
+[[timing.port]]
+name = ["hist_*"]
+modes = ["func"]
+input_ns = [0.0, 0.295]
+
+[[timing.port]]
+name = ["scan_en", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.5646]
+
+[[timing.port]]
+name = ["rd_req", "rd_addr"]
+modes = ["func"]
+output_ns = [0.0, 0.485]
+
+[[timing.port]]
+name = ["seed_*"]
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.5646]
 
 [[timing.port]]
 name = ["*"]

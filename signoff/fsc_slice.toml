@@ -30,15 +30,51 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
 
 # PORT BUDGETS
-# First budgets: the top side takes 60% of each period on every port, since
-# each port is registered on both sides of the boundary.
+# The top side's share of each port group, revised once from flat timing
+# (first budget 0.5646 ns on every port). The "*" entry carries the
+# loosest group, and each named entry holds a group to its own budget.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.5646]
-output_ns = [0.0, 0.5646]
+input_ns = [0.0, 0.190]
+output_ns = [0.0, 0.550]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.335]
+
+[[timing.port]]
+name = ["word_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["tmpl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.305]
+
+[[timing.port]]
+name = ["rd_req", "rd_addr"]
+modes = ["func"]
+input_ns = [0.0, 0.245]
+
+[[timing.port]]
+name = ["scan_en", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.5646]
+
+[[timing.port]]
+name = ["cand_*"]
+modes = ["func"]
+output_ns = [0.0, 0.695]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.5646]
 
 [[timing.port]]
 name = ["*"]

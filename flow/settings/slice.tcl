@@ -55,7 +55,10 @@ set route_setup_margin 20
 
 # PLACEMENT
 set place_options {-routability_driven}
-set place_density 0.60
+# At 0.60 the revised budgets' netlist left nine SRAM pin nets without a
+# track at the mouths of the second channel; 0.55 spreads the cells beside
+# the SRAM column.
+set place_density 0.55
 
 # SCAN
 # Chains by clock: first scan port and chain count.
