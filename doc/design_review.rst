@@ -79,7 +79,8 @@ slice required.
      - The peak partition faces only ``u_slice3``. It was first set to
        52 x 86 um at (261, 26), across 12 um, and then corrected from its
        synthesized area to 54 x 111.9 um, across 10 um. In the die of
-       350 x 250 um it stands at (272.5, 12).
+       350 x 250 um it stands at (274.5, 24), across 12 um, with the upper
+       12 um of its west edge facing the channel between the rows.
      - floorplan check in CI
    * - 8
      - A count from the plan's own operators gives about 12,400 cells a slice

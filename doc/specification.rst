@@ -559,7 +559,7 @@ keep-out (placement, M1-M5)  25 x 25    127.5, 87.5
 ``u_slice3``                 108 x 112  154.5, 12      R0
 ``u_slice0``                 108 x 112  17.5, 136      R0
 ``u_slice1``                 108 x 112  137.5, 136     R0
-``u_peak``                   54 x 111.9 272.5, 12      R0
+``u_peak``                   54 x 111.9 274.5, 24      R0
 ============================ ========== ============== ===========
 
 - Each partition corner is moved onto the top's routing tracks so that every
@@ -567,16 +567,20 @@ keep-out (placement, M1-M5)  25 x 25    127.5, 87.5
   (0.036 um pitch) and the M4 tracks in y (0.048 um), and the peak
   partition's on the M5 tracks in x (0.048 um). The slice corners are within
   16 nm of the table, at (17.496, 12.0), (154.512, 12.0), (17.496, 135.984)
-  and (137.484, 135.984). The peak partition's is at (272.544, 12.0).
+  and (137.484, 135.984). The peak partition's is at (274.512, 24.0).
 - The south band (y 0 to 12 um) holds stage 1. The channel between the rows
   holds stage 2 for the upper slices, and stage 2 of the lower slices sits in
   the south band beside stage 1.
 - The strip along the west edge (x 0 to 17.5 um) holds the scan ports.
-- The peak partition faces ``u_slice3`` across a 10 um channel, faces no other
-  slice and is near the east edge, where the seed pins are. Its north edge
-  lies at y 123.9 um, level with the top of the lower row. The ring node, the
+- The peak partition faces ``u_slice3`` across a 12 um channel, faces no other
+  slice and is near the east edge, where the seed pins are. It stands 12 um
+  higher than the lower row, so the upper 12 um of its west edge (y 124 to
+  135.9 um) face the channel between the rows. With its whole west edge
+  along ``u_slice3`` the top's global route overflowed by 3,204 gcells in
+  that channel, because the peak's west-edge nets from the upper row had to
+  come down it. The ring node, the
   configuration and the seed output registers sit in the east column above
-  it (x 245.5 to 350 um above y 124 um) and beside it (x 326.5 to 350 um),
+  it (x 245.5 to 350 um above y 136 um) and beside it (x 328.5 to 350 um),
   by the ring and seed pins on the east edge.
 - Every slice is placed R0, so its pins are the same in all four contexts.
   Inputs are on its south edge and outputs on its east edge. No slice pin lies
@@ -609,7 +613,8 @@ centred 40% in from the west edge and 40% up from the south edge, at
 (127.5, 87.5) and its upper right at (152.5, 112.5). ``u_slice2`` and
 ``u_slice3`` stand 2 um west and east of it, at x = 17.5 and 154.5 um. The
 upper row starts at y = 12 + 112 + 12 = 136 um. ``u_slice1`` is placed 12 um
-east of ``u_slice0``, and the peak partition 10 um east of ``u_slice3``. The
+east of ``u_slice0``, and the peak partition 12 um east of ``u_slice3`` at
+y = 24 um. The
 outline ratio is 350 / 250 = 1.40.
 
 ==================================== ========== =====================
@@ -617,7 +622,7 @@ gap                                  width      limit
 ==================================== ========== =====================
 between the rows (y 124 to 135.984)  11.984 um  at most 12 um
 ``u_slice0`` to ``u_slice1``         11.988 um  at most 12 um
-``u_slice3`` to ``u_peak``           10.032 um  at most 12 um
+``u_slice3`` to ``u_peak``           12.000 um  at most 12 um
 keep-out to ``u_slice2`` (east)      2.004 um   at least 2 um
 keep-out to ``u_slice3`` (west)      2.012 um   at least 2 um
 keep-out to the upper row            23.484 um  at least 2 um
@@ -660,7 +665,7 @@ floorplan. At 58% it needs about 3,379 / 0.58 = 5,830 um2 of core. We first
 took 60 x 100 um, which left a 4 um channel to ``u_slice3``, and the top's
 router could not bring the peak's west-edge nets through it. The outline of
 54 x 111.9 um gives 5,683 um2 and 59.5%, within the 3 points of the check,
-and leaves 10 um to ``u_slice3``, the only slice that it faces.
+and leaves 12 um to ``u_slice3``, the only slice that it faces.
 
 Each SRAM is 16.72 x 84 um. In the slice the first SRAM sits at
 (1.08, 13.92) and the next two follow with pin channels of 4.32 um, rounded
@@ -741,6 +746,12 @@ Power
 - Slices use M1 to M5 with power pins on M5, the peak partition M1 to M6 with
   pins on M6. The top uses M1 to M7 for signals and an M8 and M9 mesh for
   power, and reaches each partition's pins through macro grids.
+- The top's M8 straps are 0.6 um wide on a 7.5 um pitch and its M9 straps
+  1.6 um on 20 um. A via stack from M5 to M8 leaves pads on M6 and M7 as wide
+  as the M8 strap, and the kit allows at most 0.64 um on either layer. The
+  slices' M5 pins meet M8 through such stacks. The peak's M6 pins meet M7
+  straps (0.544 um on a 10.8 um pitch) laid over the peak alone, which the
+  M8 straps cross.
 - SLVT cells are at most 32% of the cells at each level.
 - Each SRAM counts 6 mW, 18 mW a slice and 72 mW in all.
 
@@ -810,9 +821,13 @@ delays of 0 ps. The long top wires to the peak partition must fit the top
 side's 564.6 ps less 28.2 ps of uncertainty. Hold across the boundaries is
 judged in flat timing.
 
-The budgets are revised once from flat timing with extracted parasitics
-across both levels, the partitions are hardened again, and each port group's
-budget before and after is recorded with the constraints.
+The budgets were revised once from flat timing with extracted parasitics
+across both levels, and the partitions were hardened again. Each group's top
+side now gets what flat timing measured it to use in the worst instance
+(79 ps for the peak's enable up to 641 ps for the slice's candidate outputs)
+plus 50 ps, and the partition side gets the rest. The constraint notes on port budgets list each
+port group's budget before and after. The project's budget check holds every
+instance's boundary paths in flat timing to these budgets.
 
 Timing exceptions
 -----------------

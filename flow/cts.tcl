@@ -32,6 +32,33 @@ foreach inst [$block getInsts] {
 }
 puts "clock pins taken off the tree: [llength $sram_clocks]"
 
+# CLOCK GATES
+# Each gate moves to the middle of the registers that it clocks and is
+# legalized there, so its own subtree stays shallow.
+if {$clock_gates_at_sinks} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach sink [$net getITerms] {
+            if {[$sink getInst] eq $inst} continue
+            lassign [[$sink getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {![llength $xs]} continue
+        $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        incr moved
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "clock gates moved to their registers: $moved"
+}
+
 # CLOCK TREE
 clock_tree_synthesis {*}$cts_bounds -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \

@@ -26,9 +26,20 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Only new and resized cells may move, so the rest of the routing stands.
+# A hold buffer that the router detoured can drive more wire than its slew
+# and load limits allow, so the design rules are repaired on both sides of
+# the timing repair. The scan enable is held by case analysis in this mode
+# and the timer gives its buffer tree no slew, so the case analysis is
+# lifted for those repairs; sign-off measures that tree in every mode.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design {*}$repair_design_options
+set_case_analysis 0 [get_ports scan_en]
 repair_hold $hold_margin $eco_setup_margin
 repair_timing -setup -setup_margin $eco_setup_margin
+unset_case_analysis [get_ports scan_en]
+repair_design {*}$repair_design_options
+set_case_analysis 0 [get_ports scan_en]
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
         && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {

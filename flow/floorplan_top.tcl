@@ -44,12 +44,22 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
     -halo_width_x $partition_halo -halo_width_y $partition_halo
 
 # PINS
+# A pin with a stretch of its own is left out of its side's list.
+set anchored [dict keys $pin_stretches]
 foreach side {south east west} region {bottom right left} {
     set ports {}
     foreach pattern [set ${side}_ports] {
-        lappend ports {*}[get_ports $pattern]
+        foreach port [get_ports $pattern] {
+            if {[get_name $port] ni $anchored} {
+                lappend ports $port
+            }
+        }
     }
     set_io_pin_constraint -pin_names $ports -region $region:*
+}
+dict for {name stretch} $pin_stretches {
+    lassign $stretch region low high
+    set_io_pin_constraint -pin_names [get_ports $name] -region $region:$low-$high
 }
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
     -min_distance $pin_min_distance -corner_avoidance 2.0 -exclude top:*

@@ -30,8 +30,13 @@ foreach strap $core_straps {
 
 # MACRO GRIDS
 foreach grid $macro_grids {
-    lassign $grid name cells halo
+    lassign $grid name cells halo straps
     define_pdn_grid -name $name -voltage_domains CORE -macro -cells $cells -halo $halo -grid_over_boundary
+    foreach strap $straps {
+        lassign $strap layer width pitch offset
+        add_pdn_stripe -grid $name -layer $layer -width $width -spacing [expr {2 * $width}] \
+            -pitch $pitch -offset $offset
+    }
     foreach connect [dict get $macro_connects $name] {
         lassign $connect lower upper options
         add_pdn_connect -grid $name -layers [list $lower $upper] {*}$options

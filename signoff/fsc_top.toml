@@ -49,6 +49,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
 
+# RING AND CORE HANDSHAKE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.access_req", "u_ring_node.reset_ack", "u_ring_port.ack", "u_ring_port.reset_flag"]
+reason = "four-phase request and acknowledge, and the core reset flag with its acknowledge, each through a two-flop synchronizer of the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_write", "u_ring_node.access_wdata", "u_ring_node.access_addr"]
+reason = "held by the ring node from the request until the acknowledge falls; the core takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_port.reply_status", "u_ring_port.reply_data"]
+reason = "held by the core from the acknowledge until the request falls; the ring node takes them only on the synchronized acknowledge"
+
+# SCAN PORTS IN FUNCTION MODE
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan data is idle in function mode, where scan_en holds every scan flop on its functional input; shift mode times it on clk"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]

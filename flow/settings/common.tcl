@@ -89,6 +89,11 @@ set cts_setup_margin 10
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
+# Clock gates stay where global placement put them unless a level moves them
+# to the middle of their registers before the tree.
+set clock_gates_at_sinks 0
+set pin_stretches {}
+
 # ROUTING
 # Signals route from M2 up and clocks from M4 up, as the platform does. M1
 # wires beside the cells' contacts break the kit's rule V0.M1.AUX.3.

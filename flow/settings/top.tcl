@@ -28,28 +28,37 @@ set south_ports {stream_* clk rst_n}
 set east_ports {seed_* ring_*}
 set west_ports {scan_*}
 
+# stream_valid enables the clock gates of stage 1 and of every stage 2, which
+# stand by their registers along the south band and in the channel between
+# the rows, so its pin sits near the middle of the south edge.
+set pin_stretches {stream_valid {bottom 150 170}}
+
 # POWER
 # Straps are {layer width pitch offset} in um, from the lowest up.
 set pdn_pin_layer M9
 set rail_layers {M1 M2}
+# A via stack from M5 to M8 leaves M6 and M7 pads as wide as the M8 strap,
+# and neither layer may be wider than 0.64 um, so M8 is 0.6 um wide on a
+# 7.5 um pitch (the metal share of 1.6 um on 20 um).
 set core_straps {
     {M5 0.12 10.8 0.3}
-    {M8 1.6 20.0 4.0}
+    {M8 0.6 7.5 2.0}
     {M9 1.6 20.0 4.0}
 }
-# The M8 to M9 vias need a wider cut pitch than the grid builder's default
-# to pass the spacing rules of the kit.
-set cut_pitches {{M8 M9} {-cut_pitch 0.114}}
+# The V6 and V8 cuts need a wider pitch than the grid builder's default to
+# pass the spacing rules of the kit.
+set cut_pitches {{M5 M8} {-cut_pitch 0.078} {M8 M9} {-cut_pitch 0.114}}
 
-# Slice supply pins are M5 straps, met by the M8 mesh; the peak's are M6,
-# met by M9.
+# Slice supply pins are M5 straps, met by the M8 mesh. The peak's are M6,
+# met by M7 straps over the peak alone, which the M8 mesh crosses; a stack
+# from M6 to M9 would leave M7 pads 1.6 um wide.
 set macro_grids {
-    {slices fsc_slice {1.0 1.0 1.0 1.0}}
-    {peak fsc_peak {1.0 1.0 1.0 1.0}}
+    {slices fsc_slice {1.0 1.0 1.0 1.0} {}}
+    {peak fsc_peak {1.0 1.0 1.0 1.0} {{M7 0.544 10.8 2.0}}}
 }
 set macro_connects {
-    slices {{M5 M8}}
-    peak {{M6 M9}}
+    slices {{M5 M8 {-cut_pitch 0.078}}}
+    peak {{M6 M7 {-cut_pitch 0.078}} {M7 M8}}
 }
 
 # PLACEMENT
@@ -64,6 +73,11 @@ set scan_end_barred {u_ring_port.u_ring_sync.* u_ring_node.u_core_sync.* u_core_
 set scan_band_direction horizontal
 
 # CLOCK TREE
+# The placer put every clock gate of the stream stages in one place, up to
+# 250 um from its registers, so each gate's subtree was deep and its clock
+# came about 330 ps before the registers', which left too little time for an
+# enable from a port. The gates move to their registers before the tree.
+set clock_gates_at_sinks 1
 # The platform's estimate for clock wires has 2.5 times the resistance of
 # the upper layers that carry the trunks.
 set clock_layer M7
