@@ -327,9 +327,11 @@ signoff: final-slice final-peak
 	$(MAKE) VIEWS_FROM=final flat-timing FLAT_STAGE=final
 	$(MAKE) VIEWS_FROM=final budget-check
 
-# The README's picture, drawn from the top's latest layout.
-picture: place-top
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/fsc_top/place.def \
+# The README's picture, drawn from the top's routed layout on the routed
+# partitions' views.
+picture:
+	$(MAKE) VIEWS_FROM=final final-top
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/fsc_top/final.def \
 	PICTURE_LEFS="$(BUILD)/views/fsc_slice.lef $(BUILD)/views/fsc_peak.lef" \
 	PICTURE_OUT=doc/layout.png openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 

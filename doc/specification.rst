@@ -85,7 +85,36 @@ and CORR_TAPS = 32. The planned sizes in the table of levels were corrected to
 these counts, and no logic was added to reach a size. The runs are described
 in the run record *First synthesis and the correlator length*.
 
-RTL freeze is not yet declared.
+RTL freeze
+----------
+
+The RTL is frozen at CORR_TAPS = 32. After the freeze an RTL change needs a
+reason from a report, a review or a failing test, and its commit names it.
+The final netlists, synthesized with the revised port budgets, count:
+
+=========== ============ ============ ============================
+level       cells        registers    cell area
+=========== ============ ============ ============================
+slice       20,598       3,053        2,988.4 um2 (and 3 SRAMs)
+peak        22,338       4,992        3,346.3 um2
+top         13,673       6,744        2,357.2 um2
+total       118,403                   (four slices, peak, top)
+=========== ============ ============ ============================
+
+The outlines derived from these areas at the specification's utilization,
+with the cores 1.08 um inside the outline:
+
+=========== ========================================= ================ ================
+partition   derived core                              derived outline  outline built
+=========== ========================================= ================ ================
+slice       2,988.4 / 0.52 + 4,213.4 = 9,960.3 um2    108 x 96.3 um    108 x 112 um
+peak        3,346.3 / 0.58 = 5,769.5 um2              54 x 113.5 um    54 x 111.9 um
+=========== ========================================= ================ ================
+
+The peak partition keeps 54 x 111.9 um, at 58.9% within the check's 3
+points. The slice keeps 108 x 112 um at 40.4%, because the outline derived
+from its area does not route within M1 to M5 (see Sizes and margins). The
+top's 350 x 250 um follow from the partitions and the rows.
 
 
 Function
@@ -636,35 +665,37 @@ pin-free band of 73.5 to 102.5 um covers with 2 um to spare on each side.
 Utilization is standard-cell area over the core less macros and hard
 blockages. The core of each partition is its outline less a margin of
 1.08 um (four rows) on every side, cut down to whole rows (0.27 um) and sites
-(0.054 um). The cell area is that of the synthesized netlist at 32 taps.
+(0.054 um). The cell area is that of the final synthesized netlist at
+32 taps.
 
 =========== =============== ============ =========== ======== ============== ===========
 partition   core            macros       placeable   target   cell area      utilization
 =========== =============== ============ =========== ======== ============== ===========
-slice       105.84 x 109.62 4,213.4 um2  7,388.8 um2 52%      3,066 um2      41.5%
-            (11,602.2 um2)  (3 SRAMs)                         (22,017 cells)
-peak        51.84 x 109.62  none         5,683 um2   58%      3,379 um2      59.5%
-            (5,682.7 um2)                                     (22,367 cells)
+slice       105.84 x 109.62 4,213.4 um2  7,388.8 um2 52%      2,988 um2      40.4%
+            (11,602.2 um2)  (3 SRAMs)                         (20,598 cells)
+peak        51.84 x 109.62  none         5,683 um2   58%      3,346 um2      58.9%
+            (5,682.7 um2)                                     (22,338 cells)
 =========== =============== ============ =========== ======== ============== ===========
 
 The floorplan check holds the utilization at the floorplan within 3 points of
 the target, and after placement, with the repair buffers, below the target
 plus 15 points.
 
-The slice misses its target by 10.5 points. Its outline is set by the routing
+The slice misses its target by 11.6 points. Its outline is set by the routing
 of the SRAM nets within M1 to M5, not by its cell area, and at 108 x 100 um
 (50.0%) the slice did not route. The floorplan check reports the slice's
 utilization as a listed miss, under the key ``slice_utilization`` of the
 pending list.
 
-The peak partition takes 0.151 um2 a cell against 0.139 um2 in the slice,
-because a larger share of its cells are flip-flops (4,992 of 22,367, against
-3,053 of 22,017). Its valid map, window registers and re-correlator take most
+The peak partition takes 0.150 um2 a cell against 0.145 um2 in the slice,
+because a larger share of its cells are flip-flops (4,992 of 22,338, against
+3,053 of 20,598). Its valid map, window registers and re-correlator take most
 of the area. In the first-cut outline of 52 x 86 um it ran at 81% at the
 floorplan. At 58% it needs about 3,379 / 0.58 = 5,830 um2 of core. We first
 took 60 x 100 um, which left a 4 um channel to ``u_slice3``, and the top's
 router could not bring the peak's west-edge nets through it. The outline of
-54 x 111.9 um gives 5,683 um2 and 59.5%, within the 3 points of the check,
+54 x 111.9 um gives 5,683 um2 and 59.5% at the first synthesis (58.9% with
+the final netlist), within the 3 points of the check,
 and leaves 12 um to ``u_slice3``, the only slice that it faces.
 
 Each SRAM is 16.72 x 84 um. In the slice the first SRAM sits at

@@ -10,4 +10,4 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 0.4 $::env(PICTURE_OUT)
+save_image -resolution 0.6 $::env(PICTURE_OUT)
