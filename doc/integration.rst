@@ -79,15 +79,17 @@ Power
 =====
 
 The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. It
-takes its supply from a bump pattern on its M9 straps, 54 VDD and 48 VSS feed
+takes its supply from a bump pattern on its M9 straps, 54 VDD and 54 VSS feed
 points of 4 x 4 um, placed as the *Hydroid-FSC specification* gives in section
 Power. The static IR drop of 3% per rail is counted from these feed points,
 2.0% for the top down to the partition pins and 1.0% for each partition from
 its pins. The chip's own grid must therefore deliver the full supply at the
 feed points.
 
-The SRAMs are counted at 6 mW each, 72 mW for the twelve. The power of the
-logic has not been estimated yet.
+The SRAMs are counted at 6 mW each, 72 mW for the twelve. The sign-off runs
+give 161 mW for the whole block in the bench's sustained workload at the
+typical corner, of which each slice takes 36.9 mW (18 mW of it in its
+SRAMs) and the peak partition 3.6 mW.
 
 
 Keep-out
@@ -120,27 +122,27 @@ of the 350 um edge.
 Hand-off views
 ==============
 
-The views for the chip are to come from ``make``. The table gives their
-state.
+``make signoff`` builds every view from a clean checkout. The files are in
+``build/``.
 
-============ =============================================== =========================
-view         source                                          state
-============ =============================================== =========================
-GDS          routed databases of the three levels, merged    not yet built
-LEF          ``make views-LEVEL``                            partitions, from placement
-Liberty      ``make views-LEVEL``, slow, typical and fast    partitions, from placement
-netlist      routed netlist of each level                    placed netlists only
-SPEF         extraction of the routed levels                 not yet built
-SDC          ``constraints/fsc_top_func.sdc`` and            written
+============ =============================================== ===================================
+view         source                                          file
+============ =============================================== ===================================
+GDS          routed, filled databases, the top with the      ``fsc_LEVEL/final.gds``
+             partitions' GDS merged in
+LEF          ``make VIEWS_FROM=final views-LEVEL``            ``views/fsc_LEVEL.lef``
+Liberty      the same, slow, typical and fast, one session    ``views/fsc_LEVEL_CORNER.lib``
+             a corner
+netlist      final netlist of each level                     ``fsc_LEVEL/final.v``
+SPEF         extraction of each level's final layout         ``fsc_LEVEL/final.spef``
+SDC          ``constraints/fsc_top_func.sdc`` and            in the repository
              ``constraints/fsc_top_shift.sdc``
-============ =============================================== =========================
+============ =============================================== ===================================
 
 
-Not yet done
-============
+Open items
+==========
 
-The clock trees, routing, extraction, the GDS and sign-off are still open,
-and so are the flat timing and the revision of the partition budgets. The
-top's views for the chip have not been built. No route is planned yet for the
-monitor's wires out of the keep-out, because the block uses M1 to M7 all
-around it. The README keeps the state of the work.
+No route is planned yet for the monitor's wires out of the keep-out, because
+the block uses M1 to M7 all around it. The README keeps the state of the
+sign-off and the list of open items.

@@ -799,8 +799,8 @@ total per rail                                   3.0%     18.9 mV
 ================================================ ======== ========
 
 The feed points are a bump pattern on M9, not the whole top strap. The M9
-straps are vertical, 1.6 um wide, in VDD and VSS pairs on a 20 um pitch, with
-VDD centred at x = 5.88 + 20m um and VSS 4.8 um east of it. VDD and VSS bumps
+straps are vertical, 1.6 um wide, in VSS and VDD pairs on a 20 um pitch, with
+VSS centred at x = 5.08 + 20m um and VDD 4.8 um east of it. VDD and VSS bumps
 each lie on a 40 um grid. VDD bumps sit on the VDD strap of every second
 pair, and VSS bumps on the VSS strap of the pairs between, with their rows
 offset by 20 um. The two rails are thus staggered.
@@ -808,8 +808,8 @@ offset by 20 um. The two rails are thus staggered.
 ===== ========================== ======================== =======
 rail  x (um)                     y (um)                   bumps
 ===== ========================== ======================== =======
-VDD   5.88 + 40i, i = 0 to 8     23 + 40j, j = 0 to 5     54
-VSS   30.68 + 40i, i = 0 to 7    43 + 40j, j = 0 to 5     48
+VDD   9.88 + 40i, i = 0 to 8     23 + 40j, j = 0 to 5     54
+VSS   25.08 + 40i, i = 0 to 8    43 + 40j, j = 0 to 5     54
 ===== ========================== ======================== =======
 
 Each bump is a 4 x 4 um point centred on its site, which covers the width of

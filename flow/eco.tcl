@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] open.tcl]
 
 set_thread_count $closing_threads
-open_stage route {slow fast}
+set input_stage route
+set stage eco
+open_stage $input_stage {slow fast}
 set ::clock_tree_built 1
 set misses [read_constraints func]
 set_dont_use $dont_use_cells
@@ -13,9 +15,9 @@ foreach {layers adjustment} $route_adjustments {
 
 # EXTRACTED WIRES
 foreach corner $loaded_corners {
-    read_spef -corner $corner $build_dir/route.spef
+    read_spef -corner $corner $build_dir/$input_stage.spef
 }
-report_corner_slack $build_dir/eco_before_slack.rpt
+report_corner_slack $build_dir/${stage}_before_slack.rpt
 
 # CELLS BEFORE
 set block [ord::get_db_block]
@@ -31,14 +33,15 @@ foreach inst [$block getInsts] {
 # the timing repair. The scan enable is held by case analysis in this mode
 # and the timer gives its buffer tree no slew, so the case analysis is
 # lifted for those repairs; sign-off measures that tree in every mode.
+set design_margins [list -slew_margin $eco_slew_margin -cap_margin $eco_load_margin]
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design {*}$repair_design_options
+repair_design {*}$repair_design_options {*}$design_margins
 set_case_analysis 0 [get_ports scan_en]
 repair_hold $hold_margin $eco_setup_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_case_analysis [get_ports scan_en]
-repair_design {*}$repair_design_options
+repair_design {*}$repair_design_options {*}$design_margins
 set_case_analysis 0 [get_ports scan_en]
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
@@ -76,30 +79,49 @@ foreach net [dict values $changed] {
     }
 }
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/${stage}_congestion.rpt
 check_placement
 
 # DETAILED ROUTE
+# A marker that the router leaves between rerouted nets is cleared by routing
+# those nets again from their guides.
+set violations 0
 if {[dict size $changed]} {
-    detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $route_iterations \
+    detailed_route -output_drc $build_dir/${stage}_drc.rpt -droute_end_iter $route_iterations \
         -or_seed $route_seed -verbose 1
-    set violations [count_route_violations $build_dir/eco_drc.rpt]
-} else {
-    set violations 0
+    set violations [count_route_violations $build_dir/${stage}_drc.rpt]
 }
-set antennas [check_antennas -report_file $build_dir/eco_antenna.rpt]
+for {set retry 0} {$violations && $retry < $eco_route_retries} {incr retry} {
+    set report [open $build_dir/${stage}_drc.rpt]
+    set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $report]]]
+    close $report
+    foreach name $names {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "routing again [llength $names] nets with markers"
+    detailed_route -output_drc $build_dir/${stage}_drc.rpt -droute_end_iter $route_iterations \
+        -or_seed $route_seed -verbose 1
+    set violations [count_route_violations $build_dir/${stage}_drc.rpt]
+}
+set antennas [check_antennas -report_file $build_dir/${stage}_antenna.rpt]
 puts "after the ECO route: $violations violations, $antennas antenna faults"
 
-save_stage eco
+save_stage $stage
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
+write_spef $build_dir/$stage.spef
 foreach corner $loaded_corners {
-    read_spef -corner $corner $build_dir/eco.spef
+    read_spef -corner $corner $build_dir/$stage.spef
 }
-report_corner_slack $build_dir/eco_slack.rpt
-report_timing_summary $build_dir/eco_timing.rpt
+report_corner_slack $build_dir/${stage}_slack.rpt
+report_timing_summary $build_dir/${stage}_timing.rpt
+unset_case_analysis [get_ports scan_en]
+puts "after the ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load misses"
+set_case_analysis 0 [get_ports scan_en]
 if {$misses || $violations || $antennas} {
     error "ECO: $misses SDC misses, $violations violations, $antennas antenna faults"
 }

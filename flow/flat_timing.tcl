@@ -44,6 +44,11 @@ if {$stage eq "final"} {
 
 # CONSTRAINTS
 # The top's SDC names top ports and top cells only, so it reads as written.
+# Routed netlists hold their clock trees, so the clocks are propagated, and
+# the port delays count from the mean arrival at the registers.
+if {$stage in {cts route final}} {
+    set ::clock_tree_built 1
+}
 read_sdc $root/constraints/fsc_top_$mode.sdc
 
 # REPORTS

@@ -23,6 +23,18 @@ date        commit   run               stage reached   WNS (ps)   TNS (ps)  hold
 2026-12-21  95568a6  peak sign-off 2   GDS             +32.1      0         +9.2       0         0      4,011         Full sign-off runs of the peak partition
 2026-12-21  d8079f9  peak sign-off 3   SIGNOFF PASS    +32.1      0         +9.2       0         0      4,011         Full sign-off runs of the peak partition
 2026-12-21  cd67371  top, peak moved   global route    -68.8      -310.3    +10.2      1         n/a    n/a           Clock tree and routing, first runs
+2026-12-21  61952d4  slice 108 x 112   GDS             +27.0      0         +12.4      0         0      3,884         Slice and top routed
+2026-12-21  61952d4  peak, new loop    GDS             +36.0      0         +12.7      0         0      4,039         Slice and top routed
+2026-12-21  61952d4  top, peak at 12   global route    n/a        n/a       n/a        3,204     n/a    n/a           Slice and top routed
+2026-12-21  61952d4  top 350 x 250     GDS             +85.6      0         +11.9      0         0      n/a           Slice and top routed
+2026-12-21  61952d4  slice sign-off 1  GDS             +30.3      0         +12.0      0         0      3,884         Slice and top routed
+2026-12-21  61952d4  peak sign-off 4   SIGNOFF PASS    +49.2      0         +12.5      0         0      4,039         Slice and top routed
+2026-12-21  61952d4  top sign-off 1    GDS             n/a        n/a       n/a        0         14385  n/a           Slice and top routed
+2026-12-21  d3de2cf  slice at 0.60     global route    n/a        n/a       n/a        9         n/a    n/a           Slice and top routed
+2026-12-21  d3de2cf  top, new views    global route    -77.2      -329.8    +8.9       0         n/a    n/a           Slice and top routed
+2026-12-21  5fe408e  slice sign-off 2  SIGNOFF PASS    +41.2      0         +12.4      0         0      3,750         Slice and top routed
+2026-12-21  5fe408e  peak sign-off 5   SIGNOFF PASS    +28.8      0         +12.4      0         0      3,993         Slice and top routed
+2026-12-21  5fe408e  top sign-off 2    GDS             +21.1      0         +10.7      0         0      4,701         Slice and top routed
 ==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ==================================================
 
 CI on a clean checkout of b8beb92 (``.ci/run``, empty HOME) passed in 17 min

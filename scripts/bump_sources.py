@@ -5,9 +5,10 @@ import argparse
 
 # BUMP PATTERN
 # VDD and VSS bumps each on a 40 um grid, staggered by 20 um in both axes,
-# on the M9 straps of alternate VDD and VSS pairs.
+# on the M9 straps of alternate VSS and VDD pairs (VSS at 5.08 + 20m um, VDD
+# 4.8 um east of it).
 PITCH = 40.0
-RAILS = {"VDD": (5.88, 23.0), "VSS": (30.68, 43.0)}
+RAILS = {"VDD": (9.88, 23.0), "VSS": (25.08, 43.0)}
 
 # Each 4 x 4 um bump is taken as three points on its strap.
 POINT_OFFSETS = (-2.0, 0.0, 2.0)

@@ -83,83 +83,88 @@ reason = "asynchronous reset pins, each through a two-flop synchronizer of its o
 # pattern. Run it again when the die or the M9 mesh changes.
 [power]
 sources.VDD = [
-    ["M9", 5.88, 21.00], ["M9", 5.88, 23.00], ["M9", 5.88, 25.00], ["M9", 5.88, 61.00],
-    ["M9", 5.88, 63.00], ["M9", 5.88, 65.00], ["M9", 5.88, 101.00], ["M9", 5.88, 103.00],
-    ["M9", 5.88, 105.00], ["M9", 5.88, 141.00], ["M9", 5.88, 143.00], ["M9", 5.88, 145.00],
-    ["M9", 5.88, 181.00], ["M9", 5.88, 183.00], ["M9", 5.88, 185.00], ["M9", 5.88, 221.00],
-    ["M9", 5.88, 223.00], ["M9", 5.88, 225.00], ["M9", 45.88, 21.00], ["M9", 45.88, 23.00],
-    ["M9", 45.88, 25.00], ["M9", 45.88, 61.00], ["M9", 45.88, 63.00], ["M9", 45.88, 65.00],
-    ["M9", 45.88, 101.00], ["M9", 45.88, 103.00], ["M9", 45.88, 105.00], ["M9", 45.88, 141.00],
-    ["M9", 45.88, 143.00], ["M9", 45.88, 145.00], ["M9", 45.88, 181.00], ["M9", 45.88, 183.00],
-    ["M9", 45.88, 185.00], ["M9", 45.88, 221.00], ["M9", 45.88, 223.00], ["M9", 45.88, 225.00],
-    ["M9", 85.88, 21.00], ["M9", 85.88, 23.00], ["M9", 85.88, 25.00], ["M9", 85.88, 61.00],
-    ["M9", 85.88, 63.00], ["M9", 85.88, 65.00], ["M9", 85.88, 101.00], ["M9", 85.88, 103.00],
-    ["M9", 85.88, 105.00], ["M9", 85.88, 141.00], ["M9", 85.88, 143.00], ["M9", 85.88, 145.00],
-    ["M9", 85.88, 181.00], ["M9", 85.88, 183.00], ["M9", 85.88, 185.00], ["M9", 85.88, 221.00],
-    ["M9", 85.88, 223.00], ["M9", 85.88, 225.00], ["M9", 125.88, 21.00], ["M9", 125.88, 23.00],
-    ["M9", 125.88, 25.00], ["M9", 125.88, 61.00], ["M9", 125.88, 63.00], ["M9", 125.88, 65.00],
-    ["M9", 125.88, 101.00], ["M9", 125.88, 103.00], ["M9", 125.88, 105.00], ["M9", 125.88, 141.00],
-    ["M9", 125.88, 143.00], ["M9", 125.88, 145.00], ["M9", 125.88, 181.00], ["M9", 125.88, 183.00],
-    ["M9", 125.88, 185.00], ["M9", 125.88, 221.00], ["M9", 125.88, 223.00], ["M9", 125.88, 225.00],
-    ["M9", 165.88, 21.00], ["M9", 165.88, 23.00], ["M9", 165.88, 25.00], ["M9", 165.88, 61.00],
-    ["M9", 165.88, 63.00], ["M9", 165.88, 65.00], ["M9", 165.88, 101.00], ["M9", 165.88, 103.00],
-    ["M9", 165.88, 105.00], ["M9", 165.88, 141.00], ["M9", 165.88, 143.00], ["M9", 165.88, 145.00],
-    ["M9", 165.88, 181.00], ["M9", 165.88, 183.00], ["M9", 165.88, 185.00], ["M9", 165.88, 221.00],
-    ["M9", 165.88, 223.00], ["M9", 165.88, 225.00], ["M9", 205.88, 21.00], ["M9", 205.88, 23.00],
-    ["M9", 205.88, 25.00], ["M9", 205.88, 61.00], ["M9", 205.88, 63.00], ["M9", 205.88, 65.00],
-    ["M9", 205.88, 101.00], ["M9", 205.88, 103.00], ["M9", 205.88, 105.00], ["M9", 205.88, 141.00],
-    ["M9", 205.88, 143.00], ["M9", 205.88, 145.00], ["M9", 205.88, 181.00], ["M9", 205.88, 183.00],
-    ["M9", 205.88, 185.00], ["M9", 205.88, 221.00], ["M9", 205.88, 223.00], ["M9", 205.88, 225.00],
-    ["M9", 245.88, 21.00], ["M9", 245.88, 23.00], ["M9", 245.88, 25.00], ["M9", 245.88, 61.00],
-    ["M9", 245.88, 63.00], ["M9", 245.88, 65.00], ["M9", 245.88, 101.00], ["M9", 245.88, 103.00],
-    ["M9", 245.88, 105.00], ["M9", 245.88, 141.00], ["M9", 245.88, 143.00], ["M9", 245.88, 145.00],
-    ["M9", 245.88, 181.00], ["M9", 245.88, 183.00], ["M9", 245.88, 185.00], ["M9", 245.88, 221.00],
-    ["M9", 245.88, 223.00], ["M9", 245.88, 225.00], ["M9", 285.88, 21.00], ["M9", 285.88, 23.00],
-    ["M9", 285.88, 25.00], ["M9", 285.88, 61.00], ["M9", 285.88, 63.00], ["M9", 285.88, 65.00],
-    ["M9", 285.88, 101.00], ["M9", 285.88, 103.00], ["M9", 285.88, 105.00], ["M9", 285.88, 141.00],
-    ["M9", 285.88, 143.00], ["M9", 285.88, 145.00], ["M9", 285.88, 181.00], ["M9", 285.88, 183.00],
-    ["M9", 285.88, 185.00], ["M9", 285.88, 221.00], ["M9", 285.88, 223.00], ["M9", 285.88, 225.00],
-    ["M9", 325.88, 21.00], ["M9", 325.88, 23.00], ["M9", 325.88, 25.00], ["M9", 325.88, 61.00],
-    ["M9", 325.88, 63.00], ["M9", 325.88, 65.00], ["M9", 325.88, 101.00], ["M9", 325.88, 103.00],
-    ["M9", 325.88, 105.00], ["M9", 325.88, 141.00], ["M9", 325.88, 143.00], ["M9", 325.88, 145.00],
-    ["M9", 325.88, 181.00], ["M9", 325.88, 183.00], ["M9", 325.88, 185.00], ["M9", 325.88, 221.00],
-    ["M9", 325.88, 223.00], ["M9", 325.88, 225.00],
+    ["M9", 9.88, 21.00], ["M9", 9.88, 23.00], ["M9", 9.88, 25.00], ["M9", 9.88, 61.00],
+    ["M9", 9.88, 63.00], ["M9", 9.88, 65.00], ["M9", 9.88, 101.00], ["M9", 9.88, 103.00],
+    ["M9", 9.88, 105.00], ["M9", 9.88, 141.00], ["M9", 9.88, 143.00], ["M9", 9.88, 145.00],
+    ["M9", 9.88, 181.00], ["M9", 9.88, 183.00], ["M9", 9.88, 185.00], ["M9", 9.88, 221.00],
+    ["M9", 9.88, 223.00], ["M9", 9.88, 225.00], ["M9", 49.88, 21.00], ["M9", 49.88, 23.00],
+    ["M9", 49.88, 25.00], ["M9", 49.88, 61.00], ["M9", 49.88, 63.00], ["M9", 49.88, 65.00],
+    ["M9", 49.88, 101.00], ["M9", 49.88, 103.00], ["M9", 49.88, 105.00], ["M9", 49.88, 141.00],
+    ["M9", 49.88, 143.00], ["M9", 49.88, 145.00], ["M9", 49.88, 181.00], ["M9", 49.88, 183.00],
+    ["M9", 49.88, 185.00], ["M9", 49.88, 221.00], ["M9", 49.88, 223.00], ["M9", 49.88, 225.00],
+    ["M9", 89.88, 21.00], ["M9", 89.88, 23.00], ["M9", 89.88, 25.00], ["M9", 89.88, 61.00],
+    ["M9", 89.88, 63.00], ["M9", 89.88, 65.00], ["M9", 89.88, 101.00], ["M9", 89.88, 103.00],
+    ["M9", 89.88, 105.00], ["M9", 89.88, 141.00], ["M9", 89.88, 143.00], ["M9", 89.88, 145.00],
+    ["M9", 89.88, 181.00], ["M9", 89.88, 183.00], ["M9", 89.88, 185.00], ["M9", 89.88, 221.00],
+    ["M9", 89.88, 223.00], ["M9", 89.88, 225.00], ["M9", 129.88, 21.00], ["M9", 129.88, 23.00],
+    ["M9", 129.88, 25.00], ["M9", 129.88, 61.00], ["M9", 129.88, 63.00], ["M9", 129.88, 65.00],
+    ["M9", 129.88, 101.00], ["M9", 129.88, 103.00], ["M9", 129.88, 105.00], ["M9", 129.88, 141.00],
+    ["M9", 129.88, 143.00], ["M9", 129.88, 145.00], ["M9", 129.88, 181.00], ["M9", 129.88, 183.00],
+    ["M9", 129.88, 185.00], ["M9", 129.88, 221.00], ["M9", 129.88, 223.00], ["M9", 129.88, 225.00],
+    ["M9", 169.88, 21.00], ["M9", 169.88, 23.00], ["M9", 169.88, 25.00], ["M9", 169.88, 61.00],
+    ["M9", 169.88, 63.00], ["M9", 169.88, 65.00], ["M9", 169.88, 101.00], ["M9", 169.88, 103.00],
+    ["M9", 169.88, 105.00], ["M9", 169.88, 141.00], ["M9", 169.88, 143.00], ["M9", 169.88, 145.00],
+    ["M9", 169.88, 181.00], ["M9", 169.88, 183.00], ["M9", 169.88, 185.00], ["M9", 169.88, 221.00],
+    ["M9", 169.88, 223.00], ["M9", 169.88, 225.00], ["M9", 209.88, 21.00], ["M9", 209.88, 23.00],
+    ["M9", 209.88, 25.00], ["M9", 209.88, 61.00], ["M9", 209.88, 63.00], ["M9", 209.88, 65.00],
+    ["M9", 209.88, 101.00], ["M9", 209.88, 103.00], ["M9", 209.88, 105.00], ["M9", 209.88, 141.00],
+    ["M9", 209.88, 143.00], ["M9", 209.88, 145.00], ["M9", 209.88, 181.00], ["M9", 209.88, 183.00],
+    ["M9", 209.88, 185.00], ["M9", 209.88, 221.00], ["M9", 209.88, 223.00], ["M9", 209.88, 225.00],
+    ["M9", 249.88, 21.00], ["M9", 249.88, 23.00], ["M9", 249.88, 25.00], ["M9", 249.88, 61.00],
+    ["M9", 249.88, 63.00], ["M9", 249.88, 65.00], ["M9", 249.88, 101.00], ["M9", 249.88, 103.00],
+    ["M9", 249.88, 105.00], ["M9", 249.88, 141.00], ["M9", 249.88, 143.00], ["M9", 249.88, 145.00],
+    ["M9", 249.88, 181.00], ["M9", 249.88, 183.00], ["M9", 249.88, 185.00], ["M9", 249.88, 221.00],
+    ["M9", 249.88, 223.00], ["M9", 249.88, 225.00], ["M9", 289.88, 21.00], ["M9", 289.88, 23.00],
+    ["M9", 289.88, 25.00], ["M9", 289.88, 61.00], ["M9", 289.88, 63.00], ["M9", 289.88, 65.00],
+    ["M9", 289.88, 101.00], ["M9", 289.88, 103.00], ["M9", 289.88, 105.00], ["M9", 289.88, 141.00],
+    ["M9", 289.88, 143.00], ["M9", 289.88, 145.00], ["M9", 289.88, 181.00], ["M9", 289.88, 183.00],
+    ["M9", 289.88, 185.00], ["M9", 289.88, 221.00], ["M9", 289.88, 223.00], ["M9", 289.88, 225.00],
+    ["M9", 329.88, 21.00], ["M9", 329.88, 23.00], ["M9", 329.88, 25.00], ["M9", 329.88, 61.00],
+    ["M9", 329.88, 63.00], ["M9", 329.88, 65.00], ["M9", 329.88, 101.00], ["M9", 329.88, 103.00],
+    ["M9", 329.88, 105.00], ["M9", 329.88, 141.00], ["M9", 329.88, 143.00], ["M9", 329.88, 145.00],
+    ["M9", 329.88, 181.00], ["M9", 329.88, 183.00], ["M9", 329.88, 185.00], ["M9", 329.88, 221.00],
+    ["M9", 329.88, 223.00], ["M9", 329.88, 225.00],
 ]
 sources.VSS = [
-    ["M9", 30.68, 41.00], ["M9", 30.68, 43.00], ["M9", 30.68, 45.00], ["M9", 30.68, 81.00],
-    ["M9", 30.68, 83.00], ["M9", 30.68, 85.00], ["M9", 30.68, 121.00], ["M9", 30.68, 123.00],
-    ["M9", 30.68, 125.00], ["M9", 30.68, 161.00], ["M9", 30.68, 163.00], ["M9", 30.68, 165.00],
-    ["M9", 30.68, 201.00], ["M9", 30.68, 203.00], ["M9", 30.68, 205.00], ["M9", 30.68, 241.00],
-    ["M9", 30.68, 243.00], ["M9", 30.68, 245.00], ["M9", 70.68, 41.00], ["M9", 70.68, 43.00],
-    ["M9", 70.68, 45.00], ["M9", 70.68, 81.00], ["M9", 70.68, 83.00], ["M9", 70.68, 85.00],
-    ["M9", 70.68, 121.00], ["M9", 70.68, 123.00], ["M9", 70.68, 125.00], ["M9", 70.68, 161.00],
-    ["M9", 70.68, 163.00], ["M9", 70.68, 165.00], ["M9", 70.68, 201.00], ["M9", 70.68, 203.00],
-    ["M9", 70.68, 205.00], ["M9", 70.68, 241.00], ["M9", 70.68, 243.00], ["M9", 70.68, 245.00],
-    ["M9", 110.68, 41.00], ["M9", 110.68, 43.00], ["M9", 110.68, 45.00], ["M9", 110.68, 81.00],
-    ["M9", 110.68, 83.00], ["M9", 110.68, 85.00], ["M9", 110.68, 121.00], ["M9", 110.68, 123.00],
-    ["M9", 110.68, 125.00], ["M9", 110.68, 161.00], ["M9", 110.68, 163.00], ["M9", 110.68, 165.00],
-    ["M9", 110.68, 201.00], ["M9", 110.68, 203.00], ["M9", 110.68, 205.00], ["M9", 110.68, 241.00],
-    ["M9", 110.68, 243.00], ["M9", 110.68, 245.00], ["M9", 150.68, 41.00], ["M9", 150.68, 43.00],
-    ["M9", 150.68, 45.00], ["M9", 150.68, 81.00], ["M9", 150.68, 83.00], ["M9", 150.68, 85.00],
-    ["M9", 150.68, 121.00], ["M9", 150.68, 123.00], ["M9", 150.68, 125.00], ["M9", 150.68, 161.00],
-    ["M9", 150.68, 163.00], ["M9", 150.68, 165.00], ["M9", 150.68, 201.00], ["M9", 150.68, 203.00],
-    ["M9", 150.68, 205.00], ["M9", 150.68, 241.00], ["M9", 150.68, 243.00], ["M9", 150.68, 245.00],
-    ["M9", 190.68, 41.00], ["M9", 190.68, 43.00], ["M9", 190.68, 45.00], ["M9", 190.68, 81.00],
-    ["M9", 190.68, 83.00], ["M9", 190.68, 85.00], ["M9", 190.68, 121.00], ["M9", 190.68, 123.00],
-    ["M9", 190.68, 125.00], ["M9", 190.68, 161.00], ["M9", 190.68, 163.00], ["M9", 190.68, 165.00],
-    ["M9", 190.68, 201.00], ["M9", 190.68, 203.00], ["M9", 190.68, 205.00], ["M9", 190.68, 241.00],
-    ["M9", 190.68, 243.00], ["M9", 190.68, 245.00], ["M9", 230.68, 41.00], ["M9", 230.68, 43.00],
-    ["M9", 230.68, 45.00], ["M9", 230.68, 81.00], ["M9", 230.68, 83.00], ["M9", 230.68, 85.00],
-    ["M9", 230.68, 121.00], ["M9", 230.68, 123.00], ["M9", 230.68, 125.00], ["M9", 230.68, 161.00],
-    ["M9", 230.68, 163.00], ["M9", 230.68, 165.00], ["M9", 230.68, 201.00], ["M9", 230.68, 203.00],
-    ["M9", 230.68, 205.00], ["M9", 230.68, 241.00], ["M9", 230.68, 243.00], ["M9", 230.68, 245.00],
-    ["M9", 270.68, 41.00], ["M9", 270.68, 43.00], ["M9", 270.68, 45.00], ["M9", 270.68, 81.00],
-    ["M9", 270.68, 83.00], ["M9", 270.68, 85.00], ["M9", 270.68, 121.00], ["M9", 270.68, 123.00],
-    ["M9", 270.68, 125.00], ["M9", 270.68, 161.00], ["M9", 270.68, 163.00], ["M9", 270.68, 165.00],
-    ["M9", 270.68, 201.00], ["M9", 270.68, 203.00], ["M9", 270.68, 205.00], ["M9", 270.68, 241.00],
-    ["M9", 270.68, 243.00], ["M9", 270.68, 245.00], ["M9", 310.68, 41.00], ["M9", 310.68, 43.00],
-    ["M9", 310.68, 45.00], ["M9", 310.68, 81.00], ["M9", 310.68, 83.00], ["M9", 310.68, 85.00],
-    ["M9", 310.68, 121.00], ["M9", 310.68, 123.00], ["M9", 310.68, 125.00], ["M9", 310.68, 161.00],
-    ["M9", 310.68, 163.00], ["M9", 310.68, 165.00], ["M9", 310.68, 201.00], ["M9", 310.68, 203.00],
-    ["M9", 310.68, 205.00], ["M9", 310.68, 241.00], ["M9", 310.68, 243.00], ["M9", 310.68, 245.00],
+    ["M9", 25.08, 41.00], ["M9", 25.08, 43.00], ["M9", 25.08, 45.00], ["M9", 25.08, 81.00],
+    ["M9", 25.08, 83.00], ["M9", 25.08, 85.00], ["M9", 25.08, 121.00], ["M9", 25.08, 123.00],
+    ["M9", 25.08, 125.00], ["M9", 25.08, 161.00], ["M9", 25.08, 163.00], ["M9", 25.08, 165.00],
+    ["M9", 25.08, 201.00], ["M9", 25.08, 203.00], ["M9", 25.08, 205.00], ["M9", 25.08, 241.00],
+    ["M9", 25.08, 243.00], ["M9", 25.08, 245.00], ["M9", 65.08, 41.00], ["M9", 65.08, 43.00],
+    ["M9", 65.08, 45.00], ["M9", 65.08, 81.00], ["M9", 65.08, 83.00], ["M9", 65.08, 85.00],
+    ["M9", 65.08, 121.00], ["M9", 65.08, 123.00], ["M9", 65.08, 125.00], ["M9", 65.08, 161.00],
+    ["M9", 65.08, 163.00], ["M9", 65.08, 165.00], ["M9", 65.08, 201.00], ["M9", 65.08, 203.00],
+    ["M9", 65.08, 205.00], ["M9", 65.08, 241.00], ["M9", 65.08, 243.00], ["M9", 65.08, 245.00],
+    ["M9", 105.08, 41.00], ["M9", 105.08, 43.00], ["M9", 105.08, 45.00], ["M9", 105.08, 81.00],
+    ["M9", 105.08, 83.00], ["M9", 105.08, 85.00], ["M9", 105.08, 121.00], ["M9", 105.08, 123.00],
+    ["M9", 105.08, 125.00], ["M9", 105.08, 161.00], ["M9", 105.08, 163.00], ["M9", 105.08, 165.00],
+    ["M9", 105.08, 201.00], ["M9", 105.08, 203.00], ["M9", 105.08, 205.00], ["M9", 105.08, 241.00],
+    ["M9", 105.08, 243.00], ["M9", 105.08, 245.00], ["M9", 145.08, 41.00], ["M9", 145.08, 43.00],
+    ["M9", 145.08, 45.00], ["M9", 145.08, 81.00], ["M9", 145.08, 83.00], ["M9", 145.08, 85.00],
+    ["M9", 145.08, 121.00], ["M9", 145.08, 123.00], ["M9", 145.08, 125.00], ["M9", 145.08, 161.00],
+    ["M9", 145.08, 163.00], ["M9", 145.08, 165.00], ["M9", 145.08, 201.00], ["M9", 145.08, 203.00],
+    ["M9", 145.08, 205.00], ["M9", 145.08, 241.00], ["M9", 145.08, 243.00], ["M9", 145.08, 245.00],
+    ["M9", 185.08, 41.00], ["M9", 185.08, 43.00], ["M9", 185.08, 45.00], ["M9", 185.08, 81.00],
+    ["M9", 185.08, 83.00], ["M9", 185.08, 85.00], ["M9", 185.08, 121.00], ["M9", 185.08, 123.00],
+    ["M9", 185.08, 125.00], ["M9", 185.08, 161.00], ["M9", 185.08, 163.00], ["M9", 185.08, 165.00],
+    ["M9", 185.08, 201.00], ["M9", 185.08, 203.00], ["M9", 185.08, 205.00], ["M9", 185.08, 241.00],
+    ["M9", 185.08, 243.00], ["M9", 185.08, 245.00], ["M9", 225.08, 41.00], ["M9", 225.08, 43.00],
+    ["M9", 225.08, 45.00], ["M9", 225.08, 81.00], ["M9", 225.08, 83.00], ["M9", 225.08, 85.00],
+    ["M9", 225.08, 121.00], ["M9", 225.08, 123.00], ["M9", 225.08, 125.00], ["M9", 225.08, 161.00],
+    ["M9", 225.08, 163.00], ["M9", 225.08, 165.00], ["M9", 225.08, 201.00], ["M9", 225.08, 203.00],
+    ["M9", 225.08, 205.00], ["M9", 225.08, 241.00], ["M9", 225.08, 243.00], ["M9", 225.08, 245.00],
+    ["M9", 265.08, 41.00], ["M9", 265.08, 43.00], ["M9", 265.08, 45.00], ["M9", 265.08, 81.00],
+    ["M9", 265.08, 83.00], ["M9", 265.08, 85.00], ["M9", 265.08, 121.00], ["M9", 265.08, 123.00],
+    ["M9", 265.08, 125.00], ["M9", 265.08, 161.00], ["M9", 265.08, 163.00], ["M9", 265.08, 165.00],
+    ["M9", 265.08, 201.00], ["M9", 265.08, 203.00], ["M9", 265.08, 205.00], ["M9", 265.08, 241.00],
+    ["M9", 265.08, 243.00], ["M9", 265.08, 245.00], ["M9", 305.08, 41.00], ["M9", 305.08, 43.00],
+    ["M9", 305.08, 45.00], ["M9", 305.08, 81.00], ["M9", 305.08, 83.00], ["M9", 305.08, 85.00],
+    ["M9", 305.08, 121.00], ["M9", 305.08, 123.00], ["M9", 305.08, 125.00], ["M9", 305.08, 161.00],
+    ["M9", 305.08, 163.00], ["M9", 305.08, 165.00], ["M9", 305.08, 201.00], ["M9", 305.08, 203.00],
+    ["M9", 305.08, 205.00], ["M9", 305.08, 241.00], ["M9", 305.08, 243.00], ["M9", 305.08, 245.00],
+    ["M9", 345.08, 41.00], ["M9", 345.08, 43.00], ["M9", 345.08, 45.00], ["M9", 345.08, 81.00],
+    ["M9", 345.08, 83.00], ["M9", 345.08, 85.00], ["M9", 345.08, 121.00], ["M9", 345.08, 123.00],
+    ["M9", 345.08, 125.00], ["M9", 345.08, 161.00], ["M9", 345.08, 163.00], ["M9", 345.08, 165.00],
+    ["M9", 345.08, 201.00], ["M9", 345.08, 203.00], ["M9", 345.08, 205.00], ["M9", 345.08, 241.00],
+    ["M9", 345.08, 243.00], ["M9", 345.08, 245.00],
 ]

@@ -112,6 +112,9 @@ set route_slack_limit 20
 # The routed block is repaired to the flow's hold margin on its extracted
 # wires, keeping this much setup slack.
 set eco_setup_margin 0
+set eco_slew_margin 0
+set eco_load_margin 0
+set eco_route_retries 2
 
 # FINISH
 # The kit's SRAM model has no drawn layout and stays a black box in the GDS.

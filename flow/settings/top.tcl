@@ -88,3 +88,10 @@ set route_adjustments {M1-M7 0.25}
 # Timing-driven detours crowd the channel between u_slice3 and the peak
 # partition, so the global route leaves timing to the repair after it.
 set route_options {-critical_nets_percentage 0}
+
+# ECO
+# Buffers that the ECO adds on long top nets are placed on estimated wires,
+# and after routing five of them still broke the slew limit, so the ECO
+# repairs slew and load with 20% to spare.
+set eco_slew_margin 20
+set eco_load_margin 20
