@@ -315,17 +315,27 @@ ci: ci-function four-state latency flow-ci ci-early check-floorplan check-floorp
 
 # Every level to GDS, the whole sign-off command at each (the partitions
 # first, since the top's levels check reads their runs), and the project's own
-# checks on the final layouts.
-# The top is laid out on the routed partitions' views, and the scan shift
-# runs on the final netlists.
+# checks on the final layouts. Every step runs whatever an earlier one gave,
+# and the summary lists each verdict. The top is laid out on the routed
+# partitions' views, and the scan shift runs on the final netlists. The
+# sign-off runs write their figures to runs/signoff.csv, which is committed
+# with the run's result.
+SUMMARY := $(BUILD)/signoff.summary
+OWN_CHECKS := four-state latency scan-shift-slice scan-shift-peak scan-shift-top check-floorplan flat-timing budget-check
+
 signoff: final-slice final-peak
 	$(MAKE) VIEWS_FROM=final final-top
-	$(SIGNOFF) run signoff/fsc_slice.toml
-	$(SIGNOFF) run signoff/fsc_peak.toml
-	$(SIGNOFF) run signoff/fsc_top.toml
-	$(MAKE) VIEWS_FROM=final SCAN_STAGE=final four-state latency scan-shift-slice scan-shift-peak scan-shift-top check-floorplan
-	$(MAKE) VIEWS_FROM=final flat-timing FLAT_STAGE=final
-	$(MAKE) VIEWS_FROM=final budget-check
+	@rm -f $(SUMMARY)
+	for level in slice peak top; do \
+	    $(SIGNOFF) run signoff/fsc_$$level.toml --record > $(BUILD)/signoff_$$level.log 2>&1; \
+	    echo "fsc_$$level: $$(grep '^SIGNOFF' $(BUILD)/signoff_$$level.log | tail -1)" >> $(SUMMARY); \
+	done
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) VIEWS_FROM=final SCAN_STAGE=final FLAT_STAGE=final $$check > $(BUILD)/signoff_$$check.log 2>&1; \
+	    then echo "$$check: PASS" >> $(SUMMARY); else echo "$$check: FAIL" >> $(SUMMARY); fi; \
+	done
+	cat $(SUMMARY)
+	! grep -v -e ': SIGNOFF PASS' -e ': PASS$$' $(SUMMARY) > /dev/null
 
 # The README's picture, drawn from the top's routed layout on the routed
 # partitions' views.

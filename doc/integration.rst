@@ -79,8 +79,8 @@ Power
 =====
 
 The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. It
-takes its supply from a bump pattern on its M9 straps, 54 VDD and 54 VSS feed
-points of 4 x 4 um, placed as the *Hydroid-FSC specification* gives in section
+takes its supply from a bump pattern on its M9 straps, 54 VDD and 45 VSS feed
+points, bump pads of 16 x 16 um, placed as the *Hydroid-FSC specification* gives in section
 Power. The static IR drop of 3% per rail is counted from these feed points,
 2.0% for the top down to the partition pins and 1.0% for each partition from
 its pins. The chip's own grid must therefore deliver the full supply at the

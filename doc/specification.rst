@@ -777,8 +777,8 @@ Power
 - Slices use M1 to M5 with power pins on M5, the peak partition M1 to M6 with
   pins on M6. The top uses M1 to M7 for signals and an M8 and M9 mesh for
   power, and reaches each partition's pins through macro grids.
-- The top's M8 straps are 0.6 um wide on a 7.5 um pitch and its M9 straps
-  1.6 um on 20 um. A via stack from M5 to M8 leaves pads on M6 and M7 as wide
+- The top's M8 straps are 0.6 um wide on a 3.6 um pitch and its M9 straps
+  1.6 um in pairs on 10 um. A via stack from M5 to M8 leaves pads on M6 and M7 as wide
   as the M8 strap, and the kit allows at most 0.64 um on either layer. The
   slices' M5 pins meet M8 through such stacks. The peak's M6 pins meet M7
   straps (0.544 um on a 10.8 um pitch) laid over the peak alone, which the
@@ -799,23 +799,23 @@ total per rail                                   3.0%     18.9 mV
 ================================================ ======== ========
 
 The feed points are a bump pattern on M9, not the whole top strap. The M9
-straps are vertical, 1.6 um wide, in VSS and VDD pairs on a 20 um pitch, with
-VSS centred at x = 5.08 + 20m um and VDD 4.8 um east of it. VDD and VSS bumps
-each lie on a 40 um grid. VDD bumps sit on the VDD strap of every second
-pair, and VSS bumps on the VSS strap of the pairs between, with their rows
-offset by 20 um. The two rails are thus staggered.
+straps are vertical, 1.6 um wide, in VSS and VDD pairs on a 10 um pitch, with
+VSS centred at x = 5.08 + 10m um and VDD 4.8 um east of it. VDD and VSS bumps
+each lie on a 40 um grid. VDD bumps sit on the VDD strap of every fourth
+pair, and VSS bumps on the VSS strap two pairs along, with their rows offset
+by 20 um. The two rails are thus staggered.
 
 ===== ========================== ======================== =======
 rail  x (um)                     y (um)                   bumps
 ===== ========================== ======================== =======
 VDD   9.88 + 40i, i = 0 to 8     23 + 40j, j = 0 to 5     54
-VSS   25.08 + 40i, i = 0 to 8    43 + 40j, j = 0 to 5     54
+VSS   25.08 + 40i, i = 0 to 8    43 + 40j, j = 0 to 4     45
 ===== ========================== ======================== =======
 
-Each bump is a 4 x 4 um point centred on its site, which covers the width of
-its own strap and stays 2 um clear of the other rail's. The IR analysis takes
-it as three source points on the strap, at the site and 2 um above and below
-it. The pattern stops where a bump's points would pass the core edge,
+Each bump is a 16 x 16 um pad centred on its site. It joins only its own
+strap, through vias along the 16 um of strap under it, and the IR analysis
+takes it as nine source points on the strap, 2 um apart from 8 um below the
+site to 8 um above it. The pattern stops where a bump's points would pass the core edge,
 1.08 um inside the die. ``scripts/bump_sources.py`` writes the points into
 the top's sign-off configuration from the die size. The bump sites move with
 the M9 straps, so the script must be run again when the die or the mesh

@@ -5,13 +5,14 @@ import argparse
 
 # BUMP PATTERN
 # VDD and VSS bumps each on a 40 um grid, staggered by 20 um in both axes,
-# on the M9 straps of alternate VSS and VDD pairs (VSS at 5.08 + 20m um, VDD
-# 4.8 um east of it).
+# on the M9 straps of VSS and VDD pairs (VSS at 5.08 + 10m um, VDD 4.8 um
+# east of it).
 PITCH = 40.0
 RAILS = {"VDD": (9.88, 23.0), "VSS": (25.08, 43.0)}
 
-# Each 4 x 4 um bump is taken as three points on its strap.
-POINT_OFFSETS = (-2.0, 0.0, 2.0)
+# Each 16 x 16 um bump pad joins its own strap through vias along the 16 um
+# under it, taken as nine points 2 um apart.
+POINT_OFFSETS = tuple(float(offset) for offset in range(-8, 9, 2))
 
 
 def sites(first_x, first_y, width, height, margin):

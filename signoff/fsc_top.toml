@@ -83,88 +83,230 @@ reason = "asynchronous reset pins, each through a two-flop synchronizer of its o
 # pattern. Run it again when the die or the M9 mesh changes.
 [power]
 sources.VDD = [
-    ["M9", 9.88, 21.00], ["M9", 9.88, 23.00], ["M9", 9.88, 25.00], ["M9", 9.88, 61.00],
-    ["M9", 9.88, 63.00], ["M9", 9.88, 65.00], ["M9", 9.88, 101.00], ["M9", 9.88, 103.00],
-    ["M9", 9.88, 105.00], ["M9", 9.88, 141.00], ["M9", 9.88, 143.00], ["M9", 9.88, 145.00],
-    ["M9", 9.88, 181.00], ["M9", 9.88, 183.00], ["M9", 9.88, 185.00], ["M9", 9.88, 221.00],
-    ["M9", 9.88, 223.00], ["M9", 9.88, 225.00], ["M9", 49.88, 21.00], ["M9", 49.88, 23.00],
-    ["M9", 49.88, 25.00], ["M9", 49.88, 61.00], ["M9", 49.88, 63.00], ["M9", 49.88, 65.00],
-    ["M9", 49.88, 101.00], ["M9", 49.88, 103.00], ["M9", 49.88, 105.00], ["M9", 49.88, 141.00],
-    ["M9", 49.88, 143.00], ["M9", 49.88, 145.00], ["M9", 49.88, 181.00], ["M9", 49.88, 183.00],
-    ["M9", 49.88, 185.00], ["M9", 49.88, 221.00], ["M9", 49.88, 223.00], ["M9", 49.88, 225.00],
-    ["M9", 89.88, 21.00], ["M9", 89.88, 23.00], ["M9", 89.88, 25.00], ["M9", 89.88, 61.00],
-    ["M9", 89.88, 63.00], ["M9", 89.88, 65.00], ["M9", 89.88, 101.00], ["M9", 89.88, 103.00],
-    ["M9", 89.88, 105.00], ["M9", 89.88, 141.00], ["M9", 89.88, 143.00], ["M9", 89.88, 145.00],
-    ["M9", 89.88, 181.00], ["M9", 89.88, 183.00], ["M9", 89.88, 185.00], ["M9", 89.88, 221.00],
-    ["M9", 89.88, 223.00], ["M9", 89.88, 225.00], ["M9", 129.88, 21.00], ["M9", 129.88, 23.00],
-    ["M9", 129.88, 25.00], ["M9", 129.88, 61.00], ["M9", 129.88, 63.00], ["M9", 129.88, 65.00],
-    ["M9", 129.88, 101.00], ["M9", 129.88, 103.00], ["M9", 129.88, 105.00], ["M9", 129.88, 141.00],
-    ["M9", 129.88, 143.00], ["M9", 129.88, 145.00], ["M9", 129.88, 181.00], ["M9", 129.88, 183.00],
-    ["M9", 129.88, 185.00], ["M9", 129.88, 221.00], ["M9", 129.88, 223.00], ["M9", 129.88, 225.00],
-    ["M9", 169.88, 21.00], ["M9", 169.88, 23.00], ["M9", 169.88, 25.00], ["M9", 169.88, 61.00],
-    ["M9", 169.88, 63.00], ["M9", 169.88, 65.00], ["M9", 169.88, 101.00], ["M9", 169.88, 103.00],
-    ["M9", 169.88, 105.00], ["M9", 169.88, 141.00], ["M9", 169.88, 143.00], ["M9", 169.88, 145.00],
-    ["M9", 169.88, 181.00], ["M9", 169.88, 183.00], ["M9", 169.88, 185.00], ["M9", 169.88, 221.00],
-    ["M9", 169.88, 223.00], ["M9", 169.88, 225.00], ["M9", 209.88, 21.00], ["M9", 209.88, 23.00],
-    ["M9", 209.88, 25.00], ["M9", 209.88, 61.00], ["M9", 209.88, 63.00], ["M9", 209.88, 65.00],
-    ["M9", 209.88, 101.00], ["M9", 209.88, 103.00], ["M9", 209.88, 105.00], ["M9", 209.88, 141.00],
-    ["M9", 209.88, 143.00], ["M9", 209.88, 145.00], ["M9", 209.88, 181.00], ["M9", 209.88, 183.00],
-    ["M9", 209.88, 185.00], ["M9", 209.88, 221.00], ["M9", 209.88, 223.00], ["M9", 209.88, 225.00],
-    ["M9", 249.88, 21.00], ["M9", 249.88, 23.00], ["M9", 249.88, 25.00], ["M9", 249.88, 61.00],
-    ["M9", 249.88, 63.00], ["M9", 249.88, 65.00], ["M9", 249.88, 101.00], ["M9", 249.88, 103.00],
-    ["M9", 249.88, 105.00], ["M9", 249.88, 141.00], ["M9", 249.88, 143.00], ["M9", 249.88, 145.00],
-    ["M9", 249.88, 181.00], ["M9", 249.88, 183.00], ["M9", 249.88, 185.00], ["M9", 249.88, 221.00],
-    ["M9", 249.88, 223.00], ["M9", 249.88, 225.00], ["M9", 289.88, 21.00], ["M9", 289.88, 23.00],
-    ["M9", 289.88, 25.00], ["M9", 289.88, 61.00], ["M9", 289.88, 63.00], ["M9", 289.88, 65.00],
-    ["M9", 289.88, 101.00], ["M9", 289.88, 103.00], ["M9", 289.88, 105.00], ["M9", 289.88, 141.00],
-    ["M9", 289.88, 143.00], ["M9", 289.88, 145.00], ["M9", 289.88, 181.00], ["M9", 289.88, 183.00],
-    ["M9", 289.88, 185.00], ["M9", 289.88, 221.00], ["M9", 289.88, 223.00], ["M9", 289.88, 225.00],
-    ["M9", 329.88, 21.00], ["M9", 329.88, 23.00], ["M9", 329.88, 25.00], ["M9", 329.88, 61.00],
-    ["M9", 329.88, 63.00], ["M9", 329.88, 65.00], ["M9", 329.88, 101.00], ["M9", 329.88, 103.00],
-    ["M9", 329.88, 105.00], ["M9", 329.88, 141.00], ["M9", 329.88, 143.00], ["M9", 329.88, 145.00],
-    ["M9", 329.88, 181.00], ["M9", 329.88, 183.00], ["M9", 329.88, 185.00], ["M9", 329.88, 221.00],
-    ["M9", 329.88, 223.00], ["M9", 329.88, 225.00],
+    ["M9", 9.88, 15.00], ["M9", 9.88, 17.00], ["M9", 9.88, 19.00], ["M9", 9.88, 21.00],
+    ["M9", 9.88, 23.00], ["M9", 9.88, 25.00], ["M9", 9.88, 27.00], ["M9", 9.88, 29.00],
+    ["M9", 9.88, 31.00], ["M9", 9.88, 55.00], ["M9", 9.88, 57.00], ["M9", 9.88, 59.00],
+    ["M9", 9.88, 61.00], ["M9", 9.88, 63.00], ["M9", 9.88, 65.00], ["M9", 9.88, 67.00],
+    ["M9", 9.88, 69.00], ["M9", 9.88, 71.00], ["M9", 9.88, 95.00], ["M9", 9.88, 97.00],
+    ["M9", 9.88, 99.00], ["M9", 9.88, 101.00], ["M9", 9.88, 103.00], ["M9", 9.88, 105.00],
+    ["M9", 9.88, 107.00], ["M9", 9.88, 109.00], ["M9", 9.88, 111.00], ["M9", 9.88, 135.00],
+    ["M9", 9.88, 137.00], ["M9", 9.88, 139.00], ["M9", 9.88, 141.00], ["M9", 9.88, 143.00],
+    ["M9", 9.88, 145.00], ["M9", 9.88, 147.00], ["M9", 9.88, 149.00], ["M9", 9.88, 151.00],
+    ["M9", 9.88, 175.00], ["M9", 9.88, 177.00], ["M9", 9.88, 179.00], ["M9", 9.88, 181.00],
+    ["M9", 9.88, 183.00], ["M9", 9.88, 185.00], ["M9", 9.88, 187.00], ["M9", 9.88, 189.00],
+    ["M9", 9.88, 191.00], ["M9", 9.88, 215.00], ["M9", 9.88, 217.00], ["M9", 9.88, 219.00],
+    ["M9", 9.88, 221.00], ["M9", 9.88, 223.00], ["M9", 9.88, 225.00], ["M9", 9.88, 227.00],
+    ["M9", 9.88, 229.00], ["M9", 9.88, 231.00], ["M9", 49.88, 15.00], ["M9", 49.88, 17.00],
+    ["M9", 49.88, 19.00], ["M9", 49.88, 21.00], ["M9", 49.88, 23.00], ["M9", 49.88, 25.00],
+    ["M9", 49.88, 27.00], ["M9", 49.88, 29.00], ["M9", 49.88, 31.00], ["M9", 49.88, 55.00],
+    ["M9", 49.88, 57.00], ["M9", 49.88, 59.00], ["M9", 49.88, 61.00], ["M9", 49.88, 63.00],
+    ["M9", 49.88, 65.00], ["M9", 49.88, 67.00], ["M9", 49.88, 69.00], ["M9", 49.88, 71.00],
+    ["M9", 49.88, 95.00], ["M9", 49.88, 97.00], ["M9", 49.88, 99.00], ["M9", 49.88, 101.00],
+    ["M9", 49.88, 103.00], ["M9", 49.88, 105.00], ["M9", 49.88, 107.00], ["M9", 49.88, 109.00],
+    ["M9", 49.88, 111.00], ["M9", 49.88, 135.00], ["M9", 49.88, 137.00], ["M9", 49.88, 139.00],
+    ["M9", 49.88, 141.00], ["M9", 49.88, 143.00], ["M9", 49.88, 145.00], ["M9", 49.88, 147.00],
+    ["M9", 49.88, 149.00], ["M9", 49.88, 151.00], ["M9", 49.88, 175.00], ["M9", 49.88, 177.00],
+    ["M9", 49.88, 179.00], ["M9", 49.88, 181.00], ["M9", 49.88, 183.00], ["M9", 49.88, 185.00],
+    ["M9", 49.88, 187.00], ["M9", 49.88, 189.00], ["M9", 49.88, 191.00], ["M9", 49.88, 215.00],
+    ["M9", 49.88, 217.00], ["M9", 49.88, 219.00], ["M9", 49.88, 221.00], ["M9", 49.88, 223.00],
+    ["M9", 49.88, 225.00], ["M9", 49.88, 227.00], ["M9", 49.88, 229.00], ["M9", 49.88, 231.00],
+    ["M9", 89.88, 15.00], ["M9", 89.88, 17.00], ["M9", 89.88, 19.00], ["M9", 89.88, 21.00],
+    ["M9", 89.88, 23.00], ["M9", 89.88, 25.00], ["M9", 89.88, 27.00], ["M9", 89.88, 29.00],
+    ["M9", 89.88, 31.00], ["M9", 89.88, 55.00], ["M9", 89.88, 57.00], ["M9", 89.88, 59.00],
+    ["M9", 89.88, 61.00], ["M9", 89.88, 63.00], ["M9", 89.88, 65.00], ["M9", 89.88, 67.00],
+    ["M9", 89.88, 69.00], ["M9", 89.88, 71.00], ["M9", 89.88, 95.00], ["M9", 89.88, 97.00],
+    ["M9", 89.88, 99.00], ["M9", 89.88, 101.00], ["M9", 89.88, 103.00], ["M9", 89.88, 105.00],
+    ["M9", 89.88, 107.00], ["M9", 89.88, 109.00], ["M9", 89.88, 111.00], ["M9", 89.88, 135.00],
+    ["M9", 89.88, 137.00], ["M9", 89.88, 139.00], ["M9", 89.88, 141.00], ["M9", 89.88, 143.00],
+    ["M9", 89.88, 145.00], ["M9", 89.88, 147.00], ["M9", 89.88, 149.00], ["M9", 89.88, 151.00],
+    ["M9", 89.88, 175.00], ["M9", 89.88, 177.00], ["M9", 89.88, 179.00], ["M9", 89.88, 181.00],
+    ["M9", 89.88, 183.00], ["M9", 89.88, 185.00], ["M9", 89.88, 187.00], ["M9", 89.88, 189.00],
+    ["M9", 89.88, 191.00], ["M9", 89.88, 215.00], ["M9", 89.88, 217.00], ["M9", 89.88, 219.00],
+    ["M9", 89.88, 221.00], ["M9", 89.88, 223.00], ["M9", 89.88, 225.00], ["M9", 89.88, 227.00],
+    ["M9", 89.88, 229.00], ["M9", 89.88, 231.00], ["M9", 129.88, 15.00], ["M9", 129.88, 17.00],
+    ["M9", 129.88, 19.00], ["M9", 129.88, 21.00], ["M9", 129.88, 23.00], ["M9", 129.88, 25.00],
+    ["M9", 129.88, 27.00], ["M9", 129.88, 29.00], ["M9", 129.88, 31.00], ["M9", 129.88, 55.00],
+    ["M9", 129.88, 57.00], ["M9", 129.88, 59.00], ["M9", 129.88, 61.00], ["M9", 129.88, 63.00],
+    ["M9", 129.88, 65.00], ["M9", 129.88, 67.00], ["M9", 129.88, 69.00], ["M9", 129.88, 71.00],
+    ["M9", 129.88, 95.00], ["M9", 129.88, 97.00], ["M9", 129.88, 99.00], ["M9", 129.88, 101.00],
+    ["M9", 129.88, 103.00], ["M9", 129.88, 105.00], ["M9", 129.88, 107.00], ["M9", 129.88, 109.00],
+    ["M9", 129.88, 111.00], ["M9", 129.88, 135.00], ["M9", 129.88, 137.00], ["M9", 129.88, 139.00],
+    ["M9", 129.88, 141.00], ["M9", 129.88, 143.00], ["M9", 129.88, 145.00], ["M9", 129.88, 147.00],
+    ["M9", 129.88, 149.00], ["M9", 129.88, 151.00], ["M9", 129.88, 175.00], ["M9", 129.88, 177.00],
+    ["M9", 129.88, 179.00], ["M9", 129.88, 181.00], ["M9", 129.88, 183.00], ["M9", 129.88, 185.00],
+    ["M9", 129.88, 187.00], ["M9", 129.88, 189.00], ["M9", 129.88, 191.00], ["M9", 129.88, 215.00],
+    ["M9", 129.88, 217.00], ["M9", 129.88, 219.00], ["M9", 129.88, 221.00], ["M9", 129.88, 223.00],
+    ["M9", 129.88, 225.00], ["M9", 129.88, 227.00], ["M9", 129.88, 229.00], ["M9", 129.88, 231.00],
+    ["M9", 169.88, 15.00], ["M9", 169.88, 17.00], ["M9", 169.88, 19.00], ["M9", 169.88, 21.00],
+    ["M9", 169.88, 23.00], ["M9", 169.88, 25.00], ["M9", 169.88, 27.00], ["M9", 169.88, 29.00],
+    ["M9", 169.88, 31.00], ["M9", 169.88, 55.00], ["M9", 169.88, 57.00], ["M9", 169.88, 59.00],
+    ["M9", 169.88, 61.00], ["M9", 169.88, 63.00], ["M9", 169.88, 65.00], ["M9", 169.88, 67.00],
+    ["M9", 169.88, 69.00], ["M9", 169.88, 71.00], ["M9", 169.88, 95.00], ["M9", 169.88, 97.00],
+    ["M9", 169.88, 99.00], ["M9", 169.88, 101.00], ["M9", 169.88, 103.00], ["M9", 169.88, 105.00],
+    ["M9", 169.88, 107.00], ["M9", 169.88, 109.00], ["M9", 169.88, 111.00], ["M9", 169.88, 135.00],
+    ["M9", 169.88, 137.00], ["M9", 169.88, 139.00], ["M9", 169.88, 141.00], ["M9", 169.88, 143.00],
+    ["M9", 169.88, 145.00], ["M9", 169.88, 147.00], ["M9", 169.88, 149.00], ["M9", 169.88, 151.00],
+    ["M9", 169.88, 175.00], ["M9", 169.88, 177.00], ["M9", 169.88, 179.00], ["M9", 169.88, 181.00],
+    ["M9", 169.88, 183.00], ["M9", 169.88, 185.00], ["M9", 169.88, 187.00], ["M9", 169.88, 189.00],
+    ["M9", 169.88, 191.00], ["M9", 169.88, 215.00], ["M9", 169.88, 217.00], ["M9", 169.88, 219.00],
+    ["M9", 169.88, 221.00], ["M9", 169.88, 223.00], ["M9", 169.88, 225.00], ["M9", 169.88, 227.00],
+    ["M9", 169.88, 229.00], ["M9", 169.88, 231.00], ["M9", 209.88, 15.00], ["M9", 209.88, 17.00],
+    ["M9", 209.88, 19.00], ["M9", 209.88, 21.00], ["M9", 209.88, 23.00], ["M9", 209.88, 25.00],
+    ["M9", 209.88, 27.00], ["M9", 209.88, 29.00], ["M9", 209.88, 31.00], ["M9", 209.88, 55.00],
+    ["M9", 209.88, 57.00], ["M9", 209.88, 59.00], ["M9", 209.88, 61.00], ["M9", 209.88, 63.00],
+    ["M9", 209.88, 65.00], ["M9", 209.88, 67.00], ["M9", 209.88, 69.00], ["M9", 209.88, 71.00],
+    ["M9", 209.88, 95.00], ["M9", 209.88, 97.00], ["M9", 209.88, 99.00], ["M9", 209.88, 101.00],
+    ["M9", 209.88, 103.00], ["M9", 209.88, 105.00], ["M9", 209.88, 107.00], ["M9", 209.88, 109.00],
+    ["M9", 209.88, 111.00], ["M9", 209.88, 135.00], ["M9", 209.88, 137.00], ["M9", 209.88, 139.00],
+    ["M9", 209.88, 141.00], ["M9", 209.88, 143.00], ["M9", 209.88, 145.00], ["M9", 209.88, 147.00],
+    ["M9", 209.88, 149.00], ["M9", 209.88, 151.00], ["M9", 209.88, 175.00], ["M9", 209.88, 177.00],
+    ["M9", 209.88, 179.00], ["M9", 209.88, 181.00], ["M9", 209.88, 183.00], ["M9", 209.88, 185.00],
+    ["M9", 209.88, 187.00], ["M9", 209.88, 189.00], ["M9", 209.88, 191.00], ["M9", 209.88, 215.00],
+    ["M9", 209.88, 217.00], ["M9", 209.88, 219.00], ["M9", 209.88, 221.00], ["M9", 209.88, 223.00],
+    ["M9", 209.88, 225.00], ["M9", 209.88, 227.00], ["M9", 209.88, 229.00], ["M9", 209.88, 231.00],
+    ["M9", 249.88, 15.00], ["M9", 249.88, 17.00], ["M9", 249.88, 19.00], ["M9", 249.88, 21.00],
+    ["M9", 249.88, 23.00], ["M9", 249.88, 25.00], ["M9", 249.88, 27.00], ["M9", 249.88, 29.00],
+    ["M9", 249.88, 31.00], ["M9", 249.88, 55.00], ["M9", 249.88, 57.00], ["M9", 249.88, 59.00],
+    ["M9", 249.88, 61.00], ["M9", 249.88, 63.00], ["M9", 249.88, 65.00], ["M9", 249.88, 67.00],
+    ["M9", 249.88, 69.00], ["M9", 249.88, 71.00], ["M9", 249.88, 95.00], ["M9", 249.88, 97.00],
+    ["M9", 249.88, 99.00], ["M9", 249.88, 101.00], ["M9", 249.88, 103.00], ["M9", 249.88, 105.00],
+    ["M9", 249.88, 107.00], ["M9", 249.88, 109.00], ["M9", 249.88, 111.00], ["M9", 249.88, 135.00],
+    ["M9", 249.88, 137.00], ["M9", 249.88, 139.00], ["M9", 249.88, 141.00], ["M9", 249.88, 143.00],
+    ["M9", 249.88, 145.00], ["M9", 249.88, 147.00], ["M9", 249.88, 149.00], ["M9", 249.88, 151.00],
+    ["M9", 249.88, 175.00], ["M9", 249.88, 177.00], ["M9", 249.88, 179.00], ["M9", 249.88, 181.00],
+    ["M9", 249.88, 183.00], ["M9", 249.88, 185.00], ["M9", 249.88, 187.00], ["M9", 249.88, 189.00],
+    ["M9", 249.88, 191.00], ["M9", 249.88, 215.00], ["M9", 249.88, 217.00], ["M9", 249.88, 219.00],
+    ["M9", 249.88, 221.00], ["M9", 249.88, 223.00], ["M9", 249.88, 225.00], ["M9", 249.88, 227.00],
+    ["M9", 249.88, 229.00], ["M9", 249.88, 231.00], ["M9", 289.88, 15.00], ["M9", 289.88, 17.00],
+    ["M9", 289.88, 19.00], ["M9", 289.88, 21.00], ["M9", 289.88, 23.00], ["M9", 289.88, 25.00],
+    ["M9", 289.88, 27.00], ["M9", 289.88, 29.00], ["M9", 289.88, 31.00], ["M9", 289.88, 55.00],
+    ["M9", 289.88, 57.00], ["M9", 289.88, 59.00], ["M9", 289.88, 61.00], ["M9", 289.88, 63.00],
+    ["M9", 289.88, 65.00], ["M9", 289.88, 67.00], ["M9", 289.88, 69.00], ["M9", 289.88, 71.00],
+    ["M9", 289.88, 95.00], ["M9", 289.88, 97.00], ["M9", 289.88, 99.00], ["M9", 289.88, 101.00],
+    ["M9", 289.88, 103.00], ["M9", 289.88, 105.00], ["M9", 289.88, 107.00], ["M9", 289.88, 109.00],
+    ["M9", 289.88, 111.00], ["M9", 289.88, 135.00], ["M9", 289.88, 137.00], ["M9", 289.88, 139.00],
+    ["M9", 289.88, 141.00], ["M9", 289.88, 143.00], ["M9", 289.88, 145.00], ["M9", 289.88, 147.00],
+    ["M9", 289.88, 149.00], ["M9", 289.88, 151.00], ["M9", 289.88, 175.00], ["M9", 289.88, 177.00],
+    ["M9", 289.88, 179.00], ["M9", 289.88, 181.00], ["M9", 289.88, 183.00], ["M9", 289.88, 185.00],
+    ["M9", 289.88, 187.00], ["M9", 289.88, 189.00], ["M9", 289.88, 191.00], ["M9", 289.88, 215.00],
+    ["M9", 289.88, 217.00], ["M9", 289.88, 219.00], ["M9", 289.88, 221.00], ["M9", 289.88, 223.00],
+    ["M9", 289.88, 225.00], ["M9", 289.88, 227.00], ["M9", 289.88, 229.00], ["M9", 289.88, 231.00],
+    ["M9", 329.88, 15.00], ["M9", 329.88, 17.00], ["M9", 329.88, 19.00], ["M9", 329.88, 21.00],
+    ["M9", 329.88, 23.00], ["M9", 329.88, 25.00], ["M9", 329.88, 27.00], ["M9", 329.88, 29.00],
+    ["M9", 329.88, 31.00], ["M9", 329.88, 55.00], ["M9", 329.88, 57.00], ["M9", 329.88, 59.00],
+    ["M9", 329.88, 61.00], ["M9", 329.88, 63.00], ["M9", 329.88, 65.00], ["M9", 329.88, 67.00],
+    ["M9", 329.88, 69.00], ["M9", 329.88, 71.00], ["M9", 329.88, 95.00], ["M9", 329.88, 97.00],
+    ["M9", 329.88, 99.00], ["M9", 329.88, 101.00], ["M9", 329.88, 103.00], ["M9", 329.88, 105.00],
+    ["M9", 329.88, 107.00], ["M9", 329.88, 109.00], ["M9", 329.88, 111.00], ["M9", 329.88, 135.00],
+    ["M9", 329.88, 137.00], ["M9", 329.88, 139.00], ["M9", 329.88, 141.00], ["M9", 329.88, 143.00],
+    ["M9", 329.88, 145.00], ["M9", 329.88, 147.00], ["M9", 329.88, 149.00], ["M9", 329.88, 151.00],
+    ["M9", 329.88, 175.00], ["M9", 329.88, 177.00], ["M9", 329.88, 179.00], ["M9", 329.88, 181.00],
+    ["M9", 329.88, 183.00], ["M9", 329.88, 185.00], ["M9", 329.88, 187.00], ["M9", 329.88, 189.00],
+    ["M9", 329.88, 191.00], ["M9", 329.88, 215.00], ["M9", 329.88, 217.00], ["M9", 329.88, 219.00],
+    ["M9", 329.88, 221.00], ["M9", 329.88, 223.00], ["M9", 329.88, 225.00], ["M9", 329.88, 227.00],
+    ["M9", 329.88, 229.00], ["M9", 329.88, 231.00],
 ]
 sources.VSS = [
-    ["M9", 25.08, 41.00], ["M9", 25.08, 43.00], ["M9", 25.08, 45.00], ["M9", 25.08, 81.00],
-    ["M9", 25.08, 83.00], ["M9", 25.08, 85.00], ["M9", 25.08, 121.00], ["M9", 25.08, 123.00],
-    ["M9", 25.08, 125.00], ["M9", 25.08, 161.00], ["M9", 25.08, 163.00], ["M9", 25.08, 165.00],
-    ["M9", 25.08, 201.00], ["M9", 25.08, 203.00], ["M9", 25.08, 205.00], ["M9", 25.08, 241.00],
-    ["M9", 25.08, 243.00], ["M9", 25.08, 245.00], ["M9", 65.08, 41.00], ["M9", 65.08, 43.00],
-    ["M9", 65.08, 45.00], ["M9", 65.08, 81.00], ["M9", 65.08, 83.00], ["M9", 65.08, 85.00],
-    ["M9", 65.08, 121.00], ["M9", 65.08, 123.00], ["M9", 65.08, 125.00], ["M9", 65.08, 161.00],
-    ["M9", 65.08, 163.00], ["M9", 65.08, 165.00], ["M9", 65.08, 201.00], ["M9", 65.08, 203.00],
-    ["M9", 65.08, 205.00], ["M9", 65.08, 241.00], ["M9", 65.08, 243.00], ["M9", 65.08, 245.00],
-    ["M9", 105.08, 41.00], ["M9", 105.08, 43.00], ["M9", 105.08, 45.00], ["M9", 105.08, 81.00],
-    ["M9", 105.08, 83.00], ["M9", 105.08, 85.00], ["M9", 105.08, 121.00], ["M9", 105.08, 123.00],
-    ["M9", 105.08, 125.00], ["M9", 105.08, 161.00], ["M9", 105.08, 163.00], ["M9", 105.08, 165.00],
-    ["M9", 105.08, 201.00], ["M9", 105.08, 203.00], ["M9", 105.08, 205.00], ["M9", 105.08, 241.00],
-    ["M9", 105.08, 243.00], ["M9", 105.08, 245.00], ["M9", 145.08, 41.00], ["M9", 145.08, 43.00],
-    ["M9", 145.08, 45.00], ["M9", 145.08, 81.00], ["M9", 145.08, 83.00], ["M9", 145.08, 85.00],
-    ["M9", 145.08, 121.00], ["M9", 145.08, 123.00], ["M9", 145.08, 125.00], ["M9", 145.08, 161.00],
-    ["M9", 145.08, 163.00], ["M9", 145.08, 165.00], ["M9", 145.08, 201.00], ["M9", 145.08, 203.00],
-    ["M9", 145.08, 205.00], ["M9", 145.08, 241.00], ["M9", 145.08, 243.00], ["M9", 145.08, 245.00],
-    ["M9", 185.08, 41.00], ["M9", 185.08, 43.00], ["M9", 185.08, 45.00], ["M9", 185.08, 81.00],
-    ["M9", 185.08, 83.00], ["M9", 185.08, 85.00], ["M9", 185.08, 121.00], ["M9", 185.08, 123.00],
-    ["M9", 185.08, 125.00], ["M9", 185.08, 161.00], ["M9", 185.08, 163.00], ["M9", 185.08, 165.00],
-    ["M9", 185.08, 201.00], ["M9", 185.08, 203.00], ["M9", 185.08, 205.00], ["M9", 185.08, 241.00],
-    ["M9", 185.08, 243.00], ["M9", 185.08, 245.00], ["M9", 225.08, 41.00], ["M9", 225.08, 43.00],
-    ["M9", 225.08, 45.00], ["M9", 225.08, 81.00], ["M9", 225.08, 83.00], ["M9", 225.08, 85.00],
-    ["M9", 225.08, 121.00], ["M9", 225.08, 123.00], ["M9", 225.08, 125.00], ["M9", 225.08, 161.00],
-    ["M9", 225.08, 163.00], ["M9", 225.08, 165.00], ["M9", 225.08, 201.00], ["M9", 225.08, 203.00],
-    ["M9", 225.08, 205.00], ["M9", 225.08, 241.00], ["M9", 225.08, 243.00], ["M9", 225.08, 245.00],
-    ["M9", 265.08, 41.00], ["M9", 265.08, 43.00], ["M9", 265.08, 45.00], ["M9", 265.08, 81.00],
-    ["M9", 265.08, 83.00], ["M9", 265.08, 85.00], ["M9", 265.08, 121.00], ["M9", 265.08, 123.00],
-    ["M9", 265.08, 125.00], ["M9", 265.08, 161.00], ["M9", 265.08, 163.00], ["M9", 265.08, 165.00],
-    ["M9", 265.08, 201.00], ["M9", 265.08, 203.00], ["M9", 265.08, 205.00], ["M9", 265.08, 241.00],
-    ["M9", 265.08, 243.00], ["M9", 265.08, 245.00], ["M9", 305.08, 41.00], ["M9", 305.08, 43.00],
-    ["M9", 305.08, 45.00], ["M9", 305.08, 81.00], ["M9", 305.08, 83.00], ["M9", 305.08, 85.00],
-    ["M9", 305.08, 121.00], ["M9", 305.08, 123.00], ["M9", 305.08, 125.00], ["M9", 305.08, 161.00],
-    ["M9", 305.08, 163.00], ["M9", 305.08, 165.00], ["M9", 305.08, 201.00], ["M9", 305.08, 203.00],
-    ["M9", 305.08, 205.00], ["M9", 305.08, 241.00], ["M9", 305.08, 243.00], ["M9", 305.08, 245.00],
-    ["M9", 345.08, 41.00], ["M9", 345.08, 43.00], ["M9", 345.08, 45.00], ["M9", 345.08, 81.00],
-    ["M9", 345.08, 83.00], ["M9", 345.08, 85.00], ["M9", 345.08, 121.00], ["M9", 345.08, 123.00],
-    ["M9", 345.08, 125.00], ["M9", 345.08, 161.00], ["M9", 345.08, 163.00], ["M9", 345.08, 165.00],
-    ["M9", 345.08, 201.00], ["M9", 345.08, 203.00], ["M9", 345.08, 205.00], ["M9", 345.08, 241.00],
-    ["M9", 345.08, 243.00], ["M9", 345.08, 245.00],
+    ["M9", 25.08, 35.00], ["M9", 25.08, 37.00], ["M9", 25.08, 39.00], ["M9", 25.08, 41.00],
+    ["M9", 25.08, 43.00], ["M9", 25.08, 45.00], ["M9", 25.08, 47.00], ["M9", 25.08, 49.00],
+    ["M9", 25.08, 51.00], ["M9", 25.08, 75.00], ["M9", 25.08, 77.00], ["M9", 25.08, 79.00],
+    ["M9", 25.08, 81.00], ["M9", 25.08, 83.00], ["M9", 25.08, 85.00], ["M9", 25.08, 87.00],
+    ["M9", 25.08, 89.00], ["M9", 25.08, 91.00], ["M9", 25.08, 115.00], ["M9", 25.08, 117.00],
+    ["M9", 25.08, 119.00], ["M9", 25.08, 121.00], ["M9", 25.08, 123.00], ["M9", 25.08, 125.00],
+    ["M9", 25.08, 127.00], ["M9", 25.08, 129.00], ["M9", 25.08, 131.00], ["M9", 25.08, 155.00],
+    ["M9", 25.08, 157.00], ["M9", 25.08, 159.00], ["M9", 25.08, 161.00], ["M9", 25.08, 163.00],
+    ["M9", 25.08, 165.00], ["M9", 25.08, 167.00], ["M9", 25.08, 169.00], ["M9", 25.08, 171.00],
+    ["M9", 25.08, 195.00], ["M9", 25.08, 197.00], ["M9", 25.08, 199.00], ["M9", 25.08, 201.00],
+    ["M9", 25.08, 203.00], ["M9", 25.08, 205.00], ["M9", 25.08, 207.00], ["M9", 25.08, 209.00],
+    ["M9", 25.08, 211.00], ["M9", 65.08, 35.00], ["M9", 65.08, 37.00], ["M9", 65.08, 39.00],
+    ["M9", 65.08, 41.00], ["M9", 65.08, 43.00], ["M9", 65.08, 45.00], ["M9", 65.08, 47.00],
+    ["M9", 65.08, 49.00], ["M9", 65.08, 51.00], ["M9", 65.08, 75.00], ["M9", 65.08, 77.00],
+    ["M9", 65.08, 79.00], ["M9", 65.08, 81.00], ["M9", 65.08, 83.00], ["M9", 65.08, 85.00],
+    ["M9", 65.08, 87.00], ["M9", 65.08, 89.00], ["M9", 65.08, 91.00], ["M9", 65.08, 115.00],
+    ["M9", 65.08, 117.00], ["M9", 65.08, 119.00], ["M9", 65.08, 121.00], ["M9", 65.08, 123.00],
+    ["M9", 65.08, 125.00], ["M9", 65.08, 127.00], ["M9", 65.08, 129.00], ["M9", 65.08, 131.00],
+    ["M9", 65.08, 155.00], ["M9", 65.08, 157.00], ["M9", 65.08, 159.00], ["M9", 65.08, 161.00],
+    ["M9", 65.08, 163.00], ["M9", 65.08, 165.00], ["M9", 65.08, 167.00], ["M9", 65.08, 169.00],
+    ["M9", 65.08, 171.00], ["M9", 65.08, 195.00], ["M9", 65.08, 197.00], ["M9", 65.08, 199.00],
+    ["M9", 65.08, 201.00], ["M9", 65.08, 203.00], ["M9", 65.08, 205.00], ["M9", 65.08, 207.00],
+    ["M9", 65.08, 209.00], ["M9", 65.08, 211.00], ["M9", 105.08, 35.00], ["M9", 105.08, 37.00],
+    ["M9", 105.08, 39.00], ["M9", 105.08, 41.00], ["M9", 105.08, 43.00], ["M9", 105.08, 45.00],
+    ["M9", 105.08, 47.00], ["M9", 105.08, 49.00], ["M9", 105.08, 51.00], ["M9", 105.08, 75.00],
+    ["M9", 105.08, 77.00], ["M9", 105.08, 79.00], ["M9", 105.08, 81.00], ["M9", 105.08, 83.00],
+    ["M9", 105.08, 85.00], ["M9", 105.08, 87.00], ["M9", 105.08, 89.00], ["M9", 105.08, 91.00],
+    ["M9", 105.08, 115.00], ["M9", 105.08, 117.00], ["M9", 105.08, 119.00], ["M9", 105.08, 121.00],
+    ["M9", 105.08, 123.00], ["M9", 105.08, 125.00], ["M9", 105.08, 127.00], ["M9", 105.08, 129.00],
+    ["M9", 105.08, 131.00], ["M9", 105.08, 155.00], ["M9", 105.08, 157.00], ["M9", 105.08, 159.00],
+    ["M9", 105.08, 161.00], ["M9", 105.08, 163.00], ["M9", 105.08, 165.00], ["M9", 105.08, 167.00],
+    ["M9", 105.08, 169.00], ["M9", 105.08, 171.00], ["M9", 105.08, 195.00], ["M9", 105.08, 197.00],
+    ["M9", 105.08, 199.00], ["M9", 105.08, 201.00], ["M9", 105.08, 203.00], ["M9", 105.08, 205.00],
+    ["M9", 105.08, 207.00], ["M9", 105.08, 209.00], ["M9", 105.08, 211.00], ["M9", 145.08, 35.00],
+    ["M9", 145.08, 37.00], ["M9", 145.08, 39.00], ["M9", 145.08, 41.00], ["M9", 145.08, 43.00],
+    ["M9", 145.08, 45.00], ["M9", 145.08, 47.00], ["M9", 145.08, 49.00], ["M9", 145.08, 51.00],
+    ["M9", 145.08, 75.00], ["M9", 145.08, 77.00], ["M9", 145.08, 79.00], ["M9", 145.08, 81.00],
+    ["M9", 145.08, 83.00], ["M9", 145.08, 85.00], ["M9", 145.08, 87.00], ["M9", 145.08, 89.00],
+    ["M9", 145.08, 91.00], ["M9", 145.08, 115.00], ["M9", 145.08, 117.00], ["M9", 145.08, 119.00],
+    ["M9", 145.08, 121.00], ["M9", 145.08, 123.00], ["M9", 145.08, 125.00], ["M9", 145.08, 127.00],
+    ["M9", 145.08, 129.00], ["M9", 145.08, 131.00], ["M9", 145.08, 155.00], ["M9", 145.08, 157.00],
+    ["M9", 145.08, 159.00], ["M9", 145.08, 161.00], ["M9", 145.08, 163.00], ["M9", 145.08, 165.00],
+    ["M9", 145.08, 167.00], ["M9", 145.08, 169.00], ["M9", 145.08, 171.00], ["M9", 145.08, 195.00],
+    ["M9", 145.08, 197.00], ["M9", 145.08, 199.00], ["M9", 145.08, 201.00], ["M9", 145.08, 203.00],
+    ["M9", 145.08, 205.00], ["M9", 145.08, 207.00], ["M9", 145.08, 209.00], ["M9", 145.08, 211.00],
+    ["M9", 185.08, 35.00], ["M9", 185.08, 37.00], ["M9", 185.08, 39.00], ["M9", 185.08, 41.00],
+    ["M9", 185.08, 43.00], ["M9", 185.08, 45.00], ["M9", 185.08, 47.00], ["M9", 185.08, 49.00],
+    ["M9", 185.08, 51.00], ["M9", 185.08, 75.00], ["M9", 185.08, 77.00], ["M9", 185.08, 79.00],
+    ["M9", 185.08, 81.00], ["M9", 185.08, 83.00], ["M9", 185.08, 85.00], ["M9", 185.08, 87.00],
+    ["M9", 185.08, 89.00], ["M9", 185.08, 91.00], ["M9", 185.08, 115.00], ["M9", 185.08, 117.00],
+    ["M9", 185.08, 119.00], ["M9", 185.08, 121.00], ["M9", 185.08, 123.00], ["M9", 185.08, 125.00],
+    ["M9", 185.08, 127.00], ["M9", 185.08, 129.00], ["M9", 185.08, 131.00], ["M9", 185.08, 155.00],
+    ["M9", 185.08, 157.00], ["M9", 185.08, 159.00], ["M9", 185.08, 161.00], ["M9", 185.08, 163.00],
+    ["M9", 185.08, 165.00], ["M9", 185.08, 167.00], ["M9", 185.08, 169.00], ["M9", 185.08, 171.00],
+    ["M9", 185.08, 195.00], ["M9", 185.08, 197.00], ["M9", 185.08, 199.00], ["M9", 185.08, 201.00],
+    ["M9", 185.08, 203.00], ["M9", 185.08, 205.00], ["M9", 185.08, 207.00], ["M9", 185.08, 209.00],
+    ["M9", 185.08, 211.00], ["M9", 225.08, 35.00], ["M9", 225.08, 37.00], ["M9", 225.08, 39.00],
+    ["M9", 225.08, 41.00], ["M9", 225.08, 43.00], ["M9", 225.08, 45.00], ["M9", 225.08, 47.00],
+    ["M9", 225.08, 49.00], ["M9", 225.08, 51.00], ["M9", 225.08, 75.00], ["M9", 225.08, 77.00],
+    ["M9", 225.08, 79.00], ["M9", 225.08, 81.00], ["M9", 225.08, 83.00], ["M9", 225.08, 85.00],
+    ["M9", 225.08, 87.00], ["M9", 225.08, 89.00], ["M9", 225.08, 91.00], ["M9", 225.08, 115.00],
+    ["M9", 225.08, 117.00], ["M9", 225.08, 119.00], ["M9", 225.08, 121.00], ["M9", 225.08, 123.00],
+    ["M9", 225.08, 125.00], ["M9", 225.08, 127.00], ["M9", 225.08, 129.00], ["M9", 225.08, 131.00],
+    ["M9", 225.08, 155.00], ["M9", 225.08, 157.00], ["M9", 225.08, 159.00], ["M9", 225.08, 161.00],
+    ["M9", 225.08, 163.00], ["M9", 225.08, 165.00], ["M9", 225.08, 167.00], ["M9", 225.08, 169.00],
+    ["M9", 225.08, 171.00], ["M9", 225.08, 195.00], ["M9", 225.08, 197.00], ["M9", 225.08, 199.00],
+    ["M9", 225.08, 201.00], ["M9", 225.08, 203.00], ["M9", 225.08, 205.00], ["M9", 225.08, 207.00],
+    ["M9", 225.08, 209.00], ["M9", 225.08, 211.00], ["M9", 265.08, 35.00], ["M9", 265.08, 37.00],
+    ["M9", 265.08, 39.00], ["M9", 265.08, 41.00], ["M9", 265.08, 43.00], ["M9", 265.08, 45.00],
+    ["M9", 265.08, 47.00], ["M9", 265.08, 49.00], ["M9", 265.08, 51.00], ["M9", 265.08, 75.00],
+    ["M9", 265.08, 77.00], ["M9", 265.08, 79.00], ["M9", 265.08, 81.00], ["M9", 265.08, 83.00],
+    ["M9", 265.08, 85.00], ["M9", 265.08, 87.00], ["M9", 265.08, 89.00], ["M9", 265.08, 91.00],
+    ["M9", 265.08, 115.00], ["M9", 265.08, 117.00], ["M9", 265.08, 119.00], ["M9", 265.08, 121.00],
+    ["M9", 265.08, 123.00], ["M9", 265.08, 125.00], ["M9", 265.08, 127.00], ["M9", 265.08, 129.00],
+    ["M9", 265.08, 131.00], ["M9", 265.08, 155.00], ["M9", 265.08, 157.00], ["M9", 265.08, 159.00],
+    ["M9", 265.08, 161.00], ["M9", 265.08, 163.00], ["M9", 265.08, 165.00], ["M9", 265.08, 167.00],
+    ["M9", 265.08, 169.00], ["M9", 265.08, 171.00], ["M9", 265.08, 195.00], ["M9", 265.08, 197.00],
+    ["M9", 265.08, 199.00], ["M9", 265.08, 201.00], ["M9", 265.08, 203.00], ["M9", 265.08, 205.00],
+    ["M9", 265.08, 207.00], ["M9", 265.08, 209.00], ["M9", 265.08, 211.00], ["M9", 305.08, 35.00],
+    ["M9", 305.08, 37.00], ["M9", 305.08, 39.00], ["M9", 305.08, 41.00], ["M9", 305.08, 43.00],
+    ["M9", 305.08, 45.00], ["M9", 305.08, 47.00], ["M9", 305.08, 49.00], ["M9", 305.08, 51.00],
+    ["M9", 305.08, 75.00], ["M9", 305.08, 77.00], ["M9", 305.08, 79.00], ["M9", 305.08, 81.00],
+    ["M9", 305.08, 83.00], ["M9", 305.08, 85.00], ["M9", 305.08, 87.00], ["M9", 305.08, 89.00],
+    ["M9", 305.08, 91.00], ["M9", 305.08, 115.00], ["M9", 305.08, 117.00], ["M9", 305.08, 119.00],
+    ["M9", 305.08, 121.00], ["M9", 305.08, 123.00], ["M9", 305.08, 125.00], ["M9", 305.08, 127.00],
+    ["M9", 305.08, 129.00], ["M9", 305.08, 131.00], ["M9", 305.08, 155.00], ["M9", 305.08, 157.00],
+    ["M9", 305.08, 159.00], ["M9", 305.08, 161.00], ["M9", 305.08, 163.00], ["M9", 305.08, 165.00],
+    ["M9", 305.08, 167.00], ["M9", 305.08, 169.00], ["M9", 305.08, 171.00], ["M9", 305.08, 195.00],
+    ["M9", 305.08, 197.00], ["M9", 305.08, 199.00], ["M9", 305.08, 201.00], ["M9", 305.08, 203.00],
+    ["M9", 305.08, 205.00], ["M9", 305.08, 207.00], ["M9", 305.08, 209.00], ["M9", 305.08, 211.00],
+    ["M9", 345.08, 35.00], ["M9", 345.08, 37.00], ["M9", 345.08, 39.00], ["M9", 345.08, 41.00],
+    ["M9", 345.08, 43.00], ["M9", 345.08, 45.00], ["M9", 345.08, 47.00], ["M9", 345.08, 49.00],
+    ["M9", 345.08, 51.00], ["M9", 345.08, 75.00], ["M9", 345.08, 77.00], ["M9", 345.08, 79.00],
+    ["M9", 345.08, 81.00], ["M9", 345.08, 83.00], ["M9", 345.08, 85.00], ["M9", 345.08, 87.00],
+    ["M9", 345.08, 89.00], ["M9", 345.08, 91.00], ["M9", 345.08, 115.00], ["M9", 345.08, 117.00],
+    ["M9", 345.08, 119.00], ["M9", 345.08, 121.00], ["M9", 345.08, 123.00], ["M9", 345.08, 125.00],
+    ["M9", 345.08, 127.00], ["M9", 345.08, 129.00], ["M9", 345.08, 131.00], ["M9", 345.08, 155.00],
+    ["M9", 345.08, 157.00], ["M9", 345.08, 159.00], ["M9", 345.08, 161.00], ["M9", 345.08, 163.00],
+    ["M9", 345.08, 165.00], ["M9", 345.08, 167.00], ["M9", 345.08, 169.00], ["M9", 345.08, 171.00],
+    ["M9", 345.08, 195.00], ["M9", 345.08, 197.00], ["M9", 345.08, 199.00], ["M9", 345.08, 201.00],
+    ["M9", 345.08, 203.00], ["M9", 345.08, 205.00], ["M9", 345.08, 207.00], ["M9", 345.08, 209.00],
+    ["M9", 345.08, 211.00],
 ]

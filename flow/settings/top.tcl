@@ -38,12 +38,14 @@ set pin_stretches {stream_valid {bottom 150 170}}
 set pdn_pin_layer M9
 set rail_layers {M1 M2}
 # A via stack from M5 to M8 leaves M6 and M7 pads as wide as the M8 strap,
-# and neither layer may be wider than 0.64 um, so M8 is 0.6 um wide on a
-# 7.5 um pitch (the metal share of 1.6 um on 20 um).
+# and neither layer may be wider than 0.64 um, so M8 is 0.6 um wide, on the
+# smallest pitch the grid builder takes. The partitions' current crosses the
+# top's mesh to their pins, and with M9 pairs on 20 um and M8 on 5 um the
+# drop read 4.2%.
 set core_straps {
     {M5 0.12 10.8 0.3}
-    {M8 0.6 7.5 2.0}
-    {M9 1.6 20.0 4.0}
+    {M8 0.6 3.6 1.0}
+    {M9 1.6 10.0 4.0}
 }
 # The V6 and V8 cuts need a wider pitch than the grid builder's default to
 # pass the spacing rules of the kit.
