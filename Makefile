@@ -1,4 +1,9 @@
 BUILD := build
+
+# A pipeline fails when any of its commands fails, so a check piped into
+# tee cannot pass on a failure.
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 LEVELS := slice peak top
 STAGES := synth floorplan scan pdn place views cts route eco final
 
