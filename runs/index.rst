@@ -35,11 +35,14 @@ date        commit   run               stage reached   WNS (ps)   TNS (ps)  hold
 2026-12-21  5fe408e  slice sign-off 2  SIGNOFF PASS    +41.2      0         +12.4      0         0      3,750         Slice and top routed
 2026-12-21  5fe408e  peak sign-off 5   SIGNOFF PASS    +28.8      0         +12.4      0         0      3,993         Slice and top routed
 2026-12-21  5fe408e  top sign-off 2    GDS             +21.1      0         +10.7      0         0      4,701         Slice and top routed
+2026-12-22  9b5d203  clean, slice      SIGNOFF PASS    +41.2      0         +12.4      0         0      3,750         make signoff from a clean checkout
+2026-12-22  9b5d203  clean, peak       SIGNOFF PASS    +28.8      0         +12.4      0         0      3,993         make signoff from a clean checkout
+2026-12-22  9b5d203  clean, top        GDS             +28.6      0         +11.7      0         0      4,845         make signoff from a clean checkout
 ==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ==================================================
 
-CI on a clean checkout of b8beb92 (``.ci/run``, empty HOME) passed in 17 min
-37 s: lock, design, bench, coverage and mutants at the top, lock, design and
+CI on a clean checkout of 9b5d203 (``.ci/run``, empty HOME) passed in 14 min
+3 s: lock, design, bench, coverage and mutants at the top, lock, design and
 bench at each partition, the four-state runs, the latency bench, the slice
 through placement with its modes, equivalence proof and scan shift, the early
 checks of all three levels on their placed designs, the floorplan check and
-the planted faults of both own checks.
+the planted faults of the floorplan, scan-shift and budget checks.

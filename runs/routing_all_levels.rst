@@ -179,3 +179,28 @@ peak hold-off            135 ps   145.6 ps   ``u_peak``
 We left the budgets as revised: a second revision would move the partitions
 again, and the top, which is not held to the budgets, would move with them.
 The misses stand in the pending list.
+
+Top IR drop
+-----------
+
+The sign-off runs of the top above counted the partitions only by their
+Liberty views, since their own runs had judged an earlier GDS, and read
+2.1% (VDD) at most. With their power stated in a trial configuration
+(``power.macro_mw``: 36.9 mW a slice, 3.6 mW the peak, as their own runs
+give), the current of the partitions crosses the top's mesh to their pins,
+and the drop is far larger. Three trials on the routed top, each with
+``--only power,ir``:
+
+=================================================== =========== ===========
+grid and feed points                                VDD drop    VSS drop
+=================================================== =========== ===========
+M9 pairs on 20 um, M8 0.6 um on 5 um, 4 um bumps    4.20%       4.19%
+as above, bumps as 16 um pads (nine points each)     3.44%       3.49%
+M9 pairs on 10 um, M8 0.6 um on 3.6 um, 16 um pads   2.38%       2.67%
+=================================================== =========== ===========
+
+The worst points lie at the slice centres (``u_slice0`` at (68.5, 191.9) um
+and ``u_slice3`` at (205.2, 67.9) um), where the partitions draw their
+current. M8 cannot be wider than 0.6 um where it meets the M5 to M8 via
+stacks, nor denser than the grid builder's 3.6 um pitch, so the third grid
+went into the flow, and the top's 2.0% share stays open with its figure.

@@ -27,3 +27,18 @@ fsc_slice,setup_slack_ns,0.04119
 fsc_slice,synth_cells,20595
 fsc_slice,timed_endpoints,13914
 fsc_slice,wire_length_um,235807
+fsc_top,bench_cycles,8218
+fsc_top,bench_samples_per_cycle,64
+fsc_top,cell_area_um2,4845.27
+fsc_top,core_area_um2,86115.3
+fsc_top,die_area_um2,87500
+fsc_top,excepted_endpoints,566
+fsc_top,exceptions,26
+fsc_top,hold_slack_ns,0.011701
+fsc_top,max_delays_ns,7.8815
+fsc_top,period_ns,0.941
+fsc_top,power_mw,165.394
+fsc_top,setup_slack_ns,0.028579
+fsc_top,synth_cells,13668
+fsc_top,timed_endpoints,33870
+fsc_top,wire_length_um,683986
