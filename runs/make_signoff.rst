@@ -8,9 +8,9 @@ It took 48 min 38 s, of which 9 min were the three layouts. The slice and
 the peak partition came out identical to the layouts signed off before (the
 same DEF checksums), and ``runs/signoff.csv`` holds the figures of this run.
 
-The lock check reads ``../shared/lock`` beside the checkout, so in a clone
-outside the working tree it is not applicable; it passes in the working
-tree.
+The lock check compares the limits with the locked copy kept beside the
+working tree, so in a clone elsewhere it is not applicable; it passes in the
+working tree.
 
 Summary
 -------
