@@ -40,8 +40,8 @@ date        commit   run               stage reached   WNS (ps)   TNS (ps)  hold
 2026-12-22  9b5d203  clean, top        GDS             +28.6      0         +11.7      0         0      4,845         make signoff from a clean checkout
 ==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ==================================================
 
-CI on a clean checkout of 9b5d203 (``.ci/run``, empty HOME) passed in 14 min
-3 s: lock, design, bench, coverage and mutants at the top, lock, design and
+CI on a clean checkout of a518baf (``.ci/run``, empty HOME) passed in 12 min
+11 s (later commits change documents only): lock, design, bench, coverage and mutants at the top, lock, design and
 bench at each partition, the four-state runs, the latency bench, the slice
 through placement with its modes, equivalence proof and scan shift, the early
 checks of all three levels on their placed designs, the floorplan check and
