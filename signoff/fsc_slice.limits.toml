@@ -23,3 +23,11 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# OUTLINE AT RTL FREEZE
+# 2,988.4 um2 of frozen cells at 52% utilization plus three 16.72 x 84 um
+# SRAMs give a core of 9,960 um2 and an outline of 108 x 96.3 um with 1.08 um
+# margins. The bound allows 49% utilization, 3 points under the specification's.
+[[goal]]
+figure = "die_area_um2"
+max = 10700

@@ -66,3 +66,18 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 64
+
+# OUTLINE AT RTL FREEZE
+# Slices of 108 x 99.6 um and the peak partition of 54 x 113.5 um, with a
+# 12 um stream band on the south edge, 12 um channels, the keep-out centered
+# 40% in from the west and south edges between the lower slices, and an
+# aspect of 1.4, give about 318 x 227 um.
+[[goal]]
+figure = "die_area_um2"
+max = 74000
+
+[[goal]]
+figure = "aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.35
+max = 1.45
