@@ -15,53 +15,72 @@ initialize_floorplan -site $site \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # SRAMS
+# Bank b holds word bits 128b to 128b+127.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
-lassign $sram_origin sram_x sram_y
-set srams [lsort [lmap inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    $inst getName
-}]]
-foreach name $srams {
-    set inst [$block findInst $name]
-    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-    place_macro -macro_name $name -location [list $sram_x $sram_y] -orientation $sram_orient -exact
-    $inst setPlacementStatus FIRM
-    set sram_x [expr {$core_margin + ceil(($sram_x + $width + $sram_channel - $core_margin) / $site_width) * $site_width}]
+foreach {bank place} $sram_places {
+    lassign $place x y orient
+    set name "u_history.g_bank\[$bank\].u_ram.u_ram"
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    [$block findInst $name] setPlacementStatus FIRM
 }
-puts "placed [llength $srams] SRAMs: $srams"
+set illegal [count_illegal_macros]
 
-# CHANNEL BLOCKAGES
-# Logic that the placer puts in a channel sends its nets along it, on the
-# tracks that the SRAM nets need to reach the bands. Soft blockages keep
-# global placement out, and buffers can still be legalized there.
-set boxes [lsort -integer -index 0 [lmap name $srams {
-    set box [[$block findInst $name] getBBox]
-    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}]]
-foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] {
-    set blockage [odb::dbBlockage_create $block [lindex $west 2] [lindex $west 1] [lindex $east 0] [lindex $west 3]]
+foreach box $soft_blockages {
+    lassign $box x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
     $blockage setSoft
 }
-
-set illegal [count_illegal_macros]
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# PINS
-# Inputs enter from the south edge and outputs leave on the east edge. The
-# east stretch in the gap faces the top's keep-out in one placement.
-lassign $east_pin_gap gap_low gap_high
-set inputs [get_ports -filter "direction == input"]
-set outputs [get_ports -filter "direction == output"]
-set_io_pin_constraint -pin_names $inputs -region bottom:*
-set_io_pin_constraint -pin_names $outputs -region right:*
-place_pins -hor_layers $pin_layer_east -ver_layers $pin_layer_south \
-    -min_distance $pin_min_distance -corner_avoidance 1.0 \
-    -exclude left:* -exclude top:* -exclude right:$gap_low-$gap_high
+# PINS BESIDE THE SRAMS
+# A bank's word and read data pins stand on the die edge that its SRAM's pin
+# face looks at, each on the M4 track of the SRAM pin it meets.
+foreach {bank side} $edge_banks {
+    set inst [$block findInst "u_history.g_bank\[$bank\].u_ram.u_ram"]
+    set x [expr {$side eq "west" ? 0.042 : $die_width - 0.042}]
+    foreach {port pin} {word_data wd_in rd_data rd_out} {
+        for {set bit 0} {$bit < 128} {incr bit} {
+            lassign [[$inst findITerm "$pin\[$bit\]"] getAvgXY] found pin_x pin_y
+            place_pin -pin_name "$port\[[expr {128 * $bank + $bit}]\]" -layer $pin_layer_edge \
+                -location [list $x [expr {$pin_y / double($dbu)}]] -pin_size {0.084 0.024}
+        }
+    }
+}
+
+# OTHER PINS
+# A port goes to the first group that names it.
+set assigned {}
+foreach group $pin_groups {
+    lassign $group region patterns
+    set pins {}
+    foreach pattern $patterns {
+        if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $pattern -> port low high]} {
+            set names {}
+            for {set bit $low} {$bit <= $high} {incr bit} {
+                lappend names "$port\[$bit\]"
+            }
+        } else {
+            set names [lmap port [get_ports $pattern] {get_name $port}]
+        }
+        foreach name $names {
+            if {[dict exists $assigned $name]} continue
+            if {[[$block findBTerm $name] getFirstPinPlacementStatus] eq "NONE"} {
+                dict set assigned $name 1
+                lappend pins [get_ports $name]
+            }
+        }
+    }
+    if {[llength $pins]} {
+        set_io_pin_constraint -pin_names $pins -region $region
+    }
+}
+place_pins -hor_layers $pin_layer_edge -ver_layers $pin_layer_vertical \
+    -min_distance $pin_min_distance -corner_avoidance 1.0 {*}$pin_excludes
 
 save_stage floorplan
 report_utilization $build_dir/floorplan_utilization.rpt

@@ -3,23 +3,47 @@ set block_gds {}
 set unconstrained_waived {}
 
 # FLOORPLAN
-set die_size {108.0 112.0}
+set die_size {108.0 96.3}
 set core_margin 1.08
-set pin_layer_south M3
-set pin_layer_east M4
-set east_pin_gap {73.5 102.5}
+set pin_layer_vertical M3
+set pin_layer_edge M4
 
-# Three SRAMs stand along the west side, each mirrored so that its pin edge
-# faces east into a channel or, for the last one, the logic. Bands above and
-# below them carry the SRAM nets east, since only M5 crosses the macros.
-# Bands of about 7 um held too few M2 and M4 tracks for the 534 nets of the
-# two western SRAMs, so the outline is 12 um taller and the SRAMs stand in
-# its middle. Their y is a multiple of the M4 pitch (0.048 um), which puts
-# every pin on a track. Wider channels starve the logic east of the SRAMs and
-# route worse.
-set sram_origin {1.08 13.92}
-set sram_channel 4.32
-set sram_orient MY
+# Banks 0 and 1 stand back to back, so bank 0 faces a strip of its own at
+# the west edge and bank 1 faces the logic in the middle. Bank 2 faces a
+# strip of its own at the east edge. No SRAM net crosses a macro, and only
+# the sign bits and the SRAM controls cross the bands above and below them.
+# Every y is a multiple of the M4 pitch (0.048 um), which puts each SRAM pin
+# on a track. Abutted, the pair broke the M4 spacing between the macros'
+# edge shapes, so bank 0 stands 0.29 um off. Moving bank 1 instead put the
+# end of its band on a gcell whose crossing nets then overflowed by one.
+set sram_places {
+    0 {6.75 6.144 R0}
+    1 {23.76 6.144 MY}
+    2 {84.24 6.144 MY}
+}
+# The bands above and below the SRAMs carry the nets between the strips and
+# the middle. Cells that the placer spread into them took those tracks, and
+# soft blockages keep global placement out of them.
+set soft_blockages {
+    {6.75 1.08 40.48 6.144}
+    {6.75 90.144 40.48 95.22}
+    {84.24 1.08 100.96 6.144}
+    {84.24 90.144 100.96 95.22}
+}
+
+# The word and read data of banks 0 and 2 sit on the west and east edges,
+# each pin on the track of the SRAM pin it meets. Bank 1 takes its words in
+# on the south edge and returns them on the north edge, in front of its pin
+# face. The other inputs enter from the south and the templates and outputs
+# use the north edge.
+set edge_banks {0 west 2 east}
+set pin_groups {
+    {bottom:40-72 {word_data[128:255]}}
+    {top:40-72 {rd_data[128:255]}}
+    {top:* {tmpl_* cand_* rd_lost_* scan_out*}}
+    {bottom:* {*}}
+}
+set pin_excludes {-exclude left:* -exclude right:*}
 
 # POWER
 # Straps are {layer width pitch offset} in um, from the lowest up.
@@ -43,9 +67,8 @@ set clock_layer M5
 
 # ROUTING
 set signal_layers M1-M5
-# The bands above and below the SRAMs carry every net between the SRAM
-# column and the logic, so they get every track from M1 up, and the global
-# route spends no tracks on timing-driven detours.
+# The SRAM pin faces and the strips beside them get every track from M1 up,
+# and the global route spends no tracks on timing-driven detours.
 set route_adjustments {M1-M5 0.0}
 set route_bottom_layer M1
 set route_options {-critical_nets_percentage 0}
@@ -55,10 +78,7 @@ set route_setup_margin 20
 
 # PLACEMENT
 set place_options {-routability_driven}
-# At 0.60 the revised budgets' netlist left nine SRAM pin nets without a
-# track at the mouths of the second channel; 0.55 spreads the cells beside
-# the SRAM column.
-set place_density 0.55
+set place_density 0.65
 
 # SCAN
 # Chains by clock: first scan port and chain count.
