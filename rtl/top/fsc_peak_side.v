@@ -42,12 +42,17 @@ module fsc_peak_side (
     localparam ADDR_W = `FSC_ADDR_W;
 
     // LOCAL RESET AND ENABLE
+    // The peak's reset pin has a register of its own, so that register
+    // stands beside the pin, and another one resets the registers here.
+    reg side_rst_n;
+
     always @(posedge clk) begin
         peak_rst_n <= rst_n;
+        side_rst_n <= rst_n;
     end
 
     always @(posedge clk) begin
-        if (!peak_rst_n)
+        if (!side_rst_n)
             peak_enable <= 1'b0;
         else
             peak_enable <= config_enable;
@@ -58,7 +63,7 @@ module fsc_peak_side (
 
     fsc_clock_gate u_copy_gate (
         .clk         (clk),
-        .enable      (config_loaded | ~peak_rst_n),
+        .enable      (config_loaded | ~side_rst_n),
         .test_enable (scan_en),
         .gclk        (copy_clk)
     );
@@ -75,7 +80,7 @@ module fsc_peak_side (
 
     // FRAME START
     always @(posedge clk) begin
-        if (!peak_rst_n)
+        if (!side_rst_n)
             frame_start <= 1'b0;
         else
             frame_start <= frame_start_in;
@@ -84,7 +89,7 @@ module fsc_peak_side (
     // HISTORY RETURN
     // A slice that was not read returns zeros, so the four returns are ORed.
     always @(posedge clk) begin
-        if (!peak_rst_n)
+        if (!side_rst_n)
             hist_lost_valid <= 1'b0;
         else
             hist_lost_valid <= |return_lost_valid;

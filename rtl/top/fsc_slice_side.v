@@ -62,12 +62,17 @@ module fsc_slice_side #(
     localparam LOOK = `FSC_LOOK;
 
     // LOCAL RESET AND ENABLE
+    // The slice's reset pin has a register of its own, so that register
+    // stands beside the pin, and another one resets the registers here.
+    reg side_rst_n;
+
     always @(posedge clk) begin
         slice_rst_n <= rst_n;
+        side_rst_n <= rst_n;
     end
 
     always @(posedge clk) begin
-        if (!slice_rst_n)
+        if (!side_rst_n)
             slice_enable <= 1'b0;
         else
             slice_enable <= config_enable;
@@ -78,7 +83,7 @@ module fsc_slice_side #(
 
     fsc_clock_gate u_copy_gate (
         .clk         (clk),
-        .enable      (config_loaded | ~slice_rst_n),
+        .enable      (config_loaded | ~side_rst_n),
         .test_enable (scan_en),
         .gclk        (copy_clk)
     );
@@ -95,7 +100,7 @@ module fsc_slice_side #(
 
     fsc_clock_gate u_stage_gate (
         .clk         (clk),
-        .enable      (advance | ~slice_rst_n),
+        .enable      (advance | ~side_rst_n),
         .test_enable (scan_en),
         .gclk        (stage_clk)
     );
@@ -107,7 +112,7 @@ module fsc_slice_side #(
 
     // Stage 2 now holds word n and stage 1 word n+1, so the slice may load.
     always @(posedge clk) begin
-        if (!slice_rst_n)
+        if (!side_rst_n)
             word_valid <= 1'b0;
         else
             word_valid <= advance & s1_full;
@@ -138,7 +143,7 @@ module fsc_slice_side #(
 
     // HISTORY REQUEST
     always @(posedge clk) begin
-        if (!slice_rst_n)
+        if (!side_rst_n)
             rd_req <= 1'b0;
         else
             rd_req <= peak_rd_req;
@@ -159,7 +164,7 @@ module fsc_slice_side #(
 
     // HISTORY RETURN
     always @(posedge clk) begin
-        if (!slice_rst_n)
+        if (!side_rst_n)
             return_lost_valid <= 1'b0;
         else
             return_lost_valid <= slice_rd_lost_valid;
