@@ -62,7 +62,7 @@ slice trial  +18.1      +23.7      +4.8       +7.1
 
 Both pass electrical once every port has a buffer. Before that the peak
 failed ``port_buffers`` on 14 ports. The routed netlists of the peak and of
-the slice trial are equivalent to the RTL (eqcheck, exit 0).
+the slice trial are equivalent to the RTL (the equivalence checker ended with exit code 0).
 
 A whole sign-off run of the peak passed every check but ``drc`` (and
 ``record``), with one marker::

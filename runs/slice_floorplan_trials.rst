@@ -74,3 +74,74 @@ work, and the peak partition's signed-off layout was made before them.
 
 Not checked on run 1l: sign-off, DRC and LVS of its GDS, equivalence of the
 routed netlist, the scan shift, and flat timing.
+
+Arrangements from the data flow, at the derived outline
+-------------------------------------------------------
+
+At RTL freeze the slice's cell area gives an outline of 108 x 96.3 um at
+52%, and every arrangement above kept the three SRAMs in one west column
+with their pin faces towards the next macro. Only 128 sign bits of a word
+and its controls reach the correlator, so each SRAM's history logic (the
+input, bypass and return registers of its 128 bits) can stand at its own
+pin face, and only a few nets need to pass a macro. We judged these
+arrangements at the derived outline, each at global route, reading the
+congestion report, the placement and the worst paths. The SRAMs stand at
+y = 6.144 um (bands of about 5 um above and below). Utilization is 52.1% at
+the floorplan in every run. Setup is at SS and hold at FF, both after the
+repair rounds, and the first two columns of figures are from the clock tree
+stage.
+
+======  ======================================  ==========  ==========  ========  =========  ========
+run     SRAMs from west (orientation, pins)     CTS setup   CTS hold    gcells    GR setup   GR hold
+======  ======================================  ==========  ==========  ========  =========  ========
+E1      0 MY east, middle, 1 R0 west, 2 MY      +30.8       +8.8        31        n/a        n/a
+        east, east strip 6 um
+E2      E1 with bank 0 and 1 pins moved off     +32.1       +6.8        1,195     n/a        n/a
+        the bands
+D1      west strip 5.9 um, 0 R0 west, 1 MY      +30.5       +8.6        0         +30.7      +7.7
+        east, middle, 2 MY east, east strip
+D1b     D1, bank 1 0.27 um east of bank 0       as D1       as D1       5         n/a        n/a
+D1c     D1, bank 0 0.27 um west of bank 1       +26.7       +8.4        0         -125.8     +6.3
+R1      D1c, bank 1 turned R180                 -11.1       +9.0        225       n/a        n/a
+R3      D1b, bank 1 turned R180                 +12.4       +8.9        619       n/a        n/a
+V1      D1c with 7.6 um strips, soft            +28.3       +7.7        2,259     n/a        n/a
+        blockages over the bands
+V2      D1c, soft blockages over the bands      +42.4       +7.2        0         +43.8      +2.5
+======  ======================================  ==========  ==========  ========  =========  ========
+
+Arrangement E (the old column's problem in a smaller form) puts two pin
+faces, 534 pins, into the middle logic and leaves bank 2's strip behind the
+back-to-back pair of banks 1 and 2. Its overflow sat in the south band
+under that pair (x 71 to 82 um, y 0.6 to 4 um) and, in E2, all along the
+pair (x 60 to 80 um): the nets between the middle and bank 2's strip and
+the pins of bank 1 had to pass the 33 um pair in 5 um bands.
+
+Arrangement D gives each pin face its own logic: bank 0 a strip at the west
+edge, bank 1 the middle and bank 2 a strip at the east edge. Banks 0 and 2
+have their 256 data pins on the die edge beside their strips, each on the
+M4 track of the SRAM pin it meets. D1 routed, but banks 0 and 1 stood only
+20 nm apart and the router found an M4 spacing fault between the macros'
+edge shapes. Moving either bank by one cell site (0.27 um) cured that and
+exposed how full the bands were: D1b overflowed by one track in five gcells
+at the end of bank 1's band, and D1c routed but missed setup by 125.8 ps on
+bank 1's read data (``rd_data[185]``), whose return register the placer had
+left far from its north-edge pin with a 26 fF load and a 416 ps slew.
+
+Counting the placed cells of D1c showed why: 997 cells, 126 of them from
+the correlator lags, stood in the bands over banks 0 and 1, and 388 nets
+crossed that pair. The bands are routing channels between the strips and
+the middle, and cells in them take the tracks and add crossing nets.
+Turning bank 1 by 180 degrees (R1, R3) moved its control pins to the south
+but did not change that, and wider strips (V1) drew more of the correlator
+into them. Soft placement blockages over the bands (V2) cut the crossing
+nets to 281 and routed with the best slack of all runs.
+
+V2 is the committed floorplan. It routed with no violation and no antenna
+fault, setup +48.4 ps and hold +9.7 ps after extraction, and +48.3 ps and
++12.5 ps after the ECO stage. The worst paths at global route run from a
+sign bit's input register through the popcount of a lag (``g_lag[4]``, +43.8
+ps) and, next, on bank 1's read data to its north pin (+44.5 ps).
+
+These trials ran in a scratch copy of the flow at 8 threads, seed 1, from
+the committed synthesized netlist; V2's settings are those of the commit
+that adopted it.
