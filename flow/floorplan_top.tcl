@@ -45,12 +45,19 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # PINS
 # A pin with a stretch of its own is left out of its side's list.
-set anchored [dict keys $pin_stretches]
+proc anchored {name} {
+    foreach pattern [dict keys $::pin_stretches] {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
 foreach side {south east west} region {bottom right left} {
     set ports {}
     foreach pattern [set ${side}_ports] {
         foreach port [get_ports $pattern] {
-            if {[get_name $port] ni $anchored} {
+            if {![anchored [get_name $port]]} {
                 lappend ports $port
             }
         }

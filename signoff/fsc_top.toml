@@ -94,49 +94,40 @@ sources.VDD = [
     ["M9", 9.88, 145.00], ["M9", 9.88, 147.00], ["M9", 9.88, 149.00], ["M9", 9.88, 151.00],
     ["M9", 9.88, 175.00], ["M9", 9.88, 177.00], ["M9", 9.88, 179.00], ["M9", 9.88, 181.00],
     ["M9", 9.88, 183.00], ["M9", 9.88, 185.00], ["M9", 9.88, 187.00], ["M9", 9.88, 189.00],
-    ["M9", 9.88, 191.00], ["M9", 9.88, 215.00], ["M9", 9.88, 217.00], ["M9", 9.88, 219.00],
-    ["M9", 9.88, 221.00], ["M9", 9.88, 223.00], ["M9", 9.88, 225.00], ["M9", 9.88, 227.00],
-    ["M9", 9.88, 229.00], ["M9", 9.88, 231.00], ["M9", 49.88, 15.00], ["M9", 49.88, 17.00],
-    ["M9", 49.88, 19.00], ["M9", 49.88, 21.00], ["M9", 49.88, 23.00], ["M9", 49.88, 25.00],
-    ["M9", 49.88, 27.00], ["M9", 49.88, 29.00], ["M9", 49.88, 31.00], ["M9", 49.88, 55.00],
-    ["M9", 49.88, 57.00], ["M9", 49.88, 59.00], ["M9", 49.88, 61.00], ["M9", 49.88, 63.00],
-    ["M9", 49.88, 65.00], ["M9", 49.88, 67.00], ["M9", 49.88, 69.00], ["M9", 49.88, 71.00],
-    ["M9", 49.88, 95.00], ["M9", 49.88, 97.00], ["M9", 49.88, 99.00], ["M9", 49.88, 101.00],
-    ["M9", 49.88, 103.00], ["M9", 49.88, 105.00], ["M9", 49.88, 107.00], ["M9", 49.88, 109.00],
-    ["M9", 49.88, 111.00], ["M9", 49.88, 135.00], ["M9", 49.88, 137.00], ["M9", 49.88, 139.00],
-    ["M9", 49.88, 141.00], ["M9", 49.88, 143.00], ["M9", 49.88, 145.00], ["M9", 49.88, 147.00],
-    ["M9", 49.88, 149.00], ["M9", 49.88, 151.00], ["M9", 49.88, 175.00], ["M9", 49.88, 177.00],
-    ["M9", 49.88, 179.00], ["M9", 49.88, 181.00], ["M9", 49.88, 183.00], ["M9", 49.88, 185.00],
-    ["M9", 49.88, 187.00], ["M9", 49.88, 189.00], ["M9", 49.88, 191.00], ["M9", 49.88, 215.00],
-    ["M9", 49.88, 217.00], ["M9", 49.88, 219.00], ["M9", 49.88, 221.00], ["M9", 49.88, 223.00],
-    ["M9", 49.88, 225.00], ["M9", 49.88, 227.00], ["M9", 49.88, 229.00], ["M9", 49.88, 231.00],
-    ["M9", 89.88, 15.00], ["M9", 89.88, 17.00], ["M9", 89.88, 19.00], ["M9", 89.88, 21.00],
-    ["M9", 89.88, 23.00], ["M9", 89.88, 25.00], ["M9", 89.88, 27.00], ["M9", 89.88, 29.00],
-    ["M9", 89.88, 31.00], ["M9", 89.88, 55.00], ["M9", 89.88, 57.00], ["M9", 89.88, 59.00],
-    ["M9", 89.88, 61.00], ["M9", 89.88, 63.00], ["M9", 89.88, 65.00], ["M9", 89.88, 67.00],
-    ["M9", 89.88, 69.00], ["M9", 89.88, 71.00], ["M9", 89.88, 95.00], ["M9", 89.88, 97.00],
-    ["M9", 89.88, 99.00], ["M9", 89.88, 101.00], ["M9", 89.88, 103.00], ["M9", 89.88, 105.00],
-    ["M9", 89.88, 107.00], ["M9", 89.88, 109.00], ["M9", 89.88, 111.00], ["M9", 89.88, 135.00],
-    ["M9", 89.88, 137.00], ["M9", 89.88, 139.00], ["M9", 89.88, 141.00], ["M9", 89.88, 143.00],
-    ["M9", 89.88, 145.00], ["M9", 89.88, 147.00], ["M9", 89.88, 149.00], ["M9", 89.88, 151.00],
-    ["M9", 89.88, 175.00], ["M9", 89.88, 177.00], ["M9", 89.88, 179.00], ["M9", 89.88, 181.00],
-    ["M9", 89.88, 183.00], ["M9", 89.88, 185.00], ["M9", 89.88, 187.00], ["M9", 89.88, 189.00],
-    ["M9", 89.88, 191.00], ["M9", 89.88, 215.00], ["M9", 89.88, 217.00], ["M9", 89.88, 219.00],
-    ["M9", 89.88, 221.00], ["M9", 89.88, 223.00], ["M9", 89.88, 225.00], ["M9", 89.88, 227.00],
-    ["M9", 89.88, 229.00], ["M9", 89.88, 231.00], ["M9", 129.88, 15.00], ["M9", 129.88, 17.00],
-    ["M9", 129.88, 19.00], ["M9", 129.88, 21.00], ["M9", 129.88, 23.00], ["M9", 129.88, 25.00],
-    ["M9", 129.88, 27.00], ["M9", 129.88, 29.00], ["M9", 129.88, 31.00], ["M9", 129.88, 55.00],
-    ["M9", 129.88, 57.00], ["M9", 129.88, 59.00], ["M9", 129.88, 61.00], ["M9", 129.88, 63.00],
-    ["M9", 129.88, 65.00], ["M9", 129.88, 67.00], ["M9", 129.88, 69.00], ["M9", 129.88, 71.00],
-    ["M9", 129.88, 95.00], ["M9", 129.88, 97.00], ["M9", 129.88, 99.00], ["M9", 129.88, 101.00],
-    ["M9", 129.88, 103.00], ["M9", 129.88, 105.00], ["M9", 129.88, 107.00], ["M9", 129.88, 109.00],
-    ["M9", 129.88, 111.00], ["M9", 129.88, 135.00], ["M9", 129.88, 137.00], ["M9", 129.88, 139.00],
-    ["M9", 129.88, 141.00], ["M9", 129.88, 143.00], ["M9", 129.88, 145.00], ["M9", 129.88, 147.00],
-    ["M9", 129.88, 149.00], ["M9", 129.88, 151.00], ["M9", 129.88, 175.00], ["M9", 129.88, 177.00],
-    ["M9", 129.88, 179.00], ["M9", 129.88, 181.00], ["M9", 129.88, 183.00], ["M9", 129.88, 185.00],
-    ["M9", 129.88, 187.00], ["M9", 129.88, 189.00], ["M9", 129.88, 191.00], ["M9", 129.88, 215.00],
-    ["M9", 129.88, 217.00], ["M9", 129.88, 219.00], ["M9", 129.88, 221.00], ["M9", 129.88, 223.00],
-    ["M9", 129.88, 225.00], ["M9", 129.88, 227.00], ["M9", 129.88, 229.00], ["M9", 129.88, 231.00],
+    ["M9", 9.88, 191.00], ["M9", 49.88, 15.00], ["M9", 49.88, 17.00], ["M9", 49.88, 19.00],
+    ["M9", 49.88, 21.00], ["M9", 49.88, 23.00], ["M9", 49.88, 25.00], ["M9", 49.88, 27.00],
+    ["M9", 49.88, 29.00], ["M9", 49.88, 31.00], ["M9", 49.88, 55.00], ["M9", 49.88, 57.00],
+    ["M9", 49.88, 59.00], ["M9", 49.88, 61.00], ["M9", 49.88, 63.00], ["M9", 49.88, 65.00],
+    ["M9", 49.88, 67.00], ["M9", 49.88, 69.00], ["M9", 49.88, 71.00], ["M9", 49.88, 95.00],
+    ["M9", 49.88, 97.00], ["M9", 49.88, 99.00], ["M9", 49.88, 101.00], ["M9", 49.88, 103.00],
+    ["M9", 49.88, 105.00], ["M9", 49.88, 107.00], ["M9", 49.88, 109.00], ["M9", 49.88, 111.00],
+    ["M9", 49.88, 135.00], ["M9", 49.88, 137.00], ["M9", 49.88, 139.00], ["M9", 49.88, 141.00],
+    ["M9", 49.88, 143.00], ["M9", 49.88, 145.00], ["M9", 49.88, 147.00], ["M9", 49.88, 149.00],
+    ["M9", 49.88, 151.00], ["M9", 49.88, 175.00], ["M9", 49.88, 177.00], ["M9", 49.88, 179.00],
+    ["M9", 49.88, 181.00], ["M9", 49.88, 183.00], ["M9", 49.88, 185.00], ["M9", 49.88, 187.00],
+    ["M9", 49.88, 189.00], ["M9", 49.88, 191.00], ["M9", 89.88, 15.00], ["M9", 89.88, 17.00],
+    ["M9", 89.88, 19.00], ["M9", 89.88, 21.00], ["M9", 89.88, 23.00], ["M9", 89.88, 25.00],
+    ["M9", 89.88, 27.00], ["M9", 89.88, 29.00], ["M9", 89.88, 31.00], ["M9", 89.88, 55.00],
+    ["M9", 89.88, 57.00], ["M9", 89.88, 59.00], ["M9", 89.88, 61.00], ["M9", 89.88, 63.00],
+    ["M9", 89.88, 65.00], ["M9", 89.88, 67.00], ["M9", 89.88, 69.00], ["M9", 89.88, 71.00],
+    ["M9", 89.88, 95.00], ["M9", 89.88, 97.00], ["M9", 89.88, 99.00], ["M9", 89.88, 101.00],
+    ["M9", 89.88, 103.00], ["M9", 89.88, 105.00], ["M9", 89.88, 107.00], ["M9", 89.88, 109.00],
+    ["M9", 89.88, 111.00], ["M9", 89.88, 135.00], ["M9", 89.88, 137.00], ["M9", 89.88, 139.00],
+    ["M9", 89.88, 141.00], ["M9", 89.88, 143.00], ["M9", 89.88, 145.00], ["M9", 89.88, 147.00],
+    ["M9", 89.88, 149.00], ["M9", 89.88, 151.00], ["M9", 89.88, 175.00], ["M9", 89.88, 177.00],
+    ["M9", 89.88, 179.00], ["M9", 89.88, 181.00], ["M9", 89.88, 183.00], ["M9", 89.88, 185.00],
+    ["M9", 89.88, 187.00], ["M9", 89.88, 189.00], ["M9", 89.88, 191.00], ["M9", 129.88, 15.00],
+    ["M9", 129.88, 17.00], ["M9", 129.88, 19.00], ["M9", 129.88, 21.00], ["M9", 129.88, 23.00],
+    ["M9", 129.88, 25.00], ["M9", 129.88, 27.00], ["M9", 129.88, 29.00], ["M9", 129.88, 31.00],
+    ["M9", 129.88, 55.00], ["M9", 129.88, 57.00], ["M9", 129.88, 59.00], ["M9", 129.88, 61.00],
+    ["M9", 129.88, 63.00], ["M9", 129.88, 65.00], ["M9", 129.88, 67.00], ["M9", 129.88, 69.00],
+    ["M9", 129.88, 71.00], ["M9", 129.88, 95.00], ["M9", 129.88, 97.00], ["M9", 129.88, 99.00],
+    ["M9", 129.88, 101.00], ["M9", 129.88, 103.00], ["M9", 129.88, 105.00], ["M9", 129.88, 107.00],
+    ["M9", 129.88, 109.00], ["M9", 129.88, 111.00], ["M9", 129.88, 135.00], ["M9", 129.88, 137.00],
+    ["M9", 129.88, 139.00], ["M9", 129.88, 141.00], ["M9", 129.88, 143.00], ["M9", 129.88, 145.00],
+    ["M9", 129.88, 147.00], ["M9", 129.88, 149.00], ["M9", 129.88, 151.00], ["M9", 129.88, 175.00],
+    ["M9", 129.88, 177.00], ["M9", 129.88, 179.00], ["M9", 129.88, 181.00], ["M9", 129.88, 183.00],
+    ["M9", 129.88, 185.00], ["M9", 129.88, 187.00], ["M9", 129.88, 189.00], ["M9", 129.88, 191.00],
     ["M9", 169.88, 15.00], ["M9", 169.88, 17.00], ["M9", 169.88, 19.00], ["M9", 169.88, 21.00],
     ["M9", 169.88, 23.00], ["M9", 169.88, 25.00], ["M9", 169.88, 27.00], ["M9", 169.88, 29.00],
     ["M9", 169.88, 31.00], ["M9", 169.88, 55.00], ["M9", 169.88, 57.00], ["M9", 169.88, 59.00],
@@ -148,63 +139,40 @@ sources.VDD = [
     ["M9", 169.88, 145.00], ["M9", 169.88, 147.00], ["M9", 169.88, 149.00], ["M9", 169.88, 151.00],
     ["M9", 169.88, 175.00], ["M9", 169.88, 177.00], ["M9", 169.88, 179.00], ["M9", 169.88, 181.00],
     ["M9", 169.88, 183.00], ["M9", 169.88, 185.00], ["M9", 169.88, 187.00], ["M9", 169.88, 189.00],
-    ["M9", 169.88, 191.00], ["M9", 169.88, 215.00], ["M9", 169.88, 217.00], ["M9", 169.88, 219.00],
-    ["M9", 169.88, 221.00], ["M9", 169.88, 223.00], ["M9", 169.88, 225.00], ["M9", 169.88, 227.00],
-    ["M9", 169.88, 229.00], ["M9", 169.88, 231.00], ["M9", 209.88, 15.00], ["M9", 209.88, 17.00],
-    ["M9", 209.88, 19.00], ["M9", 209.88, 21.00], ["M9", 209.88, 23.00], ["M9", 209.88, 25.00],
-    ["M9", 209.88, 27.00], ["M9", 209.88, 29.00], ["M9", 209.88, 31.00], ["M9", 209.88, 55.00],
-    ["M9", 209.88, 57.00], ["M9", 209.88, 59.00], ["M9", 209.88, 61.00], ["M9", 209.88, 63.00],
-    ["M9", 209.88, 65.00], ["M9", 209.88, 67.00], ["M9", 209.88, 69.00], ["M9", 209.88, 71.00],
-    ["M9", 209.88, 95.00], ["M9", 209.88, 97.00], ["M9", 209.88, 99.00], ["M9", 209.88, 101.00],
-    ["M9", 209.88, 103.00], ["M9", 209.88, 105.00], ["M9", 209.88, 107.00], ["M9", 209.88, 109.00],
-    ["M9", 209.88, 111.00], ["M9", 209.88, 135.00], ["M9", 209.88, 137.00], ["M9", 209.88, 139.00],
-    ["M9", 209.88, 141.00], ["M9", 209.88, 143.00], ["M9", 209.88, 145.00], ["M9", 209.88, 147.00],
-    ["M9", 209.88, 149.00], ["M9", 209.88, 151.00], ["M9", 209.88, 175.00], ["M9", 209.88, 177.00],
-    ["M9", 209.88, 179.00], ["M9", 209.88, 181.00], ["M9", 209.88, 183.00], ["M9", 209.88, 185.00],
-    ["M9", 209.88, 187.00], ["M9", 209.88, 189.00], ["M9", 209.88, 191.00], ["M9", 209.88, 215.00],
-    ["M9", 209.88, 217.00], ["M9", 209.88, 219.00], ["M9", 209.88, 221.00], ["M9", 209.88, 223.00],
-    ["M9", 209.88, 225.00], ["M9", 209.88, 227.00], ["M9", 209.88, 229.00], ["M9", 209.88, 231.00],
-    ["M9", 249.88, 15.00], ["M9", 249.88, 17.00], ["M9", 249.88, 19.00], ["M9", 249.88, 21.00],
-    ["M9", 249.88, 23.00], ["M9", 249.88, 25.00], ["M9", 249.88, 27.00], ["M9", 249.88, 29.00],
-    ["M9", 249.88, 31.00], ["M9", 249.88, 55.00], ["M9", 249.88, 57.00], ["M9", 249.88, 59.00],
-    ["M9", 249.88, 61.00], ["M9", 249.88, 63.00], ["M9", 249.88, 65.00], ["M9", 249.88, 67.00],
-    ["M9", 249.88, 69.00], ["M9", 249.88, 71.00], ["M9", 249.88, 95.00], ["M9", 249.88, 97.00],
-    ["M9", 249.88, 99.00], ["M9", 249.88, 101.00], ["M9", 249.88, 103.00], ["M9", 249.88, 105.00],
-    ["M9", 249.88, 107.00], ["M9", 249.88, 109.00], ["M9", 249.88, 111.00], ["M9", 249.88, 135.00],
-    ["M9", 249.88, 137.00], ["M9", 249.88, 139.00], ["M9", 249.88, 141.00], ["M9", 249.88, 143.00],
-    ["M9", 249.88, 145.00], ["M9", 249.88, 147.00], ["M9", 249.88, 149.00], ["M9", 249.88, 151.00],
-    ["M9", 249.88, 175.00], ["M9", 249.88, 177.00], ["M9", 249.88, 179.00], ["M9", 249.88, 181.00],
-    ["M9", 249.88, 183.00], ["M9", 249.88, 185.00], ["M9", 249.88, 187.00], ["M9", 249.88, 189.00],
-    ["M9", 249.88, 191.00], ["M9", 249.88, 215.00], ["M9", 249.88, 217.00], ["M9", 249.88, 219.00],
-    ["M9", 249.88, 221.00], ["M9", 249.88, 223.00], ["M9", 249.88, 225.00], ["M9", 249.88, 227.00],
-    ["M9", 249.88, 229.00], ["M9", 249.88, 231.00], ["M9", 289.88, 15.00], ["M9", 289.88, 17.00],
-    ["M9", 289.88, 19.00], ["M9", 289.88, 21.00], ["M9", 289.88, 23.00], ["M9", 289.88, 25.00],
-    ["M9", 289.88, 27.00], ["M9", 289.88, 29.00], ["M9", 289.88, 31.00], ["M9", 289.88, 55.00],
-    ["M9", 289.88, 57.00], ["M9", 289.88, 59.00], ["M9", 289.88, 61.00], ["M9", 289.88, 63.00],
-    ["M9", 289.88, 65.00], ["M9", 289.88, 67.00], ["M9", 289.88, 69.00], ["M9", 289.88, 71.00],
-    ["M9", 289.88, 95.00], ["M9", 289.88, 97.00], ["M9", 289.88, 99.00], ["M9", 289.88, 101.00],
-    ["M9", 289.88, 103.00], ["M9", 289.88, 105.00], ["M9", 289.88, 107.00], ["M9", 289.88, 109.00],
-    ["M9", 289.88, 111.00], ["M9", 289.88, 135.00], ["M9", 289.88, 137.00], ["M9", 289.88, 139.00],
-    ["M9", 289.88, 141.00], ["M9", 289.88, 143.00], ["M9", 289.88, 145.00], ["M9", 289.88, 147.00],
-    ["M9", 289.88, 149.00], ["M9", 289.88, 151.00], ["M9", 289.88, 175.00], ["M9", 289.88, 177.00],
-    ["M9", 289.88, 179.00], ["M9", 289.88, 181.00], ["M9", 289.88, 183.00], ["M9", 289.88, 185.00],
-    ["M9", 289.88, 187.00], ["M9", 289.88, 189.00], ["M9", 289.88, 191.00], ["M9", 289.88, 215.00],
-    ["M9", 289.88, 217.00], ["M9", 289.88, 219.00], ["M9", 289.88, 221.00], ["M9", 289.88, 223.00],
-    ["M9", 289.88, 225.00], ["M9", 289.88, 227.00], ["M9", 289.88, 229.00], ["M9", 289.88, 231.00],
-    ["M9", 329.88, 15.00], ["M9", 329.88, 17.00], ["M9", 329.88, 19.00], ["M9", 329.88, 21.00],
-    ["M9", 329.88, 23.00], ["M9", 329.88, 25.00], ["M9", 329.88, 27.00], ["M9", 329.88, 29.00],
-    ["M9", 329.88, 31.00], ["M9", 329.88, 55.00], ["M9", 329.88, 57.00], ["M9", 329.88, 59.00],
-    ["M9", 329.88, 61.00], ["M9", 329.88, 63.00], ["M9", 329.88, 65.00], ["M9", 329.88, 67.00],
-    ["M9", 329.88, 69.00], ["M9", 329.88, 71.00], ["M9", 329.88, 95.00], ["M9", 329.88, 97.00],
-    ["M9", 329.88, 99.00], ["M9", 329.88, 101.00], ["M9", 329.88, 103.00], ["M9", 329.88, 105.00],
-    ["M9", 329.88, 107.00], ["M9", 329.88, 109.00], ["M9", 329.88, 111.00], ["M9", 329.88, 135.00],
-    ["M9", 329.88, 137.00], ["M9", 329.88, 139.00], ["M9", 329.88, 141.00], ["M9", 329.88, 143.00],
-    ["M9", 329.88, 145.00], ["M9", 329.88, 147.00], ["M9", 329.88, 149.00], ["M9", 329.88, 151.00],
-    ["M9", 329.88, 175.00], ["M9", 329.88, 177.00], ["M9", 329.88, 179.00], ["M9", 329.88, 181.00],
-    ["M9", 329.88, 183.00], ["M9", 329.88, 185.00], ["M9", 329.88, 187.00], ["M9", 329.88, 189.00],
-    ["M9", 329.88, 191.00], ["M9", 329.88, 215.00], ["M9", 329.88, 217.00], ["M9", 329.88, 219.00],
-    ["M9", 329.88, 221.00], ["M9", 329.88, 223.00], ["M9", 329.88, 225.00], ["M9", 329.88, 227.00],
-    ["M9", 329.88, 229.00], ["M9", 329.88, 231.00],
+    ["M9", 169.88, 191.00], ["M9", 209.88, 15.00], ["M9", 209.88, 17.00], ["M9", 209.88, 19.00],
+    ["M9", 209.88, 21.00], ["M9", 209.88, 23.00], ["M9", 209.88, 25.00], ["M9", 209.88, 27.00],
+    ["M9", 209.88, 29.00], ["M9", 209.88, 31.00], ["M9", 209.88, 55.00], ["M9", 209.88, 57.00],
+    ["M9", 209.88, 59.00], ["M9", 209.88, 61.00], ["M9", 209.88, 63.00], ["M9", 209.88, 65.00],
+    ["M9", 209.88, 67.00], ["M9", 209.88, 69.00], ["M9", 209.88, 71.00], ["M9", 209.88, 95.00],
+    ["M9", 209.88, 97.00], ["M9", 209.88, 99.00], ["M9", 209.88, 101.00], ["M9", 209.88, 103.00],
+    ["M9", 209.88, 105.00], ["M9", 209.88, 107.00], ["M9", 209.88, 109.00], ["M9", 209.88, 111.00],
+    ["M9", 209.88, 135.00], ["M9", 209.88, 137.00], ["M9", 209.88, 139.00], ["M9", 209.88, 141.00],
+    ["M9", 209.88, 143.00], ["M9", 209.88, 145.00], ["M9", 209.88, 147.00], ["M9", 209.88, 149.00],
+    ["M9", 209.88, 151.00], ["M9", 209.88, 175.00], ["M9", 209.88, 177.00], ["M9", 209.88, 179.00],
+    ["M9", 209.88, 181.00], ["M9", 209.88, 183.00], ["M9", 209.88, 185.00], ["M9", 209.88, 187.00],
+    ["M9", 209.88, 189.00], ["M9", 209.88, 191.00], ["M9", 249.88, 15.00], ["M9", 249.88, 17.00],
+    ["M9", 249.88, 19.00], ["M9", 249.88, 21.00], ["M9", 249.88, 23.00], ["M9", 249.88, 25.00],
+    ["M9", 249.88, 27.00], ["M9", 249.88, 29.00], ["M9", 249.88, 31.00], ["M9", 249.88, 55.00],
+    ["M9", 249.88, 57.00], ["M9", 249.88, 59.00], ["M9", 249.88, 61.00], ["M9", 249.88, 63.00],
+    ["M9", 249.88, 65.00], ["M9", 249.88, 67.00], ["M9", 249.88, 69.00], ["M9", 249.88, 71.00],
+    ["M9", 249.88, 95.00], ["M9", 249.88, 97.00], ["M9", 249.88, 99.00], ["M9", 249.88, 101.00],
+    ["M9", 249.88, 103.00], ["M9", 249.88, 105.00], ["M9", 249.88, 107.00], ["M9", 249.88, 109.00],
+    ["M9", 249.88, 111.00], ["M9", 249.88, 135.00], ["M9", 249.88, 137.00], ["M9", 249.88, 139.00],
+    ["M9", 249.88, 141.00], ["M9", 249.88, 143.00], ["M9", 249.88, 145.00], ["M9", 249.88, 147.00],
+    ["M9", 249.88, 149.00], ["M9", 249.88, 151.00], ["M9", 249.88, 175.00], ["M9", 249.88, 177.00],
+    ["M9", 249.88, 179.00], ["M9", 249.88, 181.00], ["M9", 249.88, 183.00], ["M9", 249.88, 185.00],
+    ["M9", 249.88, 187.00], ["M9", 249.88, 189.00], ["M9", 249.88, 191.00], ["M9", 289.88, 15.00],
+    ["M9", 289.88, 17.00], ["M9", 289.88, 19.00], ["M9", 289.88, 21.00], ["M9", 289.88, 23.00],
+    ["M9", 289.88, 25.00], ["M9", 289.88, 27.00], ["M9", 289.88, 29.00], ["M9", 289.88, 31.00],
+    ["M9", 289.88, 55.00], ["M9", 289.88, 57.00], ["M9", 289.88, 59.00], ["M9", 289.88, 61.00],
+    ["M9", 289.88, 63.00], ["M9", 289.88, 65.00], ["M9", 289.88, 67.00], ["M9", 289.88, 69.00],
+    ["M9", 289.88, 71.00], ["M9", 289.88, 95.00], ["M9", 289.88, 97.00], ["M9", 289.88, 99.00],
+    ["M9", 289.88, 101.00], ["M9", 289.88, 103.00], ["M9", 289.88, 105.00], ["M9", 289.88, 107.00],
+    ["M9", 289.88, 109.00], ["M9", 289.88, 111.00], ["M9", 289.88, 135.00], ["M9", 289.88, 137.00],
+    ["M9", 289.88, 139.00], ["M9", 289.88, 141.00], ["M9", 289.88, 143.00], ["M9", 289.88, 145.00],
+    ["M9", 289.88, 147.00], ["M9", 289.88, 149.00], ["M9", 289.88, 151.00], ["M9", 289.88, 175.00],
+    ["M9", 289.88, 177.00], ["M9", 289.88, 179.00], ["M9", 289.88, 181.00], ["M9", 289.88, 183.00],
+    ["M9", 289.88, 185.00], ["M9", 289.88, 187.00], ["M9", 289.88, 189.00], ["M9", 289.88, 191.00],
 ]
 sources.VSS = [
     ["M9", 25.08, 35.00], ["M9", 25.08, 37.00], ["M9", 25.08, 39.00], ["M9", 25.08, 41.00],
@@ -297,16 +265,4 @@ sources.VSS = [
     ["M9", 305.08, 167.00], ["M9", 305.08, 169.00], ["M9", 305.08, 171.00], ["M9", 305.08, 195.00],
     ["M9", 305.08, 197.00], ["M9", 305.08, 199.00], ["M9", 305.08, 201.00], ["M9", 305.08, 203.00],
     ["M9", 305.08, 205.00], ["M9", 305.08, 207.00], ["M9", 305.08, 209.00], ["M9", 305.08, 211.00],
-    ["M9", 345.08, 35.00], ["M9", 345.08, 37.00], ["M9", 345.08, 39.00], ["M9", 345.08, 41.00],
-    ["M9", 345.08, 43.00], ["M9", 345.08, 45.00], ["M9", 345.08, 47.00], ["M9", 345.08, 49.00],
-    ["M9", 345.08, 51.00], ["M9", 345.08, 75.00], ["M9", 345.08, 77.00], ["M9", 345.08, 79.00],
-    ["M9", 345.08, 81.00], ["M9", 345.08, 83.00], ["M9", 345.08, 85.00], ["M9", 345.08, 87.00],
-    ["M9", 345.08, 89.00], ["M9", 345.08, 91.00], ["M9", 345.08, 115.00], ["M9", 345.08, 117.00],
-    ["M9", 345.08, 119.00], ["M9", 345.08, 121.00], ["M9", 345.08, 123.00], ["M9", 345.08, 125.00],
-    ["M9", 345.08, 127.00], ["M9", 345.08, 129.00], ["M9", 345.08, 131.00], ["M9", 345.08, 155.00],
-    ["M9", 345.08, 157.00], ["M9", 345.08, 159.00], ["M9", 345.08, 161.00], ["M9", 345.08, 163.00],
-    ["M9", 345.08, 165.00], ["M9", 345.08, 167.00], ["M9", 345.08, 169.00], ["M9", 345.08, 171.00],
-    ["M9", 345.08, 195.00], ["M9", 345.08, 197.00], ["M9", 345.08, 199.00], ["M9", 345.08, 201.00],
-    ["M9", 345.08, 203.00], ["M9", 345.08, 205.00], ["M9", 345.08, 207.00], ["M9", 345.08, 209.00],
-    ["M9", 345.08, 211.00],
 ]

@@ -5,21 +5,26 @@ set block_gds [list $build_root/fsc_slice/final.gds $build_root/fsc_peak/final.g
 set unconstrained_waived {}
 
 # FLOORPLAN
-set die_size {350.0 250.0}
+set die_size {324.0 225.0}
 set core_margin 1.08
 
 # Partitions by lower-left corner, all R0, so every slice has the same pins.
+# Each corner lies on the top's M3 and M4 tracks (the peak's on M5 and M4),
+# so every partition pin has access points. The lower row stands on the
+# 12 um south band, and the channels between partitions are 11.988 um.
 set partitions {
-    u_slice2 {17.496 12.0}
-    u_slice3 {154.512 12.0}
-    u_slice0 {17.496 135.984}
-    u_slice1 {137.484 135.984}
-    u_peak   {274.512 24.0}
+    u_slice2 {6.048 12.0}
+    u_slice3 {144.108 12.0}
+    u_slice0 {24.12 120.288}
+    u_slice1 {144.108 120.288}
+    u_peak   {264.096 56.544}
 }
 set partition_halo 1.0
 
-# The thermal and process monitor sits under this keep-out.
-set keep_out {127.5 87.5 152.5 112.5}
+# The thermal and process monitor sits under this keep-out, centred 40% in
+# from the west and south edges. It stands 3 um from the lower slices, whose
+# bank pins face it, so their top registers and wires fit beside it.
+set keep_out {117.1 77.5 142.1 102.5}
 set keep_out_layers {M1 M2 M3 M4 M5}
 
 set pin_layers_horizontal {M4 M6}
@@ -30,8 +35,12 @@ set west_ports {scan_*}
 
 # stream_valid enables the clock gates of stage 1 and of every stage 2, which
 # stand by their registers along the south band and in the channel between
-# the rows, so its pin sits near the middle of the south edge.
-set pin_stretches {stream_valid {bottom 150 170}}
+# the rows, so its pin sits near the middle of the south edge. The seed ports
+# face the peak's seed pins at its north-east corner.
+set pin_stretches {
+    stream_valid {bottom 150 170}
+    seed_* {right 170 200}
+}
 
 # POWER
 # Straps are {layer width pitch offset} in um, from the lowest up.
@@ -97,3 +106,10 @@ set route_options {-critical_nets_percentage 0}
 # repairs slew and load with 20% to spare.
 set eco_slew_margin 20
 set eco_load_margin 20
+
+# BUDGETS
+# The top side of every partition port group is bounded by its budget.
+set partition_budget_levels {
+    slice {u_slice0 u_slice1 u_slice2 u_slice3}
+    peak {u_peak}
+}
