@@ -27,7 +27,7 @@ VIEWS_top := $(foreach block,slice peak,$(BUILD)/views/fsc_$(block).lef $(BUILD)
 TIMING_VIEWS_top = $(foreach block,slice peak,$(foreach corner,$(CORNERS),$(BUILD)/views/fsc_$(block)_$(corner).lib))
 GDS_top := $(foreach block,slice peak,$(BUILD)/fsc_$(block)/final.gds)
 
-FLOW_COMMON = flow/open.tcl flow/settings/common.tcl flow/settings/$*.tcl tools/layout_options.tcl
+FLOW_COMMON = flow/open.tcl flow/partition_budgets.tcl flow/settings/common.tcl flow/settings/$*.tcl tools/layout_options.tcl
 CONSTRAINTS = constraints/fsc_$*_func.sdc constraints/fsc_$*_shift.sdc
 
 # CONTENT STAMPS

@@ -120,6 +120,10 @@ proc read_constraints {mode} {
     global design flow_dir
     set ::sdc_misses {}
     read_sdc [file dirname $flow_dir]/constraints/${design}_$mode.sdc
+    if {[info exists ::partition_budget_levels]} {
+        source $flow_dir/partition_budgets.tcl
+        bound_partition_ports $mode
+    }
     foreach miss $::sdc_misses {
         puts "SDC query matches nothing: $miss"
     }
