@@ -13,13 +13,17 @@ import sys
 # Outlines, utilization and channels are the specification's floorplan table.
 TARGETS = {
     "slice": {
-        "die": (108.0, 112.0),
+        "die": (108.0, 96.3),
         "utilization": 52.0,
         "signal_layers": "M1-M5",
         "pdn_pin_layer": "M5",
-        "pins": [("clk", "south"), ("rst_n", "south"), ("*", "input:south"), ("*", "output:east")],
-        "pin_free": [("east", 73.5, 102.5)],
-        "macros": {"fakeram_256x128": ("FN", 3)},
+        "pins": [("word_data[0:127]", "west"), ("rd_data[0:127]", "west"),
+                 ("word_data[256:383]", "east"), ("rd_data[256:383]", "east"),
+                 ("word_data[128:255]", "south"), ("rd_data[128:255]", "north"),
+                 ("tmpl_*", "north"), ("cand_*", "north"), ("rd_lost_*", "north"), ("scan_out*", "north"),
+                 ("*", "input:south")],
+        "pin_spans": [("west", 6.0, 82.1), ("east", 6.0, 82.1)],
+        "macros": {"fakeram_256x128": ({"g_bank[0]": "N", "g_bank[1]": "FN", "g_bank[2]": "FN"}, 3)},
         "chains": ["FSC_SLICE_CHAINS"],
     },
     "peak": {
@@ -30,22 +34,20 @@ TARGETS = {
         "pins": [("seed_*", "north"), ("frame_skipped", "north"), ("frame_words*", "north"),
                  ("holdoff_words*", "north"), ("threshold*", "north"), ("tmpl_*", "north"),
                  ("enable", "north"), ("*", "west")],
-        "pin_free": [],
         "macros": {},
         "chains": ["FSC_PEAK_CHAINS"],
     },
     "top": {
-        "die": (350.0, 250.0),
+        "die": (324.0, 225.0),
         "aspect": (1.4, 0.05),
         "signal_layers": "M1-M7",
         "pdn_pin_layer": None,
         "pins": [("stream_*", "south"), ("clk", "south"), ("rst_n", "south"), ("seed_*", "east"),
                  ("ring_*", "east"), ("scan_*", "west")],
-        "pin_free": [],
         "macros": {"fsc_slice": ("N", 4), "fsc_peak": ("N", 1)},
-        "places": {"u_slice2": (17.496, 12.0), "u_slice3": (154.512, 12.0), "u_slice0": (17.496, 135.984),
-                   "u_slice1": (137.484, 135.984), "u_peak": (274.512, 24.0)},
-        "keepout": (127.5, 87.5, 25.0, 25.0),
+        "places": {"u_slice2": (6.048, 12.0), "u_slice3": (144.108, 12.0), "u_slice0": (24.12, 120.288),
+                   "u_slice1": (144.108, 120.288), "u_peak": (264.096, 56.544)},
+        "keepout": (117.1, 77.5, 25.0, 25.0),
         "keepout_layers": ["M1", "M2", "M3", "M4", "M5"],
         "keepout_margin": 2.0,
         "channel_max": 12.0,
@@ -143,6 +145,14 @@ def edge_of(pin, width, height):
     return side if distances[side] < 1.0 else "inside"
 
 
+def matches(name, pattern):
+    ranged = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", pattern)
+    if ranged:
+        bit = re.fullmatch(re.escape(ranged[1]) + r"\[(\d+)\]", name)
+        return bool(bit) and int(ranged[2]) <= int(bit[1]) <= int(ranged[3])
+    return fnmatch.fnmatchcase(name, pattern)
+
+
 def overlap(one, two):
     return one[0] < two[2] and two[0] < one[2] and one[1] < two[3] and two[1] < one[3]
 
@@ -202,8 +212,10 @@ def check(level, def_path, floorplan_path, lefs, settings_dir, header, fails):
         if len(placed) != count:
             fail("macros", f"{len(placed)} of {master}, {count} planned")
         for macro in placed:
-            if macro["orient"] != orient:
-                fail("macro_orientation", f"{macro['name']} is {macro['orient']}, {orient} wanted")
+            wanted = orient if isinstance(orient, str) else \
+                next((o for part, o in orient.items() if part in macro["name"]), None)
+            if macro["orient"] != wanted:
+                fail("macro_orientation", f"{macro['name']} is {macro['orient']}, {wanted} wanted")
             if macro["status"] != "FIXED":
                 fail("macro_status", f"{macro['name']} is {macro['status']}, not FIXED")
     for name, (px, py) in target.get("places", {}).items():
@@ -277,6 +289,9 @@ def check(level, def_path, floorplan_path, lefs, settings_dir, header, fails):
                     size = gap[3] - gap[1]
                 else:
                     continue
+                # A partition standing in the gap means the two do not face each other.
+                if any(overlap(gap, boxes[other]) for other in names if other not in (one, two)):
+                    continue
                 holds_keepout = "keepout" in target and overlap(gap, keepout)
                 if size > target["channel_max"] + 0.001 and not holds_keepout:
                     fail("channels", f"{one} and {two} are {size:.1f} um apart, at most {target['channel_max']} um")
@@ -287,7 +302,7 @@ def check(level, def_path, floorplan_path, lefs, settings_dir, header, fails):
             fail("pins", f"{pin['name']} is not placed")
             continue
         side = edge_of(pin, width, height)
-        rule = next((r for p, r in target["pins"] if fnmatch.fnmatchcase(pin["name"], p) and
+        rule = next((r for p, r in target["pins"] if matches(pin["name"], p) and
                      (":" not in r or r.split(":")[0] == pin["direction"])), None)
         if rule is None:
             fail("pins", f"{pin['name']} matches no pin rule")
@@ -295,10 +310,10 @@ def check(level, def_path, floorplan_path, lefs, settings_dir, header, fails):
         wanted = rule.split(":")[-1]
         if side != wanted:
             fail("pin_sides", f"{pin['name']} is on the {side} edge, {wanted} wanted")
-        for band_side, low, high in target["pin_free"]:
-            coordinate = pin["y"] if band_side in ("east", "west") else pin["x"]
-            if side == band_side and low <= coordinate <= high:
-                fail("pin_band", f"{pin['name']} at {coordinate} um lies in the pin-free band {low} to {high} um")
+        for span_side, low, high in target.get("pin_spans", []):
+            coordinate = pin["y"] if span_side in ("east", "west") else pin["x"]
+            if side == span_side and not low <= coordinate <= high:
+                fail("pin_span", f"{pin['name']} at {coordinate} um lies outside {low} to {high} um of the {side} edge")
 
     # ROUTING LAYERS
     if settings.get("signal_layers") != target["signal_layers"]:
