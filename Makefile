@@ -60,7 +60,10 @@ $(BUILD)/fsc_%/synth.v: $(BUILD)/fsc_%/synth.md5
 # Each stage reads the checkpoint before it and writes its own .odb and .def.
 layout_env = LEVEL=$* BUILD_DIR=$(abspath $(@D))
 
-$(BUILD)/fsc_%/floorplan.md5: $(BUILD)/fsc_%/synth.v $$(VIEWS_$$*) FORCE
+# A block's views come from one recipe, so the LEF alone stands for them as
+# a prerequisite. With the Liberty named as well, make ran the views again
+# although their stamp had not changed.
+$(BUILD)/fsc_%/floorplan.md5: $(BUILD)/fsc_%/synth.v $$(filter %.lef,$$(VIEWS_$$*)) FORCE
 	$(call stamp,$< flow/floorplan_$*.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(VIEWS_$*))
 
 $(BUILD)/fsc_%/floorplan.odb: $(BUILD)/fsc_%/floorplan.md5
@@ -337,6 +340,45 @@ signoff: final-slice final-peak
 	cat $(SUMMARY)
 	! grep -v -e ': SIGNOFF PASS' -e ': PASS$$' $(SUMMARY) > /dev/null
 
+# HAND-OFF VIEWS
+# The views for chip integration, from the final layout of every level, with
+# the top laid out on the routed partitions' views. Every timing model is
+# written in a session of its own, the partitions' first, since the top's
+# model links theirs in. The partitions' abstracts must equal the views that
+# the top was laid out on. steps.log gives the time of each step.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_BLACK_BOXES = $(shell echo 'source flow/settings/common.tcl; puts $$gds_allow_empty' | tclsh)
+HANDOFF_RC_RULES = $(shell echo 'source flow/settings/common.tcl; puts $$platform_dir/rcx_patterns.rules' | tclsh)
+
+# $(1) names the step, $(2) is its command.
+handoff_step = start=$$EPOCHREALTIME; $(2); status=$$?; \
+	awk -v step="$(1)" -v start=$$start -v end=$$EPOCHREALTIME 'BEGIN { printf "%-20s %7.1f s\n", step, end - start }' >> $(HANDOFF)/steps.log; \
+	test $$status -eq 0
+
+handoff: final-slice final-peak
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	$(call handoff_step,layout-top,$(MAKE) VIEWS_FROM=final final-top)
+	for level in $(LEVELS); do for corner in $(CORNERS); do \
+	    $(call handoff_step,model-$$level-$$corner,LEVEL=$$level BUILD_DIR=$(abspath $(BUILD))/fsc_$$level \
+	    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_CORNER=$$corner \
+	    $(call run_layout,flow/handoff.tcl,$(BUILD)/fsc_$$level/handoff_$$corner.log)) || exit 1; \
+	done; done
+	for level in $(LEVELS); do for mode in func shift; do \
+	    $(call handoff_step,sdc-$$level-$$mode,LEVEL=$$level BUILD_DIR=$(abspath $(BUILD))/fsc_$$level \
+	    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_MODE=$$mode \
+	    $(call run_layout,flow/handoff_sdc.tcl,$(BUILD)/fsc_$$level/handoff_sdc_$$mode.log)) || exit 1; \
+	done; done
+	$(call handoff_step,lef-check,$(foreach block,$(BOXES_top),cmp $(BUILD)/views/$(block).lef $(HANDOFF)/$(block).lef &&) true)
+	$(call handoff_step,gds-check,python3 scripts/check_handoff_gds.py $(BUILD)/fsc_top/final.gds --top fsc_top \
+	    $(foreach block,$(BOXES_top),--partition $(block)=$(BUILD)/$(block)/final.gds) \
+	    --black-box '$(HANDOFF_BLACK_BOXES)' | tee $(HANDOFF)/gds_check.log)
+	$(call handoff_step,copy,$(foreach level,$(LEVELS),$(foreach view,gds v spef,\
+	    cp $(BUILD)/fsc_$(level)/final.$(view) $(HANDOFF)/fsc_$(level).$(view) &&)) true)
+	$(call handoff_step,manifest,python3 scripts/handoff_manifest.py $(HANDOFF) --rc-rules $(HANDOFF_RC_RULES) \
+	    $(foreach level,$(LEVELS),--level fsc_$(level)) --top fsc_top --black-box '$(HANDOFF_BLACK_BOXES)')
+	cat $(HANDOFF)/MANIFEST $(HANDOFF)/steps.log
+
 # The README's picture, drawn from the top's routed layout on the routed
 # partitions' views.
 picture:
@@ -345,4 +387,4 @@ picture:
 	PICTURE_LEFS="$(BUILD)/views/fsc_slice.lef $(BUILD)/views/fsc_peak.lef" \
 	PICTURE_OUT=doc/layout.png openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 
-.PHONY: bench budget-check budget-check-fault cases check-floorplan check-floorplan-fault ci-function ci-early ci picture four-state latency flat-timing signoff scan-shift-fault
+.PHONY: bench budget-check budget-check-fault cases check-floorplan check-floorplan-fault ci-function ci-early ci picture four-state handoff latency flat-timing signoff scan-shift-fault
