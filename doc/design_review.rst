@@ -5,7 +5,10 @@ Hydroid-FSC design review
 The plan was reviewed against the requirements, and the table below keeps the
 result. Row 19 was added after the review, as a limit of the plan found in
 later work, and row 20 for the change of the floorplan that routing the
-slice required.
+slice required. Rows 21 to 33 come from a second review of the changed slice
+floorplan and pin plan (section Outline and partitions of the
+*Hydroid-FSC specification*), by a reader who had no part in it and read
+only the requirements and that plan.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +84,8 @@ slice required.
        synthesized area to 54 x 111.9 um, across 10 um. In the die of
        350 x 250 um it stands at (274.5, 24), across 12 um, with the upper
        12 um of its west edge facing the channel between the rows.
+       In the die of 324 x 225 um it stands at (264.1, 56.5) and faces
+       ``u_slice3`` and ``u_slice1`` across 11.988 um.
      - floorplan check in CI
    * - 8
      - A count from the plan's own operators gives about 12,400 cells a slice
@@ -113,6 +118,8 @@ slice required.
        keep-out across 2.0 um, with no room for their top registers.
      - minor
      - No slice pin lies in slice-local y 73.5 to 102.5 um on the east edge.
+       This was given up with the slice floorplan of rows 21 to 33, whose
+       east and west edges carry the pins of banks 2 and 0 (row 21).
      - floorplan check in CI
    * - 12
      - Placing a top register beside every port group of the peak partition as
@@ -197,5 +204,106 @@ slice required.
      - The slice is 108 x 112 um, with the SRAM column centred between bands
        of 12.8 um and soft placement blockages over the channels between the
        SRAMs. The top is 350 x 250 um, with the keep-out centred at 40% /
-       40%, at (140, 100).
+       40%, at (140, 100). Both were replaced by the slice of 108 x 96.3 um
+       arranged from its data flow and the top of 324 x 225 um (rows 21 to
+       33).
      - the slice's routed layout and its sign-off run, floorplan check in CI
+   * - 21
+     - Pins facing the keep-out. In ``u_slice2`` (east edge) and ``u_slice3``
+       (west edge) the word pins of banks 2 and 0 from slice-local y 65.5 um
+       up, 58 on each side, face the keep-out, across 3.05 um and 2.01 um.
+       The plan said 3 um on both sides. About 39 M5 tracks fit a 2 um gap,
+       and registers in the gap sit on short rows.
+     - serious
+     - The gap figures are corrected in the plan. No pin moved: the top's
+       router reaches the pins from the gaps and over the keep-out. The top
+       registers of those bits stand below the keep-out, except 7 of 58 for
+       ``u_slice2``, which stand in its gap, and 3 for ``u_slice3``, which
+       stand just above the keep-out. If a top run
+       shows overflow or a supply fault there, the word pins of banks 0 and
+       2 are packed below y 61.4 um instead.
+     - the top's global and detailed route (no overflow, 0 violations),
+       the placement check for open supplies, flat timing of ``u_slice2``
+       and ``u_slice3`` word inputs
+   * - 22
+     - The middle of the slice runs far denser than 52%: the strips hold only
+       the history of banks 0 and 2, so the middle takes the correlator and
+       bank 1 at about 65 to 74%.
+     - serious
+     - Kept. The slice places at 59.1% overall with the repair buffers and
+       routes within M1 to M5. The soft blockages cover only the bands over
+       the SRAMs.
+     - the slice's global route (no overflow), detailed route (0
+       violations) and sign-off run
+   * - 23
+     - The plan counts 128 sign bits in a word. A word holds 64 samples, so 64
+       sign bits, and the banks hold 21, 21 and 22 of them.
+     - minor
+     - The plan's count is corrected. The word layout of the interface stays,
+       since the peak's re-correlation reads it.
+     - the slice's global route (band overflow)
+   * - 24
+     - South and north pins that do not fit over the middle land over the
+       SRAMs or the strips and load the 5 um bands.
+     - minor
+     - Kept. The control pins stand over the west strip, where their
+       registers are, and the slice routes.
+     - the slice's global route and the floorplan check of pin sides
+   * - 25
+     - The 30 um column between ``u_slice2`` and ``u_slice3`` is wider than
+       the 12 um channel limit.
+     - minor
+     - It holds the keep-out, which the floorplan check exempts. The
+       registers of the pins beside it fill it below and above the keep-out.
+     - floorplan check (channels)
+   * - 26
+     - ``word_lookahead`` (120 bits) seems short of the 4(N-1) signs that N
+       taps need.
+     - note
+     - No fault. The last lag starts at local sample 14, so it reads up to
+       local sample 13 + N, and N - 2 signs a lane follow the slice's own 16
+       (*Hydroid-FSC specification*, section Memories and the history read).
+     - bench run boundaries
+   * - 27
+     - The history read return from ``u_slice2``'s west pins to the peak runs
+       about 300 um, and the cycles of the read are not counted in the plan.
+     - minor
+     - The cycles are those of the specification's pipeline: the top
+       registers beside each slice and the OR-combine beside the peak
+       partition reduce the four returns to 384 bits. 7 cycles against the
+       bound of 8.
+     - latency bench, flat timing of the read return
+   * - 28
+     - The plan gives no IR shares or stack pitch for the slices' M5 pins.
+     - minor
+     - The shares are those of the specification's Power section (2.0% for
+       the top, 1.0% for each partition).
+     - the IR checks of the sign-off runs at each level
+   * - 29
+     - The peak partition's outline seems large for its cell count.
+     - note
+     - No fault. Its cells are larger (0.150 um2 a cell); it is at 58.9%.
+     - floorplan check
+   * - 30
+     - Bank 1 at MY leaves both of its buses long (up to 82 and 90 um).
+     - note
+     - Bank 1 at R180 was tried twice and overflowed (225 and 619 gcells),
+       because its controls then sat at the south end of the bands.
+     - run record *Slice floorplan trials*, runs R1 and R3
+   * - 31
+     - The slice's clock pin and the skew at the port registers are not
+       planned.
+     - note
+     - The top's tree balances the partitions' clock pins with their
+       insertion delays, and hold is met at every level.
+     - clock tree reports, flat timing at FF
+   * - 32
+     - The 0.29 um gap between banks 0 and 1 leaves slivers of rows.
+     - note
+     - No cell is placed there (the SRAM halo covers it).
+     - placement check, the slice's DRC
+   * - 33
+     - The stream distribution to the upper slices is not shown.
+     - note
+     - The top routes the buses on M6 and M7 over the lower row.
+     - the top's global route, flat timing from stage 1 to stage 2

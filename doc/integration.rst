@@ -2,7 +2,7 @@
 Hydroid-FSC integration notes
 =============================
 
-Hydroid-FSC is placed as one hard block of 350 x 250 um in ASAP7. It abuts
+Hydroid-FSC is placed as one hard block of 324 x 225 um in ASAP7. It abuts
 the dispersion compensator on its south edge, which drives the stream, and
 sends its seed east to timing recovery, one block away. It is programmed over
 the register ring on its east edge. These notes list what the block needs
@@ -79,7 +79,7 @@ Power
 =====
 
 The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. It
-takes its supply from a bump pattern on its M9 straps, 54 VDD and 45 VSS feed
+takes its supply from a bump pattern on its M9 straps, 40 VDD and 40 VSS feed
 points, bump pads of 16 x 16 um, placed as the *Hydroid-FSC specification* gives in section
 Power. The static IR drop of 3% per rail is counted from these feed points,
 2.0% for the top down to the partition pins and 1.0% for each partition from
@@ -95,11 +95,12 @@ SRAMs) and the peak partition 3.6 mW.
 Keep-out
 ========
 
-A keep-out of 25 x 25 um from (127.5, 87.5) to (152.5, 112.5) in block
-coordinates holds the chip's thermal and process monitor. The block places no
-cells there and leaves M1 to M5 free, and its standard-cell rails stop at the
-keep-out edge. Above it, M6 and M7 carry the block's signals and M8 and M9
-its power mesh. The partitions keep at least 2.0 um from it.
+A keep-out of 25 x 25 um from (117.1, 77.5) to (142.1, 102.5) in block
+coordinates, centred 40% in from the west and south edges, holds the chip's
+thermal and process monitor. The block places no cells there and leaves M1
+to M5 free, and its standard-cell rails stop at the keep-out edge. Above it, M6 and M7 carry the block's signals and M8 and M9
+its power mesh. The partitions keep at least 2.0 um from it (3.05 um on the
+west side and 2.01 um on the east side).
 
 
 Pins
@@ -115,29 +116,47 @@ west      ``scan_en``, ``scan_in[120:0]``, ``scan_out[120:0]``             M4, M
 north     none
 ========= ================================================================ ==========
 
-Pins keep a spacing of at least 0.144 um. The 1,539 south pins take 221.6 um
-of the 350 um edge.
+Pins on one layer keep a spacing of at least 0.144 um. The 1,539 south pins
+run from x 2.0 to 281.4 um of the 324 um edge, with ``stream_valid`` near the
+middle (x 150 to 170 um). On the east edge the seed ports lie at y 170 to
+176 um and the ring ports at y 184.8 to 189.8 um. The scan ports run along
+the whole west edge.
 
 
 Hand-off views
 ==============
 
-``make signoff`` builds every view from a clean checkout. The files are in
-``build/``.
+``make handoff`` builds the views from a clean checkout into
+``build/handoff/``. The top is laid out on the partitions' final views, and
+each file is named after its level (for example ``fsc_slice_slow.lib``).
 
-============ =============================================== ===================================
-view         source                                          file
-============ =============================================== ===================================
-GDS          routed, filled databases, the top with the      ``fsc_LEVEL/final.gds``
-             partitions' GDS merged in
-LEF          ``make VIEWS_FROM=final views-LEVEL``            ``views/fsc_LEVEL.lef``
-Liberty      the same, slow, typical and fast, one session    ``views/fsc_LEVEL_CORNER.lib``
-             a corner
-netlist      final netlist of each level                     ``fsc_LEVEL/final.v``
-SPEF         extraction of each level's final layout         ``fsc_LEVEL/final.spef``
-SDC          ``constraints/fsc_top_func.sdc`` and            in the repository
-             ``constraints/fsc_top_shift.sdc``
-============ =============================================== ===================================
+========= ======= ============= ===================================================
+view      level   corner        how it was made
+========= ======= ============= ===================================================
+GDS       every   none          final routed and filled layout, the top's with both
+                                partitions' GDS merged in and checked cell by cell,
+                                the SRAMs as black boxes without drawn layout
+LEF       every   none          abstract of the final database
+Liberty   every   slow,         one session a corner on the final database and its
+                  typical,      extraction, func SDC without ``set_driving_cell``,
+                  fast          the top linking in the partitions' models of the
+                                same corner
+netlist   every   none          final netlist, fill and tap cells included
+SPEF      every   one for all   extraction of the final layout
+SDC       every   func, shift   the level's constraints read on the final database
+                                and written out, standing alone
+MANIFEST  none    none          every file with its view, level, corner, estimate
+                                flag and source
+========= ======= ============= ===================================================
+
+- The slow and fast models of the slice and the top are estimates, because
+  they time the SRAM with its one typical model. The first line of each of
+  those files says so.
+- The kit's extraction rules hold one corner, so one SPEF a level serves
+  every timing corner.
+- The timing models are of func mode, with ``scan_en`` held at 0. The top's
+  model leaves out the path exceptions that lie between its own registers.
+- The partitions' LEF equals the views that the top was laid out on.
 
 
 Open items

@@ -351,10 +351,13 @@ Each partition port is registered next to its pin inside the partition.
 fsc_slice
 ---------
 
-Inputs are on the south edge and outputs on the east edge. The slice input
-register loads all inputs at each edge. A word at the input register in
-cycle 3 gives its candidate in cycle 8, and a read request at the input
-register in cycle r+2 gives its return in cycle r+4.
+The word and read data of SRAM bank 0 (bits 0 to 127) are on the west edge
+and those of bank 2 (bits 256 to 383) on the east edge. The templates,
+``rd_data[255:128]`` and the other outputs are on the north edge, and
+``word_data[255:128]`` and the other inputs on the south edge. The slice
+input register loads all inputs at each clock edge. A word at the input
+register in cycle 3 gives its candidate in cycle 8, and a read request at the
+input register in cycle r+2 gives its return in cycle r+4.
 
 ====================== ========== === ===================================================
 port                   width      dir meaning

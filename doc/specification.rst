@@ -107,14 +107,14 @@ with the cores 1.08 um inside the outline:
 =========== ========================================= ================ ================
 partition   derived core                              derived outline  outline built
 =========== ========================================= ================ ================
-slice       2,988.4 / 0.52 + 4,213.4 = 9,960.3 um2    108 x 96.3 um    108 x 112 um
+slice       2,988.4 / 0.52 + 4,213.4 = 9,960.3 um2    108 x 96.3 um    108 x 96.3 um
 peak        3,346.3 / 0.58 = 5,769.5 um2              54 x 113.5 um    54 x 111.9 um
 =========== ========================================= ================ ================
 
-The peak partition keeps 54 x 111.9 um, at 58.9% within the check's 3
-points. The slice keeps 108 x 112 um at 40.4%, because the outline derived
-from its area does not route within M1 to M5 (see Sizes and margins). The
-top's 350 x 250 um follow from the partitions and the rows.
+The slice is built at its derived outline and runs at 52.1% at the
+floorplan. The peak partition keeps 54 x 111.9 um, at 58.9% within the
+check's 3 points. The top's 324 x 225 um follow from the partitions, the
+keep-out and the rows (see Sizes and margins).
 
 
 Function
@@ -522,7 +522,7 @@ The top holds:
 
 The enable reaches the slices and the peak partition no later than it reaches
 stage 1, so the first word after an enable is not dropped inside. The long
-top wires, up to about 290 um from beside ``u_slice2`` to the peak partition,
+top wires, up to about 230 um from beside ``u_slice0`` to the peak partition,
 land on the peak partition's own ports and carry no logic.
 
 Synchronizers (``fsc_sync``), reset synchronizers (``fsc_reset_sync``) and
@@ -572,120 +572,207 @@ Floorplan and clocking
 Outline and partitions
 ----------------------
 
-The outline is about 1.4 times as wide as tall. The partition outlines were
-corrected from the synthesized areas at 32 taps, which moved only the peak
-partition (52 x 86 um at (261, 26) in the first cut). The slice was then made
-12 um taller, 108 x 112 um instead of 108 x 100 um, because its SRAM nets did
-not route within M1 to M5, and the die grew around it. The die outline is
-fixed from measured areas at RTL freeze.
+The die is 324 x 225 um. It holds the four slices in two rows, the peak
+partition east of them and the keep-out in the column between the lower
+slices. The slice is built at the outline derived at RTL freeze, and the top
+was laid out again around it. The first cut's slice, with its three SRAMs in
+one column along the west side, did not route within M1 to M5 at
+108 x 100 um (run record *Slice floorplan trials for routing within M1 to
+M5*).
 
-============================ ========== ============== ===========
-object                       size (um)  lower left     orientation
-============================ ========== ============== ===========
-die                          350 x 250  0, 0
-keep-out (placement, M1-M5)  25 x 25    127.5, 87.5
-``u_slice2``                 108 x 112  17.5, 12       R0
-``u_slice3``                 108 x 112  154.5, 12      R0
-``u_slice0``                 108 x 112  17.5, 136      R0
-``u_slice1``                 108 x 112  137.5, 136     R0
-``u_peak``                   54 x 111.9 274.5, 24      R0
-============================ ========== ============== ===========
+============================ ========== ================== ===========
+object                       size (um)  lower left (um)    orientation
+============================ ========== ================== ===========
+die                          324 x 225  0, 0
+keep-out (placement, M1-M5)  25 x 25    117.1, 77.5
+``u_slice2``                 108 x 96.3 6.048, 12.0        R0
+``u_slice3``                 108 x 96.3 144.108, 12.0      R0
+``u_slice0``                 108 x 96.3 24.12, 120.288     R0
+``u_slice1``                 108 x 96.3 144.108, 120.288   R0
+``u_peak``                   54 x 111.9 264.096, 56.544    R0
+============================ ========== ================== ===========
 
-- Each partition corner is moved onto the top's routing tracks so that every
+- Each partition corner lies on the top's routing tracks, so that every
   partition pin has an access point. Slice corners lie on the M3 tracks in x
   (0.036 um pitch) and the M4 tracks in y (0.048 um), and the peak
-  partition's on the M5 tracks in x (0.048 um). The slice corners are within
-  16 nm of the table, at (17.496, 12.0), (154.512, 12.0), (17.496, 135.984)
-  and (137.484, 135.984). The peak partition's is at (274.512, 24.0).
-- The south band (y 0 to 12 um) holds stage 1. The channel between the rows
-  holds stage 2 for the upper slices, and stage 2 of the lower slices sits in
-  the south band beside stage 1.
-- The strip along the west edge (x 0 to 17.5 um) holds the scan ports.
-- The peak partition faces ``u_slice3`` across a 12 um channel, faces no other
-  slice and is near the east edge, where the seed pins are. It stands 12 um
-  higher than the lower row, so the upper 12 um of its west edge (y 124 to
-  135.9 um) face the channel between the rows. With its whole west edge
-  along ``u_slice3`` the top's global route overflowed by 3,204 gcells in
-  that channel, because the peak's west-edge nets from the upper row had to
-  come down it. The ring node, the
-  configuration and the seed output registers sit in the east column above
-  it (x 245.5 to 350 um above y 136 um) and beside it (x 328.5 to 350 um),
-  by the ring and seed pins on the east edge.
-- Every slice is placed R0, so its pins are the same in all four contexts.
-  Inputs are on its south edge and outputs on its east edge. No slice pin lies
-  in slice-local y 73.5 to 102.5 um on the east edge, because in ``u_slice2``
-  that stretch faces the keep-out.
+  partition's x on the M5 tracks (0.048 um).
+- The south band (y 0 to 12 um) holds stage 1 by the stream pins and the
+  stage 2 registers at the south edges of the lower slices. The channel
+  between the rows holds those of the upper slices. The stage 2 registers of
+  a slice's west and east word pins stand in the strip, channel or column
+  beside that edge.
+- The strip along the west edge holds the scan ports. It is 6.05 um wide
+  beside ``u_slice2`` and 24.12 um beside ``u_slice0``.
+- The column between ``u_slice2`` and ``u_slice3`` holds the keep-out. The
+  east edge of ``u_slice2`` and the west edge of ``u_slice3`` face it in
+  slice-local y 65.5 to 90.5 um, and so do 58 word pins of each
+  (``word_data[326:383]`` of bank 2 in ``u_slice2`` and ``word_data[70:127]``
+  of bank 0 in ``u_slice3``). The top reaches them from the gaps beside the
+  keep-out and over it on M6 and M7. Their top registers stand below the
+  keep-out, except 7 of ``u_slice2`` in its gap and 3 of ``u_slice3`` just
+  above the keep-out.
+- The peak partition faces ``u_slice3`` and ``u_slice1`` across a channel
+  on its west edge and spans the channel between the rows. In an earlier
+  floorplan with its whole west edge along ``u_slice3``, the top's global
+  route overflowed by 3,204 gcells in the channel between them, because the
+  upper row's nets to the peak partition had to come down it. Its north
+  edge faces the east column above it, where the ring node, the
+  configuration and the seed output registers sit.
+- The seed ports are on the east edge at y 170 to 200 um, by the peak
+  partition's north-east corner, and the ring ports just above them.
+  ``stream_valid`` enables the clock gates of stage 1 and of every stage 2,
+  so its pin is in the middle of the south edge (x 150 to 170 um).
+- Every slice is placed R0, so its pins are the same in all four places.
+  The data of banks 0 and 2 enters and leaves on the west and east edges,
+  that of bank 1 on the south and north edges. The other inputs are on the
+  south edge, and the templates and the other outputs on the north edge.
 - The peak partition has its seed, ``frame_skipped``, enable, configuration
-  and template pins on its north edge, facing the east column. All its other
-  pins are on its west edge, facing ``u_slice3`` and the OR-combine.
+  and template pins on its north edge. All its other pins are on its west
+  edge, facing the slices and the OR-combine.
 - The top routes long buses on M6 and M7 over the slices and buffers them in
   the channels.
-- Inside a slice the three SRAMs stand upright (84 um along y) along the west
-  side, mirrored (MY) so that their pin edges face east. The floorplan check
-  reads this orientation as FN in the DEF. Each pin edge faces either the
-  logic or a channel of 4.32 um that holds the hold buffers of the 267 signal
-  pins of one SRAM (on M4 at 0.288 um over its full 84 um edge).
-- Only M5 crosses a macro, so the SRAM nets leave the channels through the
-  bands above and below the SRAMs. Soft placement blockages cover the two
-  channels between SRAMs. They keep the placer's logic out, because logic in
-  a channel routes its own nets along it on the tracks that the SRAM nets
-  need, and buffers can still be legalized there.
+
+Inside the slice the three ``fakeram_256x128`` SRAMs (16.72 x 84 um) stand
+upright. Each has its 267 signal pins on one long edge, on M4 at 0.288 um,
+from the bottom ``rd_out[0]`` to ``rd_out[127]``, then ``wd_in[0]`` to
+``wd_in[127]``, the address, ``we_in``, ``ce_in`` and ``clk``. Bank b holds
+word bits 128b to 128b+127. Every SRAM stands at y = 6.144 um, a multiple of
+the M4 pitch, so every SRAM pin lies on a track.
+
+====== ================ ============= ======================= ===================================
+bank   lower left (um)  orientation   pin edge faces          sign bits
+                        (DEF)
+====== ================ ============= ======================= ===================================
+0      6.75, 6.144      R0 (N)        west, a strip of        21
+                                      5.67 um at the west
+                                      edge
+1      23.76, 6.144     MY (FN)       east, the middle        21
+                                      logic (x 40.48 to
+                                      84.24 um)
+2      84.24, 6.144     MY (FN)       east, a strip of        22
+                                      5.96 um at the east
+                                      edge
+====== ================ ============= ======================= ===================================
+
+- Each bank's history logic (the input, bypass and return registers of its
+  bits) stands at its pin edge. Only the sign bits (64 a word) and the SRAM
+  controls cross the bands of about 5 um above and below the SRAMs to the
+  correlator in the middle.
+- Banks 0 and 1 stand back to back, 0.29 um apart. Abutted, they broke the M4
+  spacing rule between the macros' edge shapes.
+- Only M5 crosses a macro. Soft placement blockages cover the bands above and
+  below the SRAMs (x 6.75 to 40.48 um and 84.24 to 100.96 um, y 1.08 to
+  6.144 um and 90.144 to 95.22 um). The cells that the placer had put there
+  took the tracks of the crossing nets.
+- This is arrangement V2 of the nine judged in the run record *Slice
+  floorplan trials for routing within M1 to M5*, section *Arrangements from
+  the data flow, at the derived outline*.
 
 Sizes and margins
 -----------------
 
+The slice outline follows from its cell area at RTL freeze. At 52% the
+2,988.4 um2 of cells need 5,746.9 um2 of core, and the three SRAMs add
+4,213.4 um2, which gives 9,960.3 um2. We kept the width of 108 um, whose
+core of 105.84 um takes the two strips, the three SRAMs and 43.76 um of
+middle logic.
+
+================= ============ ========= ==========================
+x (um)            object       width     holds
+================= ============ ========= ==========================
+0 to 1.08         core margin  1.08
+1.08 to 6.75      west strip   5.67      bank 0 logic
+6.75 to 23.47     bank 0       16.72     pins facing west
+23.47 to 23.76    gap          0.29
+23.76 to 40.48    bank 1       16.72     pins facing east
+40.48 to 84.24    middle       43.76     bank 1 logic, correlator
+84.24 to 100.96   bank 2       16.72     pins facing east
+100.96 to 106.92  east strip   5.96      bank 2 logic
+106.92 to 108     core margin  1.08
+================= ============ ========= ==========================
+
+The core height is then 9,960.3 / 105.84 = 94.11 um, and with the margins
+of 1.08 um the outline is 96.27 um, rounded up to 96.3 um. Cut to whole
+rows the core holds 348 rows (93.96 um). The 84 um SRAMs at y = 6.144 um
+leave bands of 5.06 um below and 4.90 um above them, up to the last row.
+The slice takes 10,400 um2 against the goal of at most 10,700 um2.
+
 The height of the die follows from the rows. The south band of 12 um, two
-slices of 112 um with a 12 um channel between them and 2 um above the upper
-row give 250 um, and 1.4 times that gives a width of 350 um. The keep-out is
-centred 40% in from the west edge and 40% up from the south edge, at
-(140, 100), so its lower left corner is at (140 - 12.5, 100 - 12.5) =
-(127.5, 87.5) and its upper right at (152.5, 112.5). ``u_slice2`` and
-``u_slice3`` stand 2 um west and east of it, at x = 17.5 and 154.5 um. The
-upper row starts at y = 12 + 112 + 12 = 136 um. ``u_slice1`` is placed 12 um
-east of ``u_slice0``, and the peak partition 12 um east of ``u_slice3`` at
-y = 24 um. The
-outline ratio is 350 / 250 = 1.40.
+slices of 96.3 um and a channel of 11.988 um give 216.588 um. The channel is
+the widest on the M3 tracks within the 12 um limit (333 x 0.036 um), and
+the same width serves every channel. The width follows from the lower row,
+from the west:
 
-==================================== ========== =====================
+======================== ========== ====================
+object                   width (um) east edge at x (um)
+======================== ========== ====================
+west strip               6.048      6.048
+``u_slice2``             108        114.048
+gap                      3.052      117.1
+keep-out                 25         142.1
+gap                      2.008      144.108
+``u_slice3``             108        252.108
+channel                  11.988     264.096
+``u_peak``               54         318.096
+east strip               5.904      324
+======================== ========== ====================
+
+The keep-out is centred 40% in from the west edge, so its place moves with
+the width. At 324 um the strips at both ends come to about 6 um. A height of
+225 um leaves 8.412 um above the upper row and gives an aspect of
+324 / 225 = 1.44 (goal 1.35 to 1.45) and 72,900 um2 (goal at most
+74,000 um2).
+
+The keep-out is centred at (0.4 x 324, 0.4 x 225) = (129.6, 90.0), so its
+lower left corner is at (117.1, 77.5) and its upper right at (142.1, 102.5).
+``u_slice2`` stands 3.052 um west of it and ``u_slice3`` 2.008 um east of it,
+both on the M3 tracks. The upper row starts at y = 12 + 96.3 + 11.988 =
+120.288 um. ``u_slice1`` stands above ``u_slice3`` at x = 144.108 um, and
+``u_slice0`` one channel west of it at x = 144.108 - 11.988 - 108 =
+24.12 um. The peak partition stands one channel east of the slices at
+x = 264.096 um and spans y 56.544 to 168.444 um, so 51.8 um of its west
+edge face ``u_slice3``, 12 um the channel between the rows and 48.2 um
+``u_slice1``.
+
+==================================== ========== ==========================
 gap                                  width      limit
-==================================== ========== =====================
-between the rows (y 124 to 135.984)  11.984 um  at most 12 um
+==================================== ========== ==========================
+between the rows (y 108.3 to         11.988 um  at most 12 um
+120.288)
 ``u_slice0`` to ``u_slice1``         11.988 um  at most 12 um
-``u_slice3`` to ``u_peak``           12.000 um  at most 12 um
-keep-out to ``u_slice2`` (east)      2.004 um   at least 2 um
-keep-out to ``u_slice3`` (west)      2.012 um   at least 2 um
-keep-out to the upper row            23.484 um  at least 2 um
-==================================== ========== =====================
+``u_slice3`` to ``u_peak``           11.988 um  at most 12 um
+``u_slice1`` to ``u_peak``           11.988 um  at most 12 um
+``u_slice2`` to ``u_slice3``         30.06 um   none, holds the keep-out
+keep-out to ``u_slice2`` (east)      3.052 um   at least 2 um
+keep-out to ``u_slice3`` (west)      2.008 um   at least 2 um
+keep-out to the upper row            17.788 um  at least 2 um
+==================================== ========== ==========================
 
-The 29 um column between ``u_slice2`` and ``u_slice3`` holds the keep-out and
-top logic above and below it, so it is not a plain channel. In slice-local
-terms of ``u_slice2`` the keep-out spans y 75.5 to 100.5 um, which the
-pin-free band of 73.5 to 102.5 um covers with 2 um to spare on each side.
+The column between ``u_slice2`` and ``u_slice3`` holds the keep-out and the
+top logic beside, above and below it, so it is not a plain channel, and the
+floorplan check exempts a gap that holds the keep-out from the 12 um limit.
+
+The top keeps 72,900 - 41,602 - 6,043 - 625 = 24,631 um2 of the die outside
+the partitions and the keep-out for its own 13,700 cells and the buffers of
+its long wires.
 
 Utilization is standard-cell area over the core less macros and hard
 blockages. The core of each partition is its outline less a margin of
 1.08 um (four rows) on every side, cut down to whole rows (0.27 um) and sites
 (0.054 um). The cell area is that of the final synthesized netlist at
-32 taps.
+32 taps, and the placed figure adds the repair buffers.
 
-=========== =============== ============ =========== ======== ============== ===========
-partition   core            macros       placeable   target   cell area      utilization
-=========== =============== ============ =========== ======== ============== ===========
-slice       105.84 x 109.62 4,213.4 um2  7,388.8 um2 52%      2,988 um2      40.4%
-            (11,602.2 um2)  (3 SRAMs)                         (20,598 cells)
-peak        51.84 x 109.62  none         5,683 um2   58%      3,346 um2      58.9%
+=========== =============== ============ =========== ======== ============== =========== ========
+partition   core            macros       placeable   target   cell area      floorplan   placed
+=========== =============== ============ =========== ======== ============== =========== ========
+slice       105.84 x 93.96  4,213.4 um2  5,731 um2   52%      2,988 um2      52.1%       59.1%
+            (9,944.7 um2)   (3 SRAMs)                         (20,598 cells)
+peak        51.84 x 109.62  none         5,683 um2   58%      3,346 um2      58.9%       67.0%
             (5,682.7 um2)                                     (22,338 cells)
-=========== =============== ============ =========== ======== ============== ===========
+=========== =============== ============ =========== ======== ============== =========== ========
 
 The floorplan check holds the utilization at the floorplan within 3 points of
-the target, and after placement, with the repair buffers, below the target
-plus 15 points.
-
-The slice misses its target by 11.6 points. Its outline is set by the routing
-of the SRAM nets within M1 to M5, not by its cell area, and at 108 x 100 um
-(50.0%) the slice did not route. The floorplan check reports the slice's
-utilization as a listed miss, under the key ``slice_utilization`` of the
-pending list.
+the target, and after placement below the target plus 15 points.
 
 The peak partition takes 0.150 um2 a cell against 0.145 um2 in the slice,
 because a larger share of its cells are flip-flops (4,992 of 22,338, against
@@ -695,50 +782,33 @@ floorplan. At 58% it needs about 3,379 / 0.58 = 5,830 um2 of core. We first
 took 60 x 100 um, which left a 4 um channel to ``u_slice3``, and the top's
 router could not bring the peak's west-edge nets through it. The outline of
 54 x 111.9 um gives 5,683 um2 and 59.5% at the first synthesis (58.9% with
-the final netlist), within the 3 points of the check,
-and leaves 12 um to ``u_slice3``, the only slice that it faces.
+the final netlist), within the 3 points of the check. It takes 6,043 um2
+against the goal of at most 6,300 um2.
 
-Each SRAM is 16.72 x 84 um. In the slice the first SRAM sits at
-(1.08, 13.92) and the next two follow with pin channels of 4.32 um, rounded
-up to sites, at x = 22.14 and 43.20 um. The SRAM column thus ends at
-x = 59.92 um. The SRAM y is a multiple of the M4 pitch (0.048 um), so every
-SRAM pin lies on a track. The logic takes the 47.0 um east of the column and
-the bands of about 12.8 um below and above it. A wider channel would take
-area from the logic.
+The slice edges are checked at N = 32, the largest accepted length. The
+floorplan check holds every pin group to its edge, bank by bank.
 
-Below M6 only M2 and M4 run east to west, and the SRAMs block both. Every
-net between SRAMs 0 and 1 and the logic, more than 534 of them, therefore
-crosses the column in the two bands, beside the logic's own nets there. At
-108 x 100 um the bands were about 7 um high and held about 590 tracks. With
-the SRAMs on their tracks the global route overflowed by 287 to 2,865 gcell
-edges in three attempts, and where an earlier run did pass, the detours left
-setup about 500 ps short. Bands of about 12.8 um route. With the 84 um SRAMs
-and the core margins they give 2 x 1.08 + 2 x 12.8 + 84 = 111.8 um, rounded
-up to a slice height of 112 um. The runs are in the run records *Clock tree
-and routing, first runs* and *Slice floorplan trials for routing within M1
-to M5*.
+========== =============================================== ===== ===== ========== ==========================
+slice edge pins                                            count layer spacing    span (um)
+========== =============================================== ===== ===== ========== ==========================
+west       ``word_data[0:127]`` and ``rd_data[0:127]``     256   M4    0.288 um   y 6.204 to 81.948
+           (bank 0)
+east       ``word_data[256:383]`` and                      256   M4    0.288 um   y 6.204 to 81.948
+           ``rd_data[256:383]`` (bank 2)
+south      ``word_data[128:255]`` (bank 1), 4(N-2)         286   M3    0.144 um   x 1.0 to 91.6
+           look-ahead, 8 word address, word_valid,                     or more    (bank 1 40.0 to 71.9)
+           enable, rst_n, read request, 8 read address,
+           clk, scan_en, 16 scan in
+north      ``rd_data[128:255]`` (bank 1), 4N templates,    306   M3    0.144 um   x 3.9 to 82.4
+           13 metric, 3 lag, 8 address, candidate valid,               or more    (bank 1 40.0 to 66.7)
+           8 lost address, lost valid, 16 scan out
+========== =============================================== ===== ===== ========== ==========================
 
-The top keeps 87,500 - 48,384 - 6,043 - 625 = 32,448 um2 of the die outside
-the partitions and the keep-out for its own 13,700 cells and the buffers of
-its long wires.
-
-The slice edges are checked at N = 32, the largest accepted length.
-
-============= ============================================== ======= ========== ===============
-slice edge    pins                                           count   layer      span at 0.144 um
-============= ============================================== ======= ========== ===============
-south (in)    384 data, 4(N-2) look-ahead, 4N templates,     670     M3         96.5 of 108 um
-              8 word address, 8 read address, read request,
-              16 scan in, scan_en, clk, rst_n, enable,
-              word_valid
-east (out)    384 read data, 8 lost address, lost valid,     434     M4         62.5 of 83 um
-              13 metric, 3 lag, 8 address, candidate valid,
-              16 scan out
-============= ============================================== ======= ========== ===============
-
-A pin spacing of 0.144 um (four M3 tracks or three M4 tracks) fits both edges,
-and 0.192 um would not (670 pins would need 128.6 um). On the east edge only y
-0 to 73.5 um and 102.5 to 112 um take pins.
+Each west and east pin stands on the y of the SRAM pin that it meets, read
+data opposite ``rd_out`` (y 6.204 to 42.780 um) and word data opposite
+``wd_in`` (y 45.372 to 81.948 um). These two edges take pins only from
+y 6.2 to 82.0 um. Bank 1's data pins stand on the south and north edges
+just east of its pin edge (x 40.48 um), in front of the middle logic.
 
 The peak partition's edges are checked the same way. Its west edge takes the
 pins on M4 and its north edge on M5.
@@ -756,8 +826,8 @@ west          384 read return, 8 lost address, lost valid,   554     M4         
               scan_en, clk, rst_n
 ============= ============================================== ======= ========== ===============
 
-The die's south edge takes 1,539 pins (stream, valid, clk, rst_n) in 221.6 um
-of 350 um at the same pitch.
+The die's south edge takes 1,539 pins (stream, valid, clk, rst_n) on M5 and
+M7, from x 2.0 to 281.4 um of the 324 um edge.
 
 Clocking
 --------
@@ -808,8 +878,8 @@ by 20 um. The two rails are thus staggered.
 ===== ========================== ======================== =======
 rail  x (um)                     y (um)                   bumps
 ===== ========================== ======================== =======
-VDD   9.88 + 40i, i = 0 to 8     23 + 40j, j = 0 to 5     54
-VSS   25.08 + 40i, i = 0 to 8    43 + 40j, j = 0 to 4     45
+VDD   9.88 + 40i, i = 0 to 7     23 + 40j, j = 0 to 4     40
+VSS   25.08 + 40i, i = 0 to 7    43 + 40j, j = 0 to 4     40
 ===== ========================== ======================== =======
 
 Each bump is a 16 x 16 um pad centred on its site. It joins only its own
@@ -837,8 +907,8 @@ port. Both sides also carry the setup uncertainty.
 ====================================== ====== =========== ==================
 port group                             mode   top side    partition side
 ====================================== ====== =========== ==================
-slice inputs (south edge)              func   564.6 ps    376.4 ps
-slice outputs (east edge)              func   564.6 ps    376.4 ps
+slice inputs                           func   564.6 ps    376.4 ps
+slice outputs                          func   564.6 ps    376.4 ps
 peak inputs (candidates, read return,  func   564.6 ps    376.4 ps
 configuration, templates, frame_start)
 peak outputs (read request, seed,      func   564.6 ps    376.4 ps
