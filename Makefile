@@ -225,27 +225,38 @@ latency:
 # Flat timing across the hierarchy: every level's netlist linked under the
 # top, each with its own parasitics, at the slow and fast corners in both
 # modes. FLAT_STAGE picks the netlists (final after routing, place before).
+# Each report holds, for every partition instance, the worst setup and hold
+# paths inside it and through each port group of its budget tables. The
+# report check fails on a missing report, row or path section, a line it
+# cannot read and an instance without a timed path.
 FLAT_STAGE ?= final
 FLAT_DIR := $(BUILD)/flat
+FLAT_RUNS := $(foreach corner,slow fast,$(foreach mode,func shift,$(FLAT_STAGE)_$(corner)_$(mode)))
+FLAT_CHECK := python3 scripts/flat_report.py --level slice constraints/fsc_slice_func.sdc \
+    --level peak constraints/fsc_peak_func.sdc
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
+	rm -f $(FLAT_RUNS:%=$(FLAT_DIR)/%.rpt)
 	for corner in slow fast; do for mode in func shift; do \
 	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_STAGE=$(FLAT_STAGE) FLAT_BUILD=$(BUILD) \
 	    FLAT_REPORT=$(FLAT_DIR)/$(FLAT_STAGE)_$${corner}_$$mode.rpt \
-	    sta -exit flow/flat_timing.tcl > $(FLAT_DIR)/$(FLAT_STAGE)_$${corner}_$$mode.log 2>&1 || exit 1; \
+	    $(call run_timing,flow/flat_timing.tcl,$(FLAT_DIR)/$(FLAT_STAGE)_$${corner}_$$mode.log) || exit 1; \
 	done; done
-	cat $(FLAT_DIR)/$(FLAT_STAGE)_*.rpt
+	$(FLAT_CHECK) $(FLAT_RUNS:%=$(FLAT_DIR)/%.rpt) | tee $(FLAT_DIR)/$(FLAT_STAGE)_check.log
 
 # Every partition instance's boundary paths in flat timing against the port
 # budgets: the partitions are timed alone at the slow corner, and the top side
 # of each group is the budget plus the partition's own slack less the flat
-# slack.
+# slack. The partitions are timed in sta, as sign-off times them, because the
+# layout tool counts a port delay from another clock arrival at its reference
+# register, which moves the output slacks by 20 to 35 ps.
 BUDGET_DIR := $(BUILD)/budgets
 BUDGET_CHECK := python3 scripts/budget_check.py
 
 budget-check:
 	@mkdir -p $(BUDGET_DIR)
+	rm -f $(BUDGET_DIR)/slice.rpt $(BUDGET_DIR)/peak.rpt
 	for level in slice peak; do \
 	    BLOCK_LEVEL=$$level BLOCK_CORNER=slow BLOCK_BUILD=$(BUILD) BLOCK_REPORT=$(BUDGET_DIR)/$$level.rpt \
 	    sta -exit flow/block_ports.tcl > $(BUDGET_DIR)/$$level.log 2>&1 || exit 1; \
@@ -255,17 +266,32 @@ budget-check:
 	    --level peak $(BUDGET_DIR)/peak.rpt constraints/fsc_peak_func.sdc | tee $(BUDGET_DIR)/check.log
 
 # The budget check must fail on the reports of the first budgets, where the
-# top side of slice 3's candidate outputs took 640.5 ps of its 564.6 ps.
+# top side of slice 3's candidate outputs took 640.5 ps of its 564.6 ps. The
+# cases were converted to the summary format by scripts/budget_cases.py. The
+# check must also fail on a missing report, a missing row, a line it cannot
+# read and an instance without a timed path, each planted in a copy.
 BUDGET_CASES := tests/cases/budgets
+BUDGET_CASE_LEVELS := --level slice $(BUDGET_CASES)/slice_alone.rpt $(BUDGET_CASES)/slice_first_budgets.sdc \
+    --level peak $(BUDGET_CASES)/peak_alone.rpt $(BUDGET_CASES)/peak_first_budgets.sdc
 
 budget-check-fault:
 	@mkdir -p $(CI)
-	! $(BUDGET_CHECK) $(BUDGET_CASES)/flat_slow_func.rpt \
-	    --level slice $(BUDGET_CASES)/slice_alone.rpt $(BUDGET_CASES)/slice_first_budgets.sdc \
-	    --level peak $(BUDGET_CASES)/peak_alone.rpt $(BUDGET_CASES)/peak_first_budgets.sdc > $(CI)/budget_fault.log
+	! $(BUDGET_CHECK) $(BUDGET_CASES)/flat_slow_func.rpt $(BUDGET_CASE_LEVELS) > $(CI)/budget_fault.log
 	grep -q "^u_slice3 *cand *output .*FAIL: over budget" $(CI)/budget_fault.log
 	test "$$(grep -c 'FAIL' $(CI)/budget_fault.log)" -eq 2
-	@echo "budget check fails on the first budgets' reports, as it must"
+	rm -f $(CI)/budget_none.rpt
+	! $(BUDGET_CHECK) $(CI)/budget_none.rpt $(BUDGET_CASE_LEVELS) > $(CI)/budget_none.log
+	grep -q "FAIL: .*budget_none.rpt: No such file" $(CI)/budget_none.log
+	sed '/^u_slice2  *word  *input /d' $(BUDGET_CASES)/flat_slow_func.rpt > $(CI)/budget_row.rpt
+	! $(BUDGET_CHECK) $(CI)/budget_row.rpt $(BUDGET_CASE_LEVELS) > $(CI)/budget_row.log
+	grep -q "^u_slice2 *word *input .*FAIL: no row" $(CI)/budget_row.log
+	sed '/^u_slice1  *rst /a u_slice1 rst input 12.5' $(BUDGET_CASES)/flat_slow_func.rpt > $(CI)/budget_line.rpt
+	! $(BUDGET_CHECK) $(CI)/budget_line.rpt $(BUDGET_CASE_LEVELS) > $(CI)/budget_line.log
+	grep -q "FAIL: .*unparsed line: u_slice1 rst input 12.5" $(CI)/budget_line.log
+	awk '$$1 == "u_peak" { $$4 = $$5 = $$6 = $$7 = "-" } { print }' $(BUDGET_CASES)/flat_slow_func.rpt > $(CI)/budget_paths.rpt
+	! $(BUDGET_CHECK) $(CI)/budget_paths.rpt $(BUDGET_CASE_LEVELS) > $(CI)/budget_paths.log
+	grep -q "FAIL: .*u_peak has no timed path" $(CI)/budget_paths.log
+	@echo "budget check fails on the first budgets' reports and on every planted fault, as it must"
 
 # No control output may be unknown once both resets have acted; the bench
 # checks it, and these runs give it four states.

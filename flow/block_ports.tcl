@@ -22,27 +22,16 @@ if {![file exists $build/fsc_$level/final.spef]} {
 read_spef $build/fsc_$level/final.spef
 set ::clock_tree_built 1
 read_sdc $root/constraints/fsc_${level}_func.sdc
+set_propagated_clock [all_clocks]
 
 # PORT GROUPS
-# Grouped as in flat timing: the first word of the port name, and direction.
-set groups {}
-foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {[string match scan_* $name] || $name eq "clk"} continue
-    regsub {\[[0-9]+\]$} $name {} name
-    set direction [get_property $port direction]
-    dict lappend groups "[lindex [split $name _] 0] $direction" $port
-}
-
-set out [open $report w]
-puts $out "partition $level alone: corner $corner, mode func, final netlist, parasitics extracted"
-dict for {group ports} $groups {
-    lassign $group word direction
-    set side [expr {$direction eq "input" ? "-from" : "-to"}]
-    set paths [find_timing_paths -path_delay max -group_path_count 1 $side $ports]
-    if {[llength $paths] == 0} {
-        puts $out [format "%-20s %-7s %s" $word $direction "no path"]
-        continue
+# The SDC just read leaves its budget tables behind, so the groups are
+# exactly those that took the budgets. Inputs are timed from their ports,
+# outputs to them.
+proc worst {check args} {
+    set paths [find_timing_paths -path_delay $check -group_path_count 1 {*}$args]
+    if {![llength $paths]} {
+        return {}
     }
     set path [lindex $paths 0]
     foreach candidate $paths {
@@ -50,7 +39,41 @@ dict for {group ports} $groups {
             set path $candidate
         }
     }
-    puts $out [format "%-20s %-7s %9.1f ps  %s" $word $direction [expr {[$path slack] * 1e12}] \
-        [get_full_name [$path pin]]]
+    return $path
+}
+
+set lines {}
+foreach {direction table} [list input $input_budgets output $output_budgets] {
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    foreach {group ports budget} $table {
+        set slacks {}
+        set ends {}
+        foreach check {max min} {
+            set path [worst $check $side [get_ports $ports]]
+            if {$path eq ""} {
+                lappend slacks -
+                lappend ends -
+            } else {
+                lappend slacks [format %.1f [expr {[$path slack] * 1e12}]]
+                lappend ends [get_full_name [get_property $path endpoint]]
+            }
+        }
+        lappend lines [list fsc_$level $group $direction {*}$slacks {*}$ends]
+    }
+}
+
+# REPORT
+# The summary table has the columns of the flat report.
+set width [tcl::mathfunc::max [string length "setup endpoint"] {*}[lmap line $lines {string length [lindex $line 5]}]]
+set format "%-9s %-10s %-9s %10s %10s  %-${width}s  %s"
+set out [open $report w]
+puts $out "partition $level alone: corner $corner, mode func, netlist of stage final, parasitics extracted, clocks propagated"
+puts $out ""
+puts $out "SUMMARY"
+puts $out [format $format instance group direction "setup (ps)" "hold (ps)" "setup endpoint" "hold endpoint"]
+puts $out [format $format --------- ---------- --------- ---------- ---------- \
+    [string repeat - $width] [string repeat - [string length "hold endpoint"]]]
+foreach line $lines {
+    puts $out [format $format {*}$line]
 }
 close $out

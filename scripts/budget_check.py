@@ -3,45 +3,16 @@
 
 import argparse
 import math
-import re
 import sys
 
-INSTANCES = {"slice": ["u_slice0", "u_slice1", "u_slice2", "u_slice3"], "peak": ["u_peak"]}
+from flat_report import INSTANCES, ReportError, read_budgets, read_report
 
 
-def read_budgets(path):
-    """Port group budgets (ps) from the input_budgets and output_budgets tables of an SDC."""
-    text = open(path).read()
-    budgets = {}
-    for direction in ("input", "output"):
-        table = re.search(r"^set %s_budgets \{(.*?)^\}" % direction, text, re.M | re.S)
-        if not table:
-            sys.exit(f"{path}: no {direction}_budgets table")
-        for line in table[1].splitlines():
-            line = line.split("#")[0].strip()
-            if not line:
-                continue
-            match = re.fullmatch(r"(\w+)\s+\{[^}]*\}\s+([\d.]+)", line)
-            if not match:
-                sys.exit(f"{path}: unreadable budget line: {line}")
-            budgets[(match[1], direction)] = float(match[2])
-    return budgets
-
-
-def read_slacks(path, prefix=""):
-    """Worst setup slack (ps) by port group, from a flat or a partition report."""
-    slacks = {}
-    pattern = re.compile(r"^%s(\w+)(?:\[\d+\])?\s+(input|output)\s+(?:max\s+)?(-?[\d.]+) ps" % re.escape(prefix))
-    untimed = re.compile(r"^%s(\w+)(?:\[\d+\])?\s+(input|output)\s+(?:max\s+)?no path" % re.escape(prefix))
-    for line in open(path):
-        match = pattern.match(line)
-        if match:
-            key = (match[1], match[2])
-            slacks[key] = min(slacks.get(key, math.inf), float(match[3]))
-        elif untimed.match(line):
-            key = untimed.match(line).groups()
-            slacks.setdefault(key, None)
-    return slacks
+def require_title(report, words):
+    """Refuse a report whose title lacks any of the words (corner, mode, parasitics)."""
+    for word in words:
+        if word not in report["title"]:
+            raise ReportError(f"{report['path']}: title lacks '{word}': {report['title']}")
 
 
 def main():
@@ -53,37 +24,64 @@ def main():
                         help="print budgets from the measured top-side delays plus this margin")
     arguments = parser.parse_args()
 
+    try:
+        flat = read_report(arguments.flat)
+        require_title(flat, ("corner slow", "mode func", "parasitics extracted"))
+        levels = []
+        for level, alone_path, sdc_path in arguments.level:
+            if level not in INSTANCES:
+                raise ReportError(f"unknown level {level}")
+            alone = read_report(alone_path)
+            require_title(alone, (f"partition {level} alone", "corner slow", "mode func"))
+            levels.append((level, alone, read_budgets(sdc_path)))
+    except ReportError as error:
+        print(f"FAIL: {error}")
+        print("BUDGETS FAIL")
+        return 1
+
     fails = 0
+    for level, alone, budgets in levels:
+        for instance in INSTANCES[level]:
+            rows = [row for key, row in flat["rows"].items() if key[0] == instance]
+            if not any(found for row in rows for found in row.values()):
+                print(f"FAIL: {arguments.flat}: {instance} has no timed path")
+                fails += 1
+
     print(f"{'instance':10} {'group':10} {'side':7} {'budget':>8} {'alone':>8} {'flat':>8} {'top uses':>9}")
-    for level, alone_path, sdc_path in arguments.level:
-        budgets = read_budgets(sdc_path)
-        alone = read_slacks(alone_path)
+    for level, alone, budgets in levels:
         worst_use = {}
         for (group, direction), budget in sorted(budgets.items()):
+            label = f"{group:10} {direction:7} {budget:8.1f}"
+            # Scan data is idle in func mode, where the top holds no setup
+            # check on it; shift mode times these ports.
             if group == "scan":
+                print(f"{'all':10} {label}  skipped: timed in shift mode")
                 continue
-            block = alone.get((group, direction), "missing")
+            block_row = alone["rows"].get((f"fsc_{level}", group, direction))
+            if block_row is None:
+                print(f"{'all':10} {label}  FAIL: no row for the group in the partition report")
+                fails += len(INSTANCES[level])
+                continue
+            block = block_row["setup"]
             for instance in INSTANCES[level]:
-                flat = read_slacks(arguments.flat, instance + "/").get((group, direction), "missing")
                 label = f"{instance:10} {group:10} {direction:7} {budget:8.1f}"
-                if "missing" in (block, flat):
-                    print(f"{label}  FAIL: no line for the group in the {'partition' if block == 'missing' else 'flat'} report")
+                flat_row = flat["rows"].get((instance, group, direction))
+                if flat_row is None:
                     fails += 1
+                    print(f"{label}  FAIL: no row for the group in the flat report")
                     continue
-                if block is None and flat is None:
-                    print(f"{label}  untimed in both")
-                    continue
-                if block is None or flat is None:
-                    print(f"{label}  FAIL: timed in one report only")
+                if block is None or flat_row["setup"] is None:
+                    where = "partition" if block is None else "flat"
+                    print(f"{label}  FAIL: no setup path in the {where} report")
                     fails += 1
                     continue
                 # The partition's own slack counts from its budget, so the top
                 # side used the budget plus that slack less the flat slack.
-                use = budget + block - flat
+                use = budget + block[0] - flat_row["setup"][0]
                 verdict = "ok" if use <= budget + 0.05 else "FAIL: over budget"
                 fails += verdict != "ok"
                 worst_use[(group, direction)] = max(worst_use.get((group, direction), -math.inf), use)
-                print(f"{label} {block:8.1f} {flat:8.1f} {use:9.1f}  {verdict}")
+                print(f"{label} {block[0]:8.1f} {flat_row['setup'][0]:8.1f} {use:9.1f}  {verdict}")
         if arguments.revise is not None:
             for (group, direction), use in sorted(worst_use.items()):
                 revised = 5 * math.ceil((use + arguments.revise) / 5)
