@@ -12,6 +12,11 @@ SYNTH_EFFORT ?= medium
 run_synthesis = $(SYNTHESIS_TOOL) tools/synth.tcl > $(1) 2>&1
 # $(1) is the stage script, $(2) the log file.
 run_layout = LAYOUT_OPTIONS=$(abspath tools/layout_options.tcl) $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1
+# $(1) is a timing script in OpenSTA's commands, $(2) the log file. Flat
+# timing runs here: the layout tool's timer takes 13 s a run over the flat
+# design, where sta took three minutes.
+TIMING_THREADS ?= 4
+run_timing = $(LAYOUT_TOOL) -threads $(TIMING_THREADS) -exit $(1) > $(2) 2>&1
 
 # VERSIONS
 tool-versions:
