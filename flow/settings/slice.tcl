@@ -49,8 +49,13 @@ set pin_excludes {-exclude left:* -exclude right:*}
 # Straps are {layer width pitch offset} in um, from the lowest up.
 set pdn_pin_layer M5
 set rail_layers {M1 M2}
+# The top reaches the slice's supply through these straps, which are its
+# pins. The drop at the top was 19 of its 20 mV along 0.12 um straps into the
+# middle of each strap, where the slice's current is drawn, so they are
+# 0.312 um wide (a width of the kit's M5 table), which also gives the top's
+# stacks several cuts across them.
 set core_straps {
-    {M5 0.12 5.4 0.3}
+    {M5 0.312 5.4 0.3}
 }
 set cut_pitches {}
 
@@ -64,6 +69,9 @@ set macro_connects {sram {{M4 M5}}}
 # The platform's estimate for clock wires has 2.5 times the resistance of
 # the upper layers that carry the trunks.
 set clock_layer M5
+# With a bound of 60 ps the routed leaf of a strip register read 61.6 ps at
+# the typical corner.
+set cts_max_slew 50
 
 # ROUTING
 set signal_layers M1-M5
