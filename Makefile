@@ -82,7 +82,7 @@ $(BUILD)/fsc_%/pdn.odb: $(BUILD)/fsc_%/pdn.md5
 	$(layout_env) $(call run_layout,flow/pdn.tcl,$(@D)/pdn.log)
 
 $(BUILD)/fsc_%/place.md5: $(BUILD)/fsc_%/pdn.odb FORCE
-	$(call stamp,$(@D)/pdn.def flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call stamp,$(@D)/pdn.def flow/place.tcl flow/scan_stitch.tcl flow/partition_registers.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(BUILD)/fsc_%/place.odb: $(BUILD)/fsc_%/place.md5
 	$(layout_env) $(call run_layout,flow/place.tcl,$(@D)/place.log)

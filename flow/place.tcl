@@ -15,6 +15,9 @@ if {$misses || $unconstrained || $illegal} {
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven {*}$place_options -density $place_density -random_seed $place_seed
+if {[info exists registers_at_partition_pins] && $registers_at_partition_pins} {
+    source [file join [file dirname [info script]] partition_registers.tcl]
+}
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]

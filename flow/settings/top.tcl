@@ -75,6 +75,7 @@ set macro_connects {
 # PLACEMENT
 set place_options {}
 set place_density 0.55
+set registers_at_partition_pins 1
 
 # SCAN
 # Chains by clock: first scan port and chain count. The ports below 88
