@@ -19,7 +19,9 @@ set_load 5 [all_outputs]
 # PORT BUDGETS
 # Every port is registered on both sides. The first budgets gave the top 60%
 # of the period on every port; each group's share was then revised once from
-# flat timing across the hierarchy (the budget table gives both).
+# flat timing across the hierarchy, and four groups that still missed once
+# the top's registers stood beside the pins were derived again from flat
+# timing with propagated clocks (the budget table gives every figure).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
@@ -32,13 +34,13 @@ set input_budgets {
     holdoff    {holdoff_words}               135
     threshold  {threshold}                   150
     tmpl       {tmpl_*}                      180
-    cand       {cand_*}                      390
-    hist       {hist_*}                      295
+    cand       {cand_*}                      480
+    hist       {hist_*}                      395
     scan       {scan_en scan_in}             564.6
 }
 set output_budgets {
-    rd         {rd_req rd_addr}              485
-    seed       {seed_*}                      500
+    rd         {rd_req rd_addr}              625
+    seed       {seed_*}                      560
     frame      {frame_skipped}               355
     scan       {scan_out}                    564.6
 }

@@ -26,7 +26,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 # PORT BUDGETS
 # The top side's share of each port group, revised once from flat timing
-# (first budget 0.5646 ns on every port). The "*" entry carries the
+# (first budget 0.5646 ns on every port); cand, hist, rd and seed were
+# derived again from flat timing with propagated clocks. The "*" entry carries the
 # loosest group, and each named entry holds a group to its own budget.
 [[timing.port]]
 name = ["*"]
@@ -64,12 +65,12 @@ input_ns = [0.0, 0.180]
 [[timing.port]]
 name = ["cand_*"]
 modes = ["func"]
-input_ns = [0.0, 0.390]
+input_ns = [0.0, 0.480]
 
 [[timing.port]]
 name = ["hist_*"]
 modes = ["func"]
-input_ns = [0.0, 0.295]
+input_ns = [0.0, 0.395]
 
 [[timing.port]]
 name = ["scan_en", "scan_in"]
@@ -79,12 +80,12 @@ input_ns = [0.0, 0.5646]
 [[timing.port]]
 name = ["rd_req", "rd_addr"]
 modes = ["func"]
-output_ns = [0.0, 0.485]
+output_ns = [0.0, 0.625]
 
 [[timing.port]]
 name = ["seed_*"]
 modes = ["func"]
-output_ns = [0.0, 0.500]
+output_ns = [0.0, 0.560]
 
 [[timing.port]]
 name = ["scan_out"]
