@@ -28,7 +28,10 @@ TIMING_VIEWS_top = $(foreach block,slice peak,$(foreach corner,$(CORNERS),$(BUIL
 GDS_top := $(foreach block,slice peak,$(BUILD)/fsc_$(block)/final.gds)
 
 FLOW_COMMON = flow/open.tcl flow/partition_budgets.tcl flow/settings/common.tcl flow/settings/$*.tcl tools/layout_options.tcl
-CONSTRAINTS = constraints/fsc_$*_func.sdc constraints/fsc_$*_shift.sdc
+# The top's layout flow bounds every partition input by its budget, which
+# it reads from the partitions' constraints.
+BUDGETS_top := constraints/fsc_slice_func.sdc constraints/fsc_peak_func.sdc
+CONSTRAINTS = constraints/fsc_$*_func.sdc constraints/fsc_$*_shift.sdc $(BUDGETS_$*)
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its inputs changes, so a

@@ -111,6 +111,26 @@ foreach entry $sram_clocks {
     }
     $pin connect $best
     puts "[[$pin getInst] getName] clocked from [$best getName]"
+
+    # A level can give each SRAM a clock buffer of its own in front of its
+    # clock pin, so that the long wire to a pin does not load the leaf.
+    if {[info exists sram_clock_buffer]} {
+        set sram [$pin getInst]
+        set name "sram_clock_[incr sram_clock_buffers]"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] $name]
+        set branch [odb::dbNet_create $block ${name}_net]
+        $branch setSigType CLOCK
+        $pin disconnect
+        [$buffer findITerm A] connect $best
+        [$buffer findITerm Y] connect $branch
+        $pin connect $branch
+        set box [$sram getBBox]
+        set step [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
+        set x [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? [$box xMin] - $step : [$box xMax] + $step}]
+        $buffer setLocation $x $pin_y
+        $buffer setPlacementStatus PLACED
+        puts "[$sram getName] clocked through $name"
+    }
 }
 
 # REPAIR

@@ -69,16 +69,19 @@ set macro_connects {sram {{M4 M5}}}
 # The platform's estimate for clock wires has 2.5 times the resistance of
 # the upper layers that carry the trunks.
 set clock_layer M5
-# With a bound of 60 ps the routed leaf of a strip register read 61.6 ps at
-# the typical corner.
-set cts_max_slew 50
+# Banks 0 and 1 hung on one register leaf with their clock pins 34 um
+# apart, and the routed leaf read 73.4 ps of slew at the typical corner
+# against 60 ps. Each SRAM now has a clock buffer of its own at its pin.
+set sram_clock_buffer BUFx4_ASAP7_75t_L
 
 # ROUTING
 set signal_layers M1-M5
-# The SRAM pin faces and the strips beside them get every track from M1 up,
-# and the global route spends no tracks on timing-driven detours.
-set route_adjustments {M1-M5 0.0}
-set route_bottom_layer M1
+# Every track of M2 to M5 is open, and the global route spends no tracks on
+# timing-driven detours. With the SRAMs arranged from the data flow the
+# slice routes from M2 up, as the other levels do, so no M1 wire breaks
+# V0.M1.AUX.3 beside a cell's contact (one marker at M1).
+set route_adjustments {M2-M5 0.0}
+set route_bottom_layer M2
 set route_options {-critical_nets_percentage 0}
 # With the common margin of 5 ps, hold buffers at the inputs took the setup
 # slack that the next global route then showed missing.
