@@ -63,10 +63,7 @@ $(BUILD)/fsc_%/synth.v: $(BUILD)/fsc_%/synth.md5
 # Each stage reads the checkpoint before it and writes its own .odb and .def.
 layout_env = LEVEL=$* BUILD_DIR=$(abspath $(@D))
 
-# A block's views come from one recipe, so the LEF alone stands for them as
-# a prerequisite. With the Liberty named as well, make ran the views again
-# although their stamp had not changed.
-$(BUILD)/fsc_%/floorplan.md5: $(BUILD)/fsc_%/synth.v $$(filter %.lef,$$(VIEWS_$$*)) FORCE
+$(BUILD)/fsc_%/floorplan.md5: $(BUILD)/fsc_%/synth.v $$(VIEWS_$$*) FORCE
 	$(call stamp,$< flow/floorplan_$*.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(VIEWS_$*))
 
 $(BUILD)/fsc_%/floorplan.odb: $(BUILD)/fsc_%/floorplan.md5
