@@ -35,9 +35,13 @@ set soft_blockages {
 # each pin on the track of the SRAM pin it meets. Bank 1 takes its words in
 # on the south edge and returns them on the north edge, in front of its pin
 # face. The other inputs enter from the south and the templates and outputs
-# use the north edge.
+# use the north edge. The clock pin stands in the middle of the south edge:
+# placed by wire length at x 90.9 um, it left the tree 185 um to the far
+# corner of the west strip, and the slice's insertion delay rose to 364 ps,
+# which the top's tree then matched at every register of its own.
 set edge_banks {0 west 2 east}
 set pin_groups {
+    {bottom:52-56 {clk}}
     {bottom:40-72 {word_data[128:255]}}
     {top:40-72 {rd_data[128:255]}}
     {top:* {tmpl_* cand_* rd_lost_* scan_out*}}
