@@ -35,20 +35,32 @@ class Pilot:
     skew: int = 0              # Y pilot delay, samples
     sent: str = "XY"           # transmitted pilots
     flips: int = 0             # taps sent with inverted sign
-    changes: tuple = ()        # (pilot, tap, part) sent inverted, part "I", "Q" or "IQ"
+    changes: tuple = ()        # (pilot, tap, part): part "I", "Q" or "IQ" inverted, "C" the other pilot's
     expect: str = "seed"       # seed, weak, none, skip, measured or None (any)
     frame: tuple = None        # (segment, frame) that measures it, if not its own
     metric: int = None         # exact sign metric of its candidate, if required
+    guard: tuple = ()          # (X, Y) symbols sent just before the first and after the last tap
 
 
-def symbols(pilot, name, i_bits, q_bits):
-    values = [complex(-1 if (i_bits >> t) & 1 else 1, -1 if (q_bits >> t) & 1 else 1)
-              for t in range(TAPS)]
+def template_symbols(i_bits, q_bits):
+    return [complex(-1 if (i_bits >> t) & 1 else 1, -1 if (q_bits >> t) & 1 else 1)
+            for t in range(TAPS)]
+
+
+def symbols(pilot, name, templates):
+    """Symbols of pilot X or Y with its inverted taps, and with "C" taps taken from the other pilot."""
+    first = 0 if name == "X" else 2
+    values = template_symbols(templates[first], templates[first + 1])
+    other = template_symbols(templates[2 - first], templates[3 - first])
     for k in range(pilot.flips):
         t = (k * TAPS) // pilot.flips
         values[t] = -values[t]
     for changed, t, part in pilot.changes:
-        if changed == name:
+        if changed != name:
+            continue
+        if part == "C":
+            values[t] = other[t]
+        else:
             real = -values[t].real if "I" in part else values[t].real
             imag = -values[t].imag if "Q" in part else values[t].imag
             values[t] = complex(real, imag)
@@ -58,20 +70,26 @@ def symbols(pilot, name, i_bits, q_bits):
 def pilot_field(pilot, templates):
     """Complex received X and Y contributions of one pilot, by global sample."""
     sent = {}
-    for name, first, skew in (("X", 0, 0), ("Y", 2, pilot.skew)):
+    for name, skew in (("X", 0), ("Y", pilot.skew)):
         if name not in pilot.sent:
             continue
-        chips = symbols(pilot, name, templates[first], templates[first + 1])
-        for i in range(TAPS + 1):
+        chips = symbols(pilot, name, templates)
+        if pilot.guard:
+            index = 0 if name == "X" else 1
+            chips = [pilot.guard[0][index]] + chips + [pilot.guard[1][index]]
+            start = pilot.sample - 1
+        else:
+            start = pilot.sample
+        for i in range(len(chips) + 1):
             value = 0j
-            if i < TAPS:
+            if i < len(chips):
                 value += (1 - pilot.delay) * chips[i]
             if i > 0:
                 value += pilot.delay * chips[i - 1]
             if value == 0:
                 continue
-            g = pilot.sample + skew + i
-            turn = pilot.freq * (skew + i) + pilot.phase / 360
+            g = start + skew + i
+            turn = pilot.freq * (g - pilot.sample) + pilot.phase / 360
             value *= pilot.amplitude * cmath.exp(2j * math.pi * turn)
             pair = sent.setdefault(g, [0j, 0j])
             pair[0 if name == "X" else 1] += value
@@ -113,11 +131,32 @@ def sign_bits(values):
 
 def pilot_metric(templates, pilot):
     """Sign metric at the lag of a strong, unskewed pilot on whole samples."""
-    received = (sign_bits(symbols(pilot, "X", templates[0], templates[1])),
-                sign_bits(symbols(pilot, "Y", templates[2], templates[3])))
+    received = (sign_bits(symbols(pilot, "X", templates)), sign_bits(symbols(pilot, "Y", templates)))
     pilots = ((templates[0], templates[1]), (templates[2], templates[3]))
     metric = 0
     for r_i, r_q in received:
+        for t_i, t_q in pilots:
+            cr = TAPS - (r_i ^ t_i).bit_count() - (r_q ^ t_q).bit_count()
+            ci = (r_i ^ t_q).bit_count() - (r_q ^ t_i).bit_count()
+            metric += cr * cr + ci * ci
+    return metric
+
+
+def lag_metric(templates, pilot, offset):
+    """Sign metric of the lag that reads a strong pilot from tap offset on (guard taps included)."""
+    sent = []
+    for name in "XY":
+        chips = symbols(pilot, name, templates)
+        if pilot.guard:
+            index = 0 if name == "X" else 1
+            chips = [pilot.guard[0][index]] + chips + [pilot.guard[1][index]]
+            offset_here = offset + 1
+        else:
+            offset_here = offset
+        sent.append(sign_bits(chips[offset_here:offset_here + TAPS]))
+    pilots = ((templates[0], templates[1]), (templates[2], templates[3]))
+    metric = 0
+    for r_i, r_q in sent:
         for t_i, t_q in pilots:
             cr = TAPS - (r_i ^ t_i).bit_count() - (r_q ^ t_q).bit_count()
             ci = (r_i ^ t_q).bit_count() - (r_q ^ t_i).bit_count()
@@ -205,6 +244,7 @@ class Case:
         self.starts = [0]
         self.events = []
         self.pilots = []
+        self.ties = []
 
     def event(self, m, code):
         self.events.append((m, code))
@@ -242,9 +282,9 @@ class Case:
     def build(self, words):
         stream = model.Stream(words, self.noise_seed, self.noise_bits)
         overrides = apply_pilots(stream, self.pilots, self.config.templates)
-        result = model.run(stream, self.config, words, self.events)
+        result = model.run(stream, self.config, words, self.events, steady=self.gap_seed == 0)
         problems = check_pilots(self, result) + check_engine(self, result)
-        problems += check_events(self, result)
+        problems += check_events(self, result) + check_ties(self, stream)
         case = model.CaseFile(self.config, self.noise_seed, self.noise_bits, self.gap_seed,
                               self.gap_mask, words, overrides,
                               [(m0, seed) for m0, seed, _, _ in result.seeds],
@@ -320,14 +360,23 @@ def check_pilots(case, result):
 
 
 def check_engine(case, result):
-    """Reject cases whose outcome could depend on cycle timing the model does not see."""
+    """Reject cases whose outcome could depend on cycle timing the model does not see.
+
+    On a steady stream the model follows every read and the bypass registers
+    exactly. With gaps it only bounds them, and a chain of drops that could
+    lose a word some window needs is rejected.
+    """
     problems = []
+    steady = case.gap_seed == 0
     free = {}
     reads = []
     ends = case.starts[1:] + [None]
     for request in result.requests:
         segment = request.segment
-        begin = max(request.word, free.get(segment, 0))
+        if steady:
+            begin = request.begin
+        else:
+            begin = max(request.word, free.get(segment, 0))
         end = None if ends[segment] is None else ends[segment] - case.starts[segment]
         waited = begin > request.word
         label = f"{request.register} request at word {request.start + request.word}"
@@ -335,7 +384,7 @@ def check_engine(case, result):
             problems.append(f"{label}: waits for the engine and may be cancelled")
         if not request.valid and end is not None and begin + 3 >= end:
             problems.append(f"{label}: withheld too close to the end of its segment")
-        if request.valid:
+        if request.valid and not steady:
             free[segment] = begin + BUSY_WORDS
             blocks = {}
             for offset, slice_index in model.window_blocks(request.candidate.position, TAPS):
@@ -358,6 +407,27 @@ def check_engine(case, result):
                             and word in drops_a and blocks_b[slice_index] != word:
                         problems.append(f"history word {word} in slice {slice_index} "
                                         f"may be lost before it is read")
+    return problems
+
+
+def check_ties(case, stream):
+    """The two pilots of a tie pair reach the same sign metric in the stream as sent."""
+    problems = []
+
+    def metric_near(pilot):
+        """Largest metric of the lags that start within one sample of the pilot."""
+        best = 0
+        for g in range(pilot.sample - 1, pilot.sample + 2):
+            if g % 2 == 0:
+                metrics = model.lag_metrics(stream, case.config, g // model.SAMPLES)
+                best = max(best, metrics[(g % model.SAMPLES) // 2])
+        return best
+
+    for earlier, later in case.ties:
+        found = metric_near(earlier), metric_near(later)
+        if found[0] != found[1] or found[0] != earlier.metric:
+            problems.append(f"tie pair at {earlier.sample} and {later.sample}: metrics {found}, "
+                            f"placed for {earlier.metric}")
     return problems
 
 
@@ -387,7 +457,9 @@ def tie_pairs(case, first_frame, changes, step, shift):
     The earlier pilot of frame first_frame + i sits at lag position 2i and the
     later one at 2((step * i + shift) mod 32), so each visits every lag of
     every slice once. Their words move from frame to frame to spread the
-    history addresses.
+    history addresses. Each pilot is turned by 90 degrees times its slice
+    (the later one by one step more), which keeps the metric but gives every
+    lag all four sign patterns of the template.
     """
     metric = pilot_metric(case.config.templates, Pilot(0, changes=changes))
     lags = model.SAMPLES // 2
@@ -396,8 +468,74 @@ def tie_pairs(case, first_frame, changes, step, shift):
         frame = first_frame + index
         word = 2 + (spread * index) // lags + (step * index) % 7
         later = 2 * ((step * index + shift) % lags)
-        case.add(Pilot(case.sample(frame, word, 2 * index), changes=changes, metric=metric))
-        case.add(Pilot(case.sample(frame, word + 6, later), changes=changes, expect=None))
+        pair = (Pilot(case.sample(frame, word, 2 * index), changes=changes, metric=metric),
+                Pilot(case.sample(frame, word + 6, later), changes=changes, expect=None))
+        for pilot in pair:
+            case.add(pilot)
+        case.ties.append(pair)
+    return first_frame + lags
+
+
+def varied_pairs(case, first_frame, odd):
+    """Tie pairs of strong pilots with random tap changes, phases and rotations.
+
+    Clean pilots give mostly powers of two in the popcounts, squares and sums
+    of the metric, and cross terms near zero. Inverted taps, taps taken from
+    the other pilot, and carrier phases and polarization rotations by
+    multiples of 90 degrees spread them over many values and keep every sign
+    exact. A phase or rotation leaves the metric as it is. The earlier pilot
+    of frame first_frame + i sits at position 2i and the later one at
+    2((5i + 3) mod 32), one sample later when odd, so both visit every lag of
+    every slice. At lag j of slice k the earlier pilot is turned by 90k
+    degrees in phase and 90(k + j) in rotation, and the later one by a step
+    more in each, so every lag sees all four of each.
+
+    On an odd position a pilot lies between two lags, and a guard symbol on
+    each side of it keeps both of their metrics exact. Its changes are drawn
+    until the two metrics differ by less than 2^b, the larger one has bit b
+    set and the smaller one has it clear, with b = 5 + k in slice k. The
+    larger metric is on the first lag in slices 1 and 3 and on the second in
+    slices 0 and 2. A comparison in the lag maximum that misreads bit b of
+    either metric then takes the smaller one.
+    """
+    rng = case.rng
+    lags = model.SAMPLES // 2
+    spread = case.config.frame_words - 12
+    templates = case.config.templates
+    for index in range(lags):
+        slice_index, lag = divmod(index, 8)
+        later = (5 * index + 3) % lags
+        later_slice, later_lag = divmod(later, 8)
+        bit = 5 + slice_index
+        for _ in range(20000):
+            changes = tuple((rng.choice("XY"), rng.randrange(TAPS), rng.choice(("I", "Q", "IQ", "C")))
+                            for _ in range(rng.randrange(7 if odd else 13)))
+            guard = ()
+            if odd:
+                guard = tuple(tuple(complex(rng.choice((-1, 1)), rng.choice((-1, 1))) for _ in "XY")
+                              for _ in "AB")
+                pilot = Pilot(0, changes=changes, guard=guard)
+                first, second = (lag_metric(templates, pilot, offset) for offset in (-1, 1))
+                larger, smaller = (first, second) if slice_index % 2 else (second, first)
+                if not (larger >> bit) & 1 or (smaller >> bit) & 1 or not 0 < larger - smaller < 1 << bit:
+                    continue
+                metric = larger
+            else:
+                metric = lag_metric(templates, Pilot(0, changes=changes), 0)
+            if metric >= case.config.threshold + 100:
+                break
+        else:
+            raise ValueError(f"no varied pair found for position {2 * index + odd}")
+        frame = first_frame + index
+        word = 2 + (spread * index) // lags + index % 5
+        pair = (Pilot(case.sample(frame, word, 2 * index + odd), changes=changes, guard=guard,
+                      metric=metric, phase=90 * slice_index, rotation=90 * ((slice_index + lag) % 4)),
+                Pilot(case.sample(frame, word + 6, 2 * later + odd), changes=changes, guard=guard,
+                      expect=None, phase=90 * ((later_slice + 1) % 4),
+                      rotation=90 * ((later_slice + later_lag + 1) % 4)))
+        for pilot in pair:
+            case.add(pilot)
+        case.ties.append(pair)
     return first_frame + lags
 
 
@@ -445,7 +583,8 @@ def frame_edge():
         case.normal(case.sample(frame, frame_words - 5, 30))
     for frame in range(4, 8):
         case.normal(case.sample(frame, 0, -1), delay=0.7, frame=(0, frame))
-    return case, 10 * 256 + 16
+    frame = varied_pairs(case, 10, odd=False)
+    return case, (frame + 2) * 256 + 16
 
 
 def disable():
@@ -545,6 +684,27 @@ def ring():
     return case, 2 * 256 + 16
 
 
+def lost_words(case, first_frame):
+    """Windows that need a word which a second history read has lost.
+
+    Pilot A settles at word 241 of a frame, and its third read drops word 257
+    into the bypass register of slice s. Pilot B replaces A, settles from CLS
+    and reads slice s again, so word 257 is lost and reported. Pilot C sits at
+    word 257 of slice s and settles while B is measured, so its window is
+    withheld and its frame has no seed.
+    """
+    frame = first_frame
+    for lost_slice in range(4):
+        first = (lost_slice - 2) % 4
+        case.add(Pilot(case.sample(frame, 180, 16 * first + 12), sent="X", expect="measured"))
+        case.normal(case.sample(frame, 245, 16 * lost_slice + 2 * (2 + lost_slice)), delay=0.0, rotation=0,
+                    phase=0, amplitude=18)
+        case.normal(case.sample(frame + 1, 1, 16 * lost_slice + 4), delay=0.0, rotation=0, phase=0,
+                    amplitude=18, expect="skip")
+        frame += 2
+    return frame
+
+
 def false_peak():
     # The header settles HOLDOFF words after it arrives, and its history read
     # drops the words written about 14 words later into the bypass registers.
@@ -559,7 +719,8 @@ def false_peak():
         case.add(Pilot(case.sample(frame, 20, sample), amplitude=16, sent="X",
                        expect="measured"))
         case.normal(case.sample(frame, 20 + distance, sample), delay=0.0, rotation=0, phase=0)
-    return case, 14 * 256 + 16
+    frame = lost_words(case, 12)
+    return case, (frame + 2) * 256 + 16
 
 
 def mixed():
@@ -585,7 +746,8 @@ def mixed():
     case.config.threshold = threshold
     case.add(Pilot(case.sample(9, 80, 34), changes=strong, metric=2 * threshold))
     case.add(Pilot(case.sample(10, 80, 52), changes=weak, metric=threshold, expect="weak"))
-    return case, 12 * 256 + 16
+    frame = varied_pairs(case, 12, odd=True)
+    return case, (frame + 2) * 256 + 16
 
 
 GENERATORS = [workload, boundaries, gaps, frame_edge, disable, resets, frame300, after_reset,
