@@ -119,6 +119,78 @@ foreach corner $loaded_corners {
 }
 report_corner_slack $build_dir/${stage}_slack.rpt
 report_timing_summary $build_dir/${stage}_timing.rpt
+
+# DESIGN RULES ON EXTRACTED WIRES
+# A level can repair slew and load again on the extraction of the ECO route.
+# Only the cells of that repair may move, and only their nets are routed
+# again.
+if {![info exists eco_design_rounds]} {
+    set eco_design_rounds 0
+}
+for {set round 0} {$round < $eco_design_rounds} {incr round} {
+    unset_case_analysis [get_ports scan_en]
+    set misses_left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {!$misses_left} {
+        set_case_analysis 0 [get_ports scan_en]
+        break
+    }
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    global_route -start_incremental
+    repair_design {*}$repair_design_options {*}$design_margins
+    set_case_analysis 0 [get_ports scan_en]
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+            && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq
+            [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $changed] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "design rules, round [expr {$round + 1}]: $misses_left misses, [dict size $changed] nets to route again"
+    global_route -end_incremental
+    check_placement
+    if {[dict size $changed]} {
+        detailed_route -output_drc $build_dir/${stage}_drc.rpt -droute_end_iter $route_iterations \
+            -or_seed $route_seed -verbose 1
+        incr violations [count_route_violations $build_dir/${stage}_drc.rpt]
+    }
+    incr antennas [check_antennas -report_file $build_dir/${stage}_antenna.rpt]
+    save_stage $stage
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/$stage.spef
+    foreach corner $loaded_corners {
+        read_spef -corner $corner $build_dir/$stage.spef
+    }
+    report_corner_slack $build_dir/${stage}_slack.rpt
+    report_timing_summary $build_dir/${stage}_timing.rpt
+}
+
 unset_case_analysis [get_ports scan_en]
 puts "after the ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load misses"
 set_case_analysis 0 [get_ports scan_en]

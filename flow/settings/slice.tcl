@@ -91,6 +91,16 @@ set route_options {-critical_nets_percentage 0}
 # slack that the next global route then showed missing.
 set route_setup_margin 20
 
+# ECO
+# The ECO left two to four pins at up to 0.387 ns of slew against 0.32 ns,
+# on long nets that the hold buffers drove once rerouted; more margin (50%)
+# put buffers on the SRAM address nets at a cost of 38 ps of setup, and
+# plain buffers for hold cost 97 ps at the clock tree. The ECO repairs slew
+# and load once more on its own extraction, rerouting only those nets.
+set eco_slew_margin 35
+set eco_load_margin 20
+set eco_design_rounds 1
+
 # PLACEMENT
 set place_options {-routability_driven}
 set place_density 0.65
