@@ -405,12 +405,14 @@ handoff: final-slice final-peak
 	    $(foreach level,$(LEVELS),--level fsc_$(level)) --top fsc_top --black-box '$(HANDOFF_BLACK_BOXES)')
 	cat $(HANDOFF)/MANIFEST $(HANDOFF)/steps.log
 
-# The README's picture, drawn from the top's routed layout on the routed
-# partitions' views.
+# The README's picture, drawn from the top's routed layout and the slice's
+# own, with the partitions, their SRAMs, the keep-out and the top's cells.
+PICTURE_LEFS = $(BUILD)/views/fsc_slice.lef $(BUILD)/views/fsc_peak.lef \
+    $(shell echo 'source flow/settings/common.tcl; puts $$sram_lef' | tclsh)
+
 picture:
 	$(MAKE) VIEWS_FROM=final final-top
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/fsc_top/final.def \
-	PICTURE_LEFS="$(BUILD)/views/fsc_slice.lef $(BUILD)/views/fsc_peak.lef" \
-	PICTURE_OUT=doc/layout.png openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+	python3 scripts/layout_picture.py $(BUILD)/fsc_top/final.def $(BUILD)/fsc_slice/final.def doc/layout.png \
+	    $(foreach lef,$(PICTURE_LEFS),--lef $(lef))
 
 .PHONY: bench budget-check budget-check-fault cases check-floorplan check-floorplan-fault ci-function ci-early ci picture four-state handoff latency flat-timing signoff scan-shift-fault
