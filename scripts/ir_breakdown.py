@@ -10,7 +10,8 @@ import sys
 
 # GRID
 # Sheet resistance (ohm/sq) and via resistance (ohm a cut) as the sign-off
-# run set them, and the strap width of each top layer from its grid.
+# run set them, and the strap width of each layer from its grid (--width
+# overrides one, such as the partitions' pin straps).
 SHEET = {"M1": 1.268, "M2": 0.832, "M3": 0.654, "M4": 0.487, "M5": 0.463, "M6": 0.38,
          "M7": 0.401, "M8": 0.401, "M9": 0.401}
 CUT = {("M1", "M2"): 17.2, ("M2", "M3"): 17.2, ("M3", "M4"): 17.2, ("M4", "M5"): 11.8,
@@ -76,7 +77,11 @@ def main():
     parser.add_argument("--box", action="append", default=[], metavar="NAME:X0,Y0,X1,Y1",
                         help="a partition outline; its pins are the nodes of its pin layer inside it")
     parser.add_argument("--pin-layer", action="append", default=[], metavar="NAME:LAYER")
+    parser.add_argument("--width", action="append", default=[], metavar="LAYER=UM")
     arguments = parser.parse_args()
+    for item in arguments.width:
+        layer, value = item.split("=")
+        WIDTH[layer] = float(value)
 
     text = open(arguments.sources).read()
     block = re.search(rf"sources\.{arguments.rail} = \[(.*?)\n\]", text, re.S)

@@ -100,9 +100,10 @@ set route_adjustments {M1-M7 0.25}
 # Timing-driven detours crowd the channel between u_slice3 and the peak
 # partition, so the global route leaves timing to the repair after it.
 set route_options {-critical_nets_percentage 0}
-# The ECO on extracted wires has recovered the last 20 to 30 ps that the
-# repair on global routes left on the stream-valid fan-out.
-set route_slack_limit 30
+# The stream-valid fan-out to the clock gates of both stream stages has read
+# from -73 to +15 ps at global route as the partitions' views changed, and
+# the repair on extracted wires recovers what the global route leaves.
+set route_slack_limit 80
 
 # ECO
 # Buffers that the ECO adds on long top nets are placed on estimated wires,
