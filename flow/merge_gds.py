@@ -26,11 +26,26 @@ layout.read(def_file, options)
 
 # CELL LAYOUTS
 # A partition's GDS carries the kit's cells again, so a cell read twice is
-# overwritten with the same shapes rather than doubled.
+# overwritten with the same shapes rather than doubled. Via cells are the
+# exception: each level's grid names its own arrays alike (VIA_VIA45_1_2_58_58
+# in the slice and in the peak partition, with other shapes), so a
+# partition's via cells take its name first, or the last GDS read would
+# redraw every other level's vias.
 merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in gds.split():
-    layout.read(path, merge)
+    part = pya.Layout()
+    part.read(path)
+    tops = part.top_cells()
+    if len(tops) != 1:
+        layout.read(path, merge)
+        continue
+    for cell in part.each_cell():
+        if cell.name.startswith("VIA"):
+            cell.name = f"{tops[0].name}_{cell.name}"
+    renamed = f"{out}.{tops[0].name}.gds"
+    part.write(renamed)
+    layout.read(renamed, merge)
 
 # KEEP THE DESIGN ONLY
 top_cell = layout.cell(top)

@@ -10,15 +10,6 @@ def fail(message):
     sys.exit(1)
 
 
-def contents(layout, cell):
-    shapes = {}
-    for layer in layout.layer_indexes():
-        count = cell.shapes(layer).size()
-        if count:
-            shapes[str(layout.get_info(layer))] = count
-    return shapes, cell.child_instances()
-
-
 parser = argparse.ArgumentParser()
 parser.add_argument("gds", help="the top's merged GDS")
 parser.add_argument("--top", required=True)
@@ -33,9 +24,10 @@ if top_cell is None:
     fail(f"no cell {args.top} in {args.gds}")
 
 # EVERY PARTITION AS DRAWN
-# Each cell of a partition's own GDS must stand in the top's GDS with the
-# same shapes on every layer and the same instances, so the merge took the
-# partition's final layout and no cell of the same name overwrote it.
+# A partition's cell tree in the top's GDS must draw the same shapes as in
+# the partition's own GDS, cell for cell by structure, since the merge gives
+# the partition's via cells its name. Counting shapes a layer missed a via
+# cell of the same name and other shapes from another level.
 called = set(top_cell.called_cells())
 for item in args.partition:
     name, path = item.split("=", 1)
@@ -49,14 +41,20 @@ for item in args.partition:
         fail(f"{name} is not placed in {args.top}")
     placed = sum(1 for inst in top_cell.each_inst() if inst.cell.name == name)
     cells = [cell.cell_index()] + list(cell.called_cells())
-    for index in cells:
-        own = layout.cell(index)
-        other = top_layout.cell(own.name)
-        if other is None:
-            fail(f"{own.name} of {name} is missing from the top's GDS")
-        if contents(layout, own) != contents(top_layout, other):
-            fail(f"{own.name} of {name} differs from {path}")
-    print(f"{name}: {placed} instances in {args.top}, {len(cells)} cells as in {path}")
+    # Cells are paired by their contents, since the merge renames the
+    # partition's via cells, and only a shape or an instance found on one
+    # side alone counts.
+    differences = []
+    diff = db.LayoutDiff()
+    for kind in ("polygon", "box", "path", "text", "edge"):
+        getattr(diff, f"on_{kind}_in_a_only")(lambda shape, index: differences.append(shape))
+        getattr(diff, f"on_{kind}_in_b_only")(lambda shape, index: differences.append(shape))
+    diff.on_instance_in_a_only(lambda instance, index: differences.append(instance))
+    diff.on_instance_in_b_only(lambda instance, index: differences.append(instance))
+    diff.compare(merged, cell, db.LayoutDiff.SmartCellMapping | db.LayoutDiff.DontSummarizeMissingLayers | db.LayoutDiff.Verbose, 0)
+    if differences:
+        fail(f"{name} in the top's GDS is not drawn as in {path}: {len(differences)} shapes or instances differ")
+    print(f"{name}: {placed} instances in {args.top}, {len(cells)} cells drawn as in {path}")
 
 # BLACK BOXES
 allowed = re.compile(args.black_box) if args.black_box else None
