@@ -67,7 +67,11 @@ set cut_pitches {}
 set macro_grids {
     {sram fakeram_256x128 {1.0 1.0 1.0 1.0}}
 }
-set macro_connects {sram {{M4 M5}}}
+# Where a strap crosses an SRAM's edge, the grid builder's wider vias took
+# the M4 bar's whole height (0.096 um) as their M4, which breaks M4.W.3 and
+# M4.S.2 once the SRAM is a black box without its bars; one column of cuts
+# keeps the M4 at the via's own size.
+set macro_connects {sram {{M4 M5 {-max_columns 1}}}}
 
 # CLOCK TREE
 # The platform's estimate for clock wires has 2.5 times the resistance of
