@@ -29,6 +29,13 @@ port            period (func) edge     notes
 - Port budgets count from the mean clock arrival at the block's registers, so
   the chip balances its ``clk`` and ``ring_clk`` trees to the insertion delay
   that the block's timing view reports.
+- The block's clock insertion delay and skew at the slow corner, from the
+  release run's sign-off reports, are 497 ps and 70 ps on ``clk`` at the
+  top's registers. The partitions' timing views give their own trees (in
+  the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs): the slice
+  289 to 391 ps at the slow corner and 177 to 236 ps at the fast one, the
+  peak partition 144 to 177 ps and 90 to 106 ps. Within the slice the
+  latest registers are those behind its clock gates.
 - Each reset is synchronized inside the block by two flops of its own clock
   and must be held low for at least 3 cycles of that clock. Either reset may
   be applied alone. After a core reset the configuration is back at its reset
@@ -86,10 +93,11 @@ Power. The static IR drop of 3% per rail is counted from these feed points,
 its pins. The chip's own grid must therefore deliver the full supply at the
 feed points.
 
-The SRAMs are counted at 6 mW each, 72 mW for the twelve. The sign-off runs
-give 161 mW for the whole block in the bench's sustained workload at the
-typical corner, of which each slice takes 36.9 mW (18 mW of it in its
-SRAMs) and the peak partition 3.6 mW.
+The SRAMs are counted at 6 mW each, 72 mW for the twelve. The release
+run's sign-off gives 169.4 mW for the whole block in the bench's sustained
+workload at the typical corner, of which each slice takes 37.6 mW (18 mW of
+it in its SRAMs) and the peak partition 3.6 mW. The static IR drop read
+1.85% for the top, 0.64% in the slice and 0.29% in the peak partition.
 
 
 Keep-out
@@ -159,9 +167,59 @@ MANIFEST  none    none          every file with its view, level, corner, estimat
 - The partitions' LEF equals the views that the top was laid out on.
 
 
+Scan
+====
+
+All flops are on scan chains of at most 256 flops, one clock domain a
+chain. The 121 scan ports carry the chains as the *Hydroid-FSC interface*
+tables them: bits 0 to 63 the slices' chains (16 each), bits 64 to 87 the
+peak partition's, bits 88 to 119 the top's chains on ``clk`` and bit 120 its
+chain on ``ring_clk``. In shift mode both clocks run at 100 MHz with
+``scan_en`` at 1, and the ports carry a budget of 3.0 ns on each side.
+
+
+Partition port budgets
+======================
+
+Both partition constraint sets go with the views, each holding its port
+budgets in tables (first budgets of 564.6 ps, revised once from flat timing,
+four peak groups derived once more with propagated clocks). The budget table
+kept with the constraints gives every figure. One slice constraint set
+serves all four instances. The top side's use in the release run's flat
+timing, against each budget, with the instance that sets a slice group:
+
+==========  =========  ========  ==========  =========================  ==========
+level       group      side      budget      worst use (instance)       result
+==========  =========  ========  ==========  =========================  ==========
+slice       rst        input     335 ps      348.6 ps (u_slice0)        over
+slice       enable     input     190 ps      221.8 ps (u_slice3)        over
+slice       word       input     400 ps      401.4 ps (u_slice1)        over
+slice       tmpl       input     305 ps      220.7 ps (u_slice3)                           met
+slice       rd         input     245 ps      262.6 ps (u_slice1)        over
+slice       cand       output    695 ps      684.4 ps (u_slice0)                           met
+slice       rd         output    550 ps      424.0 ps (u_slice0)                            met
+peak        cand       input     480 ps      435.2 ps                                     met
+peak        hist       input     395 ps      418.3 ps                   over
+peak        rd         output    625 ps      603.7 ps                                       met
+peak        seed       output    560 ps      502.4 ps                                     met
+==========  =========  ========  ==========  =========================  ==========
+
+The peak's other groups (reset, enable, frame, hold-off, threshold,
+templates, skipped frame) are within their budgets.
+
+
 Open items
 ==========
 
-No route is planned yet for the monitor's wires out of the keep-out, because
-the block uses M1 to M7 all around it. The README keeps the state of the
-sign-off and the list of open items.
+The block is not signed off. Both partitions pass the sign-off command;
+the top fails it on:
+
+* setup: -11.7 ps on one of 16,750 endpoints, from ``stream_data[505]``
+  into stage 1, at the slow corner;
+* minimum period: 0.078 ps at the slices' clock pins;
+* slew: 3 pins over 0.32 ns at the slow corner, 0.430 ns at worst.
+
+Six port-group instances use more than their budgets (table above). No
+route is planned yet for the monitor's wires out of the keep-out, because
+the block uses M1 to M7 all around it. The README and the pending list keep
+the state.

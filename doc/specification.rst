@@ -90,15 +90,17 @@ RTL freeze
 
 The RTL is frozen at CORR_TAPS = 32. After the freeze an RTL change needs a
 reason from a report, a review or a failing test, and its commit names it.
-The final netlists, synthesized with the revised port budgets, count:
+The final netlists, synthesized with the revised port budgets, count as
+below. After the freeze the top gained five registers, one of its own beside
+each partition's reset pin, for the port budgets (13,673 cells before).
 
 =========== ============ ============ ============================
 level       cells        registers    cell area
 =========== ============ ============ ============================
 slice       20,598       3,053        2,988.4 um2 (and 3 SRAMs)
 peak        22,338       4,992        3,346.3 um2
-top         13,673       6,744        2,357.2 um2
-total       118,403                   (four slices, peak, top)
+top         13,686       6,749        2,359.1 um2
+total       118,416                   (four slices, peak, top)
 =========== ============ ============ ============================
 
 The outlines derived from these areas at the specification's utilization,

@@ -38,11 +38,24 @@ date        commit   run               stage reached   WNS (ps)   TNS (ps)  hold
 2026-12-22  9b5d203  clean, slice      SIGNOFF PASS    +41.2      0         +12.4      0         0      3,750         make signoff from a clean checkout
 2026-12-22  9b5d203  clean, peak       SIGNOFF PASS    +28.8      0         +12.4      0         0      3,993         make signoff from a clean checkout
 2026-12-22  9b5d203  clean, top        GDS             +28.6      0         +11.7      0         0      4,845         make signoff from a clean checkout
+2026-12-22  77678dc  slice, data flow  GDS             +48.3      0         +12.5      0         0      n/a           Slice floorplan trials for routing within M1 to M5
+2026-12-22  b2a3e8f  top 324 x 225     GDS             +14.6      0         +1.4       0         0      n/a           Closure on the floorplans from the data flow
+2026-12-22  e861135  slice, straps     GDS             +58.2      0         +10.4      0         0      n/a           Closure on the floorplans from the data flow
+2026-12-22  17d0578  top, clock pin    GDS             +27.0      0         +11.2      0         0      n/a           Closure on the floorplans from the data flow
+2026-12-22  50f14c9  release run 1     GDS             n/a        n/a       n/a        0         0      n/a           Closure on the floorplans from the data flow
+2026-12-22  ec24871  release run 2     GDS             n/a        n/a       n/a        0         118    n/a           Closure on the floorplans from the data flow
+2026-12-22  8bb0448  release, slice    SIGNOFF PASS    +6.1       0         +7.8       0         0      3,862         Release 1.0
+2026-12-22  8bb0448  release, peak     SIGNOFF PASS    +27.7      0         +12.1      0         0      4,016         Release 1.0
+2026-12-22  8bb0448  release, top      GDS             -11.7      -11.7     +10.4      0         0      5,500         Release 1.0
 ==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ==================================================
 
-CI on a clean checkout of a518baf (``.ci/run``, empty HOME) passed in 12 min
-11 s (later commits change documents only): lock, design, bench, coverage and mutants at the top, lock, design and
-bench at each partition, the four-state runs, the latency bench, the slice
-through placement with its modes, equivalence proof and scan shift, the early
-checks of all three levels on their placed designs, the floorplan check and
-the planted faults of the floorplan, scan-shift and budget checks.
+CI on a clean checkout (``.ci/run``, empty HOME) passed in 12 min 48 s at
+50f14c9 and in 12 min 12 s at ec24871, and the run on the release
+documents' commit is given in the run record *Release 1.0*: lock,
+design, bench, coverage and mutants at the top, lock, design and bench at
+each partition, the four-state runs, the latency bench, the slice through
+placement with its modes, equivalence proof and scan shift, the early checks
+of all three levels on their placed designs, the floorplan check and the
+planted faults of the floorplan, scan-shift and budget checks. The lock check
+reads N/A in a clone outside the working tree, where no lock folder lies
+beside it.
