@@ -91,4 +91,33 @@ within its budget (34 of 40, the scan groups aside).
 Not run or not passed
 ---------------------
 
-@RELEASE_RUNS@
+``make handoff`` (2 min 45 s) built all 27 views and the manifest (four
+Liberty files marked as estimates: the slice's and the top's slow and fast
+models), and its GDS check passed. It first ran the final stages of both
+partitions and of the top again, since make rebuilt a grouped target whose
+stamp had not changed, so their GDS files were rewritten after the sign-off
+runs of ``make signoff``. That is a fault of the Makefile, not fixed.
+
+The release runs (``signoff run --release``, 25 min) gave:
+
+==========  ==================  =========================================================
+level       verdict             checks
+==========  ==================  =========================================================
+fsc_slice   SIGNOFF PASS        29 passed
+fsc_peak    SIGNOFF PASS        28 passed
+fsc_top     SIGNOFF FAIL        26 passed; failed: slack, electrical (as above), levels,
+                                record
+==========  ==================  =========================================================
+
+The top's two further misses follow from the rewritten GDS files::
+
+    fail fsc_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    fail fsc_peak: no run of its own has judged this GDS; see 'signoff help levels'
+    fail power_mw: 15.48, recorded as 169.44 (within 3.39)
+
+The partitions' release runs wrote to folders of their own, so the top's
+run found no report of theirs on the new GDS files and counted none of
+their power. The layouts are those that ``make signoff`` judged.
+
+CI (``.ci/run`` on a clean clone, empty HOME) passed on edc769f, the commit
+of these records, in 18 min 8 s while the release runs shared the machine.
