@@ -48,6 +48,15 @@ endef
 
 FORCE:
 
+# Every stamp is named in a rule of its own, so make never takes one for an
+# intermediate file. Make 4.4 marks a file that only pattern rules name as
+# intermediate when a second pattern search meets it (each member of a
+# grouped pattern target is searched on its own), and it then judges the
+# stage by the stamp's prerequisites, FORCE among them, instead of by the
+# stamp, so an up-to-date stage reran. .NOTINTERMEDIATE does not prevent it.
+STAMPS := $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) modes equivalence scan_shift,$(BUILD)/fsc_$(level)/$(stage).md5))
+$(STAMPS):
+
 # SYNTHESIS
 $(BUILD)/fsc_%/synth.md5: FORCE
 	$(call stamp,$(RTL_$*) rtl/fsc_defines.vh constraints/fsc_$*_func.sdc tools/synth.tcl tools/tools.mk flow/settings/common.tcl,$(SYNTH_EFFORT) $(BOXES_$*))
