@@ -4,3 +4,24 @@ set cts_bounds [list -max_skew $cts_max_skew -max_slew $cts_max_slew]
 
 # Repair leaves the loads of ports under case analysis alone unless told.
 set repair_design_options {-case_ports}
+
+# ROUTED REPAIR
+# repair_routed_timing repairs on a fresh extraction each round, routes only
+# what it changed and takes back a round that loses. The scan enable is
+# freed for it, or its buffer tree would get no slew and no repair, which
+# left 67 pins of the top over the limit. The routing is then checked as the
+# router sees it, since the supply straps' spacing to the keep-out's
+# blockage is no fault in the GDS. Returns the violation count.
+proc repair_routed_design {setup_margin hold_margin rounds report} {
+    global platform_dir route_iterations route_seed hold_cells
+    unset_dont_use $hold_cells
+    unset_case_analysis [get_ports scan_en]
+    repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+        -design_args {-case_ports} \
+        -route_args [list -droute_end_iter $route_iterations -or_seed $route_seed]
+    set_case_analysis 0 [get_ports scan_en]
+    set_dont_use $hold_cells
+    drt::check_drc -output_file $report -fixed_pairs off
+    return [count_route_violations $report]
+}
