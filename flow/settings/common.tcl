@@ -110,8 +110,11 @@ set route_slack_limit 20
 
 # ECO
 # The routed block is repaired to the flow's hold margin on its extracted
-# wires, keeping this much setup slack.
+# wires, keeping this much setup slack, in at most eco_rounds rounds of the
+# routed repair.
 set eco_setup_margin 0
+set eco_hold_margin $hold_margin
+set eco_rounds 3
 set eco_slew_margin 0
 set eco_load_margin 0
 set eco_route_retries 2

@@ -104,6 +104,10 @@ set route_setup_margin 20
 set eco_slew_margin 35
 set eco_load_margin 20
 set eco_design_rounds 1
+# The timing model of a route whose worst internal path had +0.3 ps asked
+# for a period 0.078 ps over the clock's at the top, so the slice keeps 10 ps
+# of setup inside.
+set eco_setup_margin 10
 
 # PLACEMENT
 set place_options {-routability_driven}

@@ -111,6 +111,12 @@ set route_slack_limit 80
 # repairs slew and load with 20% to spare.
 set eco_slew_margin 20
 set eco_load_margin 20
+# The top's hold at the fast corner read within 1 ps of sign-off's, so the
+# routed repair keeps 5 ps for hold. Three rounds ended with pins still at
+# their limits, so the top gets five.
+set eco_hold_margin 5
+set eco_rounds 5
+set eco_setup_margin 5
 
 # BUDGETS
 # The top side of every partition port group is bounded by its budget.
