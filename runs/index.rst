@@ -47,6 +47,12 @@ date        commit   run               stage reached   WNS (ps)   TNS (ps)  hold
 2026-12-22  8bb0448  release, slice    SIGNOFF PASS    +6.1       0         +7.8       0         0      3,862         Release 1.0
 2026-12-22  8bb0448  release, peak     SIGNOFF PASS    +27.7      0         +12.1      0         0      4,016         Release 1.0
 2026-12-22  8bb0448  release, top      GDS             -11.7      -11.7     +10.4      0         0      5,500         Release 1.0
+2026-12-22  40cf2e6  make signoff, sl  SIGNOFF PASS    +50.1      0         +7.1       0         0      3,859         Closure by the routed repair
+2026-12-22  40cf2e6  make signoff, pk  SIGNOFF PASS    +27.7      0         +12.1      0         0      4,016         Closure by the routed repair
+2026-12-22  40cf2e6  make signoff, top SIGNOFF FAIL    +59.7      0         +9.3       0         0      5,486         Closure by the routed repair
+2026-12-22  bf3ab93  release, slice    SIGNOFF PASS    +50.1      0         +7.1       0         0      3,859         Release 1.1
+2026-12-22  bf3ab93  release, peak     SIGNOFF PASS    +27.7      0         +12.1      0         0      4,016         Release 1.1
+2026-12-22  bf3ab93  release, top      SIGNOFF PASS    +59.7      0         +9.3       0         0      5,486         Release 1.1
 ==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ==================================================
 
 CI on a clean checkout (``.ci/run``, empty HOME) passed in 12 min 48 s at

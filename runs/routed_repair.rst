@@ -95,8 +95,8 @@ any more::
     fail pending/setup/func/SS: nothing fails under the pending row fsc_top:slack:setup/func/SS: remove the row
     fail pending/min_period/func/SS: nothing fails under the pending row fsc_top:slack:min_period/func/SS: remove the row
 
-The rows were removed in af6a85b, on which the release run was made (run
-record *Release 1.1*). Every one of the project's own checks passed but the
+The rows were removed in af6a85b; the release run was made on bf3ab93, the
+commit of this record (run record *Release 1.1*). Every one of the project's own checks passed but the
 budget check.
 
 Budget check
