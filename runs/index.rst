@@ -57,7 +57,8 @@ date        commit   run               stage reached   WNS (ps)   TNS (ps)  hold
 
 CI on a clean checkout (``.ci/run``, empty HOME) passed in 12 min 48 s at
 50f14c9 and in 12 min 12 s at ec24871, and in 18 min 8 s at edc769f
-(run record *Release 1.0*): lock,
+(run record *Release 1.0*), and in 19 min 4 s at bf3ab93 (run record
+*Release 1.1*, after the release runs): lock,
 design, bench, coverage and mutants at the top, lock, design and bench at
 each partition, the four-state runs, the latency bench, the slice through
 placement with its modes, equivalence proof and scan shift, the early checks
