@@ -25,6 +25,9 @@ CLOCKS_top := clk ring_clk
 VIEWS_top := $(foreach block,slice peak,$(BUILD)/views/fsc_$(block).lef $(BUILD)/views/fsc_$(block)_slow.lib)
 # Every corner's view times the top from the clock tree on.
 TIMING_VIEWS_top = $(foreach block,slice peak,$(foreach corner,$(CORNERS),$(BUILD)/views/fsc_$(block)_$(corner).lib))
+# The top's clock tree brings each partition's registers level with the top
+# registers beside its ports, from the mean latency inside that its views give.
+CTS_INPUTS_top = flow/partition_clocks.tcl $(foreach block,slice peak,$(BUILD)/views/fsc_$(block)_slow.latency)
 GDS_top := $(foreach block,slice peak,$(BUILD)/fsc_$(block)/final.gds)
 
 FLOW_COMMON = flow/open.tcl flow/partition_budgets.tcl flow/settings/common.tcl flow/settings/$*.tcl tools/layout_options.tcl
@@ -99,7 +102,7 @@ $(BUILD)/fsc_%/place.odb: $(BUILD)/fsc_%/place.md5
 # Clock tree, routing and fill follow placement. Routing stops before
 # detailed routing on overflow or on timing far from met.
 $(BUILD)/fsc_%/cts.md5: $(BUILD)/fsc_%/place.odb FORCE
-	$(call stamp,$(@D)/place.def flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(TIMING_VIEWS_$*))
+	$(call stamp,$(@D)/place.def flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(TIMING_VIEWS_$*) $(CTS_INPUTS_$*))
 
 $(BUILD)/fsc_%/cts.odb: $(BUILD)/fsc_%/cts.md5
 	$(layout_env) $(call run_layout,flow/cts.tcl,$(@D)/cts.log)
@@ -171,7 +174,7 @@ CORNERS := slow typical fast
 $(BUILD)/fsc_%/views.md5: $(BUILD)/fsc_%/$$(VIEWS_FROM_$$*).odb FORCE
 	$(call stamp,$(@D)/$(VIEWS_FROM_$*).def flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS),$(VIEWS_FROM_$*))
 
-$(BUILD)/views/fsc_%.lef $(foreach corner,$(CORNERS),$(BUILD)/views/fsc_%_$(corner).lib) &: $(BUILD)/fsc_%/views.md5
+$(BUILD)/views/fsc_%.lef $(foreach corner,$(CORNERS),$(BUILD)/views/fsc_%_$(corner).lib $(BUILD)/views/fsc_%_$(corner).latency) &: $(BUILD)/fsc_%/views.md5
 	@mkdir -p $(@D)
 	for corner in $(CORNERS); do \
 	    LEVEL=$* BUILD_DIR=$(abspath $(BUILD)/fsc_$*) VIEWS_DIR=$(abspath $(@D)) \

@@ -139,6 +139,19 @@ foreach entry $sram_clocks {
 set ::clock_tree_built 1
 incr misses [read_constraints func]
 estimate_parasitics -placement
+
+# A top brings the registers inside each partition level with the top
+# registers beside its ports, ahead of any repair.
+if {[info exists partition_clock_levels]} {
+    source $flow_dir/partition_clocks.tcl
+    set balance [open $build_dir/cts_partition_clocks.rpt w]
+    foreach line [balance_partition_clocks] {
+        puts $line
+        puts $balance $line
+    }
+    close $balance
+    estimate_parasitics -placement
+}
 save_report $build_dir/cts_tree_skew.rpt report_clock_skew -digits 1
 report_corner_slack $build_dir/cts_tree_slack.rpt
 

@@ -34,6 +34,14 @@ if {$stage in {route final}} {
     estimate_parasitics -placement
 }
 
+# MEAN CLOCK LATENCY
+# The port budgets count from the mean clock arrival at the partition's
+# registers. The top's clock tree reads it from here (in ps), to bring those
+# registers level with the top registers beside the ports.
+set latency [open $views_dir/${design}_$corner.latency w]
+puts $latency [format %.1f [mean_clock_arrival clk]]
+close $latency
+
 # VIEWS
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef

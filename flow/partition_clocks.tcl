@@ -1,0 +1,91 @@
+# PARTITION CLOCK BALANCE
+# The tree builder balances a partition's clock pin by the latest register
+# inside it (the model's max_clock_tree_path), while the partition's port
+# budgets count from the mean clock arrival at its registers. The slices'
+# registers were therefore clocked about 85 ps before the top registers that
+# meet their ports, and that skew came on top of every budget (the run
+# record "Release 1.1" gives the figures). Here, after the tree is built and
+# before any repair, delay cells in front of each partition's clock pin
+# bring the mean arrival at its registers, the pin's arrival plus the mean
+# latency inside that its views give, up to the mean arrival at the top
+# registers beside its ports. A partition that is clocked late already gets
+# nothing, and the report says so. The mean latency inside is read by
+# read_partition_latency of partition_budgets.tcl.
+
+# Arrival of the rising clock edge at a pin, given by name, at the slow
+# corner and midway between early and late, as the port budgets count it.
+proc mid_clock_arrival {pin} {
+    set scene {}
+    if {[llength $::loaded_corners] > 1} {
+        set scene {-scene slow}
+    }
+    with_output_to_variable text [list report_arrival {*}$scene -digits 3 [get_pins $pin]]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clk arrival at $pin: $text"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# The clock pin names of the top registers that a partition's ports meet: those
+# that its outputs reach and those that reach its inputs.
+proc port_register_clocks {instance} {
+    set cell [get_cells $instance]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set clocks {}
+    foreach pin [concat [get_fanout -from $outputs -endpoints_only] [get_fanin -to $inputs -startpoints_only]] {
+        set register [get_cells -quiet -of_objects $pin]
+        if {$register eq "" || [get_full_name $register] eq $instance} continue
+        set clock [get_pins -quiet -of_objects $register -filter "name == CLK"]
+        if {$clock eq ""} continue
+        dict set clocks [get_full_name $clock] $clock
+    }
+    if {![dict size $clocks]} {
+        error "no top register meets the ports of $instance"
+    }
+    return [dict keys $clocks]
+}
+
+# Returns the report lines, one for each partition instance.
+proc balance_partition_clocks {} {
+    global partition_clock_levels partition_clock_cell partition_clock_tolerance \
+        partition_clock_limit build_dir
+    set views [file dirname $build_dir]/views
+    set lines {}
+    foreach {instance level} $partition_clock_levels {
+        set inside [read_partition_latency $views/fsc_${level}_slow.latency]
+        set side 0.0
+        set registers [port_register_clocks $instance]
+        foreach clock $registers {
+            set side [expr {$side + [mid_clock_arrival $clock]}]
+        }
+        set side [expr {$side / [llength $registers]}]
+        set pin $instance/clk
+        set before [expr {[mid_clock_arrival $pin] + $inside}]
+        # Cells go in while the registers are early by more than half the
+        # last cell's delay (at first, by more than the tolerance).
+        set cells {}
+        set half $partition_clock_tolerance
+        set gap [expr {$side - $before}]
+        while {$gap > $half} {
+            if {[llength $cells] >= $partition_clock_limit} {
+                error "$instance: $partition_clock_limit delay cells leave its registers\
+                    [format %.1f $gap] ps early"
+            }
+            set index [llength $cells]
+            lappend cells [insert_buffer -buffer_cell $partition_clock_cell -load_pins $pin \
+                -buffer_name ${instance}_clock_delay$index -net_name ${instance}_clock_delay$index]
+            estimate_parasitics -placement
+            set last $gap
+            set gap [expr {$side - [mid_clock_arrival $pin] - $inside}]
+            set half [expr {($last - $gap) / 2.0}]
+        }
+        set after [expr {[mid_clock_arrival $pin] + $inside}]
+        foreach cell $cells {
+            set_dont_touch $cell
+        }
+        lappend lines [format "%-9s top registers %4d at %6.1f ps; inside %6.1f ps; partition registers %6.1f -> %6.1f ps; %d delay cells" \
+            $instance [llength $registers] $side $inside $before $after [llength $cells]]
+    }
+    return $lines
+}
