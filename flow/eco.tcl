@@ -5,6 +5,9 @@ set input_stage route
 set stage eco
 open_stage $input_stage {slow fast}
 set ::clock_tree_built 1
+# A top's bounds on its partitions' ports count clock latency on extracted
+# wires (partition_budgets.tcl).
+set ::bounds_count_latency 1
 set misses [read_constraints func]
 set_dont_use $dont_use_cells
 set top_layer [lindex [split $signal_layers -] end]

@@ -66,6 +66,7 @@ proc place_at_partition_pins {} {
     set dbu [$block getDbUnitsPerMicron]
     set step [expr {round(1.5 * $dbu)}]
     set moved 0
+    set placed {}
     foreach partition [$block getInsts] {
         if {![[$partition getMaster] isBlock] || [[$partition getMaster] getName] eq $::sram_master} continue
         set box [$partition getBBox]
@@ -89,11 +90,127 @@ proc place_at_partition_pins {} {
             foreach inst [concat $gates [list $flop]] {
                 $inst setLocation $x $y
             }
+            dict set placed [$flop getName] 1
             incr moved
         }
     }
-    detailed_placement
     puts "registers moved to partition output pins: $moved"
+
+    # REGISTERS BETWEEN PARTITIONS
+    # A register that takes its data straight from a partition output, and
+    # which the output pins above left where it was (that output reaches
+    # several registers), moves in front of the one partition input that it
+    # drives, with the buffers and inverters between: the history reads
+    # leave the peak partition in one group (625 ps) for all four slices,
+    # whose read inputs have 245 ps, and with the registers left by the peak
+    # the top side of those inputs took up to 307 ps (run record "Partition
+    # clock balance").
+    set between 0
+    set between_names {}
+    foreach partition [$block getInsts] {
+        if {![[$partition getMaster] isBlock] || [[$partition getMaster] getName] eq $::sram_master} continue
+        set box [$partition getBBox]
+        foreach pin [$partition getITerms] {
+            if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+            set item [register_before [$pin getNet]]
+            if {$item eq ""} continue
+            lassign $item flop gates
+            if {[dict exists $placed [$flop getName]] || ![between_partitions $flop]} continue
+            dict set placed [$flop getName] 1
+            lassign [$pin getAvgXY] found x y
+            if {!$found} continue
+            set distances [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+                [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+            set edge [lindex [lsort -real -stride 2 -index 0 $distances] 1]
+            switch $edge {
+                west  { set x [expr {[$box xMin] - $step}] }
+                east  { set x [expr {[$box xMax] + $step}] }
+                south { set y [expr {[$box yMin] - $step}] }
+                north { set y [expr {[$box yMax] + $step}] }
+            }
+            foreach inst [concat $gates [list $flop]] {
+                $inst setLocation $x $y
+            }
+            lappend between_names "[$flop getName] -> [$partition getName]/[[$pin getMTerm] getName]"
+            incr between
+        }
+    }
+    detailed_placement
+    puts "registers between partitions moved to partition input pins: $between"
+    set report [open $::build_dir/place_between_registers.rpt w]
+    puts $report [join $between_names \n]
+    close $report
+}
+
+# The register that drives a net through at most three buffers or inverters,
+# as {flop {cells between}}; empty if a cell with more inputs, a partition or
+# a port comes first.
+proc register_before {net} {
+    set gates {}
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set drivers [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]
+        if {[llength $drivers] != 1} {
+            return {}
+        }
+        set inst [[lindex $drivers 0] getInst]
+        set master [$inst getMaster]
+        if {[regexp {^(SDF|DFF)} [$master getName]]} {
+            return [list $inst $gates]
+        }
+        if {[$master isBlock] || ![regexp {^(BUF|HB|INV)} [$master getName]]} {
+            return {}
+        }
+        set inputs [lmap term [$inst getITerms] { expr {[$term isInputSignal] && [$term getNet] ne "NULL" ? $term : [continue]} }]
+        if {[llength $inputs] != 1} {
+            return {}
+        }
+        lappend gates $inst
+        set net [[lindex $inputs 0] getNet]
+    }
+    return {}
+}
+
+# Whether a register's data come straight from a partition output, through
+# at most three buffers or inverters, and its output reaches the inputs of
+# one partition pin alone. A register behind logic, such as the candidate
+# registers behind their enable multiplexers, keeps its place.
+proc between_partitions {flop} {
+    set data [$flop findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+        return 0
+    }
+    set net [$data getNet]
+    set from 0
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set drivers [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]
+        if {[llength $drivers] != 1} break
+        set inst [[lindex $drivers 0] getInst]
+        if {[is_partition [$inst getName]]} {
+            set from 1
+            break
+        }
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} break
+    }
+    if {!$from} {
+        return 0
+    }
+    set ends 0
+    foreach output [get_pins -quiet -of_objects [get_cells [$flop getName]] -filter "direction == output"] {
+        foreach end [get_fanout -from $output -endpoints_only] {
+            set cell [get_cells -quiet -of_objects $end]
+            if {$cell ne "" && [is_partition [get_full_name $cell]]} {
+                incr ends
+            }
+        }
+    }
+    return [expr {$ends == 1}]
+}
+
+proc is_partition {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    return [expr {$inst ne "NULL" && [[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $::sram_master}]
 }
 
 place_at_partition_pins

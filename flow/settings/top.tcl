@@ -119,8 +119,28 @@ set eco_rounds 5
 set eco_setup_margin 5
 
 # BUDGETS
-# The top side of every partition port group is bounded by its budget.
+# The top side of every partition port group is bounded by its budget, less
+# a margin for what separates the layout flow's timing from sign-off's.
 set partition_budget_levels {
     slice {u_slice0 u_slice1 u_slice2 u_slice3}
     peak {u_peak}
 }
+set partition_budget_margin 10
+
+# PARTITION CLOCKS
+# Delay cells in front of each partition's clock pin bring the mean latency
+# of its registers, which its port budgets count from, up to that of the top
+# registers beside its ports, to within half a cell's delay. The cells are
+# of the tree's own threshold voltage, so that the balance, made at the slow
+# corner, holds at the fast one too: with the regular-threshold cell the
+# slices' registers came out 7 to 26 ps before the top registers there.
+set partition_clock_levels {
+    u_slice0 slice
+    u_slice1 slice
+    u_slice2 slice
+    u_slice3 slice
+    u_peak   peak
+}
+set partition_clock_cell BUFx2_ASAP7_75t_L
+set partition_clock_tolerance 8
+set partition_clock_limit 24
