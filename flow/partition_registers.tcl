@@ -67,6 +67,7 @@ proc place_at_partition_pins {} {
     set step [expr {round(1.5 * $dbu)}]
     set moved 0
     set placed {}
+    set handed {}
     foreach partition [$block getInsts] {
         if {![[$partition getMaster] isBlock] || [[$partition getMaster] getName] eq $::sram_master} continue
         set box [$partition getBBox]
@@ -74,6 +75,14 @@ proc place_at_partition_pins {} {
             if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
             set flops [flops_behind [$pin getNet] 1]
             if {[llength $flops] != 1} continue
+            # A register that drives one partition input whose budget is
+            # under half this output's is left for that input (below).
+            set flop [lindex $flops 0 0]
+            set input [partition_input_after $flop]
+            if {$input ne "" && [port_budget $input] < 0.5 * [port_budget $pin]} {
+                dict set handed [$flop getName] 1
+                continue
+            }
             lassign [$pin getAvgXY] found x y
             if {!$found} continue
             # One step out of the partition, beyond its halo, from the edge the pin is on.
@@ -100,11 +109,11 @@ proc place_at_partition_pins {} {
     # A register that takes its data straight from a partition output, and
     # which the output pins above left where it was (that output reaches
     # several registers), moves in front of the one partition input that it
-    # drives, with the buffers and inverters between: the history reads
-    # leave the peak partition in one group (625 ps) for all four slices,
-    # whose read inputs have 245 ps, and with the registers left by the peak
-    # the top side of those inputs took up to 307 ps (run record "Partition
-    # clock balance").
+    # drives, with the buffers and inverters between; so does a register
+    # that the output pins above handed on, behind logic or not. The history
+    # reads leave the peak partition (625 ps) for all four slices, whose read
+    # inputs have 245 ps, and with the registers by the peak the top side of
+    # those inputs took up to 307 ps (run record "Partition clock balance").
     set between 0
     set between_names {}
     foreach partition [$block getInsts] {
@@ -115,7 +124,8 @@ proc place_at_partition_pins {} {
             set item [register_before [$pin getNet]]
             if {$item eq ""} continue
             lassign $item flop gates
-            if {[dict exists $placed [$flop getName]] || ![between_partitions $flop]} continue
+            if {[dict exists $placed [$flop getName]]} continue
+            if {![dict exists $handed [$flop getName]] && ![between_partitions $flop]} continue
             dict set placed [$flop getName] 1
             lassign [$pin getAvgXY] found x y
             if {!$found} continue
@@ -206,6 +216,52 @@ proc between_partitions {flop} {
         }
     }
     return [expr {$ends == 1}]
+}
+
+# The one partition input pin that a register drives through at most three
+# buffers or inverters, as an iterm; empty if it drives anything else.
+proc partition_input_after {flop} {
+    set outputs [lmap term [$flop getITerms] { expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? $term : [continue]} }]
+    if {[llength $outputs] != 1} {
+        return {}
+    }
+    set net [[lindex $outputs 0] getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set loads [lmap sink [$net getITerms] { expr {[$sink isInputSignal] && [[$sink getMTerm] getName] ne "SI" ? $sink : [continue]} }]
+        if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+            return {}
+        }
+        set load [lindex $loads 0]
+        set inst [$load getInst]
+        if {[is_partition [$inst getName]]} {
+            return $load
+        }
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            return {}
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            return {}
+        }
+    }
+    return {}
+}
+
+# The budget of the port group that a partition pin belongs to, from the
+# partition's constraints.
+proc port_budget {pin} {
+    global flow_dir
+    set level [string range [[[$pin getInst] getMaster] getName] 4 end]
+    set table [expr {[$pin isOutputSignal] ? "output_budgets" : "input_budgets"}]
+    set name [[$pin getMTerm] getName]
+    foreach {group ports budget} [read_budgets [file dirname $flow_dir]/constraints/fsc_${level}_func.sdc $table] {
+        foreach port $ports {
+            if {[string match $port* $name]} {
+                return $budget
+            }
+        }
+    }
+    error "no budget group holds [[$pin getInst] getName]/$name"
 }
 
 proc is_partition {name} {
