@@ -837,8 +837,15 @@ Clocking
 ``clk`` enters on the south edge. The top's tree feeds its own registers and
 the ``clk`` pins of the five partitions, and each partition builds its own
 tree from its pin. Port budgets count from the mean clock arrival at the
-registers, so the top's tree is balanced to the insertion delay that each
-partition reports in its timing views. ``ring_clk`` enters on the east edge
+registers, so the partitions' registers must be clocked with the top
+registers beside their ports. The tree builder balances a partition's pin
+by the latest register inside it (the ``max_clock_tree_path`` of its timing
+view), which left the slices' registers about 85 ps early. So each
+partition's views also give the mean clock latency inside it, and after the
+tree is built the top puts ``BUFx2_ASAP7_75t_L`` delay cells in front of
+each partition's ``clk`` pin until the pin's arrival plus that mean meets
+the mean arrival at the top registers beside its ports, to within half a
+cell's delay. ``ring_clk`` enters on the east edge
 and reaches only the ring node in the east column. The clock gates are
 ``ICGx1_ASAP7_75t_R`` cells inside the core tree.
 
@@ -931,6 +938,20 @@ side now gets what flat timing measured it to use in the worst instance
 plus 50 ps, and the partition side gets the rest. The constraint notes on port budgets list each
 port group's budget before and after. The project's budget check holds every
 instance's boundary paths in flat timing to these budgets.
+
+The top's layout flow holds its side of every group to the budget less
+10 ps, by a maximum delay to each partition input pin and through each
+partition output pin. The value takes in what the timer adds on a
+partition's timing model: the setup time of the model's check at an input,
+and the arc from the clock to an output. On extracted wires the bounds
+count clock latency, with the partition's registers at its pin's arrival
+plus the mean latency inside, as flat timing counts it; before that they
+leave latency out. A register between two partitions stands beside the
+partition input that it drives where it takes its data straight from a
+partition output that reaches several registers, or where that input's
+budget is under half the output's: the history read registers stand at the
+slices' read inputs (245 ps), not at the peak partition's outputs (625 ps).
+Every other register behind a partition output stands beside that output.
 
 Timing exceptions
 -----------------

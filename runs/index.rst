@@ -49,10 +49,19 @@ date        commit   run               stage reached   WNS (ps)   TNS (ps)  hold
 2026-12-22  8bb0448  release, top      GDS             -11.7      -11.7     +10.4      0         0      5,500         Release 1.0
 2026-12-22  40cf2e6  make signoff, sl  SIGNOFF PASS    +50.1      0         +7.1       0         0      3,859         Closure by the routed repair
 2026-12-22  40cf2e6  make signoff, pk  SIGNOFF PASS    +27.7      0         +12.1      0         0      4,016         Closure by the routed repair
-2026-12-22  40cf2e6  make signoff, top SIGNOFF FAIL    +59.7      0         +9.3       0         0      5,486         Closure by the routed repair
+2026-12-22  40cf2e6  make signoff, tp  SIGNOFF FAIL    +59.7      0         +9.3       0         0      5,486         Closure by the routed repair
 2026-12-22  bf3ab93  release, slice    SIGNOFF PASS    +50.1      0         +7.1       0         0      3,859         Release 1.1
 2026-12-22  bf3ab93  release, peak     SIGNOFF PASS    +27.7      0         +12.1      0         0      4,016         Release 1.1
 2026-12-22  bf3ab93  release, top      SIGNOFF PASS    +59.7      0         +9.3       0         0      5,486         Release 1.1
+2026-12-22  trial    top A, clk cells  GDS             +8.2       0         +8.6       0         0      n/a           Partition clock balance
+2026-12-22  trial    top B, bounds     GDS             +6.8       0         +6.9       0         0      n/a           Partition clock balance
+2026-12-22  trial    top C, LVT cells  GDS             +8.2       0         +5.8       0         0      n/a           Partition clock balance
+2026-12-22  trial    top D, read regs  GDS             +7.2       0         +9.1       0         0      n/a           Partition clock balance
+2026-12-22  trial    top E, outputs    GDS             +8.4       0         +11.0      0         0      n/a           Partition clock balance
+2026-12-22  trial    top F, margin 20  GDS             +12.2      0         +9.2       0         0      n/a           Partition clock balance
+2026-12-22  trial    top G, latency    global route    -105.1     -2488.3   +5.1       0         n/a    n/a           Partition clock balance
+2026-12-22  64ccffc  top H             GDS             -12.6      -35.0     +7.8       0         0      n/a           Partition clock balance
+2026-12-22  3a71701  top I             GDS             +2.6       0         +6.9       0         0      n/a           Partition clock balance
 ==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ==================================================
 
 CI on a clean checkout (``.ci/run``, empty HOME) passed in 12 min 48 s at
