@@ -62,12 +62,16 @@ date        commit   run               stage reached   WNS (ps)   TNS (ps)  hold
 2026-12-22  trial    top G, latency    global route    -105.1     -2488.3   +5.1       0         n/a    n/a           Partition clock balance
 2026-12-22  64ccffc  top H             GDS             -12.6      -35.0     +7.8       0         0      n/a           Partition clock balance
 2026-12-22  3a71701  top I             GDS             +2.6       0         +6.9       0         0      n/a           Partition clock balance
+2026-12-22  3a71701  release, slice    SIGNOFF PASS    +50.1      0         +7.1       0         0      3,859         Release 1.2
+2026-12-22  3a71701  release, peak     SIGNOFF PASS    +27.7      0         +12.1      0         0      4,016         Release 1.2
+2026-12-22  3a71701  release, top      SIGNOFF PASS    +84.8      0         +6.9       0         0      5,068         Release 1.2
 ==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ==================================================
 
 CI on a clean checkout (``.ci/run``, empty HOME) passed in 12 min 48 s at
 50f14c9 and in 12 min 12 s at ec24871, and in 18 min 8 s at edc769f
 (run record *Release 1.0*), and in 19 min 4 s at bf3ab93 (run record
-*Release 1.1*, after the release runs): lock,
+*Release 1.1*, after the release runs), and in 14 min 26 s at 3a71701 (run
+record *Release 1.2*, beside the release run; 14 min 37 s at 64ccffc): lock,
 design, bench, coverage and mutants at the top, lock, design and bench at
 each partition, the four-state runs, the latency bench, the slice through
 placement with its modes, equivalence proof and scan shift, the early checks

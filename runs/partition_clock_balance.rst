@@ -2,8 +2,10 @@ Partition clock balance
 =======================
 
 Release 1.1 signed off every level, and the project's budget check failed on
-12 of the 40 partition port-group instances (worst u_slice1's read input,
-350.8 ps of its 245 ps; run record *Release 1.1*). This record follows that
+12 of the 39 partition port-group instances, the scan groups aside (worst
+u_slice1's read input, 350.8 ps of its 245 ps; run record *Release 1.1*,
+which counted 40: the check's log has 39 rows, 28 for the slices and 11 for
+the peak partition). This record follows that
 miss to its causes in the top and gives the trial layouts that fixed it, the
 failing ones too.
 
@@ -80,8 +82,8 @@ E      D + a bound through every output pin                        +8.4 / +11.0 
 F      E with 20 ps kept back on every bound                       +12.2 / +9.2   1 over: u_slice2 cand out 697.7
 G      E with latency counted in the bounds from the tree on       stopped        global route at -105.1 ps (u_slice2
                                                                                   rd_req), over the 80 ps limit
-H      E with latency counted on extracted wires, 10 ps kept back  -12.6 / +7.8   all 40 instances within budget
-I      H + a register hands over to a partition input whose        +2.6 / +6.9    all 40 instances within budget
+H      E with latency counted on extracted wires, 10 ps kept back  -12.6 / +7.8   all 39 instances within budget
+I      H + a register hands over to a partition input whose        +2.6 / +6.9    all 39 instances within budget
        budget is under half its output's (the read requests)
 =====  ==========================================================  =============  ==========================================
 

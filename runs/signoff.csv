@@ -30,16 +30,16 @@ fsc_slice,wire_length_um,198304
 fsc_top,aspect_ratio,1.44
 fsc_top,bench_cycles,8218
 fsc_top,bench_samples_per_cycle,64
-fsc_top,cell_area_um2,5486.15
+fsc_top,cell_area_um2,5067.51
 fsc_top,core_area_um2,71689.9
 fsc_top,die_area_um2,72900
 fsc_top,excepted_endpoints,566
 fsc_top,exceptions,26
-fsc_top,hold_slack_ns,0.009322
+fsc_top,hold_slack_ns,0.006942
 fsc_top,max_delays_ns,7.8815
 fsc_top,period_ns,0.941
-fsc_top,power_mw,169.399
-fsc_top,setup_slack_ns,0.059651
+fsc_top,power_mw,168.689
+fsc_top,setup_slack_ns,0.084759
 fsc_top,synth_cells,13681
 fsc_top,timed_endpoints,33890
-fsc_top,wire_length_um,742476
+fsc_top,wire_length_um,718053
