@@ -240,7 +240,8 @@ latency:
 # Each report holds, for every partition instance, the worst setup and hold
 # paths inside it and through each port group of its budget tables. The
 # report check fails on a missing report, row or path section, a line it
-# cannot read and an instance without a timed path.
+# cannot read, an instance without a timed path and a negative setup or hold
+# slack in any row.
 FLAT_STAGE ?= final
 FLAT_DIR := $(BUILD)/flat
 FLAT_RUNS := $(foreach corner,slow fast,$(foreach mode,func shift,$(FLAT_STAGE)_$(corner)_$(mode)))
@@ -256,6 +257,23 @@ flat-timing:
 	    $(call run_timing,flow/flat_timing.tcl,$(FLAT_DIR)/$(FLAT_STAGE)_$${corner}_$$mode.log) || exit 1; \
 	done; done
 	$(FLAT_CHECK) $(FLAT_RUNS:%=$(FLAT_DIR)/%.rpt) | tee $(FLAT_DIR)/$(FLAT_STAGE)_check.log
+
+# The flat timing check must pass on the slow-corner func report of Release
+# 1.2 (tests/cases/flat, written by flow/flat_timing.tcl in that release run)
+# and fail on a copy in which the whole design's worst setup path misses by
+# 19.0 ps, with that miss as its only fault.
+FLAT_CASE := tests/cases/flat/final_slow_func.rpt
+
+flat-check-fault:
+	@mkdir -p $(CI)
+	$(FLAT_CHECK) $(FLAT_CASE) > $(CI)/flat_case.log
+	sed -e '/^design /s/  19\.0 /-19.0 /' \
+	    -e '/^PATH design all - setup/,/slack (/s/^\( *\)19\.0   slack (MET)/\1-19.0   slack (VIOLATED)/' \
+	    $(FLAT_CASE) > $(CI)/flat_negative.rpt
+	! $(FLAT_CHECK) $(CI)/flat_negative.rpt > $(CI)/flat_negative.log
+	grep -q "FAIL: .*design all - setup slack -19.0 ps" $(CI)/flat_negative.log
+	test "$$(grep -c '^FAIL' $(CI)/flat_negative.log)" -eq 1
+	@echo "flat timing check passes on the release report and fails on a negative slack, as it must"
 
 # Every partition instance's boundary paths in flat timing against the port
 # budgets: the partitions are timed alone at the slow corner, and the top side
@@ -352,7 +370,7 @@ ci-early: place-slice place-peak place-top
 	$(SIGNOFF) run signoff/fsc_peak.toml --early $(BUILD)/fsc_peak/place.def --out $(CI)/fsc_peak.early
 	$(SIGNOFF) run signoff/fsc_top.toml --early $(BUILD)/fsc_top/place.def --out $(CI)/fsc_top.early
 
-ci: ci-function four-state latency flow-ci ci-early check-floorplan check-floorplan-fault scan-shift-fault budget-check-fault
+ci: ci-function four-state latency flow-ci ci-early check-floorplan check-floorplan-fault scan-shift-fault budget-check-fault flat-check-fault
 
 # Every level to GDS, the whole sign-off command at each (the partitions
 # first, since the top's levels check reads their runs), and the project's own
@@ -427,4 +445,4 @@ picture:
 	python3 scripts/layout_picture.py $(BUILD)/fsc_top/final.def $(BUILD)/fsc_slice/final.def doc/layout.png \
 	    $(foreach lef,$(PICTURE_LEFS),--lef $(lef))
 
-.PHONY: bench budget-check budget-check-fault cases check-floorplan check-floorplan-fault ci-function ci-early ci picture four-state handoff latency flat-timing signoff scan-shift-fault
+.PHONY: bench budget-check budget-check-fault flat-check-fault cases check-floorplan check-floorplan-fault ci-function ci-early ci picture four-state handoff latency flat-timing signoff scan-shift-fault

@@ -122,7 +122,7 @@ def expected_rows(tables):
 
 
 def check_flat(report, tables):
-    """Problems of a flat report: missing rows or sections, instances without paths."""
+    """Problems of a flat report: missing rows or sections, instances without paths, negative slack."""
     problems = []
     rows = report["rows"]
     keys = expected_rows(tables)
@@ -151,6 +151,11 @@ def check_flat(report, tables):
     for section in report["paths"]:
         if section[:3] not in rows:
             problems.append(f"path section {' '.join(section)} without a summary row")
+    # Every row's worst setup and hold must meet: flat timing closes.
+    for key, row in rows.items():
+        for check in CHECKS:
+            if row[check] is not None and row[check][0] < 0:
+                problems.append(f"{' '.join(key)} {check} slack {row[check][0]} ps at {row[check][1]}")
     return problems
 
 
