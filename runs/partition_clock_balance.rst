@@ -181,5 +181,6 @@ Weaknesses found on the way
 - Flat timing counts a top input's delay from the mean arrival over every
   register, the partitions' included, and the top's sign-off and layout
   flow from the top's registers alone; on trial H's layout the two read
-  -22.2 and -2.0 ps on one path. The own flat timing check holds the
-  reports' form, not their slack; the figures above were read from them.
+  -22.2 and -2.0 ps on one path. The own flat timing check then held the
+  reports' form, not their slack, and passed that layout; since c216112 it
+  fails on a negative slack too.

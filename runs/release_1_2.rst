@@ -52,7 +52,8 @@ four-state           PASS     runs resets, disable, ring
 latency              PASS     12 cycles to the frame candidate, 7 for the history read
 scan shift           PASS     slice, peak and top, on the final netlists
 floorplan check      PASS     every level
-flat timing          PASS     every report and row present (the check judges form)
+flat timing          PASS     every report and row present (the check then judged form;
+                              since c216112 it also judges slack, and passes on these)
 budget check         PASS     all 39 group instances within their budgets
 ===================  =======  ===========================================================
 
