@@ -71,7 +71,8 @@ CI on a clean checkout (``.ci/run``, empty HOME) passed in 12 min 48 s at
 50f14c9 and in 12 min 12 s at ec24871, and in 18 min 8 s at edc769f
 (run record *Release 1.0*), and in 19 min 4 s at bf3ab93 (run record
 *Release 1.1*, after the release runs), and in 14 min 26 s at 3a71701 (run
-record *Release 1.2*, beside the release run; 14 min 37 s at 64ccffc): lock,
+record *Release 1.2*, beside the release run; 14 min 37 s at 64ccffc), and
+in 12 min 5 s at c216112 (with the flat timing check's planted fault): lock,
 design, bench, coverage and mutants at the top, lock, design and bench at
 each partition, the four-state runs, the latency bench, the slice through
 placement with its modes, equivalence proof and scan shift, the early checks

@@ -95,7 +95,8 @@ CI
 --
 
 ``.ci/run`` on a clean clone of 3a71701 with an empty HOME passed in
-14 min 26 s, run beside the release run's layouts.
+14 min 26 s, run beside the release run's layouts, and on a clean clone of
+c216112, whose flat timing check also judges slack, in 12 min 5 s.
 
 Not read again
 --------------
