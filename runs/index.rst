@@ -77,6 +77,7 @@ design, bench, coverage and mutants at the top, lock, design and bench at
 each partition, the four-state runs, the latency bench, the slice through
 placement with its modes, equivalence proof and scan shift, the early checks
 of all three levels on their placed designs, the floorplan check and the
-planted faults of the floorplan, scan-shift and budget checks. The lock check
+planted faults of the floorplan, scan-shift, budget and flat timing checks
+(the last since c216112). The lock check
 reads N/A in a clone outside the working tree, where no lock folder lies
 beside it.
