@@ -264,6 +264,43 @@ flat-timing:
 # 19.0 ps, with that miss as its only fault.
 FLAT_CASE := tests/cases/flat/final_slow_func.rpt
 
+# HOLD DELAY CELLS
+# flow/hold_cells.tcl counts the hold delay cells of each level's final
+# database by where they sit, with the hold slack before repair and the clock
+# arrivals that set it; scripts/hold_cells_check.py counts the whole design,
+# every slice placement included, and holds each count to the limit below,
+# which the last release reached, so that a later layout cannot lose it
+# unseen.
+HOLD_DIR = $(BUILD)/hold_cells
+HOLD_LIMITS := slice=3962 peak=2488 top=15162 design=33498
+HOLD_CHECK = python3 scripts/hold_cells_check.py
+HOLD_CASES := $(foreach level,$(LEVELS),tests/cases/hold/fsc_$(level).rpt)
+
+hold-cells:
+	@mkdir -p $(HOLD_DIR)
+	for level in $(LEVELS); do \
+	    LEVEL=$$level BUILD_DIR=$(abspath $(BUILD)/fsc_$$level) HOLD_REPORT=$(abspath $(HOLD_DIR))/fsc_$$level.rpt \
+	    $(call run_layout,flow/hold_cells.tcl,$(HOLD_DIR)/fsc_$$level.log) || exit 1; \
+	done
+	$(HOLD_CHECK) $(foreach level,$(LEVELS),--report $(level)=$(HOLD_DIR)/fsc_$(level).rpt) \
+	    $(HOLD_LIMITS:%=--max %) | tee $(HOLD_DIR)/check.log
+
+# The check passes on the Release 1.2 counts under their own figures, and
+# fails on a count over its limit and on a report cut short.
+hold-cells-fault:
+	@mkdir -p $(CI)
+	$(HOLD_CHECK) $(foreach level,$(LEVELS),--report $(level)=tests/cases/hold/fsc_$(level).rpt) \
+	    --max slice=3962 --max peak=2488 --max top=15162 --max design=33498 > $(CI)/hold_case.log
+	grep -q "^design .* 33498 " $(CI)/hold_case.log
+	! $(HOLD_CHECK) $(foreach level,$(LEVELS),--report $(level)=tests/cases/hold/fsc_$(level).rpt) \
+	    --max top=15161 > $(CI)/hold_over.log
+	grep -q "^top .*15162 .*OVER" $(CI)/hold_over.log
+	sed -e '/^total /d' tests/cases/hold/fsc_top.rpt > $(CI)/hold_cut.rpt
+	! $(HOLD_CHECK) --report slice=tests/cases/hold/fsc_slice.rpt --report peak=tests/cases/hold/fsc_peak.rpt \
+	    --report top=$(CI)/hold_cut.rpt > $(CI)/hold_cut.log
+	grep -q "no total line" $(CI)/hold_cut.log
+	@echo "hold cell check passes on the Release 1.2 counts and fails on a count over its limit and on a cut report, as it must"
+
 flat-check-fault:
 	@mkdir -p $(CI)
 	$(FLAT_CHECK) $(FLAT_CASE) > $(CI)/flat_case.log
@@ -370,7 +407,7 @@ ci-early: place-slice place-peak place-top
 	$(SIGNOFF) run signoff/fsc_peak.toml --early $(BUILD)/fsc_peak/place.def --out $(CI)/fsc_peak.early
 	$(SIGNOFF) run signoff/fsc_top.toml --early $(BUILD)/fsc_top/place.def --out $(CI)/fsc_top.early
 
-ci: ci-function four-state latency flow-ci ci-early check-floorplan check-floorplan-fault scan-shift-fault budget-check-fault flat-check-fault
+ci: ci-function four-state latency flow-ci ci-early check-floorplan check-floorplan-fault scan-shift-fault budget-check-fault flat-check-fault hold-cells-fault
 
 # Every level to GDS, the whole sign-off command at each (the partitions
 # first, since the top's levels check reads their runs), and the project's own
@@ -380,7 +417,7 @@ ci: ci-function four-state latency flow-ci ci-early check-floorplan check-floorp
 # sign-off runs write their figures to runs/signoff.csv, which is committed
 # with the run's result.
 SUMMARY := $(BUILD)/signoff.summary
-OWN_CHECKS := four-state latency scan-shift-slice scan-shift-peak scan-shift-top check-floorplan flat-timing budget-check
+OWN_CHECKS := four-state latency scan-shift-slice scan-shift-peak scan-shift-top check-floorplan flat-timing budget-check hold-cells
 
 signoff: final-slice final-peak
 	$(MAKE) VIEWS_FROM=final final-top
@@ -445,4 +482,4 @@ picture:
 	python3 scripts/layout_picture.py $(BUILD)/fsc_top/final.def $(BUILD)/fsc_slice/final.def doc/layout.png \
 	    $(foreach lef,$(PICTURE_LEFS),--lef $(lef))
 
-.PHONY: bench budget-check budget-check-fault flat-check-fault cases check-floorplan check-floorplan-fault ci-function ci-early ci picture four-state handoff latency flat-timing signoff scan-shift-fault
+.PHONY: bench budget-check budget-check-fault flat-check-fault hold-cells hold-cells-fault cases check-floorplan check-floorplan-fault ci-function ci-early ci picture four-state handoff latency flat-timing signoff scan-shift-fault
