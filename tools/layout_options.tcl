@@ -1,9 +1,20 @@
 # OPTIONS BEYOND OPENROAD
 # The tree builder takes bounds on skew and on the slew at the registers.
-set cts_bounds [list -max_skew $cts_max_skew -max_slew $cts_max_slew]
+# With no bound on skew, the tree builder may spend skew on timing.
+set cts_bounds [list -max_slew $cts_max_slew]
+if {$cts_max_skew ne ""} {
+    lappend cts_bounds -max_skew $cts_max_skew
+}
 
 # Repair leaves the loads of ports under case analysis alone unless told.
 set repair_design_options {-case_ports}
+
+# HOLD REPAIR
+# Unless told, the hold repair keeps slack in hand at ends that already meet
+# the hold margin and aims failing ends past it.
+if {![info exists ::env(HOLD_PADDING)]} {
+    set hold_repair_options {-hold_missed_only -hold_beyond 0}
+}
 
 # ROUTED REPAIR
 # repair_routed_timing repairs on a fresh extraction each round, routes only
@@ -18,7 +29,7 @@ proc repair_routed_design {setup_margin hold_margin rounds report} {
     unset_case_analysis [get_ports scan_en]
     repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-        -design_args {-case_ports} \
+        -design_args {-case_ports} -hold_args $::hold_repair_options \
         -route_args [list -droute_end_iter $route_iterations -or_seed $route_seed]
     set_case_analysis 0 [get_ports scan_en]
     set_dont_use $hold_cells
