@@ -6,6 +6,13 @@ if {$cts_max_skew ne ""} {
     lappend cts_bounds -max_skew $cts_max_skew
 }
 
+# ESTIMATES
+# The layout tool prices placement and global-route estimates by the
+# extraction rules once it is given them.
+proc estimate_by_rules {rules} {
+    set_extraction_rules_file $rules
+}
+
 # Repair leaves the loads of ports under case analysis alone unless told.
 set repair_design_options {-case_ports}
 
