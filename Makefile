@@ -28,6 +28,9 @@ TIMING_VIEWS_top = $(foreach block,slice peak,$(foreach corner,$(CORNERS),$(BUIL
 # The top's clock tree brings each partition's registers level with the top
 # registers beside its ports, from the mean latency inside that its views give.
 CTS_INPUTS_top = flow/partition_clocks.tcl $(foreach block,slice peak,$(BUILD)/views/fsc_$(block)_slow.latency)
+# Its port delays count from the earlier of its own registers' mean and the
+# whole block's, partitions' registers included, for hold (open.tcl).
+MEAN_INPUTS_top = $(foreach block,slice peak,$(BUILD)/views/fsc_$(block).registers $(foreach corner,slow fast,$(BUILD)/views/fsc_$(block)_$(corner).latency))
 GDS_top := $(foreach block,slice peak,$(BUILD)/fsc_$(block)/final.gds)
 
 FLOW_COMMON = flow/open.tcl flow/partition_budgets.tcl flow/settings/common.tcl flow/settings/$*.tcl tools/layout_options.tcl
@@ -102,13 +105,13 @@ $(BUILD)/fsc_%/place.odb: $(BUILD)/fsc_%/place.md5
 # Clock tree, routing and fill follow placement. Routing stops before
 # detailed routing on overflow or on timing far from met.
 $(BUILD)/fsc_%/cts.md5: $(BUILD)/fsc_%/place.odb FORCE
-	$(call stamp,$(@D)/place.def flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(TIMING_VIEWS_$*) $(CTS_INPUTS_$*))
+	$(call stamp,$(@D)/place.def flow/cts.tcl flow/clock_leads.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(TIMING_VIEWS_$*) $(CTS_INPUTS_$*) $(MEAN_INPUTS_$*))
 
 $(BUILD)/fsc_%/cts.odb: $(BUILD)/fsc_%/cts.md5
 	$(layout_env) $(call run_layout,flow/cts.tcl,$(@D)/cts.log)
 
 $(BUILD)/fsc_%/route.md5: $(BUILD)/fsc_%/cts.odb FORCE
-	$(call stamp,$(@D)/cts.def flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(TIMING_VIEWS_$*))
+	$(call stamp,$(@D)/cts.def flow/route.tcl flow/hold_recovery.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(TIMING_VIEWS_$*) $(MEAN_INPUTS_$*))
 
 $(BUILD)/fsc_%/route.odb: $(BUILD)/fsc_%/route.md5
 	$(layout_env) $(call run_layout,flow/route.tcl,$(@D)/route.log)
@@ -116,7 +119,7 @@ $(BUILD)/fsc_%/route.odb: $(BUILD)/fsc_%/route.md5
 # Hold and setup misses left on the extracted wires are repaired on the
 # routed database, and only the nets that change are routed again.
 $(BUILD)/fsc_%/eco.md5: $(BUILD)/fsc_%/route.odb FORCE
-	$(call stamp,$(@D)/route.def $(@D)/route.spef flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(TIMING_VIEWS_$*))
+	$(call stamp,$(@D)/route.def $(@D)/route.spef flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(TIMING_VIEWS_$*) $(MEAN_INPUTS_$*))
 
 $(BUILD)/fsc_%/eco.odb: $(BUILD)/fsc_%/eco.md5
 	$(layout_env) $(call run_layout,flow/eco.tcl,$(@D)/eco.log)
@@ -174,7 +177,7 @@ CORNERS := slow typical fast
 $(BUILD)/fsc_%/views.md5: $(BUILD)/fsc_%/$$(VIEWS_FROM_$$*).odb FORCE
 	$(call stamp,$(@D)/$(VIEWS_FROM_$*).def flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS),$(VIEWS_FROM_$*))
 
-$(BUILD)/views/fsc_%.lef $(foreach corner,$(CORNERS),$(BUILD)/views/fsc_%_$(corner).lib $(BUILD)/views/fsc_%_$(corner).latency) &: $(BUILD)/fsc_%/views.md5
+$(BUILD)/views/fsc_%.lef $(BUILD)/views/fsc_%.registers $(foreach corner,$(CORNERS),$(BUILD)/views/fsc_%_$(corner).lib $(BUILD)/views/fsc_%_$(corner).latency) &: $(BUILD)/fsc_%/views.md5
 	@mkdir -p $(@D)
 	for corner in $(CORNERS); do \
 	    LEVEL=$* BUILD_DIR=$(abspath $(BUILD)/fsc_$*) VIEWS_DIR=$(abspath $(@D)) \
@@ -269,10 +272,10 @@ FLAT_CASE := tests/cases/flat/final_slow_func.rpt
 # database by where they sit, with the hold slack before repair and the clock
 # arrivals that set it; scripts/hold_cells_check.py counts the whole design,
 # every slice placement included, and holds each count to the limit below,
-# which the last release reached, so that a later layout cannot lose it
-# unseen.
+# about 10% over what Release 1.3 reached, so that a later layout cannot lose
+# it unseen.
 HOLD_DIR = $(BUILD)/hold_cells
-HOLD_LIMITS := slice=3962 peak=2488 top=15162 design=33498
+HOLD_LIMITS := slice=1470 peak=800 top=5350 design=12030
 HOLD_CHECK = python3 scripts/hold_cells_check.py
 HOLD_CASES := $(foreach level,$(LEVELS),tests/cases/hold/fsc_$(level).rpt)
 

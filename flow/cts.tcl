@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] open.tcl]
 
 set_thread_count $closing_threads
 open_stage place {slow fast}
+estimate_like_extraction
 set misses [read_constraints func]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
@@ -60,9 +61,11 @@ if {$clock_gates_at_sinks} {
 }
 
 # CLOCK TREE
+# The trunks take the non-default rule that clock_ndr names (none, root_only,
+# half or full, as OpenROAD's tree builder takes them).
 clock_tree_synthesis {*}$cts_bounds -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -apply_ndr none
+    -apply_ndr $clock_ndr
 
 # Each SRAM takes the leaf of its own clock's tree whose driver stands
 # nearest its clock pin. The walk passes tree buffers only, never a clock
@@ -90,6 +93,7 @@ proc register_leaves {root_name} {
     return $leaves
 }
 
+set sram_buffers {}
 foreach entry $sram_clocks {
     lassign $entry pin root_name
     lassign [$pin getAvgXY] found pin_x pin_y
@@ -129,6 +133,7 @@ foreach entry $sram_clocks {
         set x [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? [$box xMin] - $step : [$box xMax] + $step}]
         $buffer setLocation $x $pin_y
         $buffer setPlacementStatus PLACED
+        lappend sram_buffers $buffer
         puts "[$sram getName] clocked through $name"
     }
 }
@@ -137,8 +142,21 @@ foreach entry $sram_clocks {
 # Port budgets follow the tree, so the constraints are read again now that
 # the clocks are propagated.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 incr misses [read_constraints func]
 estimate_parasitics -placement
+
+# SRAMs are clocked ahead of the mean arrival at the registers where a
+# level asks for it (clock_leads.tcl).
+source $flow_dir/clock_leads.tcl
+set leads [open $build_dir/cts_clock_leads.rpt w]
+if {[info exists sram_clock_lead]} {
+    foreach line [lead_srams $sram_buffers $sram_clock_lead $clock_lead_levels] {
+        puts $line
+        puts $leads $line
+    }
+}
+close $leads
 
 # A top brings the registers inside each partition level with the top
 # registers beside its ports, ahead of any repair.
@@ -157,7 +175,9 @@ report_corner_slack $build_dir/cts_tree_slack.rpt
 
 repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_hold $hold_margin $cts_setup_margin
+if {"cts" in $hold_repair_stages} {
+    repair_hold $hold_margin $cts_setup_margin
+}
 
 detailed_placement
 check_placement

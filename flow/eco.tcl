@@ -4,10 +4,19 @@ set_thread_count $closing_threads
 set input_stage route
 set stage eco
 open_stage $input_stage {slow fast}
+estimate_like_extraction
 set ::clock_tree_built 1
 # A top's bounds on its partitions' ports count clock latency on extracted
 # wires (partition_budgets.tcl).
 set ::bounds_count_latency 1
+
+# EXTRACTED WIRES
+# Sign-off reads the parasitics before the constraints, whose port delays
+# count from a register chosen by its clock arrival, so the flow does too,
+# and reads them again after the constraints' loads.
+foreach corner $loaded_corners {
+    read_spef -corner $corner $build_dir/$input_stage.spef
+}
 set misses [read_constraints func]
 set_dont_use $dont_use_cells
 set top_layer [lindex [split $signal_layers -] end]
@@ -16,7 +25,6 @@ foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 
-# EXTRACTED WIRES
 foreach corner $loaded_corners {
     read_spef -corner $corner $build_dir/$input_stage.spef
 }

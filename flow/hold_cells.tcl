@@ -24,7 +24,7 @@
 # the nets they joined without routes. Times are in ps.
 source [file join [file dirname [info script]] open.tcl]
 
-set corner fast
+set corner [expr {[info exists ::env(HOLD_CORNER)] ? $::env(HOLD_CORNER) : "fast"}]
 set report_file $::env(HOLD_REPORT)
 set stage [expr {[info exists ::env(HOLD_STAGE)] ? $::env(HOLD_STAGE) : "final"}]
 set_thread_count $closing_threads

@@ -13,6 +13,7 @@ set_thread_count $place_threads
 # Without them each command runs with OpenROAD's own options.
 set cts_bounds {}
 set repair_design_options {}
+set hold_repair_options {}
 if {[info exists ::env(LAYOUT_OPTIONS)]} {
     source $::env(LAYOUT_OPTIONS)
 }
@@ -57,6 +58,20 @@ proc set_wire_values {} {
 }
 
 # STAGE CHECKPOINTS
+# From the clock tree on, where the layout tool can price its estimates by
+# the extraction rules (a hook in tools/), they foretell the extraction. By
+# the platform's layer values, global routes put the top registers' clocks
+# 120 ps later than the routed tree gives them at the fast corner (403
+# against 286 ps at a slice's read data register), and the hold repair there
+# padded the slices' read outputs by as much. Placement keeps the platform's
+# values, under which the slice placed better.
+proc estimate_like_extraction {} {
+    global platform_dir
+    if {[info commands estimate_by_rules] ne ""} {
+        estimate_by_rules $platform_dir/rcx_patterns.rules
+    }
+}
+
 proc open_stage {stage {corners slow}} {
     global build_dir
     read_libraries $corners
@@ -116,9 +131,141 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     }
 }
 
+# PORT DELAYS ACROSS CORNERS
+# Sign-off reads the constraints in one session for each corner, and
+# at_mean_arrival then gives every port delay the register nearest that
+# corner's mean arrival. With a slow and a fast corner in one session it
+# gives one register for both, the one least far from either mean, which at
+# the top stood 27 ps after the register nearest the fast mean: the flow's
+# hold repair then worked against a later launch than sign-off's. In such a
+# session the flow hands each maximum delay the register nearest the slow
+# mean and each minimum delay the one nearest the fast mean, which it finds
+# with the same measure as at_mean_arrival.
+set corner_references {}
+proc corner_reference {clock role} {
+    global corner_references
+    if {![dict exists $corner_references $clock]} {
+        # {corner {pin latency}}, from whichever form the helper takes in
+        # this tool.
+        if {[info commands ::clock_arrival::sinks] ne ""} {
+            set found [::clock_arrival::sinks $clock]
+        } else {
+            lassign [::clock_arrival::measure $clock] name pins means
+            set found {}
+            dict for {pin corners} $pins {
+                dict for {corner time} $corners {
+                    dict set found $corner $pin [sta::time_sta_ui $time]
+                }
+            }
+        }
+        set chosen {}
+        foreach {key corner} {max slow min fast} {
+            if {![dict exists $found $corner]} {
+                error "no clock arrival of $clock at the $corner corner"
+            }
+            set latencies [dict get $found $corner]
+            set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+            set block [block_mean_arrival $clock $corner $latencies]
+            if {$block ne ""} {
+                set mean [expr {$key eq "min" ? min($mean, $block) : max($mean, $block)}]
+            }
+            set best ""
+            set best_gap Inf
+            dict for {pin time} $latencies {
+                if {abs($time - $mean) < $best_gap} {
+                    set best $pin
+                    set best_gap [expr {abs($time - $mean)}]
+                }
+            }
+            dict set chosen $key $best
+        }
+        dict set corner_references $clock $chosen
+    }
+    return [dict get $corner_references $clock $role]
+}
+
+# At the top, flat timing counts the port delays from the mean over the
+# whole block, the partitions' registers included, and sign-off from the mean
+# over the top's own registers. The two stood 14 ps apart at the fast corner,
+# where the partitions, levelled at the slow one, come early, and flat timing
+# read the stream inputs' hold 11 ps worse than the top alone. The flow takes
+# the earlier mean for minimum delays and the later for maximum delays. A
+# partition's registers count at its clock pin's arrival plus the mean
+# latency inside that its views give.
+proc block_mean_arrival {clock corner latencies} {
+    global partition_clock_levels build_dir
+    if {$clock ne "clk" || ![info exists partition_clock_levels]} {
+        return ""
+    }
+    set views [file dirname $build_dir]/views
+    set sum [tcl::mathop::+ {*}[dict values $latencies]]
+    set count [dict size $latencies]
+    foreach {instance level} $partition_clock_levels {
+        set file [open $views/fsc_$level.registers]
+        set registers [string trim [read $file]]
+        close $file
+        set file [open $views/fsc_${level}_$corner.latency]
+        set inside [string trim [read $file]]
+        close $file
+        if {![string is integer -strict $registers] || ![string is double -strict $inside]} {
+            error "no register count or latency for $level at the $corner corner"
+        }
+        with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $instance/clk]]
+        if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            error "no rising clk arrival at $instance/clk: $text"
+        }
+        set sum [expr {$sum + $registers * (($early + $late) / 2.0 + $inside)}]
+        incr count $registers
+    }
+    return [expr {$sum / $count}]
+}
+
+foreach command {set_input_delay set_output_delay} {
+    if {[info commands sdc_$command] eq ""} {
+        rename $command sdc_$command
+        proc $command {args} "corner_port_delay sdc_$command \$args"
+    }
+}
+# A port's second delay with a reference pin (the minimum after the maximum,
+# say) is added beside the first, which OpenSTA can't replace; its first
+# replaces the delays without one that an earlier reading left.
+set referenced_ports {}
+proc corner_port_delay {command arguments} {
+    global referenced_ports
+    set index [lsearch -exact $arguments -reference_pin]
+    if {$index < 0 || [llength $::loaded_corners] < 2} {
+        return [$command {*}$arguments]
+    }
+    set role [expr {"-min" in $arguments ? "min" : ("-max" in $arguments ? "max" : "")}]
+    if {$role eq ""} {
+        error "$command with a reference pin and neither -min nor -max: $arguments"
+    }
+    set clock [lindex $arguments [expr {[lsearch -exact $arguments -clock] + 1}]]
+    set arguments [lreplace $arguments [expr {$index + 1}] [expr {$index + 1}] [corner_reference $clock $role]]
+    set first {}
+    set again {}
+    foreach object [lindex $arguments end] {
+        set key $command,[get_full_name $object]
+        if {[dict exists $referenced_ports $key]} {
+            lappend again $object
+        } else {
+            lappend first $object
+            dict set referenced_ports $key 1
+        }
+    }
+    if {[llength $first]} {
+        $command {*}[lreplace $arguments end end $first]
+    }
+    if {[llength $again]} {
+        $command -add_delay {*}[lreplace $arguments end end $again]
+    }
+}
+
 proc read_constraints {mode} {
     global design flow_dir
     set ::sdc_misses {}
+    set ::corner_references {}
+    set ::referenced_ports {}
     read_sdc [file dirname $flow_dir]/constraints/${design}_$mode.sdc
     if {[info exists ::partition_budget_levels]} {
         source $flow_dir/partition_budgets.tcl
@@ -284,8 +431,9 @@ proc count_open_supplies {} {
 # use them as slow buffers.
 proc repair_hold {hold_margin setup_margin} {
     global hold_cells
+    global hold_repair_options
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_repair_options
     set_dont_use $hold_cells
 }
 

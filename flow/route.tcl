@@ -2,7 +2,11 @@ source [file join [file dirname [info script]] open.tcl]
 
 set_thread_count $closing_threads
 open_stage cts {slow fast}
+estimate_like_extraction
 set ::clock_tree_built 1
+# The port delays count from a register chosen by its clock arrival, so the
+# wires are estimated before the constraints are read.
+estimate_parasitics -placement
 set misses [read_constraints func]
 set_dont_use $dont_use_cells
 set top_layer [lindex [split $signal_layers -] end]
@@ -35,14 +39,30 @@ report_corner_slack $build_dir/groute_before_repair_slack.rpt
 # had split (1.2 fF of wire against 17 fF on a fresh route, at a slice input).
 for {set round 0} {$round < $route_repair_rounds} {incr round} {
     repair_timing -setup -setup_margin $route_setup_margin
-    repair_hold $hold_margin $route_setup_margin
+    if {"route" in $hold_repair_stages} {
+        repair_hold $hold_margin $route_setup_margin
+    }
     detailed_placement
     route_globally
 }
 
+# Hold delay cells that their ends no longer need are taken out
+# (hold_recovery.tcl).
+source $flow_dir/hold_recovery.tcl
+set recovery [recover_hold_cells $hold_margin $hold_recovery_guard]
+puts $recovery
+set out [open $build_dir/groute_hold_recovery.rpt w]
+puts $out $recovery
+close $out
+
 # Hold buffers are priced on estimated wires, so setup gets a last repair
-# on their routes.
+# on their routes. Its resizing sped up ends that the recovery had left at
+# the margin (the slice's read address input went to -32 ps at the fast
+# corner), so hold is repaired once more after it.
 repair_timing -setup -setup_margin $route_setup_margin
+if {"route" in $hold_repair_stages} {
+    repair_hold $hold_margin $route_setup_margin
+}
 detailed_placement
 route_globally
 check_placement

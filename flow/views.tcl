@@ -42,6 +42,21 @@ set latency [open $views_dir/${design}_$corner.latency w]
 puts $latency [format %.1f [mean_clock_arrival clk]]
 close $latency
 
+# The registers that the mean counts, for the top's own mean over the whole
+# block: clock gates and SRAMs are no sinks of it.
+if {$corner eq "slow"} {
+    set count 0
+    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} continue
+        if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} continue
+        incr count
+    }
+    set registers [open $views_dir/$design.registers w]
+    puts $registers $count
+    close $registers
+}
+
 # VIEWS
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef

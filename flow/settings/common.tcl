@@ -76,18 +76,33 @@ set sram_clock_pin clk
 # Large buffers and wide leaf clusters keep the tree shallow. Every port's
 # hold check pays the derates on the whole latency, because the launch is
 # counted from a reference register whose clock path the timer does not
-# credit as shared.
+# credit as shared. The tree builder gets no bound on skew: bounded at 30
+# ps it built the slice's tree with its mean 53 ps later (362.9 against
+# 309.9 ps at the slow corner, placement estimates), with the registers
+# within 27 ps of each other either way (run record "Hold delay cells").
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set cts_max_skew 30
+set cts_max_skew {}
+# The upper half of the tree's levels route under the tree builder's
+# non-default rule, the kit's width at twice its spacing; the nets at the
+# registers keep the default rule. It routed clean at every level.
+set clock_ndr half
 set cts_max_slew 60
 set cts_cluster_size 64
 set cts_cluster_diameter 40
 
-# Hold is repaired with a margin for the few ps that flat timing of a block
-# reads worse than the block alone.
+# Hold is repaired with a margin for the few ps that sign-off reads worse
+# than the flow: 3.3 ps at the slice in Release 1.2 (flow 10.4, sign-off 7.1
+# ps at the fast corner), 0.6 at the peak partition and none at the top.
 set cts_setup_margin 10
-set hold_margin 10
+set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Stages whose repair takes on hold: the clock tree's (on placement
+# estimates), the global route's and the routed repair (eco), which always
+# does.
+set hold_repair_stages {cts route}
+# A hold delay cell is taken out on global routes where its ends keep the
+# hold margin and this much more without it (ps).
+set hold_recovery_guard 2
 
 # Clock gates stay where global placement put them unless a level moves them
 # to the middle of their registers before the tree.
@@ -123,3 +138,7 @@ set eco_route_retries 2
 # The kit's SRAM model has no drawn layout and stays a black box in the GDS.
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set gds_allow_empty {fakeram.*}
+
+# CLOCK LEADS
+# A sink clocked ahead of the rest steps at most this many tree levels up.
+set clock_lead_levels 3

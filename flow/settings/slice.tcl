@@ -120,3 +120,8 @@ set scan_end_barred {}
 # Only M5 crosses the SRAMs, and it runs north to south, so a chain steps
 # across them in columns.
 set scan_band_direction vertical
+
+# CLOCK LEADS
+# The SRAMs are clocked ahead of the mean arrival at the registers
+# (clock_leads.tcl), in ps at the slow corner: their inputs ask 50 ps of hold.
+set sram_clock_lead 60

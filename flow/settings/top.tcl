@@ -111,10 +111,11 @@ set route_slack_limit 80
 # repairs slew and load with 20% to spare.
 set eco_slew_margin 20
 set eco_load_margin 20
-# The top's hold at the fast corner read within 1 ps of sign-off's, so the
-# routed repair keeps 5 ps for hold. Three rounds ended with pins still at
+# The top's hold at the fast corner read as sign-off's (Release 1.2: 6.9 ps
+# in both), so the routed repair keeps 3 ps for hold, what the extraction
+# left between the two at the slice. Three rounds ended with pins still at
 # their limits, so the top gets five.
-set eco_hold_margin 5
+set eco_hold_margin 3
 set eco_rounds 5
 set eco_setup_margin 5
 
@@ -144,3 +145,10 @@ set partition_clock_levels {
 set partition_clock_cell BUFx2_ASAP7_75t_L
 set partition_clock_tolerance 8
 set partition_clock_limit 24
+
+# HOLD REPAIR
+# On placement estimates the tree stage read the top registers' clocks about
+# 50 ps later than the routed tree gives them (fast corner), and its hold
+# repair padded the partition outputs by as much, so the top repairs hold
+# from the global route on.
+set hold_repair_stages {route}
