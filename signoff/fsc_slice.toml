@@ -83,3 +83,17 @@ input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# RECOVERED CELLS
+# Release 1.3 took out most of the hold delay cells (run record "Hold delay
+# cells"). These bounds, about 10% over its figures and under Release 1.2's
+# (8,204 cells added to the synthesized netlist, 3858.6 um2 of
+# cells), keep a later layout from losing them unseen.
+[[goal]]
+figure = "added_cells"
+value = "placed_cells - synth_cells"
+max = 6300
+
+[[goal]]
+figure = "cell_area_um2"
+max = 3750

@@ -79,7 +79,7 @@ modes = ["func"]
 reason = "asynchronous reset pins, each through a two-flop synchronizer of its own domain"
 
 # FEED POINTS
-# Written by scripts/bump_sources.py 350 250 from the specification's bump
+# Written by scripts/bump_sources.py 324 225 from the specification's bump
 # pattern. Run it again when the die or the M9 mesh changes.
 [power]
 sources.VDD = [
@@ -266,3 +266,17 @@ sources.VSS = [
     ["M9", 305.08, 197.00], ["M9", 305.08, 199.00], ["M9", 305.08, 201.00], ["M9", 305.08, 203.00],
     ["M9", 305.08, 205.00], ["M9", 305.08, 207.00], ["M9", 305.08, 209.00], ["M9", 305.08, 211.00],
 ]
+
+# RECOVERED CELLS
+# Release 1.3 took out most of the hold delay cells (run record "Hold delay
+# cells"). These bounds, about 10% over its figures and under Release 1.2's
+# (25,367 cells added to the synthesized netlist, 5067.5 um2 of
+# cells), keep a later layout from losing them unseen.
+[[goal]]
+figure = "added_cells"
+value = "placed_cells - synth_cells"
+max = 18000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4700
