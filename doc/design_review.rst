@@ -8,7 +8,10 @@ later work, and row 20 for the change of the floorplan that routing the
 slice required. Rows 21 to 33 come from a second review of the changed slice
 floorplan and pin plan (section Outline and partitions of the
 *Hydroid-FSC specification*), by a reader who had no part in it and read
-only the requirements and that plan.
+only the requirements and that plan. Rows 34 to 45 come from a review of the
+changed clocking plan (section Clocking of the *Hydroid-FSC specification*,
+as first written for Release 1.3, with leads on the peak partition's inputs)
+by such a reader, who read only the requirements and that section.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +310,102 @@ only the requirements and that plan.
      - note
      - The top routes the buses on M6 and M7 over the lower row.
      - the top's global route, flat timing from stage 1 to stage 2
+   * - 34
+     - The lead on the peak partition's input registers breaks the plan's
+       own rule that partition registers are clocked with the top registers
+       beside their ports, and costs setup on the history read and the frame
+       maximum loop.
+     - serious
+     - The lead was dropped: with the estimates of the later flow it moved
+       the peak's registers 46 ps late instead of 30 ps early (run record
+       *Hold delay cells*, trial F3). No level leads its port registers.
+     - peak sign-off at SS in both modes; flat timing at the slow corner;
+       budget check
+   * - 35
+     - Leads use up the port-register window of 47 ps before routing.
+     - serious
+     - No port register is led; the window is sign-off's port skew check,
+       against the mean of the level's own registers.
+     - sign-off's clock check (port skew at SS, TT and FF, both modes) at
+       every level
+   * - 36
+     - Leads are set at the slow corner while the hold delay cells are
+       counted at the fast one; a lead can vanish at the fast corner.
+     - serious
+     - Seen at the top (trial T4): stream gates led 23 to 47 ps at the slow
+       corner were level at the fast one after routing. No register lead is
+       kept; the SRAM lead is judged by the count at the fast corner.
+     - ``make hold-cells`` (fast corner) on the final databases
+   * - 37
+     - Moving sinks in the tree can put a register or SRAM behind another
+       clock gate, or none.
+     - serious
+     - The SRAM's leaf search and every step up pass tree buffers only and
+       stop at a gate's output, so each sink keeps the gate that the netlist
+       gave it.
+     - sign-off's equivalence and RTL checks on the final netlists; scan
+       shift simulation at every level
+   * - 38
+     - The SRAM's 50 ps hold is an abstract view's figure, and the lead is
+       measured against the mean rather than the registers that feed the
+       SRAM; bank 2 gets no lead.
+     - note
+     - The kit's SRAM view is typical only, derated 10% as the SDC says.
+       The count's *inside* group holds the SRAM input cells, measured against
+       the launching registers; the lead stays where it pays (banks 0 and 1).
+     - ``make hold-cells``; sign-off hold at FF in both modes
+   * - 39
+     - The unshared clock path of port checks is pessimism that flat timing
+       does not see; the plan gives no minimum port delays.
+     - note
+     - Every port's minimum delay is 0 from the mean arrival, as the budget
+       table and the constraints give; flat timing judges the real paths
+       and the budget check the top side.
+     - flat timing at both corners and modes; budget check
+   * - 40
+     - The delay cells at the partitions' clock pins are matched at an
+       unstated corner, and their number is unknown with the new tree.
+     - note
+     - They are matched at the slow corner; with the new trees none was
+       needed (the tree stage's report). Flat timing found the partitions'
+       registers 8 ps before the top's at the fast corner, and the top's
+       flow now counts port delays from the earlier of the two means.
+     - the tree stage's partition clock report; flat timing at FF
+   * - 41
+     - The figures behind an unbounded skew do not add up, and nothing caps
+       skew afterwards.
+     - note
+     - The 53 ps are placement estimates of one placement under both trees;
+       the views compare two layouts (34.9 ps). Skew at the port registers
+       is capped by sign-off's 47 ps; inside, setup and hold judge it.
+     - sign-off's clock check; the views' clock tree paths
+   * - 42
+     - The hold margins rest on one comparison from another clock
+       structure.
+     - note
+     - Measured again on the Release 1.3 layouts at every level, corner and
+       mode (run record *Release 1.3*).
+     - the flow's routed slack against sign-off's, at each level
+   * - 43
+     - Scan shift clocking is not described, and chains stitched by place
+       run between early and on-time registers.
+     - note
+     - Shift mode runs both clocks at 100 MHz with one domain a chain, as
+       the scan section gives; no register lead is kept, so no chain mixes
+       led and on-time registers.
+     - sign-off hold in shift mode at FF; scan shift simulation on every
+       level's final netlist
+   * - 44
+     - The trunks' non-default rule cannot be checked as written.
+     - note
+     - The rule is the tree builder's: each layer's own width at twice its
+       spacing (M4 and M5: 24 nm wide, 48 nm apart), on the upper half of
+       the tree's levels; the nets at the registers keep the default rule.
+     - the routed DEF's NONDEFAULTRULES section and its clock nets; the
+       router's DRC and global-route overflow at every level
+   * - 45
+     - The plan does not show that its aim is met.
+     - serious
+     - The run record *Release 1.3* gives hold delay cells per level, the
+       top's cell area and power before and after.
+     - ``make hold-cells``; sign-off's cell area and power figures

@@ -849,6 +849,59 @@ cell's delay. ``ring_clk`` enters on the east edge
 and reaches only the ring node in the east column. The clock gates are
 ``ICGx1_ASAP7_75t_R`` cells inside the core tree.
 
+Every port's hold check launches at the register that its delay counts
+from, whose clock path the timer does not credit as shared with the
+capturing register's, so the 5% early and 5% late derates on the whole
+latency come on top of the 8 ps hold uncertainty: about 0.1 times the
+latency, 17 ps in a slice and 30 ps at the top at the fast corner. The
+clock plan therefore keeps the latency short and clocks the SRAMs, whose
+inputs need it most, ahead of the mean:
+
+- **Trees.** Every level's tree is built from ``BUFx12``, ``BUFx16f`` and
+  ``BUFx24`` LVT cells, 64 registers at most to a leaf within 40 um, for 60
+  ps of slew at the registers and with no bound on skew. Bounded at 30 ps,
+  the builder made the slice's tree 53 ps later at its mean (placement
+  estimates, slow corner); unbounded, the slice's registers arrive within
+  44 ps of each other at the slow corner (its views: 253.7 to 297.4 ps,
+  mean 273.1, against 289.3 to 389.9, mean 307.5, in Release 1.2).
+- **Trunks.** The upper half of each tree's levels route under the tree
+  builder's non-default rule, the kit's least width at twice its spacing
+  (on M4 and M5, 24 nm wide at 48 nm); the nets at the registers keep the
+  default rule, which their pin access needs.
+- **SRAMs.** Their inputs ask 50 ps of hold at every corner, and their own
+  clock buffer had put them 40 to 65 ps after the registers that feed them.
+  Their clock pins are taken off the tree while it is built; each then hangs
+  on the register leaf nearest its pin through a ``BUFx4_ASAP7_75t_L`` of its
+  own, whose input steps up the tree, at most three levels and never past a
+  clock gate, towards 60 ps ahead of the mean arrival at the registers (slow
+  corner). Three levels put banks 0 and 1 21.2 and 7.8 ps ahead and bank 2
+  7.5 ps behind (the tree stage's report, placement estimates).
+- **Port registers** stay on their leaves at every level. Leads were built
+  for the slice's and the peak partition's input registers (new leaf
+  buffers fed up to three levels higher, towards 30 ps ahead of the mean)
+  and for the top's stream stage (its four clock gates and the four stage-2
+  gates fed up to three levels higher, or the same registers asked 40 ps
+  ahead of the tree builder). None held: after routing the top's lanes
+  stood from 27 ps ahead to 27 ps behind the mean at the slow corner and
+  level with it at the fast one, the peak's lead under the later estimates
+  put its input registers 46 ps late, and the scan chains, stitched by
+  place, then ran between early and on-time registers. The run record *Hold
+  delay cells* gives the trials. A lead would have been affordable in setup
+  at the top: the stream inputs have 941 - 330 - 28.2 - 10 = 572.8 ps for
+  the port, its buffer and the register's setup, of which the port path
+  takes under 60 ps.
+- **Reference register.** Port delays count from the register nearest the
+  mean clock arrival. Sign-off reads the top with its partitions as
+  macros, so its mean is that of the top's own registers, while flat timing
+  takes the whole block's. The partitions, levelled with the top at the
+  slow corner, arrive about 8 ps before the top's registers at the fast
+  one, so the layout flow counts the top's minimum port delays from the
+  earlier of the two means and its maximum delays from the later.
+
+Hold is repaired to a margin over the 8 ps uncertainty, which is the
+specification's least: 5 ps in the partitions, where sign-off read the
+slice's hold 3.3 ps worse than the layout flow in Release 1.2 (7.1 against
+10.4 ps), and 3 ps at the top, where the two read alike (6.9 ps).
 
 Power
 =====
