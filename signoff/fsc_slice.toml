@@ -97,3 +97,9 @@ max = 6300
 [[goal]]
 figure = "cell_area_um2"
 max = 3750
+
+# Power in the bench's workload at the typical corner, under Release 1.2's
+# 37.6 mW (about 36.8 mW with the recovered cells).
+[[goal]]
+figure = "power_mw"
+max = 37.3

@@ -280,3 +280,9 @@ max = 18000
 [[goal]]
 figure = "cell_area_um2"
 max = 4700
+
+# Power in the bench's workload at the typical corner, under Release 1.2's
+# 168.7 mW (about 165.2 mW with the recovered cells).
+[[goal]]
+figure = "power_mw"
+max = 167.5
