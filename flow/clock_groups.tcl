@@ -9,12 +9,13 @@ source [file join [file dirname [info script]] open.tcl]
 set corner $::env(CLOCK_CORNER)
 open_stage final $corner
 set ::clock_tree_built 1
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef [file rootname $::env(CLOCK_REPORT)].spef
+read_spef [file rootname $::env(CLOCK_REPORT)].spef
 set misses [read_constraints func]
 if {$misses} {
     error "$misses SDC queries match nothing"
 }
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef [file rootname $::env(CLOCK_REPORT)].spef
 read_spef [file rootname $::env(CLOCK_REPORT)].spef
 
 # The clock gate above a clock pin, through tree buffers, or "ungated".

@@ -30,17 +30,28 @@ set stage [expr {[info exists ::env(HOLD_STAGE)] ? $::env(HOLD_STAGE) : "final"}
 set_thread_count $closing_threads
 open_stage $stage $corner
 set ::clock_tree_built 1
-set misses [read_constraints func]
-if {$misses} {
-    error "$misses SDC queries match nothing"
+
+# The port delays count from a register chosen by its clock arrival, so the
+# wires come first, as in sign-off, and once more after the constraints'
+# loads.
+proc read_wires {} {
+    global stage report_file platform_dir
+    if {$stage in {route eco final}} {
+        read_spef [file rootname $report_file].spef
+    } else {
+        estimate_parasitics -placement
+    }
 }
 if {$stage in {route eco final}} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef [file rootname $report_file].spef
-    read_spef [file rootname $report_file].spef
-} else {
-    estimate_parasitics -placement
 }
+read_wires
+set misses [read_constraints func]
+if {$misses} {
+    error "$misses SDC queries match nothing"
+}
+read_wires
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -45,12 +45,12 @@ fsc_slice (placed four times):
 ============  =====  =====  ====  ========  =======  =======  ======  =======  ========
 group         cells  um2    ends  laid out  without  failing  launch  capture  required
 ============  =====  =====  ====  ========  =======  =======  ======  =======  ========
-input word    1,061  81.8   501   14.5      -41.9    497      182.7   211.4    225.9
-input tmpl    170    15.2   128   16.2      -38.4    128      182.7   208.0    222.5
-input rd      12     0.7    8     28.0      -14.6    1        182.7   205.4    212.3
-input enable  1      0.1    1     43.4      -17.8    1        182.7   205.4    215.1
-input rst     1      0.1    1     42.0      -18.9    1        182.7   205.1    214.1
-output rd     33     1.9    33    33.1      16.1     0        175.8   \-       214.8
+input word    1,061  81.8   501   10.7      -46.7    499      178.0   211.4    225.9
+input tmpl    170    15.2   128   12.5      -43.1    128      178.0   208.0    222.5
+input rd      12     0.7    8     24.3      -19.4    7        178.0   205.4    212.3
+input enable  1      0.1    1     39.7      -22.5    1        178.0   205.4    215.1
+input rst     1      0.1    1     38.2      -23.7    1        178.0   205.1    214.1
+output rd     33     1.9    33    36.3      20.5     0        175.8   \-       210.4
 scan paths    1,142  71.7   762   11.0      -55.6    210      176.6   247.1    301.5
 inside        1,542  119.1  632   18.5      -76.7    422      171.8   244.6    299.1
 total         3,962  290.6
@@ -58,38 +58,38 @@ total         3,962  290.6
 
 fsc_peak:
 
-==================  =====  =====  ====  ========  =======  =======  ======  =======  ========
-group               cells  um2    ends  laid out  without  failing  launch  capture  required
-==================  =====  =====  ====  ========  =======  =======  ======  =======  ========
-input hist          1,058  80.9   393   22.8      -44.0    393      98.7    127.6    144.2
-input tmpl          359    27.2   128   25.4      -44.5    128      98.7    127.7    144.5
-input cand          325    23.2   97    24.6      -40.5    97       98.7    124.1    140.5
-input frame         48     3.7    17    24.4      -40.9    17       98.7    124.1    140.7
-input holdoff       18     1.3    6     26.8      -33.2    6        98.7    120.2    135.4
-input threshold 15  0.9    10     28.7  -3.1      1        98.7     122.7   134.8
-input enable        1      0.1    1     31.4      -21.2    1        98.7    121.4    137.2
-input rst           1      0.1    1     35.2      -22.3    1        98.7    123.8    135.4
-scan paths          655    39.3   512   17.3      -45.5    33       98.7    127.7    146.7
-inside              8      0.5    5     24.4      -22.3    5        98.7    123.8    135.4
-total               2,488  177.0
-==================  =====  =====  ====  ========  =======  =======  ======  =======  ========
+===============  =====  =====  ====  ========  =======  =======  ======  =======  ========
+group            cells  um2    ends  laid out  without  failing  launch  capture  required
+===============  =====  =====  ====  ========  =======  =======  ======  =======  ========
+input hist       1,058  80.9   393   27.7      -38.9    393      103.8   127.6    144.2
+input tmpl       359    27.2   128   30.3      -39.4    128      103.8   127.7    144.5
+input cand       325    23.2   97    29.5      -35.4    96       103.8   124.1    140.5
+input frame      48     3.7    17    29.2      -35.8    17       103.8   124.1    140.7
+input holdoff    18     1.3    6     31.7      -28.1    6        103.8   120.2    135.4
+input threshold  15     0.9    10    33.6      2.0      0        103.8   122.7    134.8
+input enable     1      0.1    1     36.2      -16.2    1        103.8   121.4    137.2
+input rst        1      0.1    1     40.1      -17.3    1        103.8   123.8    135.4
+scan paths       655    39.3   512   17.3      -40.5    33       103.8   127.7    146.7
+inside           8      0.5    5     29.2      -17.3    4        103.8   123.8    135.4
+total            2,488  177.0
+===============  =====  =====  ====  ========  =======  =======  ======  =======  ========
 
 fsc_top:
 
-======================  ======  =======  =====  ============  ==========  =======  ==========  ==========  ==========
-group                   cells   um2      ends   laid out      without     failing  launch      capture     required
-======================  ======  =======  =====  ============  ==========  =======  ==========  ==========  ==========
-input stream            4,401   325.0    1,518  26.1          -47.1       1,301    305.4       343.8       357.1
-input ring              9       0.7      9      12.3          -10.9       9        58.2        66.5        77.1
-output seed             151     8.8      64     59.5          30.4        0        288.8       \-          332.6
-u_slice0-3 output rd    5,072   397.7    1,568  58.8 to 81.9  0.0 to 9.6  0        126 to 132  346 to 358  355 to 367
-u_slice0-3 output cand  89      6.7      145    85 to 104     2.5 to 24   0        126 to 132  345 to 350  347 to 356
-u_slice0-3 input word   18      1.0      22     69 to 103     58 to 86    0        292 to 304  144 to 150  282 to 296
-u_peak groups           31      1.8      30     132 to 188    93 to 174   0        \-          \-          \-
-scan paths              2,873   182.6    6,879  18.9          -43.3       280      305.4       344.7       358.1
-inside                  2,518   161.0    1,672  25.6          -11.4       210      290.6       351.1       347.7
+======================  ======  =======  =====  ==============  =============  =======  ==============  ==============  ==============
+group                   cells   um2      ends   laid out        without        failing  launch          capture         required
+======================  ======  =======  =====  ==============  =============  =======  ==============  ==============  ==============
+input stream            4,401   325.0    1,518  23.1            -53.8          1,365    298.7           343.8           357.1
+input ring              9       0.7      9      12.8            -10.1          9        59.0            66.5            77.1
+output seed             151     8.8      64     55.2            30.2           0        288.8           \-              332.8
+u_slice0-3 output rd    5,072   397.7    1,568  58.8 to 81.9    0.0 to 9.6     0        126.5 to 131.9  345.8 to 358.2  355.0 to 367.0
+u_slice0-3 output cand  89      6.7      145    85.2 to 103.8   2.5 to 24.4    0        126.5 to 131.9  345.2 to 350.2  346.5 to 356.4
+u_slice0-3 input word   18      1.0      22     69.3 to 102.6   57.6 to 86.4   0        292.5 to 303.8  144.2 to 149.7  282.0 to 296.0
+u_peak groups           31      1.8      30     131.9 to 187.5  93.2 to 174.2  0        202.5 to 300.5  230.7 to 344.4  262.1 to 334.5
+scan paths              2,873   182.6    6,879  18.9            -50.0          282      298.7           344.7           358.1
+inside                  2,518   161.0    1,672  25.6            -11.4          210      290.6           351.1           347.7
 total                   15,162  1,085.4
-======================  ======  =======  =====  ============  ==========  =======  ==========  ==========  ==========
+======================  ======  =======  =====  ==============  =============  =======  ==============  ==============  ==============
 
 Whole design: 4 x 3,962 + 2,488 + 15,162 = 33,498 cells, 2,424.8 um2.
 
@@ -171,6 +171,152 @@ below answers one.
    all (6.9 in both).
 7. **Stream inputs.** The stream-stage registers stand behind four clock
    gates that the stream's valid bit enables. At the fast corner they were
-   clocked 38 ps after the register that the stream inputs count from
-   (343.8 against 305.4 ps), and each of the 1,536 bits needed 47 ps more
-   than its port path: 4,401 cells.
+   clocked 45 ps after the register that the stream inputs count from
+   (343.8 against 298.7 ps, late against early derate), and each of the
+   1,536 bits needed up to 54 ps more than its port path: 4,401 cells.
+
+Trials
+------
+
+Every trial ran the layout flow of the working tree at the commit before
+the one that landed it (``cabc147``), with its settings changed as given;
+the variants' scripts were not kept. Counts are from ``flow/hold_cells.tcl``
+on the routed database (fast corner), the flow's own slack on extracted
+wires.
+
+On the Release 1.2 partitions and the release's placed top (top only):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 50 8 37
+
+   * - run
+     - change, each on top of the one before
+     - top
+     - result
+   * - T1
+     - hold repair keeps nothing in hand past the margin
+     - 7,290
+     - +3.8 / +5.3 ps
+   * - T2
+     - no skew bound; the top's hold repair from the global route on
+     - 5,880
+     - fails: sign-off's reading of the stream inputs -17.3 ps, the flow's +10.0 (cause 2)
+   * - T3
+     - port delays from the register nearest each corner's mean
+     - 7,315
+     - stream 2,910, read outputs 1,745
+   * - T4
+     - stream and stage-2 clock gates fed ahead (40 ps asked), hold cells taken out on global routes
+     - 6,099
+     - first try -9.9 ps setup at the peak's history input; with the led registers left out of the partition balance +40.6 / +5.2 ps
+   * - T5
+     - recovery also makes cells smaller
+     - 5,886
+     - +33.4 / +5.1 ps
+
+Partitions on the release placements:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 63 16 16
+
+   * - run
+     - change
+     - slice
+     - peak
+   * - P1
+     - no skew bound, nothing in hand past the margin
+     - 2,330
+     - 1,129
+   * - P2
+     - P1 and input registers led 30 ps, SRAMs led 60 ps
+     - 2,030
+     - 1,062
+
+Full rebuilds of every level (``make final-top``), each an attempt at the
+aim of at most 8,000 cells in the design and 3,000 at the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 51 11 11 11 11
+
+   * - run
+     - change
+     - slice
+     - peak
+     - top
+     - design
+   * - F1
+     - P2, T5, margin 5 ps in the partitions
+     - 1,498
+     - 864
+     - 6,893
+     - 13,749
+   * - F2
+     - F1 with no register lead in the slice, trunks under a non-default rule, no lead at the top, top margin 3 ps
+     - 1,390
+     - 909
+     - 7,370
+     - 13,839
+   * - F5
+     - F2 with estimates by the extraction rules from the tree on, no lead in the peak, a last hold repair on global routes, the top's minimum port delays from the earlier of its own and the block's mean, wires read before the constraints
+     - 1,336
+     - 729
+     - 4,865
+     - 10,938
+
+Beside them, on F1's partitions: the top with no lead 5,557, with the
+stream leads asked of the tree builder as skew 5,971 (scan chains between
+early and on-time registers took 470 more cells), with the trunk rule 5,583.
+On F1's placements: the slice with no register lead 1,392, the peak with no
+lead 1,128, both with hold repaired from the global route on only 1,627 and
+807. On F2: setup repaired in all rounds before hold, 7,610 at the top.
+Estimates by the extraction rules from the global route on, on F2's
+partitions (T10): top 4,442, slice 1,252, peak 881.
+
+Two rebuilds failed: F3 priced placement too by the extraction rules, and
+the slice stopped at global route with -32 ps of hold (the last setup repair
+sped up its read address input), and once a last hold repair was added the
+slice held 1,783 cells and the peak 2,291, whose lead then put its input
+registers 46 ps late (mean arrival 207.7 to 343.0 ps). On F3's placements
+the slice gave 1,880 cells with no SRAM lead and 1,801 with the SRAMs one
+level up, and with the SRAMs left on the tree its setup missed by 20.5 ps at
+global route. F4 (F5 without the block mean) gave 10,692 cells, but flat
+timing read the stream inputs' hold at -7.7 ps: flat timing counts the port
+delays from the mean over the whole block, which stood 8 ps before the
+top's own at the fast corner.
+
+Result
+------
+
+F5 is the layout that Release 1.3 builds from a clean checkout (run record
+*Release 1.3*). Against Release 1.2, fast corner:
+
+===========  ==============  ==============
+level        Release 1.2     F5
+===========  ==============  ==============
+fsc_slice    3,962           1,336
+fsc_peak     2,488           729
+fsc_top      15,162          4,865
+design       33,498          10,938
+===========  ==============  ==============
+
+The aim is missed: 10,938 cells against 8,000 in the design and 4,865
+against 3,000 at the top. What stays, by its count:
+
+- The stream inputs (2,295 at the top) pay the derates on the top's
+  latency, 0.1 times about 240 ps at the fast corner, on top of the 8 ps
+  uncertainty and the hold time, with the stream registers clocked 37 ps
+  after the reference register (276.0 against 238.6 ps, late against early
+  derate). No lead of the stream stage held after routing (T4, and the
+  tree-built leads beside F1).
+- The slices' word and template inputs (678 a slice) pay the same at 165 ps
+  of latency: 38.5 ps without cells.
+- The peak partition's history, template and candidate inputs (621).
+- Scan paths (965 at the top, 327 a slice) and the SRAM inputs inside the
+  slice (324; bank 2 stands 7.5 ps behind the mean).
+
+Not done: the scan chains are not reordered by clock arrival, the hold cells
+are not recovered on the routed database, and no lead was tried on the
+ring or the partition clock pins.

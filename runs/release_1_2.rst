@@ -78,18 +78,21 @@ the flat slack and what the top side uses, ps)::
     u_peak     holdoff    input      135.0    539.4    618.0      56.4  ok
     u_slice1   cand       output     695.0    100.8    179.9     615.9  ok
 
-The top's clock tree stage put 4, 4, 5 and 5 delay cells in front of the
-slices' clock pins and one in front of the peak partition's
-(``cts_partition_clocks.rpt``)::
+The top's clock tree stage put 4 delay cells in front of each slice's clock
+pin and one in front of the peak partition's (the release run's
+``cts_partition_clocks.rpt``, read again from that run's build)::
 
-    u_slice0  top registers 1070 at  519.4 ps; inside  307.5 ps; partition registers  436.8 ->  512.2 ps; 4 delay cells
-    u_slice1  top registers 1069 at  520.6 ps; inside  307.5 ps; partition registers  438.6 ->  513.8 ps; 4 delay cells
-    u_slice2  top registers 1069 at  521.8 ps; inside  307.5 ps; partition registers  432.2 ->  524.8 ps; 5 delay cells
-    u_slice3  top registers 1069 at  521.8 ps; inside  307.5 ps; partition registers  427.1 ->  520.1 ps; 5 delay cells
-    u_peak    top registers  773 at  521.1 ps; inside  163.0 ps; partition registers  499.2 ->  529.8 ps; 1 delay cells
+    u_slice0  top registers 1070 at  542.4 ps; inside  307.5 ps; partition registers  470.9 ->  547.3 ps; 4 delay cells
+    u_slice1  top registers 1069 at  543.7 ps; inside  307.5 ps; partition registers  462.0 ->  539.3 ps; 4 delay cells
+    u_slice2  top registers 1069 at  541.4 ps; inside  307.5 ps; partition registers  468.6 ->  545.6 ps; 4 delay cells
+    u_slice3  top registers 1069 at  546.2 ps; inside  307.5 ps; partition registers  463.7 ->  541.0 ps; 4 delay cells
+    u_peak    top registers  773 at  541.9 ps; inside  163.0 ps; partition registers  508.0 ->  533.4 ps; 1 delay cells
 
-These are the figures of trial I in the run record *Partition clock
-balance*, which ran the same flow in a scratch build: the layouts repeat.
+This record first quoted here the report of trial I in the run record
+*Partition clock balance* (top registers at 519 to 522 ps, 4, 4, 5 and 5
+delay cells) and said that the layouts repeat. They do not: the release
+run's top, rebuilt on a clean checkout, reads its registers 20 to 25 ps
+later and has one delay cell fewer in front of u_slice2 and u_slice3.
 
 CI
 --
