@@ -6,6 +6,14 @@ if {$cts_max_skew ne ""} {
     lappend cts_bounds -max_skew $cts_max_skew
 }
 
+# DESIGN SETTINGS
+# Repairs keep every port's own buffer: the setup repair on global routes
+# took out the buffer of the slice's read request input, and sign-off wants
+# one at every port that switches.
+proc design_settings {} {
+    set_opt_config -keep_port_buffers 1
+}
+
 # ESTIMATES
 # The layout tool prices placement and global-route estimates by the
 # extraction rules once it is given them.
