@@ -71,7 +71,9 @@ proc recovery_take_out {inst} {
     set block [ord::get_db_block]
     set in [[recovery_cell_input $inst] getNet]
     set out [[recovery_cell_output $inst] getNet]
-    if {[llength [$out getBTerms]] || [llength [$in getBTerms]] && [llength [$out getBTerms]]} {
+    # A port's own buffer stays, though the hold repair may have sized it to
+    # a delay cell: sign-off wants a buffer at every port that switches.
+    if {[llength [$out getBTerms]] || [llength [$in getBTerms]]} {
         return ""
     }
     set loads {}

@@ -77,6 +77,10 @@ proc open_stage {stage {corners slow}} {
     read_libraries $corners
     read_db $build_dir/$stage.odb
     set_wire_values
+    # Settings that the layout tool keeps in the design (a hook in tools/).
+    if {[info commands design_settings] ne ""} {
+        design_settings
+    }
 }
 
 proc save_stage {stage} {
