@@ -85,6 +85,10 @@ set scan_end_barred {u_ring_port.u_ring_sync.* u_ring_node.u_core_sync.* u_core_
 set scan_band_direction horizontal
 
 # CLOCK TREE
+# Built without BUFx24: the one that the tree builder placed in the channel
+# between u_slice0 and u_slice1 drew the static drop there to 2.05% of VDD,
+# over the top's 2.0%.
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # The placer put every clock gate of the stream stages in one place, up to
 # 250 um from its registers, so each gate's subtree was deep and its clock
 # came about 330 ps before the registers', which left too little time for an
@@ -111,11 +115,12 @@ set route_slack_limit 80
 # repairs slew and load with 20% to spare.
 set eco_slew_margin 20
 set eco_load_margin 20
-# The top's hold at the fast corner read as sign-off's (Release 1.2: 6.9 ps
-# in both), so the routed repair keeps 3 ps for hold, what the extraction
-# left between the two at the slice. Three rounds ended with pins still at
-# their limits, so the top gets five.
-set eco_hold_margin 3
+# Sign-off's timing clocked a register on the slices' read data 9.4 ps later
+# than the flow's at the fast corner, and read the scan hop into it 8.6 ps
+# worse (-1.1 against +7.5 ps, run record "Hold delay cells"), so the routed
+# repair keeps 10 ps for hold. Three rounds ended with pins still at their
+# limits, so the top gets five.
+set eco_hold_margin 10
 set eco_rounds 5
 set eco_setup_margin 5
 
