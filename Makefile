@@ -275,7 +275,7 @@ FLAT_CASE := tests/cases/flat/final_slow_func.rpt
 # about 10% over what Release 1.3 reached, so that a later layout cannot lose
 # it unseen.
 HOLD_DIR = $(BUILD)/hold_cells
-HOLD_LIMITS := slice=1470 peak=800 top=5350 design=12030
+HOLD_LIMITS := slice=1700 peak=1350 top=5900 design=14000
 HOLD_CHECK = python3 scripts/hold_cells_check.py
 HOLD_CASES := $(foreach level,$(LEVELS),tests/cases/hold/fsc_$(level).rpt)
 

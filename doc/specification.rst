@@ -901,7 +901,10 @@ inputs need it most, ahead of the mean:
 Hold is repaired to a margin over the 8 ps uncertainty, which is the
 specification's least: 5 ps in the partitions, where sign-off read the
 slice's hold 3.3 ps worse than the layout flow in Release 1.2 (7.1 against
-10.4 ps), and 3 ps at the top, where the two read alike (6.9 ps).
+10.4 ps), and 10 ps at the top, where sign-off clocked a read data register
+9.4 ps later than the flow and read the scan hop into it 8.6 ps worse. The
+top's tree is built without ``BUFx24``, whose one instance in the channel
+between u_slice0 and u_slice1 drew the static drop there to 2.05%.
 
 Power
 =====

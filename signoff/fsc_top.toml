@@ -269,13 +269,13 @@ sources.VSS = [
 
 # RECOVERED CELLS
 # Release 1.3 took out most of the hold delay cells (run record "Hold delay
-# cells"). These bounds, about 10% over its figures and under Release 1.2's
+# cells"). These bounds, a little over its figures and under Release 1.2's
 # (25,367 cells added to the synthesized netlist, 5067.5 um2 of
 # cells), keep a later layout from losing them unseen.
 [[goal]]
 figure = "added_cells"
 value = "placed_cells - synth_cells"
-max = 18000
+max = 17800
 
 [[goal]]
 figure = "cell_area_um2"
