@@ -862,8 +862,8 @@ inputs need it most, ahead of the mean:
   ps of slew at the registers and with no bound on skew. Bounded at 30 ps,
   the builder made the slice's tree 53 ps later at its mean (placement
   estimates, slow corner); unbounded, the slice's registers arrive within
-  44 ps of each other at the slow corner (its views: 253.7 to 297.4 ps,
-  mean 273.1, against 289.3 to 389.9, mean 307.5, in Release 1.2).
+  36 ps of each other at the slow corner (its views: 246.2 to 282.2 ps,
+  mean 264.9, against 289.3 to 389.9, mean 307.5, in Release 1.2).
 - **Trunks.** The upper half of each tree's levels route under the tree
   builder's non-default rule, the kit's least width at twice its spacing
   (on M4 and M5, 24 nm wide at 48 nm); the nets at the registers keep the
@@ -874,8 +874,9 @@ inputs need it most, ahead of the mean:
   on the register leaf nearest its pin through a ``BUFx4_ASAP7_75t_L`` of its
   own, whose input steps up the tree, at most three levels and never past a
   clock gate, towards 60 ps ahead of the mean arrival at the registers (slow
-  corner). Three levels put banks 0 and 1 21.2 and 7.8 ps ahead and bank 2
-  7.5 ps behind (the tree stage's report, placement estimates).
+  corner). Three levels put banks 0 and 1 18.2 and 3.8 ps ahead and bank 2
+  16.2 ps behind (the tree stage's report, placement estimates), against 40
+  to 65 ps behind before.
 - **Port registers** stay on their leaves at every level. Leads were built
   for the slice's and the peak partition's input registers (new leaf
   buffers fed up to three levels higher, towards 30 ps ahead of the mean)

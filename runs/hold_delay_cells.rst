@@ -178,11 +178,11 @@ below answers one.
 Trials
 ------
 
-Every trial ran the layout flow of the working tree at the commit before
-the one that landed it (``cabc147``), with its settings changed as given;
-the variants' scripts were not kept. Counts are from ``flow/hold_cells.tcl``
-on the routed database (fast corner), the flow's own slack on extracted
-wires.
+Every trial ran the layout flow of the working tree before the commit that
+landed its change (``cabc147`` to ``e18601c``), with its settings changed as
+given; the variants' scripts were not kept. Counts are from
+``flow/hold_cells.tcl`` on the routed database (fast corner), the slack the
+flow's own on extracted wires.
 
 On the Release 1.2 partitions and the release's placed top (top only):
 
@@ -265,6 +265,18 @@ aim of at most 8,000 cells in the design and 3,000 at the top:
      - 729
      - 4,865
      - 10,938
+   * - F7
+     - F5 with every port's own buffer kept by the repairs and by the recovery, the top's tree without BUFx24, top margin 6 ps
+     - 1,543
+     - 1,229
+     - 4,919
+     - 12,320
+   * - F8
+     - F7 with the top's routed repair keeping 10 ps for hold
+     - 1,543
+     - 1,229
+     - 5,348
+     - 12,749
 
 Beside them, on F1's partitions: the top with no lead 5,557, with the
 stream leads asked of the tree builder as skew 5,971 (scan chains between
@@ -287,35 +299,50 @@ timing read the stream inputs' hold at -7.7 ps: flat timing counts the port
 delays from the mean over the whole block, which stood 8 ps before the
 top's own at the fast corner.
 
+F5 passed flat timing and the budget check, and a release run was started
+on it (fcbf357) and stopped once sign-off had failed it: the slice and the
+peak partition each had one input with no buffer (``rd_req``,
+``frame_start``), since the recovery had taken out a port's buffer that the
+hold repair had sized to a delay cell and the setup repair had taken out
+another; at the top, hold at FF missed by 1.5 ps on 7 of 16,865 ends (scan
+hops, where the flow read +3.2 ps) and the static drop on VDD read 2.05%
+against 2.0%, at the one BUFx24 of the top's tree, in the channel between
+u_slice0 and u_slice1. F7 fixed the buffers and the drop, and sign-off then
+read the top's hold at -1.1 ps on a scan hop into a read data register,
+which its timing clocked 9.4 ps later than the flow's (+7.5 ps there). F8
+keeps 10 ps at the top; keeping the port buffers, which the hold repair had
+sized to delay cells before, took the partitions from 1,336 and 729 cells
+to 1,543 and 1,229.
+
 Result
 ------
 
-F5 is the layout that Release 1.3 builds from a clean checkout (run record
+F8 is the layout that Release 1.3 builds from a clean checkout (run record
 *Release 1.3*). Against Release 1.2, fast corner:
 
 ===========  ==============  ==============
-level        Release 1.2     F5
+level        Release 1.2     F8
 ===========  ==============  ==============
-fsc_slice    3,962           1,336
-fsc_peak     2,488           729
-fsc_top      15,162          4,865
-design       33,498          10,938
+fsc_slice    3,962           1,543
+fsc_peak     2,488           1,229
+fsc_top      15,162          5,348
+design       33,498          12,749
 ===========  ==============  ==============
 
-The aim is missed: 10,938 cells against 8,000 in the design and 4,865
+The aim is missed: 12,749 cells against 8,000 in the design and 5,348
 against 3,000 at the top. What stays, by its count:
 
-- The stream inputs (2,295 at the top) pay the derates on the top's
+- The stream inputs (2,638 at the top) pay the derates on the top's
   latency, 0.1 times about 240 ps at the fast corner, on top of the 8 ps
-  uncertainty and the hold time, with the stream registers clocked 37 ps
-  after the reference register (276.0 against 238.6 ps, late against early
-  derate). No lead of the stream stage held after routing (T4, and the
-  tree-built leads beside F1).
-- The slices' word and template inputs (678 a slice) pay the same at 165 ps
-  of latency: 38.5 ps without cells.
-- The peak partition's history, template and candidate inputs (621).
-- Scan paths (965 at the top, 327 a slice) and the SRAM inputs inside the
-  slice (324; bank 2 stands 7.5 ps behind the mean).
+  uncertainty, the hold time and the top's 10 ps margin, with the stream
+  registers clocked 40 ps after the reference register (265.5 against 225.9
+  ps, late against early derate). No lead of the stream stage held after
+  routing (T4, and the tree-built leads beside F1).
+- The slices' word and template inputs (910 a slice) pay the same at 160
+  ps of latency: 37 ps without cells.
+- The peak partition's history, template and candidate inputs (1,026).
+- Scan paths (1,203 at the top, 342 a slice) and the SRAM inputs inside the
+  slice (286; bank 2 stands 16 ps behind the mean).
 
 Not done: the scan chains are not reordered by clock arrival, the hold cells
 are not recovered on the routed database, and no lead was tried on the
