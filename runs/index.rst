@@ -65,6 +65,11 @@ date        commit   run               stage reached   WNS (ps)   TNS (ps)  hold
 2026-12-22  3a71701  release, slice    SIGNOFF PASS    +50.1      0         +7.1       0         0      3,859         Release 1.2
 2026-12-22  3a71701  release, peak     SIGNOFF PASS    +27.7      0         +12.1      0         0      4,016         Release 1.2
 2026-12-22  3a71701  release, top      SIGNOFF PASS    +84.8      0         +6.9       0         0      5,068         Release 1.2
+2026-12-23  trial    F4, top           GDS             +26.1      0         +3.3       0         0      4,361         Hold delay cells
+2026-12-23  trial    F5, top           GDS             +20.6      0         +3.2       0         0      4,356         Hold delay cells
+2026-12-23  fcbf357  release, stopped  SIGNOFF FAIL    n/a        n/a       -1.5       0         n/a    n/a           Hold delay cells
+2026-12-23  trial    F7, top           GDS             +8.6       0         +6.0       0         0      4,294         Hold delay cells
+2026-12-23  e18601c  F8, top           GDS             +14.3      0         +10.0      0         0      4,340         Hold delay cells
 ==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ==================================================
 
 CI on a clean checkout (``.ci/run``, empty HOME) passed in 12 min 48 s at
