@@ -30,12 +30,12 @@ port            period (func) edge     notes
   the chip balances its ``clk`` and ``ring_clk`` trees to the insertion delay
   that the block's timing view reports.
 - The block's clock insertion delay and skew at the slow corner, from the
-  release run's sign-off reports, are 497 ps and 70 ps on ``clk`` at the
-  top's registers. The partitions' timing views give their own trees (in
-  the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs): the slice
-  289 to 391 ps at the slow corner and 177 to 236 ps at the fast one, the
-  peak partition 144 to 177 ps and 90 to 106 ps. Within the slice the
-  latest registers are those behind its clock gates.
+  Release 1.3 run's sign-off reports, are 409 ps and 55 ps on ``clk`` at
+  the top's registers. The partitions' timing views give their own trees
+  (in the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs): the
+  slice 246 to 282 ps at the slow corner and 149 to 177 ps at the fast one,
+  the peak partition 143 to 178 ps and 89 to 106 ps. The slice's SRAMs are
+  clocked from higher up its tree than its registers.
 - Each reset is synchronized inside the block by two flops of its own clock
   and must be held low for at least 3 cycles of that clock. Either reset may
   be applied alone. After a core reset the configuration is back at its reset
@@ -93,11 +93,11 @@ Power. The static IR drop of 3% per rail is counted from these feed points,
 its pins. The chip's own grid must therefore deliver the full supply at the
 feed points.
 
-The SRAMs are counted at 6 mW each, 72 mW for the twelve. The release
-run's sign-off gives 169.4 mW for the whole block in the bench's sustained
-workload at the typical corner, of which each slice takes 37.6 mW (18 mW of
+The SRAMs are counted at 6 mW each, 72 mW for the twelve. The Release 1.3
+run's sign-off gives 165.9 mW for the whole block in the bench's sustained
+workload at the typical corner, of which each slice takes 37.0 mW (18 mW of
 it in its SRAMs) and the peak partition 3.6 mW. The static IR drop read
-1.85% for the top, 0.64% in the slice and 0.29% in the peak partition.
+1.82% for the top, 0.38% in the slice and 0.30% in the peak partition.
 
 
 Keep-out
@@ -185,41 +185,35 @@ Both partition constraint sets go with the views, each holding its port
 budgets in tables (first budgets of 564.6 ps, revised once from flat timing,
 four peak groups derived once more with propagated clocks). The budget table
 kept with the constraints gives every figure. One slice constraint set
-serves all four instances. The top side's use in the release run's flat
-timing, against each budget, with the instance that sets a slice group:
+serves all four instances. The top side's use in the Release 1.3 run's
+flat timing (the budget check), against each budget, with the instance that
+sets a slice group:
 
 ==========  =========  ========  ==========  =========================  ==========
 level       group      side      budget      worst use (instance)       result
 ==========  =========  ========  ==========  =========================  ==========
-slice       rst        input     335 ps      348.6 ps (u_slice0)        over
-slice       enable     input     190 ps      221.8 ps (u_slice3)        over
-slice       word       input     400 ps      401.4 ps (u_slice1)        over
-slice       tmpl       input     305 ps      220.7 ps (u_slice3)                           met
-slice       rd         input     245 ps      262.6 ps (u_slice1)        over
-slice       cand       output    695 ps      684.4 ps (u_slice0)                           met
-slice       rd         output    550 ps      424.0 ps (u_slice0)                            met
-peak        cand       input     480 ps      435.2 ps                                     met
-peak        hist       input     395 ps      418.3 ps                   over
-peak        rd         output    625 ps      603.7 ps                                       met
-peak        seed       output    560 ps      502.4 ps                                     met
+slice       rst        input     335 ps      220.2 ps (u_slice0)        met
+slice       enable     input     190 ps      101.6 ps (u_slice2)        met
+slice       word       input     400 ps      255.1 ps (u_slice1)        met
+slice       tmpl       input     305 ps      166.0 ps (u_slice1)        met
+slice       rd         input     245 ps      114.1 ps (u_slice1)        met
+slice       cand       output    695 ps      469.3 ps (u_slice0)        met
+slice       rd         output    550 ps      283.9 ps (u_slice2)        met
+peak        cand       input     480 ps      366.4 ps                   met
+peak        hist       input     395 ps      262.2 ps                   met
+peak        rd         output    625 ps      505.9 ps                   met
+peak        seed       output    560 ps      307.7 ps                   met
+peak        frame      output    355 ps      278.2 ps                   met
 ==========  =========  ========  ==========  =========================  ==========
 
-The peak's other groups (reset, enable, frame, hold-off, threshold,
-templates, skipped frame) are within their budgets.
+The peak's other groups (reset, enable, frame input, hold-off, threshold,
+templates) are within their budgets.
 
 
 Open items
 ==========
 
-The block is not signed off. Both partitions pass the sign-off command;
-the top fails it on:
-
-* setup: -11.7 ps on one of 16,750 endpoints, from ``stream_data[505]``
-  into stage 1, at the slow corner;
-* minimum period: 0.078 ps at the slices' clock pins;
-* slew: 3 pins over 0.32 ns at the slow corner, 0.430 ns at worst.
-
-Six port-group instances use more than their budgets (table above). No
-route is planned yet for the monitor's wires out of the keep-out, because
-the block uses M1 to M7 all around it. The README and the pending list keep
-the state.
+Release 1.3 is signed off: the sign-off command passes at every level, and
+the project's own checks pass on the final layouts (run record *Release
+1.3*). No route is planned yet for the monitor's wires out of the keep-out,
+because the block uses M1 to M7 all around it. The README keeps the state.

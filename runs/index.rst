@@ -70,6 +70,9 @@ date        commit   run               stage reached   WNS (ps)   TNS (ps)  hold
 2026-12-23  fcbf357  release, stopped  SIGNOFF FAIL    n/a        n/a       -1.5       0         n/a    n/a           Hold delay cells
 2026-12-23  trial    F7, top           GDS             +8.6       0         +6.0       0         0      4,294         Hold delay cells
 2026-12-23  e18601c  F8, top           GDS             +14.3      0         +10.0      0         0      4,340         Hold delay cells
+2026-12-23  400420e  release, slice    SIGNOFF PASS    +60.0      0         +1.9       0         0      3,672         Release 1.3
+2026-12-23  400420e  release, peak     SIGNOFF PASS    +16.1      0         +2.4       0         0      3,958         Release 1.3
+2026-12-23  400420e  release, top      SIGNOFF PASS    +63.9      0         +3.5       0         0      4,340         Release 1.3
 ==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ==================================================
 
 CI on a clean checkout (``.ci/run``, empty HOME) passed in 12 min 48 s at
@@ -77,12 +80,15 @@ CI on a clean checkout (``.ci/run``, empty HOME) passed in 12 min 48 s at
 (run record *Release 1.0*), and in 19 min 4 s at bf3ab93 (run record
 *Release 1.1*, after the release runs), and in 14 min 26 s at 3a71701 (run
 record *Release 1.2*, beside the release run; 14 min 37 s at 64ccffc), and
-in 12 min 5 s at c216112 (with the flat timing check's planted fault): lock,
+in 12 min 5 s at c216112 (with the flat timing check's planted fault), and
+in 16 min 54 s at 8a29036 (run record *Release 1.3*, beside its release
+runs, with the hold cell check's planted faults): lock,
 design, bench, coverage and mutants at the top, lock, design and bench at
 each partition, the four-state runs, the latency bench, the slice through
 placement with its modes, equivalence proof and scan shift, the early checks
 of all three levels on their placed designs, the floorplan check and the
-planted faults of the floorplan, scan-shift, budget and flat timing checks
-(the last since c216112). The lock check
+planted faults of the floorplan, scan-shift, budget, flat timing and hold
+cell checks (the flat timing fault since c216112, the hold cell faults since
+b9951a9). The lock check
 reads N/A in a clone outside the working tree, where no lock folder lies
 beside it.
