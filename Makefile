@@ -246,7 +246,8 @@ latency:
 # cannot read, an instance without a timed path and a negative setup or hold
 # slack in any row.
 FLAT_STAGE ?= final
-FLAT_DIR := $(BUILD)/flat
+FLAT_TOP ?= fsc_top
+FLAT_DIR ?= $(BUILD)/flat
 FLAT_RUNS := $(foreach corner,slow fast,$(foreach mode,func shift,$(FLAT_STAGE)_$(corner)_$(mode)))
 FLAT_CHECK := python3 scripts/flat_report.py --level slice constraints/fsc_slice_func.sdc \
     --level peak constraints/fsc_peak_func.sdc
@@ -255,7 +256,7 @@ flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	rm -f $(FLAT_RUNS:%=$(FLAT_DIR)/%.rpt)
 	for corner in slow fast; do for mode in func shift; do \
-	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_STAGE=$(FLAT_STAGE) FLAT_BUILD=$(BUILD) \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_STAGE=$(FLAT_STAGE) FLAT_BUILD=$(BUILD) FLAT_TOP=$(FLAT_TOP) \
 	    FLAT_REPORT=$(FLAT_DIR)/$(FLAT_STAGE)_$${corner}_$$mode.rpt \
 	    $(call run_timing,flow/flat_timing.tcl,$(FLAT_DIR)/$(FLAT_STAGE)_$${corner}_$$mode.log) || exit 1; \
 	done; done
@@ -274,7 +275,8 @@ FLAT_CASE := tests/cases/flat/final_slow_func.rpt
 # every slice placement included, and holds each count to the limit below,
 # about 10% over what Release 1.3 reached, so that a later layout cannot lose
 # it unseen.
-HOLD_DIR = $(BUILD)/hold_cells
+HOLD_DIR ?= $(BUILD)/hold_cells
+HOLD_TOP ?= fsc_top
 HOLD_LIMITS := slice=1700 peak=1350 top=5900 design=14000
 HOLD_CHECK = python3 scripts/hold_cells_check.py
 HOLD_CASES := $(foreach level,$(LEVELS),tests/cases/hold/fsc_$(level).rpt)
@@ -282,7 +284,8 @@ HOLD_CASES := $(foreach level,$(LEVELS),tests/cases/hold/fsc_$(level).rpt)
 hold-cells:
 	@mkdir -p $(HOLD_DIR)
 	for level in $(LEVELS); do \
-	    LEVEL=$$level BUILD_DIR=$(abspath $(BUILD)/fsc_$$level) HOLD_REPORT=$(abspath $(HOLD_DIR))/fsc_$$level.rpt \
+	    folder=fsc_$$level; if [ $$level = top ]; then folder=$(HOLD_TOP); fi; \
+	    LEVEL=$$level BUILD_DIR=$(abspath $(BUILD))/$$folder HOLD_REPORT=$(abspath $(HOLD_DIR))/fsc_$$level.rpt \
 	    $(call run_layout,flow/hold_cells.tcl,$(HOLD_DIR)/fsc_$$level.log) || exit 1; \
 	done
 	$(HOLD_CHECK) $(foreach level,$(LEVELS),--report $(level)=$(HOLD_DIR)/fsc_$(level).rpt) \
@@ -321,7 +324,7 @@ flat-check-fault:
 # slack. The partitions are timed in sta, as sign-off times them, because the
 # layout tool counts a port delay from another clock arrival at its reference
 # register, which moves the output slacks by 20 to 35 ps.
-BUDGET_DIR := $(BUILD)/budgets
+BUDGET_DIR ?= $(BUILD)/budgets
 BUDGET_CHECK := python3 scripts/budget_check.py
 
 budget-check:
@@ -421,20 +424,120 @@ ci: ci-function four-state latency flow-ci ci-early check-floorplan check-floorp
 # with the run's result.
 SUMMARY := $(BUILD)/signoff.summary
 OWN_CHECKS := four-state latency scan-shift-slice scan-shift-peak scan-shift-top check-floorplan flat-timing budget-check hold-cells
+ECO_CHECKS := eco-four-state eco-latency scan-shift-eco check-floorplan-eco flat-timing-eco budget-check-eco hold-cells-eco
+SIGNOFF_CONFIGS := fsc_slice fsc_peak fsc_top fsc_top_eco
 
 signoff: final-slice final-peak
 	$(MAKE) VIEWS_FROM=final final-top
+	$(MAKE) eco
 	@rm -f $(SUMMARY)
-	for level in slice peak top; do \
-	    $(SIGNOFF) run signoff/fsc_$$level.toml --record > $(BUILD)/signoff_$$level.log 2>&1; \
-	    echo "fsc_$$level: $$(grep '^SIGNOFF' $(BUILD)/signoff_$$level.log | tail -1)" >> $(SUMMARY); \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    $(SIGNOFF) run signoff/$$config.toml --record > $(BUILD)/signoff_$$config.log 2>&1; \
+	    echo "$$config: $$(grep '^SIGNOFF' $(BUILD)/signoff_$$config.log | tail -1)" >> $(SUMMARY); \
 	done
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(ECO_CHECKS); do \
 	    if $(MAKE) VIEWS_FROM=final SCAN_STAGE=final FLAT_STAGE=final $$check > $(BUILD)/signoff_$$check.log 2>&1; \
 	    then echo "$$check: PASS" >> $(SUMMARY); else echo "$$check: FAIL" >> $(SUMMARY); fi; \
 	done
 	cat $(SUMMARY)
 	! grep -v -e ': SIGNOFF PASS' -e ': PASS$$' $(SUMMARY) > /dev/null
+
+# RELEASE 1.4 ENGINEERING CHANGE
+# The change is a patch to the frozen sources, applied to a copy under
+# build/eco/src. The copy synthesizes the changed top as the new reference
+# netlist, and scripts/eco_patch.py compares it with the signed-off top's
+# final netlist by simulation and writes the layout commands that copy the
+# changed logic into the signed-off database. flow/function_eco.tcl then
+# places, routes and repairs only what changed and writes the changed top to
+# build/fsc_top_eco.
+ECO_PATCH := eco/release_1_4.patch
+ECO_SRC := $(BUILD)/eco/src
+ECO_COPY := Makefile design.json rtl tb model tests constraints flow scripts tools
+ECO_TOP := $(BUILD)/fsc_top_eco
+ECO_FLOW := flow/open.tcl flow/partition_budgets.tcl flow/settings/common.tcl flow/settings/top.tcl tools/layout_options.tcl \
+    constraints/fsc_top_func.sdc constraints/fsc_top_shift.sdc $(BUDGETS_top)
+ECO_LIBS = $(shell echo 'source flow/settings/common.tcl; puts $$slow_libs' | tclsh)
+ECO_SCAN_FLOPS = $(shell echo 'source flow/settings/common.tcl; foreach {flop scan} $$scan_flops { puts $$flop=$$scan }' | tclsh)
+
+$(BUILD)/eco/source.md5: FORCE
+	$(call stamp,$(ECO_PATCH) $(shell git ls-files $(ECO_COPY) 2>/dev/null || find $(ECO_COPY) -type f))
+
+$(ECO_SRC)/.patched: $(BUILD)/eco/source.md5
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPY) $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH) > $(BUILD)/eco/patch.log
+	touch $@
+
+$(BUILD)/eco/fsc_top/synth.v: $(ECO_SRC)/.patched
+	$(MAKE) -C $(ECO_SRC) BUILD=$(abspath $(BUILD)/eco) synth-top
+
+$(ECO_TOP)/patch.md5: $(BUILD)/eco/fsc_top/synth.v FORCE
+	$(call stamp,$< $(BUILD)/fsc_top/final.v scripts/eco_patch.py scripts/scan_shift.py $(VIEWS_top))
+
+$(ECO_TOP)/patch.tcl: $(ECO_TOP)/patch.md5
+	python3 scripts/eco_patch.py $(BUILD)/fsc_top/final.v $(BUILD)/eco/fsc_top/synth.v \
+	    $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
+	    $(foreach block,$(BOXES_top),--macro-outputs $(block)=$(BUILD)/views/$(block).lef) \
+	    --constant scan_en=0 $(foreach pair,$(ECO_SCAN_FLOPS),--scan-flop $(pair)) \
+	    --commands $@ --report $(@D)/patch.rpt --frozen $(@D)/frozen.toml
+
+$(ECO_TOP)/final.md5: $(ECO_TOP)/patch.tcl FORCE
+	$(call stamp,$< $(BUILD)/fsc_top/final.def flow/function_eco.tcl flow/merge_gds.py $(ECO_FLOW) $(TIMING_VIEWS_top) $(MEAN_INPUTS_top) $(GDS_top))
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.md5
+	LEVEL=top BUILD_DIR=$(abspath $(@D)) ECO_START=$(abspath $(BUILD)/fsc_top/final.odb) ECO_COMMANDS=$(abspath $(@D)/patch.tcl) \
+	    $(call run_layout,flow/function_eco.tcl,$(@D)/final.log)
+
+# The change starts from the signed-off top, laid out on the routed
+# partitions' views.
+eco-source: $(ECO_SRC)/.patched
+eco-synth: $(BUILD)/eco/fsc_top/synth.v
+eco-patch:
+	$(MAKE) VIEWS_FROM=final final-top
+	$(MAKE) VIEWS_FROM=final $(ECO_TOP)/patch.tcl
+eco:
+	$(MAKE) VIEWS_FROM=final final-top
+	$(MAKE) VIEWS_FROM=final $(ECO_TOP)/final.gds
+
+# The exceptions of the change's [frozen] table, committed beside its
+# sign-off configuration. The frozen check fails when they fall out of date.
+eco-frozen: eco-patch
+	cp $(ECO_TOP)/frozen.toml signoff/fsc_top_eco_except.toml
+
+# The project's own checks on the changed design: the bench's four-state
+# runs and the latency bench on the patched copy, scan shift through every
+# chain of the changed top's netlist with the partitions' final netlists,
+# the floorplan check, flat timing and the budget check with the changed top
+# and the unchanged partitions, and the hold delay cell count.
+eco-four-state: $(ECO_SRC)/.patched
+	$(MAKE) -C $(ECO_SRC) BUILD=$(abspath $(BUILD)/eco) four-state
+
+eco-latency: $(ECO_SRC)/.patched
+	$(MAKE) -C $(ECO_SRC) BUILD=$(abspath $(BUILD)/eco) latency
+
+scan-shift-eco:
+	@mkdir -p $(ECO_TOP)/scan_shift
+	python3 scripts/scan_shift.py fsc_top $(ECO_TOP)/scan_shift --netlist $(ECO_TOP)/final.v \
+	    $(foreach block,$(call scan_blocks,top),--netlist $(BUILD)/fsc_$(block)/final.v) \
+	    $(foreach lib,$(call scan_libs),--lib $(lib)) $(foreach clock,$(CLOCKS_top),--clock $(clock)) > $(ECO_TOP)/scan_shift.chains
+	$(call run_scan_shift,$(ECO_TOP)/scan_shift,$(ECO_TOP)/scan_shift/shift.log)
+	tail -1 $(ECO_TOP)/scan_shift/shift.log | grep -qx "SCAN PASS"
+
+check-floorplan-eco:
+	$(FLOORPLAN_CHECK) top $(ECO_TOP)/final.def $(BLOCK_LEFS)
+
+flat-timing-eco:
+	$(MAKE) FLAT_TOP=fsc_top_eco FLAT_DIR=$(BUILD)/flat_eco flat-timing
+
+budget-check-eco:
+	$(MAKE) FLAT_DIR=$(BUILD)/flat_eco BUDGET_DIR=$(BUILD)/budgets_eco budget-check
+
+hold-cells-eco:
+	$(MAKE) HOLD_TOP=fsc_top_eco HOLD_DIR=$(BUILD)/hold_cells_eco hold-cells
+
+.PHONY: eco eco-frozen eco-source eco-synth eco-patch eco-four-state eco-latency scan-shift-eco check-floorplan-eco \
+    flat-timing-eco budget-check-eco hold-cells-eco
 
 # HAND-OFF VIEWS
 # The views for chip integration, from the final layout of every level, with

@@ -11,15 +11,17 @@ set mode $::env(FLAT_MODE)
 set stage $::env(FLAT_STAGE)
 set build $::env(FLAT_BUILD)
 set report $::env(FLAT_REPORT)
+set top_dir [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "fsc_top"}]
 
 foreach lib [corner_libs $corner] {
     read_liberty $lib
 }
 read_liberty $sram_lib
 
-foreach level {slice peak top} {
+foreach level {slice peak} {
     read_verilog $build/fsc_$level/$stage.v
 }
+read_verilog $build/$top_dir/$stage.v
 link_design fsc_top
 
 set partitions [dict create u_slice0 slice u_slice1 slice u_slice2 slice u_slice3 slice u_peak peak]
@@ -30,12 +32,12 @@ set partitions [dict create u_slice0 slice u_slice1 slice u_slice2 slice u_slice
 # boundary nets join the top's networks at the instance pins, and reading
 # the top afterwards would replace the joined networks with its own part.
 if {$stage eq "final"} {
-    foreach level {slice peak top} {
-        if {![file exists $build/fsc_$level/final.spef]} {
-            error "no extraction of the final $level layout"
+    foreach folder [list fsc_slice fsc_peak $top_dir] {
+        if {![file exists $build/$folder/final.spef]} {
+            error "no extraction of the final layout in $folder"
         }
     }
-    read_spef $build/fsc_top/final.spef
+    read_spef $build/$top_dir/final.spef
     dict for {instance level} $partitions {
         read_spef -path $instance $build/fsc_$level/final.spef
     }

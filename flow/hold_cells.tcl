@@ -1,27 +1,3 @@
-# HOLD DELAY CELLS BY PLACE
-# Counts the hold delay cells of a level's final database (the kit's HB
-# cells, which only the hold repair uses) by where they sit: each port
-# group, each partition's input and output groups at the top, the scan
-# paths, and the logic inside. For each group it gives the cells and their
-# area, the ends that their chains feed, the worst hold slack at the fast
-# corner as laid out, and the worst hold slack with the group's cells taken
-# out (the repair's starting point), with the clock arrival at the launch
-# and the time the capture asks for on that worst path.
-#
-# A chain is followed back through buffers to the pin or port that drives
-# it and forward through buffers to the pins and ports that it feeds. The
-# first rule that matches names the group:
-#   1. it feeds a scan input (SI) or a scan output port, or starts at a
-#      scan input port: scan paths;
-#   2. it starts at an input port: that port's group;
-#   3. it feeds an output port: that port's group;
-#   4. at the top, it feeds a partition input pin or starts at a partition
-#      output pin: that partition's group of the pin;
-#   5. otherwise: inside.
-#
-# Figures "as laid out" are on the final extraction; those without the cells
-# are on placement estimates for every net, since the cells' removal leaves
-# the nets they joined without routes. Times are in ps.
 source [file join [file dirname [info script]] open.tcl]
 
 set corner [expr {[info exists ::env(HOLD_CORNER)] ? $::env(HOLD_CORNER) : "fast"}]
@@ -177,6 +153,9 @@ foreach partition_level {slice peak} {
     dict set partition_groups fsc_$partition_level [port_groups $partition_level]
 }
 
+# GROUPS
+# Scan paths come first, then input ports, output ports, partition pins at
+# the top, and the logic inside.
 proc classify {source sinks} {
     global own_groups partition_groups
     lassign $source kind name pin master
