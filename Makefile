@@ -554,26 +554,33 @@ handoff_step = start=$$EPOCHREALTIME; $(2); status=$$?; \
 	awk -v step="$(1)" -v start=$$start -v end=$$EPOCHREALTIME 'BEGIN { printf "%-20s %7.1f s\n", step, end - start }' >> $(HANDOFF)/steps.log; \
 	test $$status -eq 0
 
+# The top handed off is the changed one of Release 1.4 unless HANDOFF_TOP
+# names Release 1.3's (fsc_top).
+HANDOFF_TOP ?= fsc_top_eco
+handoff_folder = $(if $(filter top,$(1)),$(HANDOFF_TOP),fsc_$(1))
+
 handoff: final-slice final-peak
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	$(call handoff_step,layout-top,$(MAKE) VIEWS_FROM=final final-top)
+	$(call handoff_step,layout-top,$(MAKE) VIEWS_FROM=final final-top $(if $(filter fsc_top_eco,$(HANDOFF_TOP)),eco))
 	for level in $(LEVELS); do for corner in $(CORNERS); do \
-	    $(call handoff_step,model-$$level-$$corner,LEVEL=$$level BUILD_DIR=$(abspath $(BUILD))/fsc_$$level \
+	    folder=fsc_$$level; if [ $$level = top ]; then folder=$(HANDOFF_TOP); fi; \
+	    $(call handoff_step,model-$$level-$$corner,LEVEL=$$level BUILD_DIR=$(abspath $(BUILD))/$$folder \
 	    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_CORNER=$$corner \
-	    $(call run_layout,flow/handoff.tcl,$(BUILD)/fsc_$$level/handoff_$$corner.log)) || exit 1; \
+	    $(call run_layout,flow/handoff.tcl,$(BUILD)/$$folder/handoff_$$corner.log)) || exit 1; \
 	done; done
 	for level in $(LEVELS); do for mode in func shift; do \
-	    $(call handoff_step,sdc-$$level-$$mode,LEVEL=$$level BUILD_DIR=$(abspath $(BUILD))/fsc_$$level \
+	    folder=fsc_$$level; if [ $$level = top ]; then folder=$(HANDOFF_TOP); fi; \
+	    $(call handoff_step,sdc-$$level-$$mode,LEVEL=$$level BUILD_DIR=$(abspath $(BUILD))/$$folder \
 	    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_MODE=$$mode \
-	    $(call run_layout,flow/handoff_sdc.tcl,$(BUILD)/fsc_$$level/handoff_sdc_$$mode.log)) || exit 1; \
+	    $(call run_layout,flow/handoff_sdc.tcl,$(BUILD)/$$folder/handoff_sdc_$$mode.log)) || exit 1; \
 	done; done
 	$(call handoff_step,lef-check,$(foreach block,$(BOXES_top),cmp $(BUILD)/views/$(block).lef $(HANDOFF)/$(block).lef &&) true)
-	$(call handoff_step,gds-check,python3 scripts/check_handoff_gds.py $(BUILD)/fsc_top/final.gds --top fsc_top \
+	$(call handoff_step,gds-check,python3 scripts/check_handoff_gds.py $(BUILD)/$(HANDOFF_TOP)/final.gds --top fsc_top \
 	    $(foreach block,$(BOXES_top),--partition $(block)=$(BUILD)/$(block)/final.gds) \
 	    --black-box '$(HANDOFF_BLACK_BOXES)' | tee $(HANDOFF)/gds_check.log)
 	$(call handoff_step,copy,$(foreach level,$(LEVELS),$(foreach view,gds v spef,\
-	    cp $(BUILD)/fsc_$(level)/final.$(view) $(HANDOFF)/fsc_$(level).$(view) &&)) true)
+	    cp $(BUILD)/$(call handoff_folder,$(level))/final.$(view) $(HANDOFF)/fsc_$(level).$(view) &&)) true)
 	$(call handoff_step,manifest,python3 scripts/handoff_manifest.py $(HANDOFF) --rc-rules $(HANDOFF_RC_RULES) \
 	    $(foreach level,$(LEVELS),--level fsc_$(level)) --top fsc_top --black-box '$(HANDOFF_BLACK_BOXES)')
 	cat $(HANDOFF)/MANIFEST $(HANDOFF)/steps.log

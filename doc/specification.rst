@@ -1078,3 +1078,86 @@ synchronous reset reaches gated registers. The test enable of each gate is
 ``scan_en``. Valid bits are never gated, and they are cleared while the
 correlator is disabled, so no stale word leaves the pipeline when it is
 enabled again.
+
+
+Engineering change of Release 1.4
+=================================
+
+Release 1.4 adds CTRL.hold_weak and WEAK_HELD (*Hydroid-FSC interface*,
+sections Registers and Seed release) to the signed-off design of Release 1.3
+as an engineering change order on the top's final database. The partitions,
+the port budgets, the limits, Release 1.3's RTL and its scripts stay as they
+are, so ``make signoff`` rebuilds Release 1.3 first and then makes the
+change on its top. The change lives in the top alone (configuration
+registers, seed output register and read multiplexer), so no partition pin,
+view or budget changes.
+
+The RTL, model, bench and cases of the change are one patch,
+``eco/release_1_4.patch``. ``make eco`` applies it to a copy in
+``build/eco/src``, synthesizes the changed top there as the new reference
+netlist and runs the change on the rebuilt Release 1.3 top. The changed top
+is written to ``build/fsc_top_eco``, and the Release 1.3 top stays in
+``build/fsc_top``.
+
+Patch
+-----
+
+No tool computes a functional patch, so ``scripts/eco_patch.py`` finds it by
+simulation. It evaluates the signed-off top's final netlist and the new
+netlist on 16,384 random patterns at the ports, the register outputs and the
+partitions' outputs, which carry the same names in both, and compares the
+function of every register input, partition input and output port. Each
+block of 1,024 patterns draws its sources with its own probability of a
+one, from 1/256 to 255/256, so that wide decodes and the end values of
+counters switch somewhere and cannot pass for a constant. A function that
+is 1 or 0 in fewer than 16 patterns is never matched, and its logic is
+copied instead.
+
+For every register input whose function changed, the script first tries to
+move one or two inputs of the register's own logic cell to nets of the new
+netlist. Where that fails it copies the new logic down to nets whose
+function the layout already has (or has inverted, for one new inverter).
+New registers are added under their synthesized names. Cells that then
+drive nothing are swept out. The patched netlist is evaluated again on a
+fresh set of patterns against the new one, and the script stops on any
+difference. The sign-off equivalence check then proves the final netlist
+against the new reference.
+
+We count the patch as synthesized as the new registers and the logic cells
+of the new netlist whose function the signed-off layout lacks.
+
+Layout
+------
+
+Release 1.3 has no spare cells, so the change adds cells to the base layers,
+and the GDS changes on every layer. The fill comes out, and every cell of
+Release 1.3 is locked. Each new cell starts at the centre of the placed
+cells that it shares a net with (clock, scan enable and nets of more than 24
+pins left out) and is legalized into the free sites nearby.
+
+- A new register is a scan flop, as the scan swap makes them. It takes the
+  clock leaf of the nearest register of its own RTL module on the ungated
+  tree of ``clk``, so its clock arrives within the spread of the top's
+  registers, and the tree's buffers are not changed.
+- The new registers of a module join the scan chain after the nearest such
+  register, in order of distance. The top's ``clk`` chains held at most 209
+  flops in Release 1.3, so 18 more stay within 256.
+- Only nets whose pins changed lose their wires. They are routed by an
+  incremental global route and a detailed route, and nets with markers are
+  routed again.
+- The repair on extracted wires runs with every other cell and net held
+  (do-not-touch) and every old cell locked, so it can only size the new
+  cells and buffer the changed nets.
+- The fill goes back wherever no new cell stands, and new fill closes the
+  remaining gaps.
+
+Sign-off of the change
+----------------------
+
+``signoff/fsc_top_eco.toml`` signs off the changed top with the locked
+limits of ``fsc_top``, the patched RTL and bench (``eco/design.json``) and
+the new reference netlist. Its ``[frozen]`` table starts from Release 1.3's
+final top and keeps the ports, pins, pin order, outline, placement and
+clock tree. The exceptions (``signoff/fsc_top_eco_except.toml``, written by
+``make eco-frozen``) are the cells that the patch swept out, for placement,
+and the new registers on the leaves of the tree, for the clock tree.

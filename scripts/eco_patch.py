@@ -436,6 +436,12 @@ def tcl_name(name):
     return "{" + name + "}"
 
 
+# The database keeps a name that the netlist escaped with its brackets
+# escaped, as the layout's own registers have them.
+def database_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def write_commands(path, patch, removed, old, scan_flops):
     lines = ["set block [ord::get_db_block]", "set db [ord::get_db]", "set eco_cells {}", "set eco_flops {}",
              "set eco_removed {}", "set eco_touched {}", ""]
@@ -457,7 +463,7 @@ def write_commands(path, patch, removed, old, scan_flops):
         scan = scan_flops.get(kind.group(1))
         if scan is None:
             raise SystemExit(f"{name}: no scan flop for {master}")
-        lines.append(f"set inst [odb::dbInst_create $block [$db findMaster {scan}_ASAP7_75t_{kind.group(2)}] {tcl_name(name)}]")
+        lines.append(f"set inst [odb::dbInst_create $block [$db findMaster {scan}_ASAP7_75t_{kind.group(2)}] {tcl_name(database_name(name))}]")
         lines.append("lappend eco_flops $inst")
         for pin, net in copy.items():
             if pin == "CLK":
@@ -468,14 +474,14 @@ def write_commands(path, patch, removed, old, scan_flops):
     lines.append("# CHANGED REGISTER INPUTS")
     for instance, pin, net in patch.reconnect:
         current = old.cells[instance][1][pin]
-        lines.append(f"set term [[$block findInst {tcl_name(instance)}] findITerm {pin}]")
+        lines.append(f"set term [[$block findInst {tcl_name(database_name(instance))}] findITerm {pin}]")
         lines.append("$term disconnect")
         lines.append(f"$term connect [$block findNet {tcl_name(net)}]")
         lines.append(f"lappend eco_touched {tcl_name(current)} {tcl_name(net)}")
     lines.append("")
     lines.append("# DEAD LOGIC")
     for name in removed:
-        lines.append(f"set inst [$block findInst {tcl_name(name)}]")
+        lines.append(f"set inst [$block findInst {tcl_name(database_name(name))}]")
         lines.append("foreach term [$inst getITerms] {")
         lines.append("    if {[$term getNet] ne \"NULL\" && [[$term getNet] getSigType] eq \"SIGNAL\"} {")
         lines.append("        lappend eco_touched [[$term getNet] getName]")
