@@ -493,6 +493,16 @@ frame f leaves at the start of frame f+2, a fixed number of cycles after
 word 0 of that frame is sampled, and timing recovery knows the frame origin
 from it.
 
+From Release 1.4 the top can hold back weak seeds. With CTRL.hold_weak set,
+the top seed output register does not send a seed whose weak bit (bit 3) is
+set: ``seed_valid`` stays low, ``seed_data`` keeps the last seed sent, and
+WEAK_HELD counts the seed in place of SEEDS. The peak partition is not
+changed and still releases every seed, so the frame origin of the seeds that
+are sent stays as above. With hold_weak clear the block behaves exactly as
+in Release 1.3. *Hydroid-FSC interface* (sections Registers and Seed
+release) gives the register fields and from which seed a write of hold_weak
+applies.
+
 Disable
 -------
 
@@ -517,7 +527,7 @@ The top holds:
 - the register ring node in the ``ring_clk`` domain
 - the configuration and status registers in the core domain, with the
   request and acknowledge handshake to the ring node and the SKIPPED and SEEDS
-  counters
+  counters, and from Release 1.4 the hold_weak bit and the WEAK_HELD counter
 - the broadcast of templates and configuration to the slices and the peak,
   through registers beside each of them
 - the seed output registers by the east pins

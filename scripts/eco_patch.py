@@ -570,6 +570,17 @@ def main():
             if any(value not in known and (~value & MASK) not in known for value in outputs):
                 synthesized += 1
 
+    # Nets whose pins the patch changes, new ones among them
+    touched = set(patch.nets)
+    for _, _, pins in patch.cells:
+        touched.update(pins.values())
+    for _, _, copy, _ in patch.flops:
+        touched.update(net for pin, net in copy.items() if pin != "CLK")
+    for instance, pin, net in patch.reconnect:
+        touched.update((old.cells[instance][1][pin], net))
+    for name in removed:
+        touched.update(old.cells[name][1].values())
+
     # CHECK
     patched = apply(old, patch, removed)
     faults = compare(patched, patched.simulate(2, constants), new, new.simulate(2, constants))
@@ -581,6 +592,7 @@ def main():
         f"new registers         {len(patch.flops)}",
         f"new logic cells       {len(patch.cells)}",
         f"removed cells         {len(removed)}",
+        f"nets connected        {len(touched)}, {len(patch.nets)} of them new",
         f"check (fresh patterns) {'PASS' if not faults else 'FAIL'}: {len(faults)} differences",
         "",
     ]
@@ -590,7 +602,7 @@ def main():
     report += [f"removed {name} {old.cells[name][0]}" for name in removed]
     report += [f"difference {fault}" for fault in faults]
     Path(arguments.report).write_text("\n".join(report) + "\n")
-    print("\n".join(report[:9]))
+    print("\n".join(report[:10]))
     if faults:
         raise SystemExit(1)
     write_commands(arguments.commands, patch, removed, old, scan_flops)

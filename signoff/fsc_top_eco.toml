@@ -280,6 +280,21 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the logic that the changed registers no longer read is swept out, and the new registers (CTRL.hold_weak, WEAK_HELD and the held seed pulse) join the leaves of the existing tree"
 
 # CHANGE GOALS
+# Derived in the run record Engineering change of Release 1.4 from the patch
+# report: 329 cells of the patch as synthesized, 73 cells swept out and 427
+# nets that the patch connects.
+[[goal]]
+figure = "cells_added"
+max = 658
+
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 73
+
+[[goal]]
+figure = "nets_rerouted"
+max = 854
