@@ -68,6 +68,10 @@ comma := ,
 # bench in four states, so an unknown control output after reset fails it.
 run_four_state = $(SIMULATOR) sim -f tb/bench.f --top fsc_tb --seed 1 $(1) +period_ns=0.941 > $(2) 2>&1
 
+# UNIT BENCHES
+# $(1) is the file list, $(2) the bench's top module, $(3) the log file.
+run_unit_bench = $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1
+
 # SCAN SHIFT
 # $(1) is the folder that scripts/scan_shift.py prepared, $(2) the log file.
 run_scan_shift = $(SIMULATOR) sim -f $(1)/files.f --top scan_shift_tb --threads 4 > $(2) 2>&1
