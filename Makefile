@@ -401,11 +401,14 @@ scan-shift-fault: place-slice
 	@echo "scan shift fails on the cut chain, as it must"
 
 # Function checks on the RTL, with coverage and mutants at the top, whose draw covers
-# every module of every level.
+# every module of every level, and the bench of the Release 1.4 change on its
+# patched copy.
 ci-function:
 	$(SIGNOFF) run signoff/fsc_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/fsc_top
 	$(SIGNOFF) run signoff/fsc_slice.toml --only lock,design,bench --out $(CI)/fsc_slice
 	$(SIGNOFF) run signoff/fsc_peak.toml --only lock,design,bench --out $(CI)/fsc_peak
+	$(MAKE) eco-source eco-counters
+	$(SIGNOFF) run signoff/fsc_top_eco.toml --only design,bench --out $(CI)/fsc_top_eco
 
 # Constraints and taps of every level on its placed database.
 ci-early: place-slice place-peak place-top
@@ -424,7 +427,7 @@ ci: ci-function four-state latency flow-ci ci-early check-floorplan check-floorp
 # with the run's result.
 SUMMARY := $(BUILD)/signoff.summary
 OWN_CHECKS := four-state latency scan-shift-slice scan-shift-peak scan-shift-top check-floorplan flat-timing budget-check hold-cells
-ECO_CHECKS := eco-four-state eco-latency scan-shift-eco check-floorplan-eco flat-timing-eco budget-check-eco hold-cells-eco
+ECO_CHECKS := eco-four-state eco-latency eco-counters scan-shift-eco check-floorplan-eco flat-timing-eco budget-check-eco hold-cells-eco
 SIGNOFF_CONFIGS := fsc_slice fsc_peak fsc_top fsc_top_eco
 
 signoff: final-slice final-peak
@@ -516,6 +519,17 @@ eco-four-state: $(ECO_SRC)/.patched
 eco-latency: $(ECO_SRC)/.patched
 	$(MAKE) -C $(ECO_SRC) BUILD=$(abspath $(BUILD)/eco) latency
 
+# The status counters run to their stop at the configuration registers
+# alone, since the bench's runs are far too short to reach 65,535.
+ECO_COUNTER_FILES = +incdir+$(ECO_SRC)/rtl $(ECO_SRC)/rtl/top/fsc_config_regs.v $(ECO_SRC)/rtl/fsc_clock_gate.v \
+    $(ECO_SRC)/tb/models/ICGx1_ASAP7_75t_R.v $(ECO_SRC)/tests/counter_tb.sv
+
+eco-counters: $(ECO_SRC)/.patched
+	@mkdir -p $(BUILD)/eco/counters
+	printf '%s\n' $(ECO_COUNTER_FILES) > $(BUILD)/eco/counters/files.f
+	$(call run_unit_bench,$(BUILD)/eco/counters/files.f,counter_tb,$(BUILD)/eco/counters/counter.log)
+	tail -1 $(BUILD)/eco/counters/counter.log | grep -qx "COUNTER PASS"
+
 scan-shift-eco:
 	@mkdir -p $(ECO_TOP)/scan_shift
 	python3 scripts/scan_shift.py fsc_top $(ECO_TOP)/scan_shift --netlist $(ECO_TOP)/final.v \
@@ -536,7 +550,7 @@ budget-check-eco:
 hold-cells-eco:
 	$(MAKE) HOLD_TOP=fsc_top_eco HOLD_DIR=$(BUILD)/hold_cells_eco hold-cells
 
-.PHONY: eco eco-frozen eco-source eco-synth eco-patch eco-four-state eco-latency scan-shift-eco check-floorplan-eco \
+.PHONY: eco eco-frozen eco-source eco-synth eco-patch eco-four-state eco-latency eco-counters scan-shift-eco check-floorplan-eco \
     flat-timing-eco budget-check-eco hold-cells-eco
 
 # HAND-OFF VIEWS
