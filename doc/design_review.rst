@@ -11,7 +11,13 @@ floorplan and pin plan (section Outline and partitions of the
 only the requirements and that plan. Rows 34 to 45 come from a review of the
 changed clocking plan (section Clocking of the *Hydroid-FSC specification*,
 as first written for Release 1.3, with leads on the peak partition's inputs)
-by such a reader, who read only the requirements and that section.
+by such a reader, who read only the requirements and that section. Rows 46
+to 66 come from two reviews of the Release 1.4 change and its engineering
+change plan, each by a reader who had no part in them and read only the
+requirements, the requirement of the change, the changed sections of the
+*Hydroid-FSC interface* and the integration notes, and the section
+Engineering change of Release 1.4 of the *Hydroid-FSC specification* as
+first written. Findings that both made are merged into one row.
 
 .. list-table::
    :header-rows: 1
@@ -409,3 +415,178 @@ by such a reader, who read only the requirements and that section.
      - The run record *Release 1.3* gives hold delay cells per level, the
        top's cell area and power before and after.
      - ``make hold-cells``; sign-off's cell area and power figures
+   * - 46
+     - The change's sign-off goals (cells added, moved, removed, nets rerouted)
+       are not given.
+     - serious
+     - Derived from the patch report before layout, in the specification (Sign-
+       off of the change) and in the change's sign-off configuration.
+     - sign-off goals check of ``fsc_top_eco``
+   * - 47
+     - The frozen exceptions are written by the run they excuse, so a cell
+       swept by mistake would be excused.
+     - minor
+     - The cells-removed goal holds the sweep to the patch's own count (73),
+       and the equivalence check fails on any swept cell whose function was
+       still needed. No run with a planted extra sweep was made.
+     - sign-off equiv and goals of ``fsc_top_eco``; planted over-sweep not run
+   * - 48
+     - Fill, tap and decap cells may be swept, and counted by the frozen check
+       and the goals.
+     - minor
+     - Only logic cells with a signal output are swept, and sign-off counts no
+       fill: 229 cells added are the 163 logic cells, 18 registers and 48
+       repair cells, 73 removed are all logic (patch report).
+     - patch report; sign-off frozen figures
+   * - 49
+     - The clock leaves and scan nets that the new registers join are routed
+       again in full, which moves old paths that the repair cannot mend.
+     - serious
+     - Sign-off times every endpoint of the changed top at every corner. The
+       change's worst setup path is the new WEAK_HELD counter, and no Release
+       1.3 endpoint fails. A branch-only route that keeps the old wires was not
+       tried.
+     - sign-off slack of ``fsc_top_eco``; run record *Engineering change of
+       Release 1.4*
+   * - 50
+     - The repair is not routed and extracted again, and marker nets may be
+       Release 1.3 nets.
+     - serious
+     - The repair routes and extracts what it changes before it times again
+       (specification, Layout). A DEF comparison finds 34 Release 1.3 nets
+       whose route changed with no pin change, all within the nets-rerouted
+       goal.
+     - sign-off drc, routing and parasitics; DEF comparison in the run record
+   * - 51
+     - The new registers' clock arrival is claimed, not measured, and their
+       load on old leaves is unchecked.
+     - minor
+     - The flow reports each new register's arrival (slow corner 438.1 to 455.8
+       ps, inside the top's 411.1 to 470.1 ps). No clock gate is used. Sign-
+       off's clock and electrical checks pass on the loaded leaves. The fast
+       corner's arrivals are not reported on their own.
+     - ``eco_clocks.rpt``; sign-off clocks, electrical and hold at FF
+   * - 52
+     - Random patterns can match two functions that differ only on a rare
+       input.
+     - minor
+     - A false match is caught by the equivalence check, which proves the final
+       netlist against the new reference. The fallback is to copy the failing
+       input's logic in full.
+     - sign-off equiv of ``fsc_top_eco``
+   * - 53
+     - The handling of ``scan_en``, clock gate enables and register names in
+       the comparison is not given.
+     - minor
+     - ``scan_en`` is held at 0, clock gate inputs are compared as register
+       inputs, and the new netlist is synthesized with Release 1.3's script,
+       which keeps the names. The patch report counts the layout's registers
+       missing in the new netlist (0 of 6,770).
+     - patch report; sign-off equiv
+   * - 54
+     - A new cell whose nets reach only new cells has no start point, and no
+       distance is bounded.
+     - minor
+     - Such cells wait for their neighbours, in up to 20 passes (specification,
+       Layout). Measured on the final DEF, the new cells stand a median 2.1 um
+       and at most 35.1 um from the centre of the old cells they connect to.
+     - run record *Engineering change of Release 1.4*
+   * - 55
+     - "hold_weak = 0 behaves as Release 1.3" is not checked, and its
+       exceptions are not listed.
+     - minor
+     - The Release 1.3 bench, unchanged, was run on the patched RTL: every
+       failure is a CTRL bit 1 read-back or an access to 0x07, and every seed
+       and count matched. The interface lists the differences (CTRL bit 1
+       stored, 0x07 answered, ID unchanged). The Release 1.3 bench was not run
+       on the changed netlist.
+     - Release 1.3 bench on the patched RTL (run record)
+   * - 56
+     - The ring-side rule leaves out the synchronizer aperture, the clock
+       trees' insertion difference and a busy handshake, and its late bound
+       adds a cycle.
+     - serious
+     - Rewritten: with ideal clocks the write applies exactly above 4 cycles
+       before the seed's edge, and on the chip the new value is certain from 5
+       cycles and the old one below 3. The rule holds with the previous
+       handshake idle, as stated. The testbench times writes on the performing
+       edge, from 4 edges before to 3 after. No gate-level sweep with delays
+       was run.
+     - bench run ring (timed CTRL writes)
+   * - 57
+     - The integration notes state the CTRL rule for every reply, not only
+       0x00.
+     - serious
+     - Restricted to a write answered 0x00, with 0x01 and 0x04 given. No bench
+       case times a write answered 0x04.
+     - document fix
+   * - 58
+     - The outcome of CTRL.enable and CTRL.hold_weak written in one write near
+       a seed is not given, and "writing 1 while it is 1 changes nothing" no
+       longer holds.
+     - serious
+     - Given in the interface (CTRL.enable and CTRL.hold_weak in one write),
+       and the enable rule reworded. The ring run writes 32'h3 and 32'h1 over a
+       running correlator at every timed offset. A write of 32'h2 inside a
+       disable's window is not in the bench.
+     - bench run ring
+   * - 59
+     - SEEDS's count edge and disable behaviour are claimed for Release 1.3
+       without a source.
+     - minor
+     - Both stated once in the interface, section Registers. The bench reads
+       SEEDS and WEAK_HELD at the end of every run against the seeds seen since
+       the last core reset, and runs disable and ring disable in between.
+     - bench runs disable and ring
+   * - 60
+     - The change's bench cases are not listed, and saturation at 65,535 needs
+       16.8 million cycles.
+     - minor
+     - The case README lists the ring run's new events. Saturation is checked
+       by a counter bench at the configuration registers alone, which runs
+       WEAK_HELD, SEEDS and SKIPPED to their stop and was seen to fail on a
+       wrapping WEAK_HELD. The system bench does not reach the stop.
+     - ``make eco-counters``
+   * - 61
+     - The project's own checks and the hand-off are not named for the changed
+       top.
+     - minor
+     - Named in the specification (Layout). ``make signoff`` runs them on the
+       changed top, and ``make handoff`` delivers it.
+     - ``make signoff`` summary; run record *Release 1.4*
+   * - 62
+     - The change patches a rebuilt database, which may differ from the signed-
+       off one.
+     - minor
+     - ``make signoff`` rebuilds Release 1.3 and signs it off before the
+       change. Its figures are compared with the Release 1.3 record in the
+       Release 1.4 record. No checksum of the rebuild is kept.
+     - run record *Release 1.4*
+   * - 63
+     - The 18th new register is not named, and the stitching rule is loose.
+     - note
+     - Named (the held seed pulse). Scan shift passes through every top chain
+       of the changed netlist, the longest 225 flops.
+     - ``make scan-shift-eco``
+   * - 64
+     - A read that meets an increment could return a torn count, and where
+       status 0x03 is formed is not said.
+     - minor
+     - The core takes the read data and status into its ring port's reply
+       registers at the performing edge, so a read returns one whole value
+       (interface, Registers). The crossing check passes on the qualified
+       reply.
+     - sign-off crossings
+   * - 65
+     - No fallback is given for a change that misses a target.
+     - note
+     - Given: a path that only old cells can mend needs a new layout of the
+       top, which Release 1.4 does not make.
+     - document fix
+   * - 66
+     - The size and timing of the patch are not estimated.
+     - minor
+     - The patch report gives the counts before layout (329 cells as
+       synthesized). The run record gives the slack before and after, with the
+       new WEAK_HELD counter as the worst setup path.
+     - patch report; sign-off slack

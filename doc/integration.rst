@@ -67,6 +67,26 @@ the ``clk`` edge that took word 0 of frame g. Then:
 Frames 0 and 1 after an enable send no seed, and a frame without a settled
 candidate above THRESHOLD sends none.
 
+Weak seeds held back (Release 1.4)
+----------------------------------
+
+Release 1.4 adds CTRL.hold_weak (CTRL[1], reset 0, not protected) and the
+counter WEAK_HELD at register address 0x07 (16 bits, read, a write clears
+it, saturating at 65,535). With CTRL.hold_weak = 1 a seed whose weak flag
+(bit 3) is 1 is not sent. ``seed_valid`` stays low at its slot,
+``seed_data`` keeps the last seed sent, SEEDS does not count it and
+WEAK_HELD does. Timing recovery must therefore not expect a strobe every
+frame while it is set. With CTRL.hold_weak = 0 the block behaves as Release
+1.3. A write of CTRL sets both bits, so the DSP writes 32'h2 and 32'h3 to
+disable and enable with weak seeds held, and a Release 1.3 driver that
+writes all ones to CTRL now holds weak seeds. A CTRL write answered 0x00
+applies to every seed whose strobe would come after the write's status
+byte. A write answered 0x01 changes nothing, and one answered 0x04 may take
+effect later or never, so the DSP reads CTRL back after it. The cycle rule
+for a write close to a seed's release is in the *Hydroid-FSC interface*,
+section Where requests meet. Address 0x07, unmapped in Release 1.3
+(answered 0x03), is answered 0x00 from Release 1.4 on.
+
 
 Register ring
 =============

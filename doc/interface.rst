@@ -124,6 +124,28 @@ THRESHOLD and settled, or when its window was withheld (counted in SKIPPED).
 SEEDS counts the seeds sent. A core reset clears ``seed_valid`` and
 ``seed_data`` to 0, and a disable leaves ``seed_data`` as it was.
 
+Weak seeds held back (Release 1.4)
+----------------------------------
+
+Release 1.4 lets the DSP withhold seeds whose weak flag (seed bit 3) is 1,
+because such a seed can pull timing recovery away from lock. The choice is
+CTRL.hold_weak (CTRL[1]):
+
+- With CTRL.hold_weak = 0 (its reset value) every seed is sent, exactly as
+  in Release 1.3.
+- With CTRL.hold_weak = 1 a seed whose weak bit is 1 is held. It is not
+  sent: ``seed_valid`` stays 0 at edge k+8 and k+9, ``seed_data`` keeps the
+  last seed sent (0 if none was sent since the core reset), and SEEDS does
+  not count it. WEAK_HELD counts it instead. A seed whose weak bit is 0 is
+  sent and counted in SEEDS as usual.
+- The decision is made in the seed output register, at the edge k+8 that
+  would load ``seed_valid = 1``, with CTRL.hold_weak as it stands before
+  that edge. Which seed a write of CTRL.hold_weak first applies to is given
+  in section Where requests meet.
+- Holding a seed changes nothing else: the slot of its frame is emptied as
+  for a seed sent, the frame count, the measurements and SKIPPED go on as
+  before, and the next frame's seed is released at its own frame start.
+
 
 Register ring
 =============
@@ -185,13 +207,15 @@ read 0 and ignore writes.
 ========== ================ ================================================ ============ =================
 address    name             bits                                             reset        access
 ========== ================ ================================================ ============ =================
-0x00       CTRL             [0] enable                                       0            RW
+0x00       CTRL             [0] enable, [1] hold_weak (Release 1.4)          0            RW
 0x01       STATUS           [0] enable, [1] write ignored (sticky)           0            [0] R, [1] W1C
 0x02       FRAME_WORDS      [15:0], see the clamps below                     1024         RW, protected
 0x03       HOLDOFF_WORDS    [5:0], see the clamps below                      32           RW, protected
 0x04       THRESHOLD        [12:0]                                           512          RW, protected
 0x05       SKIPPED          [15:0] withheld measurements, saturating         0            R, write clears
 0x06       SEEDS            [15:0] seeds sent, saturating                    0            R, write clears
+0x07       WEAK_HELD        [15:0] weak seeds held, saturating               0            R, write clears
+                            (Release 1.4)
 0x10       TMPL_XI          [N-1:0] template of pilot X, I                   0            RW, protected
 0x11       TMPL_XQ          [N-1:0] template of pilot X, Q                   0            RW, protected
 0x12       TMPL_YI          [N-1:0] template of pilot Y, I                   0            RW, protected
@@ -200,21 +224,54 @@ address    name             bits                                             res
 ========== ================ ================================================ ============ =================
 
 - A write to a protected register while CTRL.enable = 1 is ignored, sets
-  STATUS[1] and is answered 0x02. CTRL itself is not protected.
+  STATUS[1] and is answered 0x02. CTRL itself is not protected, and neither
+  are CTRL.hold_weak and WEAK_HELD (Release 1.4): they can be written while
+  enabled and are answered 0x00.
+- A write of CTRL stores both bits, write data [0] in CTRL.enable and [1] in
+  CTRL.hold_weak (Release 1.4). A disable or enable that keeps weak seeds
+  held therefore writes 32'h2 and 32'h3, and one that writes 0 and 1 also
+  sets CTRL.hold_weak to 0. A disable itself leaves CTRL.hold_weak as
+  written and does not clear WEAK_HELD. A read of CTRL returns
+  ``{30'b0, hold_weak, enable}``.
 - Writing CTRL.enable = 0 disables the correlator and clears its state (see
   the *Hydroid-FSC specification*, section Disable). Writing 1 while it is
-  already 1 changes nothing, so a restart needs a 0 and then a 1.
+  already 1 leaves the correlator running, so a restart needs a 0 and then a
+  1. A write of 32'h3 over 32'h1, or of 32'h1 over 32'h3, changes only
+  CTRL.hold_weak (Release 1.4), and frame counting and the measurements go on
+  as before.
 - A write stores only the bits of the field, and the clamp applies to the
   stored field. FRAME_WORDS takes write data [15:0] and stores 256 if they are
   below 256, so 32'h0001_0000 stores 256. HOLDOFF_WORDS takes [5:0] and stores
   2 if they are below 2, so 0x47 stores 7 and 64 stores 2.
 - A write of any value to SKIPPED or SEEDS clears it. Both stop at 65,535.
   SKIPPED counts the windows found not valid when the engine takes a request.
+  SEEDS counts a seed sent at edge k+9, one edge after the edge k+8 that
+  loads ``seed_valid``. Only a core reset clears the counters, and a disable
+  or enable leaves them as they are.
+- WEAK_HELD (Release 1.4) counts the seeds held while CTRL.hold_weak = 1, one
+  at edge k+9 for a seed held at edge k+8, as SEEDS counts a seed sent. It
+  behaves as SEEDS does: a write of any value clears it, it stops at 65,535,
+  a core reset clears it to 0, and a disable or enable leaves it as it is. A
+  write to any other address, SKIPPED and SEEDS among them, leaves it
+  alone, and a write to it leaves SKIPPED and SEEDS alone.
 - A write to ID changes nothing and is answered 0x00 with the ID value.
 - Template bit t = 1 stands for -1 and 0 for +1. The templates and the
   configuration reach the slices and the peak partition through registers
   beside each of them and are static while enabled.
 - Any other address reads 0, ignores writes and is answered 0x03.
+- The core takes the read data and the status of an access at the edge that
+  performs it, into the reply registers of the core's ring port, and the
+  ring node reads them only after the acknowledge. A read that meets a
+  count therefore returns one whole value, never a mix of two.
+
+From Release 1.3 to Release 1.4 the registers differ in these points only,
+and a driver written for Release 1.3 must note them:
+
+- CTRL bit 1 is stored and read back. A write of 32'h3 or of all ones holds
+  weak seeds back.
+- Address 0x07 is WEAK_HELD, answered 0x00, where Release 1.3 answered 0x03.
+- ID is unchanged, so a driver cannot tell the two releases apart by ID. It
+  can write CTRL bit 1 while disabled and read it back.
 
 
 Resets
@@ -333,10 +390,80 @@ A frame start close to a disable
    took effect may or may not be sent, and the order is free.
 
 Two requests on the status counters
-   SKIPPED and SEEDS count independently, both in the same cycle if need be.
-   A write that clears a counter in the cycle of an increment leaves it at 1,
-   so no event is lost. A read that meets an increment returns the count from
-   before or after it, and the order is free.
+   SKIPPED, SEEDS and WEAK_HELD count independently, in the same cycle if
+   need be. A write that clears a counter in the cycle of an increment leaves
+   it at 1, so no event is lost. A read that meets an increment returns the
+   count from before or after it, and the order is free.
+
+A CTRL.hold_weak write near a seed's release (Release 1.4)
+   The core performs a register write at one ``clk`` edge, edge w, at which
+   the register takes its new value. The ring node raises ``access_req`` at
+   the ``ring_clk`` edge that samples byte 7 of the packet, when the previous
+   handshake is idle, and w is the third ``clk`` edge after the first one
+   that samples ``access_req`` high (two synchronizer flops, then the
+   perform cycle). With ideal clocks w therefore lies 3 to 4 ``clk`` cycles
+   (2.823 to 3.764 ns) after that ring edge. When the synchronizer's first
+   flop samples the request within its aperture and resolves low, the next
+   edge takes it, which adds at most the aperture to the 4 cycles. Either way
+   w comes before byte 9 is sampled.
+
+   Let word 0 of frame g be taken at edge k, so that the seed output register
+   decides the seed of frame g-2 at edge k+8 with CTRL.hold_weak as it stands
+   before that edge. A CTRL write performed at edge w applies to every seed
+   decided at edge w+1 or later:
+
+   ================= ====================================================
+   w                 the seed decided at edge k+8
+   ================= ====================================================
+   k+7 or earlier    follows the new value (held if it is 1 and the seed
+                     is weak, sent otherwise)
+   k+8 or later      follows the old value, and the new one applies from
+                     the next seed on
+   ================= ====================================================
+
+   In time, a write applies to that seed if the core performs it at least
+   one ``clk`` period (0.941 ns) before the edge that loads ``seed_valid``,
+   that is at most 7 cycles (6.587 ns) after edge k.
+
+   Seen from the ring with ideal clocks, as in the testbench, the write
+   applies exactly when byte 7 is sampled more than 4 ``clk`` cycles (3.764
+   ns) before edge k+8. On the chip the synchronizer's aperture and the
+   difference of the two clock trees' insertion delays (about 0.3 ns at the
+   top, slow corner) blur that point. Because edges are whole cycles apart
+   and both effects together stay well below one cycle, the master can count
+   on the new value when byte 7 is sampled at least 5 cycles (4.705 ns)
+   before edge k+8, and on the old value when it is sampled less than 3
+   cycles (2.823 ns) before. In between, a window of 2 cycles (1.882 ns) that
+   is shorter than one ring cycle, the outcome is free. A write answered
+   0x00 applies to every seed whose ``seed_valid`` would rise after its
+   status byte has left the node, because the core performs the write long
+   before byte 12. A write answered 0x04 obeys the same rule from the edge
+   at which the core performs it, if it does.
+
+CTRL.enable and CTRL.hold_weak in one write (Release 1.4)
+   A write of CTRL stores both bits at edge w. CTRL.hold_weak follows the
+   rule above, and CTRL.enable follows that of a disable (A frame start close
+   to a disable). The seed output register does not look at CTRL.enable, so
+   a seed that the peak partition still releases after a disable is decided
+   by CTRL.hold_weak as written. After a write of 32'h2 such a seed, if weak,
+   is held and counted in WEAK_HELD, and after 32'h0 it is sent and counted
+   in SEEDS.
+
+A WEAK_HELD clear and a held seed (Release 1.4)
+   A seed held at edge k+8 is counted at edge k+9. A write of WEAK_HELD
+   performed at edge w:
+
+   ================= ====================================================
+   w                 WEAK_HELD afterwards
+   ================= ====================================================
+   k+8 or earlier    1: the clear comes first, then the held seed counts
+   k+9               1: the clear and the count meet, and the count is
+                     kept, so no held seed is lost
+   k+10 or later     0: the held seed was counted before the clear
+   ================= ====================================================
+
+   The reply data of the clear is the count just after edge w: 1 when w is
+   k+9 and 0 otherwise. The same cycles hold for SEEDS and a seed sent.
 
 A candidate set and a lost report on one valid-map entry
    The lost report wins, and the entry ends not valid. This needs a word

@@ -499,9 +499,9 @@ set: ``seed_valid`` stays low, ``seed_data`` keeps the last seed sent, and
 WEAK_HELD counts the seed in place of SEEDS. The peak partition is not
 changed and still releases every seed, so the frame origin of the seeds that
 are sent stays as above. With hold_weak clear the block behaves exactly as
-in Release 1.3. *Hydroid-FSC interface* (sections Registers and Seed
-release) gives the register fields and from which seed a write of hold_weak
-applies.
+in Release 1.3. *Hydroid-FSC interface* gives the behaviour (section Weak
+seeds held back), the register fields (section Registers) and from which
+seed a write of hold_weak applies (section Where requests meet).
 
 Disable
 -------
@@ -1094,10 +1094,10 @@ Engineering change of Release 1.4
 =================================
 
 Release 1.4 adds CTRL.hold_weak and WEAK_HELD (*Hydroid-FSC interface*,
-sections Registers and Seed release) to the signed-off design of Release 1.3
-as an engineering change order on the top's final database. The partitions,
-the port budgets, the limits, Release 1.3's RTL and its scripts stay as they
-are, so ``make signoff`` rebuilds Release 1.3 first and then makes the
+sections Weak seeds held back, Registers and Where requests meet) to the
+signed-off design of Release 1.3 as an engineering change order on the
+top's final database. The partitions, the port budgets, the limits, Release
+1.3's RTL and its scripts stay as they are, so ``make signoff`` rebuilds Release 1.3 first and then makes the
 change on its top. The change lives in the top alone (configuration
 registers, seed output register and read multiplexer), so no partition pin,
 view or budget changes.
@@ -1113,28 +1113,43 @@ Patch
 -----
 
 No tool computes a functional patch, so ``scripts/eco_patch.py`` finds it by
-simulation. It evaluates the signed-off top's final netlist and the new
-netlist on 16,384 random patterns at the ports, the register outputs and the
-partitions' outputs, which carry the same names in both, and compares the
-function of every register input, partition input and output port. Each
-block of 1,024 patterns draws its sources with its own probability of a
-one, from 1/256 to 255/256, so that wide decodes and the end values of
-counters switch somewhere and cannot pass for a constant. A function that
-is 1 or 0 in fewer than 16 patterns is never matched, and its logic is
-copied instead.
+simulation. The new netlist is synthesized from the patched copy with the
+same script and settings as Release 1.3, which keep the registers' names.
+The script evaluates the signed-off top's final netlist and the new netlist
+on 16,384 random patterns at the ports, the register outputs and the
+partitions' outputs, which carry the same names in both, with ``scan_en``
+held at 0, and compares the function of every register and clock gate
+input, partition input and output port. Each block of 1,024 patterns draws
+its sources with its own probability of a one, from 1/256 to 255/256, so
+that wide decodes and the end values of counters switch somewhere and
+cannot pass for a constant. A function that is 1 or 0 in fewer than 16
+patterns is never matched, and its logic is copied instead.
 
 For every register input whose function changed, the script first tries to
 move one or two inputs of the register's own logic cell to nets of the new
 netlist. Where that fails it copies the new logic down to nets whose
 function the layout already has (or has inverted, for one new inverter).
-New registers are added under their synthesized names. Cells that then
-drive nothing are swept out. The patched netlist is evaluated again on a
+New registers are added under their synthesized names. Logic cells that
+then drive nothing are swept out. Fill, tap and other cells without a
+signal output are never swept. The patched netlist is evaluated again on a
 fresh set of patterns against the new one, and the script stops on any
-difference. The sign-off equivalence check then proves the final netlist
-against the new reference.
+difference.
+
+Random patterns can match two functions that differ only on a rare input,
+for example a decode of one address in one cycle of the handshake. Such a
+false match is not caught by the script. It is caught by the sign-off
+equivalence check, which proves the final netlist against the new reference
+register by register. The fallback for a failed proof is to copy the logic
+of the failing register input in full.
 
 We count the patch as synthesized as the new registers and the logic cells
-of the new netlist whose function the signed-off layout lacks.
+of the new netlist whose function the signed-off layout lacks. For Release
+1.4 the patch report (``build/fsc_top_eco/patch.rpt``) gives 83 changed
+inputs, 82 of them mended by moving inputs of their own cell, 18 new
+registers (CTRL.hold_weak, the 16 bits of WEAK_HELD and the held seed
+pulse), 163 new logic cells, 73 swept cells, 427 nets whose pins change
+(181 of them new) and 329 cells of the patch as synthesized. The new
+netlist has 100 cells more than Release 1.3's (13,786 against 13,686).
 
 Layout
 ------
@@ -1143,23 +1158,41 @@ Release 1.3 has no spare cells, so the change adds cells to the base layers,
 and the GDS changes on every layer. The fill comes out, and every cell of
 Release 1.3 is locked. Each new cell starts at the centre of the placed
 cells that it shares a net with (clock, scan enable and nets of more than 24
-pins left out) and is legalized into the free sites nearby.
+pins left out) and is legalized into the free sites nearby. Cells whose
+nets reach only other new cells wait until those are placed, in up to 20
+passes, and a cell on wide nets alone goes to the centre of all that it
+connects.
 
 - A new register is a scan flop, as the scan swap makes them. It takes the
   clock leaf of the nearest register of its own RTL module on the ungated
   tree of ``clk``, so its clock arrives within the spread of the top's
-  registers, and the tree's buffers are not changed.
+  registers, and the tree's buffers are not changed. No clock gate is used.
 - The new registers of a module join the scan chain after the nearest such
   register, in order of distance. The top's ``clk`` chains held at most 209
   flops in Release 1.3, so 18 more stay within 256.
 - Only nets whose pins changed lose their wires. They are routed by an
   incremental global route and a detailed route, and nets with markers are
-  routed again.
+  routed again. The clock leaves and scan nets that the new registers join
+  are among them and are routed again in full.
 - The repair on extracted wires runs with every other cell and net held
   (do-not-touch) and every old cell locked, so it can only size the new
-  cells and buffer the changed nets.
+  cells and buffer the changed nets. It routes and extracts what it changes
+  before it times again.
 - The fill goes back wherever no new cell stands, and new fill closes the
   remaining gaps.
+
+A path through an old cell that the change loads, or through a rewired old
+cell, can only be mended by the new cells and buffers on the changed nets.
+Where that would not close timing, the change would need a new layout of
+the top, which Release 1.4 does not make.
+
+``make signoff`` runs the project's own checks on the changed top as well:
+the bench's four-state runs and the latency bench on the patched copy, the
+counter bench, scan shift through every chain of the changed top's
+netlist, the floorplan check, flat timing and the budget check with the
+changed top and the unchanged partitions, and the hold delay cell count.
+``make handoff`` delivers the changed top's views with the unchanged
+partitions, and ``make HANDOFF_TOP=fsc_top handoff`` those of Release 1.3.
 
 Sign-off of the change
 ----------------------
@@ -1170,4 +1203,24 @@ the new reference netlist. Its ``[frozen]`` table starts from Release 1.3's
 final top and keeps the ports, pins, pin order, outline, placement and
 clock tree. The exceptions (``signoff/fsc_top_eco_except.toml``, written by
 ``make eco-frozen``) are the cells that the patch swept out, for placement,
-and the new registers on the leaves of the tree, for the clock tree.
+and the new registers on the leaves of the tree, for the clock tree. The
+frozen check also fails on an exception that matches no change.
+
+The script writes the exceptions, so a cell swept by mistake would be
+excused by the frozen check. The goals bound the list, and the equivalence
+check fails on any cell whose function was still needed. The goals are
+derived from the patch report, before layout:
+
+==================  =====  ===================================================
+figure              most   derivation
+==================  =====  ===================================================
+cells added         658    twice the 329 cells of the patch as synthesized,
+                           for the buffers and sizing of the repair
+cells moved         0      placement is frozen
+cells removed       73     the cells the patch sweeps, and no other
+nets rerouted       854    twice the 427 nets whose pins the patch changes,
+                           for the clock leaves, scan nets, repair buffers
+                           and marker nets routed again
+==================  =====  ===================================================
+
+Sign-off counts no fill cell among these figures.

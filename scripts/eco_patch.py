@@ -570,6 +570,10 @@ def main():
             if any(value not in known and (~value & MASK) not in known for value in outputs):
                 synthesized += 1
 
+    # Registers of the layout that the new netlist lacks
+    layout_registers = [name for name, (master, _) in old.cells.items() if old.kind(master) == "sequential"]
+    missing = [name for name in layout_registers if name not in new.cells]
+
     # Nets whose pins the patch changes, new ones among them
     touched = set(patch.nets)
     for _, _, pins in patch.cells:
@@ -589,6 +593,7 @@ def main():
         f"synthesized netlist   {arguments.synthesized}: {len(new.cells)} cells",
         f"changed inputs        {len(changed)}, {rewired} of them by moving one or two inputs of their own cell",
         f"patch as synthesized  {synthesized} cells (registers the layout lacks, logic with no equal in it)",
+        f"layout registers      {len(layout_registers)}, {len(missing)} of them missing in the synthesized netlist",
         f"new registers         {len(patch.flops)}",
         f"new logic cells       {len(patch.cells)}",
         f"removed cells         {len(removed)}",
@@ -600,9 +605,10 @@ def main():
     report += [f"register {name[0]} {name[1]}" for name in patch.flops]
     report += [f"cell {name} {master}" for name, master, _ in patch.cells]
     report += [f"removed {name} {old.cells[name][0]}" for name in removed]
+    report += [f"missing {name}" for name in missing]
     report += [f"difference {fault}" for fault in faults]
     Path(arguments.report).write_text("\n".join(report) + "\n")
-    print("\n".join(report[:10]))
+    print("\n".join(report[:11]))
     if faults:
         raise SystemExit(1)
     write_commands(arguments.commands, patch, removed, old, scan_flops)
