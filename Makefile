@@ -502,6 +502,8 @@ eco-patch:
 eco:
 	$(MAKE) VIEWS_FROM=final final-top
 	$(MAKE) VIEWS_FROM=final $(ECO_TOP)/final.gds
+	python3 scripts/eco_layout_report.py $(BUILD)/fsc_top/final.def $(ECO_TOP)/final.def \
+	    --patch $(ECO_TOP)/patch.rpt > $(ECO_TOP)/layout_changes.rpt
 
 # The exceptions of the change's [frozen] table, committed beside its
 # sign-off configuration. The frozen check fails when they fall out of date.

@@ -487,9 +487,12 @@ first written. Findings that both made are merged into one row.
      - A new cell whose nets reach only new cells has no start point, and no
        distance is bounded.
      - minor
-     - Such cells wait for their neighbours, in up to 20 passes (specification,
-       Layout). Measured on the final DEF, the new cells stand a median 2.1 um
-       and at most 35.1 um from the centre of the old cells they connect to.
+     - Such cells wait for their neighbours, in up to 20 passes
+       (specification, Layout). On the final DEF the patch's cells stand a
+       median 1.8 um and at most 46.0 um (the held seed pulse register,
+       among the seed output registers) from the centre of the old cells
+       they connect to. Repair buffers on long nets stand up to 120.9 um
+       from it.
      - run record *Engineering change of Release 1.4*
    * - 55
      - "hold_weak = 0 behaves as Release 1.3" is not checked, and its

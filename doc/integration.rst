@@ -157,6 +157,10 @@ Hand-off views
 ``make handoff`` builds the views from a clean checkout into
 ``build/handoff/``. The top is laid out on the partitions' final views, and
 each file is named after its level (for example ``fsc_slice_slow.lib``).
+From Release 1.4 the top's views are those of the changed top
+(``build/fsc_top_eco``), made by the engineering change on Release 1.3's
+top, with the partitions' views unchanged. ``make HANDOFF_TOP=fsc_top
+handoff`` builds the Release 1.3 views instead.
 
 ========= ======= ============= ===================================================
 view      level   corner        how it was made
