@@ -73,6 +73,12 @@ date        commit   run               stage reached   WNS (ps)   TNS (ps)  hold
 2026-12-23  400420e  release, slice    SIGNOFF PASS    +60.0      0         +1.9       0         0      3,672         Release 1.3
 2026-12-23  400420e  release, peak     SIGNOFF PASS    +16.1      0         +2.4       0         0      3,958         Release 1.3
 2026-12-23  400420e  release, top      SIGNOFF PASS    +63.9      0         +3.5       0         0      4,340         Release 1.3
+2026-12-23  1995606  ECO, RTL patch    SIGNOFF FAIL    +41.7      0         +3.5       0         0      4,359         Engineering change of Release 1.4
+2026-12-23  68a983a  ECO sign-off      SIGNOFF FAIL    +41.7      0         +3.5       0         0      4,359         Engineering change of Release 1.4
+2026-12-23  226be34  release, slice    SIGNOFF PASS    +60.0      0         +1.9       0         0      3,672         Release 1.4
+2026-12-23  226be34  release, peak     SIGNOFF PASS    +16.1      0         +2.4       0         0      3,958         Release 1.4
+2026-12-23  226be34  release, top 1.3  SIGNOFF PASS    +63.9      0         +3.5       0         0      4,340         Release 1.4
+2026-12-23  226be34  release, ECO top  SIGNOFF PASS    +41.7      0         +3.5       0         0      4,359         Release 1.4
 ==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ==================================================
 
 CI on a clean checkout (``.ci/run``, empty HOME) passed in 12 min 48 s at

@@ -46,3 +46,19 @@ fsc_top,setup_slack_ns,0.063926
 fsc_top,synth_cells,13681
 fsc_top,timed_endpoints,33890
 fsc_top,wire_length_um,702587
+fsc_top_eco,aspect_ratio,1.44
+fsc_top_eco,bench_cycles,9060
+fsc_top_eco,bench_samples_per_cycle,64
+fsc_top_eco,cell_area_um2,4359.17
+fsc_top_eco,core_area_um2,71689.9
+fsc_top_eco,die_area_um2,72900
+fsc_top_eco,excepted_endpoints,566
+fsc_top_eco,exceptions,26
+fsc_top_eco,hold_slack_ns,0.003482
+fsc_top_eco,max_delays_ns,7.8815
+fsc_top_eco,period_ns,0.941
+fsc_top_eco,power_mw,165.048
+fsc_top_eco,setup_slack_ns,0.041666
+fsc_top_eco,synth_cells,13781
+fsc_top_eco,timed_endpoints,33962
+fsc_top_eco,wire_length_um,705343
