@@ -428,8 +428,10 @@ first written. Findings that both made are merged into one row.
      - minor
      - The cells-removed goal holds the sweep to the patch's own count (73),
        and the equivalence check fails on any swept cell whose function was
-       still needed. No run with a planted extra sweep was made.
-     - sign-off equiv and goals of ``fsc_top_eco``; planted over-sweep not run
+       still needed. A planted extra sweep fails the patch script's own
+       check before layout, and was not carried on to sign-off.
+     - sign-off equiv and goals of ``fsc_top_eco``; the planted sweep in the
+       run record *Engineering change of Release 1.4*
    * - 48
      - Fill, tap and decap cells may be swept, and counted by the frozen check
        and the goals.

@@ -94,6 +94,15 @@ logic cells build the inputs of the 18 new registers and of the one changed
 input that moving inputs could not mend. The 73 swept cells are Release
 1.3's logic that the rewired inputs no longer read.
 
+The script's own check was seen to fail on a bad patch. A one-off run
+that wrapped its sweep to take out one more cell, the driver of
+``u_ring_port.access_addr[5]``'s D input, which the change does not touch,
+stopped with exit code 1::
+
+    removed cells         74
+    check (fresh patterns) FAIL: 1 differences
+    difference u_ring_port.access_addr[5]$_DFFE_PP_/D
+
 Layout
 ------
 
@@ -207,9 +216,8 @@ Failing runs
 Not done
 --------
 
-- No planted over-sweep was run against the frozen exceptions, which the
-  script writes. The cells-removed goal and the equivalence check bound
-  them.
+- A planted over-sweep was run against the patch script alone, not carried
+  through layout to sign-off's frozen and equivalence checks.
 - The new registers' clock arrival is reported at the slow corner only.
   Sign-off times hold at the fast corner.
 - The Release 1.3 bench was run on the patched RTL, not on the changed
