@@ -607,8 +607,8 @@ PICTURE_LEFS = $(BUILD)/views/fsc_slice.lef $(BUILD)/views/fsc_peak.lef \
     $(shell echo 'source flow/settings/common.tcl; puts $$sram_lef' | tclsh)
 
 picture:
-	$(MAKE) VIEWS_FROM=final final-top
-	python3 scripts/layout_picture.py $(BUILD)/fsc_top/final.def $(BUILD)/fsc_slice/final.def doc/layout.png \
+	$(MAKE) VIEWS_FROM=final final-top $(if $(filter fsc_top_eco,$(HANDOFF_TOP)),eco)
+	python3 scripts/layout_picture.py $(BUILD)/$(HANDOFF_TOP)/final.def $(BUILD)/fsc_slice/final.def doc/layout.png \
 	    $(foreach lef,$(PICTURE_LEFS),--lef $(lef))
 
 .PHONY: bench budget-check budget-check-fault flat-check-fault hold-cells hold-cells-fault cases check-floorplan check-floorplan-fault ci-function ci-early ci picture four-state handoff latency flat-timing signoff scan-shift-fault
