@@ -89,7 +89,9 @@ record *Release 1.2*, beside the release run; 14 min 37 s at 64ccffc), and
 in 12 min 5 s at c216112 (with the flat timing check's planted fault), and
 in 16 min 54 s at 8a29036 (run record *Release 1.3*, beside its release
 runs, with the hold cell check's planted faults), and in 13 min 45 s at
-611703c (after the release records): lock,
+611703c (after the release records), and in 13 min 5 s at c9631d0 (run
+record *Release 1.4*, after its release run, with the patched copy's design
+and bench checks and the counter bench): lock,
 design, bench, coverage and mutants at the top, lock, design and bench at
 each partition, the four-state runs, the latency bench, the slice through
 placement with its modes, equivalence proof and scan shift, the early checks

@@ -91,5 +91,6 @@ Not done
 
 - The partitions and Release 1.3's top were not run with ``--release``
   again, as said above.
-- CI on a clean checkout of this commit had not run when this record was
-  written.
+- CI on a clean checkout (``.ci/run``, empty HOME) passed at c9631d0, the
+  commit of this record, in 13 min 5 s. It runs the patched copy's design
+  and bench checks and the counter bench, not the change's layout.
