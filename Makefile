@@ -608,6 +608,60 @@ hold-cells-eco:
 
 .PHONY: eco eco-source eco-synth eco-patch $(ECO_CHECKS)
 
+# METAL-ONLY CHANGE ON THE SPARES
+# METAL_CHANGE lists the change's gates on the nets of the base's final top.
+# scripts/spare_map.py maps them onto the top's spare cells, checks the
+# result against the netlist synthesized from the patched copy (ECO_PATCH)
+# and writes the layout commands. flow/metal_eco.tcl applies them to the
+# base's final database, routes only the new connections and writes the
+# changed top to build/fsc_top_metal. scripts/metal_diff.py then counts the
+# cells, nets and masks that differ from the base's top.
+METAL_CHANGE ?=
+METAL_TOP := $(BUILD)/fsc_top_metal
+METAL_REGISTERS := --registers 'u_config_regs\.' --registers 'u_ring_port\.reply_'
+TECH_LEF = $(shell echo 'source flow/settings/common.tcl; puts $$tech_lef' | tclsh)
+
+$(METAL_TOP)/map.md5: $(BUILD)/eco/fsc_top/synth.v FORCE
+	@test -n "$(METAL_CHANGE)" || { echo "METAL_CHANGE names no change"; exit 1; }
+	$(call stamp,$< $(METAL_CHANGE) $(BUILD)/fsc_top/final.v $(BUILD)/fsc_top/final.def $(BUILD)/fsc_top/spares.lst \
+	    scripts/spare_map.py scripts/eco_patch.py scripts/scan_shift.py $(VIEWS_top))
+
+$(METAL_TOP)/map.tcl: $(METAL_TOP)/map.md5
+	python3 scripts/spare_map.py $(BUILD)/fsc_top/final.v $(BUILD)/eco/fsc_top/synth.v --change $(METAL_CHANGE) \
+	    --def $(BUILD)/fsc_top/final.def --spares $(BUILD)/fsc_top/spares.lst \
+	    $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
+	    $(foreach block,$(BOXES_top),--macro-outputs $(block)=$(BUILD)/views/$(block).lef) \
+	    --constant scan_en=0 $(METAL_REGISTERS) \
+	    --commands $@ --report $(@D)/map.rpt --used $(@D)/spares_used.lst --nets $(@D)/nets.lst
+
+$(METAL_TOP)/final.md5: $(METAL_TOP)/map.tcl FORCE
+	$(call stamp,$< $(BUILD)/fsc_top/final.def flow/metal_eco.tcl flow/merge_gds.py $(ECO_FLOW) $(TIMING_VIEWS_top) $(MEAN_INPUTS_top) $(GDS_top))
+
+$(METAL_TOP)/final.gds: $(METAL_TOP)/final.md5
+	LEVEL=top BUILD_DIR=$(abspath $(@D)) ECO_START=$(abspath $(BUILD)/fsc_top/final.odb) ECO_COMMANDS=$(abspath $(@D)/map.tcl) \
+	    SPARE_LIST=$(abspath $(BUILD)/fsc_top/spares.lst) SPARE_USED=$(abspath $(@D)/spares_used.lst) \
+	    $(call run_layout,flow/metal_eco.tcl,$(@D)/final.log)
+
+metal-map: $(METAL_TOP)/map.tcl
+
+# The spare check on the changed top, with the spares it takes.
+spare-check-metal:
+	@mkdir -p $(SPARE_DIR)
+	$(MAKE) SPARE_USED=$(METAL_TOP)/spares_used.lst spare-check-one SPARE_LEVEL=top SPARE_FILE=$(METAL_TOP)/final.def \
+	    SPARE_OUT=$(SPARE_DIR)/top_metal.rpt
+
+spare-check-one:
+	$(call spare_run,$(SPARE_LEVEL),$(SPARE_FILE)) | tee $(SPARE_OUT)
+
+metal:
+	$(MAKE) VIEWS_FROM=final final-top
+	$(MAKE) $(METAL_TOP)/final.gds
+	python3 scripts/metal_diff.py $(BUILD)/fsc_top/final.def $(METAL_TOP)/final.def --tech-lef $(TECH_LEF) \
+	    --expect-nets $(METAL_TOP)/nets.lst > $(METAL_TOP)/layout_changes.rpt
+	cat $(METAL_TOP)/layout_changes.rpt
+
+.PHONY: metal metal-map spare-check-metal spare-check-one
+
 # HAND-OFF VIEWS
 # The views for chip integration, from the final layout of every level, with
 # the top laid out on the routed partitions' views. Every timing model is

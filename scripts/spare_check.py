@@ -410,6 +410,8 @@ def check(arguments, fails):
                 used = set(handle.read().split())
         except OSError as error:
             fails.append(f"used spares: {error}")
+        for name in sorted(used - set(spares)):
+            fails.append(f"{name} is used but is not a spare")
     master_of = {name: master for name, master, *_ in design["components"]}
     tied = other = floating = outputs_open = outputs_used = clocks_open = 0
     clock_nets = collections.Counter()
@@ -474,6 +476,8 @@ def check(arguments, fails):
     print(f"{'spare inputs':20s}{tied} on their module's tie nets, {floating} open, {other} on other nets")
     print(f"{'spare outputs':20s}{outputs_open} open, {outputs_used} on nets")
     print(f"{'tie nets':20s}{tie_nets} for {len(modules)} modules")
+    print(f"{'spares used':20s}{len(used)}" + (f" in {len({spares[name][0] for name in used if name in spares})} modules"
+                                               if used else ""))
     names = ", ".join(sorted(clock_nets)[:3]) + (", ..." if len(clock_nets) > 3 else "")
     print(f"{'clock inputs':20s}{sum(clock_nets.values())} on {len(clock_nets)} clock nets ({names}), "
           f"{clocks_open} open")

@@ -166,3 +166,8 @@ set spare_max_modules 52
 set spare_dense {
     {250.0 146.0 322.0 194.0 24.0 16.0}
 }
+
+# METAL-ONLY CHANGE
+# A change on the spares is routed in the lowest layers that carry it, as
+# each layer it touches costs a mask.
+set metal_eco_top_layer M3
