@@ -135,8 +135,8 @@ seed can pull timing recovery away from lock. The choice is CTRL.hold_weak
 - With CTRL.hold_weak = 1 a seed whose weak bit is 1 is held. It is not
   sent: ``seed_valid`` stays 0 at edge k+8 and k+9, ``seed_data`` keeps the
   last seed sent (0 if none was sent since the core reset), and SEEDS does
-  not count it. WEAK_HELD counts it instead. A seed whose weak bit is 0 is
-  sent and counted in SEEDS as usual.
+  not count it. WEAK_HELD counts it instead, and STATUS[2] is set. A seed
+  whose weak bit is 0 is sent and counted in SEEDS as usual.
 - The decision is made in the seed output register, at the edge k+8 that
   would load ``seed_valid = 1``, with CTRL.hold_weak as it stands before
   that edge. Which seed a write of CTRL.hold_weak first applies to is given
@@ -207,7 +207,8 @@ read 0 and ignore writes.
 address    name             bits                                             reset        access
 ========== ================ ================================================ ============ =================
 0x00       CTRL             [0] enable, [1] hold_weak                        0            RW
-0x01       STATUS           [0] enable, [1] write ignored (sticky)           0            [0] R, [1] W1C
+0x01       STATUS           [0] enable, [1] write ignored (sticky),          0            [0] R, [2:1] W1C
+                            [2] weak seed held (sticky)
 0x02       FRAME_WORDS      [15:0], see the clamps below                     1024         RW, protected
 0x03       HOLDOFF_WORDS    [5:0], see the clamps below                      32           RW, protected
 0x04       THRESHOLD        [12:0]                                           512          RW, protected
@@ -218,6 +219,7 @@ address    name             bits                                             res
 0x11       TMPL_XQ          [N-1:0] template of pilot X, Q                   0            RW, protected
 0x12       TMPL_YI          [N-1:0] template of pilot Y, I                   0            RW, protected
 0x13       TMPL_YQ          [N-1:0] template of pilot Y, Q                   0            RW, protected
+0x1E       REVISION         32'h0000_0106, [15:8] major 1, [7:0] minor 6     constant     R
 0x1F       ID               32'h4653_4300 + N (32'h4653_4320 at N = 32)      constant     R
 ========== ================ ================================================ ============ =================
 
@@ -251,7 +253,20 @@ address    name             bits                                             res
   reset clears it to 0, and a disable or enable leaves it as it is. A write
   to any other address, SKIPPED and SEEDS among them, leaves it alone, and a
   write to it leaves SKIPPED and SEEDS alone.
-- A write to ID changes nothing and is answered 0x00 with the ID value.
+- STATUS[1] and STATUS[2] are sticky, and a read of STATUS returns
+  ``{29'b0, weak seed held, write ignored, enable}``. STATUS[2] is set at
+  edge k+9 for a seed held at edge k+8, the edge at which WEAK_HELD counts
+  it. It is set also when WEAK_HELD has stopped at 65,535 and when a write
+  of WEAK_HELD at that edge leaves the count at 1. A read performed at edge
+  k+9 or later returns it as 1 until a clear.
+- A write of STATUS clears each sticky bit whose write data bit is 1, and
+  leaves the other. Write data 32'h2 clears STATUS[1] alone, 32'h4 STATUS[2]
+  alone and 32'h6 both. A write of WEAK_HELD leaves STATUS[2] alone. A core
+  reset clears both bits, and a disable or enable leaves them as they are.
+- REVISION gives the release, major number in [15:8] and minor number in
+  [7:0], and it reads 32'h0000_0106 in Release 1.6.
+- A write to REVISION or ID changes nothing and is answered 0x00 with the
+  register's value, also while CTRL.enable = 1.
 - Template bit t = 1 stands for -1 and 0 for +1. The templates and the
   configuration reach the slices and the peak partition through registers
   beside each of them and are static while enabled.
@@ -272,7 +287,24 @@ must note them:
   weak seeds back.
 - Address 0x07 is WEAK_HELD, answered 0x00, where Release 1.3 answered 0x03.
 - ID is unchanged, so a driver cannot tell Release 1.3 from a later release
-  by ID. It can write CTRL bit 1 while disabled and read it back.
+  by ID. It can write CTRL bit 1 while disabled and read it back. From
+  Release 1.6 on, REVISION tells the releases apart (Changes from Release
+  1.5).
+
+Changes from Release 1.5
+------------------------
+
+REVISION and STATUS[2] came with Release 1.6. The registers differ from
+Release 1.5 in these points only:
+
+- Address 0x1E is REVISION, answered 0x00 with 32'h0000_0106, where Release
+  1.5 answered 0x03 with data 0. A driver that reads 0x03 there talks to
+  Release 1.5 or earlier.
+- STATUS[2] is set by a held seed and read back as bit 2 of STATUS. A driver
+  written for Release 1.5 that writes all ones to STATUS to clear STATUS[1]
+  now clears STATUS[2] too, and one that compares the whole of STATUS with a
+  value must mask bit 2.
+- ID and every other register are as in Release 1.5.
 
 
 Resets
@@ -465,6 +497,29 @@ A WEAK_HELD clear and a held seed
 
    The reply data of the clear is the count just after edge w: 1 when w is
    k+9 and 0 otherwise. The same cycles hold for SEEDS and a seed sent.
+
+A STATUS[2] clear and a held seed
+   A seed held at edge k+8 sets STATUS[2] at edge k+9, the edge at which
+   WEAK_HELD counts it. A write of STATUS with write data bit 2 set,
+   performed at edge w:
+
+   ================= ====================================================
+   w                 STATUS[2] afterwards
+   ================= ====================================================
+   k+8 or earlier    1: the clear comes first, then the held seed sets it
+   k+9               1: the set wins over the clear, so no held seed goes
+                     unseen
+   k+10 or later     0: the held seed set it before the clear
+   ================= ====================================================
+
+   Bit 2 of the write's reply data is STATUS[2] just after edge w: 1 when w
+   is k+9 and 0 otherwise. A read performed at edge w returns STATUS[2] as
+   it stands just after w.
+
+A write of STATUS with both sticky bits set
+   Each bit is cleared by its own write data bit, in the same write or in
+   two. Write data 32'h2 leaves a set STATUS[2], and 32'h4 a set STATUS[1].
+   Write data bits other than 1 and 2 are ignored.
 
 A candidate set and a lost report on one valid-map entry
    The lost report wins, and the entry ends not valid. This needs a word
