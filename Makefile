@@ -256,7 +256,7 @@ flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	rm -f $(FLAT_RUNS:%=$(FLAT_DIR)/%.rpt)
 	for corner in slow fast; do for mode in func shift; do \
-	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_STAGE=$(FLAT_STAGE) FLAT_BUILD=$(BUILD) FLAT_TOP=$(FLAT_TOP) \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_STAGE=$(FLAT_STAGE) FLAT_BUILD=$(BUILD) FLAT_TOP=$(FLAT_TOP) FLAT_PINS=$(FLAT_PINS) \
 	    FLAT_REPORT=$(FLAT_DIR)/$(FLAT_STAGE)_$${corner}_$$mode.rpt \
 	    $(call run_timing,flow/flat_timing.tcl,$(FLAT_DIR)/$(FLAT_STAGE)_$${corner}_$$mode.log) || exit 1; \
 	done; done
@@ -413,7 +413,7 @@ SPARE_FLAVOR = $(shell echo 'source flow/settings/common.tcl; puts $$spare_flavo
 SPARE_CLOCK = $(shell echo 'source flow/settings/common.tcl; puts "--clock $$spare_clock [lmap cell $$cts_buffers {string cat --clock-buffer= $$cell}]"' | tclsh)
 # A change that has taken spares names them in SPARE_USED.
 SPARE_CHECK = python3 scripts/spare_check.py --mix "$(SPARE_MIX)" --flavor $(SPARE_FLAVOR) $(SPARE_CLOCK) \
-    --share-min 1.0 --share-max 2.0 --reach 25 $(if $(SPARE_USED),--used $(SPARE_USED))
+    --share-min 1.0 --share-max 2.0 --reach 25 $(if $(SPARE_USED),--used $(SPARE_USED)) $(if $(SPARE_FREED),--freed $(SPARE_FREED))
 SPARE_LEFS_slice = --lef $(shell echo 'source flow/settings/common.tcl; puts $$sram_lef' | tclsh)
 SPARE_LEFS_top = $(BLOCK_LEFS)
 spare_run = $(SPARE_CHECK) $(1) $(2) --list $(BUILD)/fsc_$(1)/spares.lst $(SPARE_LEFS_$(1))
@@ -457,11 +457,14 @@ spare-check-fault: place-slice
 	@echo "spare check fails on the planted faults, as it must"
 
 # Function checks on the RTL, with coverage and mutants at the top, whose
-# draw covers every module of every level.
+# draw covers every module of every level, and the bench of Release 1.6 on
+# its patched copy.
 ci-function:
 	$(SIGNOFF) run signoff/fsc_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/fsc_top
 	$(SIGNOFF) run signoff/fsc_slice.toml --only lock,design,bench --out $(CI)/fsc_slice
 	$(SIGNOFF) run signoff/fsc_peak.toml --only lock,design,bench --out $(CI)/fsc_peak
+	$(MAKE) eco-source eco-counters
+	$(SIGNOFF) run signoff/fsc_top_metal.toml --only design,bench --out $(CI)/fsc_top_metal
 
 # The status counters run to their stop at the configuration registers
 # alone, since the bench's runs are far too short to reach 65,535.
@@ -492,16 +495,17 @@ ci: ci-function four-state latency flow-ci ci-early check-floorplan check-floorp
 SUMMARY := $(BUILD)/signoff.summary
 OWN_CHECKS := four-state latency counters scan-shift-slice scan-shift-peak scan-shift-top check-floorplan flat-timing \
     budget-check hold-cells spare-check spare-power
-SIGNOFF_CONFIGS := fsc_slice fsc_peak fsc_top
+SIGNOFF_CONFIGS := fsc_slice fsc_peak fsc_top fsc_top_metal
 
 signoff: final-slice final-peak
 	$(MAKE) VIEWS_FROM=final final-top
+	$(MAKE) VIEWS_FROM=final metal
 	@rm -f $(SUMMARY)
 	for config in $(SIGNOFF_CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml --record > $(BUILD)/signoff_$$config.log 2>&1; \
 	    echo "$$config: $$(grep '^SIGNOFF' $(BUILD)/signoff_$$config.log | tail -1)" >> $(SUMMARY); \
 	done
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(METAL_CHECKS); do \
 	    if $(MAKE) VIEWS_FROM=final SCAN_STAGE=final FLAT_STAGE=final $$check > $(BUILD)/signoff_$$check.log 2>&1; \
 	    then echo "$$check: PASS" >> $(SUMMARY); else echo "$$check: FAIL" >> $(SUMMARY); fi; \
 	done
@@ -517,7 +521,7 @@ signoff: final-slice final-peak
 # database. flow/function_eco.tcl then places, routes and repairs only what
 # changed and writes the changed top to build/fsc_top_eco. Release 1.4 was
 # made so (commit 226be34 holds its patch and sign-off configuration).
-ECO_PATCH ?=
+ECO_PATCH ?= eco/release_1_6.patch
 ECO_SRC := $(BUILD)/eco/src
 ECO_COPY := Makefile design.json rtl tb model tests constraints flow scripts tools
 ECO_TOP := $(BUILD)/fsc_top_eco
@@ -575,6 +579,10 @@ eco:
 # through every chain of the changed top's netlist with the partitions' final
 # netlists, the floorplan check, flat timing and the budget check with the
 # changed top and the unchanged partitions, and the hold delay cell count.
+# CHANGED_TOP names the changed top that they judge: fsc_top_metal for a
+# change on the spares, fsc_top_eco for one that make eco lays out.
+CHANGED_TOP ?= fsc_top_metal
+CHANGED_DIR = $(BUILD)/$(CHANGED_TOP)
 ECO_CHECKS := eco-four-state eco-latency eco-counters scan-shift-eco check-floorplan-eco flat-timing-eco budget-check-eco hold-cells-eco
 
 eco-four-state: $(ECO_SRC)/.patched
@@ -587,24 +595,24 @@ eco-counters: $(ECO_SRC)/.patched
 	$(MAKE) -C $(ECO_SRC) BUILD=$(abspath $(BUILD)/eco) counters
 
 scan-shift-eco:
-	@mkdir -p $(ECO_TOP)/scan_shift
-	python3 scripts/scan_shift.py fsc_top $(ECO_TOP)/scan_shift --netlist $(ECO_TOP)/final.v \
+	@mkdir -p $(CHANGED_DIR)/scan_shift
+	python3 scripts/scan_shift.py fsc_top $(CHANGED_DIR)/scan_shift --netlist $(CHANGED_DIR)/final.v \
 	    $(foreach block,$(call scan_blocks,top),--netlist $(BUILD)/fsc_$(block)/final.v) \
-	    $(foreach lib,$(call scan_libs),--lib $(lib)) $(foreach clock,$(CLOCKS_top),--clock $(clock)) > $(ECO_TOP)/scan_shift.chains
-	$(call run_scan_shift,$(ECO_TOP)/scan_shift,$(ECO_TOP)/scan_shift/shift.log)
-	tail -1 $(ECO_TOP)/scan_shift/shift.log | grep -qx "SCAN PASS"
+	    $(foreach lib,$(call scan_libs),--lib $(lib)) $(foreach clock,$(CLOCKS_top),--clock $(clock)) > $(CHANGED_DIR)/scan_shift.chains
+	$(call run_scan_shift,$(CHANGED_DIR)/scan_shift,$(CHANGED_DIR)/scan_shift/shift.log)
+	tail -1 $(CHANGED_DIR)/scan_shift/shift.log | grep -qx "SCAN PASS"
 
 check-floorplan-eco:
-	$(FLOORPLAN_CHECK) top $(ECO_TOP)/final.def $(BLOCK_LEFS)
+	$(FLOORPLAN_CHECK) top $(CHANGED_DIR)/final.def $(BLOCK_LEFS)
 
 flat-timing-eco:
-	$(MAKE) FLAT_TOP=fsc_top_eco FLAT_DIR=$(BUILD)/flat_eco flat-timing
+	$(MAKE) FLAT_TOP=$(CHANGED_TOP) FLAT_DIR=$(BUILD)/flat_eco FLAT_PINS=$(abspath $(CHANGED_DIR))/change_pins.lst flat-timing
 
 budget-check-eco:
 	$(MAKE) FLAT_DIR=$(BUILD)/flat_eco BUDGET_DIR=$(BUILD)/budgets_eco budget-check
 
 hold-cells-eco:
-	$(MAKE) HOLD_TOP=fsc_top_eco HOLD_DIR=$(BUILD)/hold_cells_eco hold-cells
+	$(MAKE) HOLD_TOP=$(CHANGED_TOP) HOLD_DIR=$(BUILD)/hold_cells_eco hold-cells
 
 .PHONY: eco eco-source eco-synth eco-patch $(ECO_CHECKS)
 
@@ -616,10 +624,15 @@ hold-cells-eco:
 # base's final database, routes only the new connections and writes the
 # changed top to build/fsc_top_metal. scripts/metal_diff.py then counts the
 # cells, nets and masks that differ from the base's top.
-METAL_CHANGE ?=
+METAL_CHANGE ?= eco/release_1_6_spares.txt
+# The change starts from the signed-off top, which the release run of the
+# base left with these checksums (make metal-base-sums wrote them), so a
+# rebuilt base that differs stops the layout.
+METAL_BASE_SUMS ?= eco/release_1_5_top.md5
 METAL_TOP := $(BUILD)/fsc_top_metal
 METAL_REGISTERS := --registers 'u_config_regs\.' --registers 'u_ring_port\.reply_'
 TECH_LEF = $(shell echo 'source flow/settings/common.tcl; puts $$tech_lef' | tclsh)
+CELL_LEFS = $(shell echo 'source flow/settings/common.tcl; puts $$cell_lefs' | tclsh)
 
 $(METAL_TOP)/map.md5: $(BUILD)/eco/fsc_top/synth.v FORCE
 	@test -n "$(METAL_CHANGE)" || { echo "METAL_CHANGE names no change"; exit 1; }
@@ -631,23 +644,27 @@ $(METAL_TOP)/map.tcl: $(METAL_TOP)/map.md5
 	    --def $(BUILD)/fsc_top/final.def --spares $(BUILD)/fsc_top/spares.lst \
 	    $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
 	    $(foreach block,$(BOXES_top),--macro-outputs $(block)=$(BUILD)/views/$(block).lef) \
-	    --constant scan_en=0 $(METAL_REGISTERS) \
-	    --commands $@ --report $(@D)/map.rpt --used $(@D)/spares_used.lst --nets $(@D)/nets.lst
+	    --constant scan_en=0 $(METAL_REGISTERS) $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+	    --commands $@ --report $(@D)/map.rpt --used $(@D)/spares_used.lst --nets $(@D)/nets.lst --freed $(@D)/freed.lst
 
 $(METAL_TOP)/final.md5: $(METAL_TOP)/map.tcl FORCE
 	$(call stamp,$< $(BUILD)/fsc_top/final.def flow/metal_eco.tcl flow/merge_gds.py $(ECO_FLOW) $(TIMING_VIEWS_top) $(MEAN_INPUTS_top) $(GDS_top))
 
 $(METAL_TOP)/final.gds: $(METAL_TOP)/final.md5
+	md5sum --check --strict --quiet $(METAL_BASE_SUMS)
 	LEVEL=top BUILD_DIR=$(abspath $(@D)) ECO_START=$(abspath $(BUILD)/fsc_top/final.odb) ECO_COMMANDS=$(abspath $(@D)/map.tcl) \
 	    SPARE_LIST=$(abspath $(BUILD)/fsc_top/spares.lst) SPARE_USED=$(abspath $(@D)/spares_used.lst) \
 	    $(call run_layout,flow/metal_eco.tcl,$(@D)/final.log)
 
 metal-map: $(METAL_TOP)/map.tcl
 
+metal-base-sums:
+	md5sum $(BUILD)/fsc_top/final.def $(BUILD)/fsc_top/final.odb $(BUILD)/fsc_top/final.v > $(METAL_BASE_SUMS)
+
 # The spare check on the changed top, with the spares it takes.
 spare-check-metal:
 	@mkdir -p $(SPARE_DIR)
-	$(MAKE) SPARE_USED=$(METAL_TOP)/spares_used.lst spare-check-one SPARE_LEVEL=top SPARE_FILE=$(METAL_TOP)/final.def \
+	$(MAKE) SPARE_USED=$(METAL_TOP)/spares_used.lst SPARE_FREED=$(METAL_TOP)/freed.lst spare-check-one SPARE_LEVEL=top SPARE_FILE=$(METAL_TOP)/final.def \
 	    SPARE_OUT=$(SPARE_DIR)/top_metal.rpt
 
 spare-check-one:
@@ -660,7 +677,30 @@ metal:
 	    --expect-nets $(METAL_TOP)/nets.lst > $(METAL_TOP)/layout_changes.rpt
 	cat $(METAL_TOP)/layout_changes.rpt
 
-.PHONY: metal metal-map spare-check-metal spare-check-one
+# The mapping's check must fail on a gate list with one input on the wrong
+# net, and the DEF comparison on a copy of the changed top with one cell
+# moved.
+METAL_FAULTS := $(METAL_TOP)/faults
+
+metal-faults: $(METAL_TOP)/map.tcl
+	@mkdir -p $(METAL_FAULTS)
+	sed -E 's/^(rev_done_n +OR2 +)_06415_/\1_11783_/' $(METAL_CHANGE) > $(METAL_FAULTS)/change.txt
+	! cmp -s $(METAL_CHANGE) $(METAL_FAULTS)/change.txt
+	! python3 scripts/spare_map.py $(BUILD)/fsc_top/final.v $(BUILD)/eco/fsc_top/synth.v --change $(METAL_FAULTS)/change.txt \
+	    --def $(BUILD)/fsc_top/final.def --spares $(BUILD)/fsc_top/spares.lst \
+	    $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
+	    $(foreach block,$(BOXES_top),--macro-outputs $(block)=$(BUILD)/views/$(block).lef) \
+	    --constant scan_en=0 --commands $(METAL_FAULTS)/map.tcl --report $(METAL_FAULTS)/map.rpt \
+	    --used $(METAL_FAULTS)/used.lst --nets $(METAL_FAULTS)/nets.lst --freed $(METAL_FAULTS)/freed.lst > $(METAL_FAULTS)/map.log
+	grep -q "^check (fresh patterns) FAIL" $(METAL_FAULTS)/map.log
+	awk '/^    - spare_m26_02_INVx2 /{ sub(/\( [0-9]+ /, "( 1080 ") } { print }' $(METAL_TOP)/final.def > $(METAL_FAULTS)/moved.def
+	! python3 scripts/metal_diff.py $(METAL_TOP)/final.def $(METAL_FAULTS)/moved.def --tech-lef $(TECH_LEF) > $(METAL_FAULTS)/moved.rpt
+	grep -qx "cells moved           1" $(METAL_FAULTS)/moved.rpt
+	@echo "the mapping check and the DEF comparison fail on the planted faults, as they must"
+
+METAL_CHECKS = $(ECO_CHECKS) spare-check-metal metal-faults
+
+.PHONY: metal metal-map metal-base-sums spare-check-metal spare-check-one metal-faults
 
 # HAND-OFF VIEWS
 # The views for chip integration, from the final layout of every level, with

@@ -26,6 +26,11 @@ Engineering changes of the *Hydroid-FSC specification*). Rows 67 to
 who had no part in it and read only the requirements, that section with the
 sections Outline and partitions and Sizes and margins, and the run record
 *Engineering change of Release 1.4*.
+Rows 83 to 98 come from a review of the Release 1.6 plan (section Release
+1.6 in metal of the *Hydroid-FSC specification*, as first written, with its
+gate list, mapping report and the frozen table of its sign-off
+configuration) by a reader who had no part in it and read only the request
+for the change and the section Spare cells besides.
 
 .. list-table::
    :header-rows: 1
@@ -737,3 +742,117 @@ sections Outline and partitions and Sizes and margins, and the run record
        must stay free for the tree builder. The stage check stops on any change
        before the tree.
      - stage check
+   * - 83
+     - The frozen layer list leaves M5 open, although the first mapping made
+       the router redraw M5 patches.
+     - serious
+     - M5 is listed. The gate list takes the held seed's true output, so no
+       changed net has an M5 patch that the router redraws, and the layout
+       changes no M5 shape.
+     - frozen check; ``make metal`` layer table
+   * - 84
+     - The mapping's random patterns barely reach a held seed with WEAK_HELD at
+       65,535, and no equivalence run covers the routed netlist.
+     - serious
+     - The change's sign-off equivalence check proves the routed netlist
+       against the resynthesized RTL register by register; the plan names it as
+       the gate and the random patterns as a screen. The counter bench drives
+       the stopped counter on the RTL.
+     - equiv of ``fsc_top_metal``; ``make eco-counters``
+   * - 85
+     - The flag's reset input is labelled "not core reset", and the plan says
+       the reply registers use that net, which they do not.
+     - moderate
+     - Relabelled core reset, asserted high, with its driver (``rebuffer2798``
+       from the synchronizer's QN), which the configuration registers use. The
+       mapping report prints the driver of every existing net.
+     - mapping report; equiv
+   * - 86
+     - Hold of the new paths is asserted, and the stage times no shift-mode
+       path.
+     - moderate
+     - The layout stage reports every register input on a new net and the spare
+       flop's inputs at both corners, and the flat timing check gives the same
+       pins in both modes at both corners.
+     - ``metal_paths_*.rpt``; ``flat_timing_*_pins.rpt``; sign-off slack
+   * - 87
+     - A register-by-register equivalence check cannot match the spare flop,
+       which keeps its name.
+     - moderate
+     - The sign-off equivalence check matched it to ``u_config_regs.weak_seen``
+       without a map in the first trial layout, and renaming would break the
+       frozen goals.
+     - equiv of ``fsc_top_metal``
+   * - 88
+     - The margin on nets rerouted rests on no count.
+     - moderate
+     - The figure counts new nets; both trial layouts rerouted none beyond the
+       change's own (51 of 51 and 50 of 50). The margin stays one in ten, for
+       patches beside new vias.
+     - frozen check; ``make metal`` layer table
+   * - 89
+     - The plan counts no masks and does not show V3 and M4 to be needed.
+     - moderate
+     - The plan expects seven masks and gives the cause of V3 and M4 (the tie-
+       low jumper of the spare flop on M4). A stub left on the tie net was not
+       tried.
+     - ``make metal`` layer table
+   * - 90
+     - The frozen check starts from a build product that the sign-off run
+       rebuilds.
+     - moderate
+     - ``make metal`` checks the rebuilt top's DEF, database and netlist
+       against the checksums of the Release 1.5 release run before layout.
+     - ``eco/release_1_5_top.md5``
+   * - 91
+     - Setup is claimed without a path estimate, and downstream endpoints of
+       loaded nets are not reported.
+     - moderate
+     - The plan quotes the deepest path and defers gate delays to the extracted
+       timing of the stage and sign-off; the run record gives slack before and
+       after at the top.
+     - sign-off slack; run record *Release 1.6 on the spares*
+   * - 92
+     - Checks that the request names are missing from the plan.
+     - moderate
+     - Listed: four-state, latency, counter bench, mutants, coverage, freed-
+       cell list.
+     - ``make signoff``
+   * - 93
+     - Nets are named by number only, and the opened nets are not listed.
+     - moderate
+     - The mapping report prints each existing net's driver and lists every pin
+       taken off its net.
+     - mapping report
+   * - 94
+     - Test cost is not stated, and "tested like every other register" goes
+       beyond the evidence.
+     - minor
+     - Reworded: the chain is one flop longer, patterns must be regenerated,
+       the gates have no coverage figure and tied pins leave untestable faults.
+     - scan shift check
+   * - 95
+     - Some statements are not supported (m30 and m27 outside the dense box,
+       every wire kept, 21 gates).
+     - minor
+     - Reworded.
+     - document fix
+   * - 96
+     - The configuration's comment cites a run record for the bound on nets
+       rerouted.
+     - minor
+     - It cites the specification's section.
+     - document fix
+   * - 97
+     - The count of modules in reach measures from register origins to a box
+       too wide.
+     - minor
+     - The script measures from each register's centre to the module's 2.97 by
+       0.54 um box.
+     - mapping report
+   * - 98
+     - Freed cells cannot be tied off, and the spare check lists none.
+     - minor
+     - The plan says the script stops on a change that frees cells; the spare
+       check prints the freed-cell list (none here).
+     - ``make spare-check-metal``

@@ -1464,3 +1464,200 @@ Release 1.3 had no spare cells, so the change added cells in the base
 layers, and every layer of the GDS changed. Release 1.5 is laid out again
 from the same RTL with spare cells designed into every level for later
 changes.
+
+
+Release 1.6 in metal
+====================
+
+Release 1.6 adds REVISION at 0x1E and the sticky flag STATUS[2], weak seed
+held (*Hydroid-FSC interface*, sections Registers and Changes from Release
+1.5). It is made on the routed Release 1.5 top in the metal and via layers
+alone, with the spare cells of section `Spare cells`_: no cell is added,
+removed, moved or resized, and the partitions, their views and the port
+budgets stay those of Release 1.5. The RTL, model, bench and cases of the
+change are the patch ``eco/release_1_6.patch``, applied to a copy of the
+Release 1.5 sources as Release 1.4's was.
+
+Patch and gates
+---------------
+
+The changed top synthesized from the patched copy differs from the Release
+1.5 top in five register inputs and one new register (``make eco-patch``
+writes the patch report):
+
+- ``u_ring_port.status[0]`` and ``status[1]`` take the code 0x00 for 0x1E,
+  where they took 0x03;
+- ``u_ring_port.reply_data[1]``, ``[2]`` and ``[8]`` take REVISION's ones,
+  and ``reply_data[2]`` takes STATUS[2] at address 0x01;
+- ``u_config_regs.weak_seen`` is the flag itself.
+
+The patch script copies the new logic as synthesized, 25 cells of twelve
+kinds (AND4, OA332, AO32 and others) that the spares do not carry. The
+change is therefore written as 20 gates and one register of the spare kinds on nets of the
+Release 1.5 top (``eco/release_1_6_spares.txt``). The address decode of
+0x1E reuses the top's own decode of address bits 7 to 4 and the register
+outputs of bits 3 to 0. Each changed register input keeps its old logic and
+passes through one new gate: an AND with "not (perform and 0x1E)" for the
+status code, and an OR with "respond, status 0x00 and 0x1E" (for bit 2 also
+"address 0x01 and STATUS[2]") for the reply data. The flag's next state is
+"not core reset and (held seed or (flag and not clear))", with the clear a
+write of STATUS with data bit 2 set, as in the new netlist. It is built of
+NOR gates from the held seed's true output (the inverter ``_19196_``) and
+the buffered core reset, asserted high (``net2798``, the synchronizer's QN
+through ``rebuffer2798``, which the configuration registers already use),
+because the held seed's QN and the reset net run
+through M5 beside each other at the seed output register, and taking a
+branch off the QN there made the router redraw both nets' M5 patches (first
+mapping, run record *Release 1.6 on the spares*).
+
+``make metal-map`` (``scripts/spare_map.py``) places each gate on the
+nearest free spare that carries its function, in a few rounds that move
+each gate towards the pins and gates it meets. A NOR may take a module's
+OAI21 or AOI21 with one input left on its tie-high net, an inverter an XOR
+and a buffer an XNOR or AND, at a small penalty. The script then applies the
+change to the Release 1.5 netlist, with the used spare flop under the new
+register's name, and compares it with the synthesized netlist on 32,768
+random patterns at every register, partition input and output port. It
+stops on any difference, and on any cell that the change leaves without a
+load, since no such cell is tied off yet.
+
+Mapping
+-------
+
+The mapping takes 21 spare cells in five modules:
+
+============ ========= ========================== =================================
+gate         function  spare cell                 inputs
+============ ========= ========================== =================================
+rev_a32_n    NAND2     spare_m31_05_NAND2x1       address bits 3, 2
+rev_a1a0_n   NAND2     spare_m28_05_NAND2x1       address bit 1, not bit 0
+rev_a3210    NOR2      spare_m31_06_NOR2x1        rev_a32_n, rev_a1a0_n
+rev_hit_n    NAND2     spare_m30_05_NAND2x1       bits 7 to 4 = 0001, rev_a3210
+rev_done_n   OR2       spare_m31_10_OR2x2         not perform, rev_hit_n
+status0_d    AND2      spare_m31_09_AND2x2        old input, rev_done_n
+status1_d    AND2      spare_m28_09_AND2x2        old input, rev_done_n
+reply_n      NAND2     spare_m49_05_NAND2x1       status 0x00, respond
+rev_reply    NOR2      spare_m30_06_NOR2x1        reply_n, rev_hit_n
+reply1_d     OR2       spare_m30_10_OR2x2         old input, rev_reply
+reply8_d     OR2       spare_m27_10_OR2x2         old input, rev_reply
+bit2_read    OAI21     spare_m31_12_OAI21x1       not address 0x01, flag (QN),
+                                                  rev_hit_n
+bit2_read_n  INV       spare_m31_02_INVx2         bit2_read
+bit2_reply   NOR2      spare_m31_11_AOI21x1       reply_n, bit2_read_n (A2 high)
+reply2_d     OR2       spare_m28_10_OR2x2         old input, bit2_reply
+status_wr_n  NAND2     spare_m27_05_NAND2x1       write, address 0x01
+weak_clear   NOR2      spare_m27_06_NOR2x1        status_wr_n, not data bit 2
+weak_keep    NOR2      spare_m28_06_NOR2x1        weak_clear, flag (QN)
+weak_hold_n  NOR2      spare_m28_11_AOI21x1       held seed, weak_keep (A2 high)
+weak_seen_d  NOR2      spare_m28_12_OAI21x1       weak_hold_n, core reset
+                                                  (asserted high; B high)
+weak_seen    register  spare_m28_00_SDFHx1        D = weak_seen_d
+============ ========= ========================== =================================
+
+All five modules lie in the dense box over the configuration registers:
+m31 and m28 beside the ring port's registers, m30 and m27 24 um west of
+them and m49 at its north edge. Every input that a gate
+takes moves off its module's tie net (43 pins, listed in the mapping
+report), and every pin left over stays tied. No old cell loses its last
+load, so the change frees no cell.
+
+The spare flop of m28 is already a sink of ``clknet_leaf_91_clk``. It
+joins the scan chain of that leaf between ``u_ring_port.access_addr[0]``
+and ``access_addr[1]``, the hop whose detour through the spare is
+shortest: the spare's SI takes the net that fed the later flop's SI (here
+the earlier flop's QN itself), the later flop's SI takes the spare's QN,
+and the spare's SE joins ``net21609``, the scan enable of its neighbours. The chain gains one flop and one inversion,
+which the scan shift check traces from the netlist. The flag can therefore
+be loaded and read through the chain like the registers beside it. The
+gates of the change have no fault coverage figure, and the pins that stay
+on a tie net (A2 of two AOI21 and B of one OAI21) leave stuck-at faults
+that no pattern can show. The chain is one flop longer, and the test
+patterns must be generated again for Release 1.6.
+
+Nets, masks and timing
+----------------------
+
+The change connects 50 nets: 21 new, 15 existing nets that gain a load,
+the five old register inputs and nine tie nets of the five modules. The
+mapping report gives each net's estimated length and the Elmore delay of
+its wire (32.3 ohm and 0.173 fF a micron, the platform's signal wire
+values, 0.6 fF a pin). They total 635 um. The longest new net is
+``reply_n`` (39 um, from m49 to the two gates that read it), with 6 ps of
+wire delay, and every other wire is under 4 ps.
+
+The layout keeps every wire of the base but the pieces that the change
+cuts off. The router adds the new nets and a branch to
+each existing net from its nearest piece, on M2 and M3 (``metal_eco_top_layer``
+in the top's settings) with M1 for pin access, and trims the wire that led
+to a pin that changed net. A layer that the change touches costs a mask.
+The aim is M1, V1, M2, V2 and M3 for the logic. Every tie-low net of the
+top reaches its module's flop through a jumper on M4 (two V3 cuts), so a
+change that takes a spare flop also changes those two layers when the
+router trims the jumper, which then hangs off the tie net. The plan
+therefore expects seven masks: M1, V1, M2, V2, M3, V3 and M4. Leaving the
+jumper as a stub on the tie net would save two masks, but it needs the
+router's trim undone by hand and was not tried.
+
+The frozen check of the change's sign-off configuration
+(``signoff/fsc_top_metal.toml``, with the locked limits of ``fsc_top``)
+starts from the Release 1.5 top's final layout and keeps the ports, pins,
+pin order, outline, base layers (every cell in its place, fill included) and
+clock tree, and every wire and via on V0 and on V4 to Pad, which the change
+does not need, M5 among them. Its goals are no cell added, removed, moved
+or resized, and at most 55 nets rerouted, a figure that counts the new nets
+too: the 50 nets that the change connects and a margin of one in ten for
+nets that the router patches where a new via lands beside them. Both trial
+layouts of the change (the first mapping and this one) rerouted no net
+beyond the change's own. The frozen check starts from the Release 1.5 top
+rebuilt from the same commit. ``make metal`` stops before layout unless its
+DEF, database and netlist carry the checksums of the Release 1.5 release
+run (``eco/release_1_5_top.md5``).
+
+No repair runs, since any repair adds or resizes cells. The estimates are
+of wires only; gate delays come from the layout stage's timing on extracted
+wires, which reports every register input on a new net and the spare flop's
+inputs at both corners, and from the flat timing check, which gives the
+same pins in both modes (``flat_timing_*_pins.rpt``). The deepest new path
+has seven gates of x1 drive between the address registers and
+``reply_data[2]``, against a period of 941 ps. The shortest are the two
+scan hops of the spare flop, each a bare QN to SI connection on one leaf,
+as the Release 1.5 hop between the same two address registers was. If sign-off finds a hold
+miss, the failing net takes a module's two buffers in series, and a setup
+miss takes a spare of more drive (the x2 AND, OR, inverter or buffer) or a
+shorter route, in metal again.
+
+Modules in reach
+----------------
+
+Eight modules lie within 25 um of a configuration register or a reply
+register of the ring port (m26 to m32 and m49). After the change three of
+them are untouched (m26, m29 and m32), and the eight hold 3 NAND2, 4 NOR2,
+6 AND2, 4 OR2, 6 AOI21, 6 OAI21, 7 inverters, 16 buffers, 8 XOR2, 8 XNOR2
+and 7 spare flops for the next change.
+
+Checks
+------
+
+``make metal`` lays the change out (``flow/metal_eco.tcl`` on the Release
+1.5 top's final database) and compares the two DEFs
+(``scripts/metal_diff.py``): cells added, removed, resized and moved, the
+supply wiring, the nets whose wiring changed and any beyond the change's
+own, and the layers with added or removed wires or vias, which are the
+masks that changed. The stage check runs before the database is saved with
+the used spares in ``SPARE_USED``, and stops on any spare that moved or
+that left its tie without being listed. ``make signoff`` signs off the
+three levels of Release 1.5 and the changed top, and runs the project's
+own checks on both. For the changed top they are the four-state, latency
+and counter benches of the patched copy, scan shift through every chain,
+flat timing with the change's pins, the budget check, the hold delay cell
+count, the floorplan check, the spare check with the used spares and the
+list of freed cells (empty here; the mapping script stops on a change that
+frees cells, since it cannot tie them off yet), and the planted faults of
+the mapping check and the DEF comparison. The change's own sign-off run
+adds the bench, coverage and mutants on the patched RTL, and its
+equivalence check proves the routed netlist against the resynthesized RTL
+register by register. That proof, not the random patterns of the mapping,
+is the gate of the change's function: the patterns reach a held seed with
+WEAK_HELD at 65,535 about once in four runs. The equivalence check matches
+the spare flop to ``u_config_regs.weak_seen`` without a name map, as the
+first trial layout showed.

@@ -28,6 +28,7 @@ reply2_d      OR2     _12054_ bit2_reply           u_ring_port.reply_data[2]$_DF
 # STATUS[2], WEAK SEED HELD
 status_wr_n   NAND2   _11785_ _12027_
 weak_clear    NOR2    status_wr_n _00301_
-weak_keep_n   OR2     weak_clear weak_seen_n
-weak_seen_d   AOI21   _06418_ weak_keep_n net2798
+weak_keep     NOR2    weak_clear weak_seen_n
+weak_hold_n   NOR2    _12235_ weak_keep
+weak_seen_d   NOR2    weak_hold_n net2798
 weak_seen     FLOP    weak_seen_d                  u_config_regs.weak_seen$_DFFE_PP_

@@ -255,3 +255,21 @@ foreach row $rows {
             -format full -fields {slew cap fanout} -digits 1 >> $report
     }
 }
+
+# PINS OF A CHANGE
+# A change's own register inputs, each with its worst setup and hold slack.
+if {[info exists ::env(FLAT_PINS)] && $::env(FLAT_PINS) ne ""} {
+    set source [open $::env(FLAT_PINS)]
+    set names [split [string trim [read $source]] \n]
+    close $source
+    set out [open [file rootname $report]_pins.rpt w]
+    puts $out [format "%-48s %10s %10s" pin "setup (ps)" "hold (ps)"]
+    foreach name $names {
+        set pin [get_pins $name]
+        if {$pin eq ""} {
+            error "change pin $name is not in the netlist"
+        }
+        puts $out [format "%-48s %10.1f %10.1f" $name [get_property $pin slack_max] [get_property $pin slack_min]]
+    }
+    close $out
+}

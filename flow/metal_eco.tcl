@@ -78,18 +78,27 @@ foreach corner $loaded_corners {
 report_corner_slack $build_dir/metal_slack.rpt
 report_timing_summary $build_dir/metal_timing.rpt
 
-# Paths through the change, both corners.
+# Paths through the change, both corners: the register inputs on new nets
+# and the used spare flops' inputs.
+set used [open $::env(SPARE_USED)]
+set used_spares [split [string trim [read $used]]]
+close $used
 set ends {}
-foreach name $changed {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    foreach term [$net getITerms] {
-        set inst [$term getInst]
-        if {[[$inst getMaster] isSequential] && [$term isInputSignal]} {
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    foreach term [$inst getITerms] {
+        if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+        if {[[$term getMTerm] getSigType] eq "CLOCK"} continue
+        if {[[$term getNet] getName] in $spare_new_nets || [$inst getName] in $used_spares} {
             lappend ends [get_pins [$inst getName]/[[$term getMTerm] getName]]
         }
     }
 }
+set out [open $build_dir/change_pins.lst w]
+foreach pin $ends {
+    puts $out [get_full_name $pin]
+}
+close $out
 foreach corner $loaded_corners {
     foreach kind {max min} {
         report_checks -to $ends -path_delay $kind -corner $corner -group_path_count 1000 -endpoint_path_count 1 \

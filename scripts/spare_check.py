@@ -476,6 +476,17 @@ def check(arguments, fails):
     print(f"{'spare inputs':20s}{tied} on their module's tie nets, {floating} open, {other} on other nets")
     print(f"{'spare outputs':20s}{outputs_open} open, {outputs_used} on nets")
     print(f"{'tie nets':20s}{tie_nets} for {len(modules)} modules")
+    if arguments.freed is not None:
+        try:
+            with open(arguments.freed) as handle:
+                freed = handle.read().split()
+        except OSError as error:
+            freed = []
+            fails.append(f"freed cells: {error}")
+        for name in freed:
+            if name not in master_of:
+                fails.append(f"freed cell {name} is not in the layout")
+        print(f"{'freed cells':20s}{len(freed)}" + (f": {' '.join(freed)}" if freed else ", none"))
     print(f"{'spares used':20s}{len(used)}" + (f" in {len({spares[name][0] for name in used if name in spares})} modules"
                                                if used else ""))
     names = ", ".join(sorted(clock_nets)[:3]) + (", ..." if len(clock_nets) > 3 else "")
@@ -491,6 +502,7 @@ def main():
     parser.add_argument("--mix", default="", help="the kinds of a module's cells")
     parser.add_argument("--flavor", default="R")
     parser.add_argument("--list", help="spares.lst of the floorplan")
+    parser.add_argument("--freed", help="cells that a change has freed and tied, one name a line")
     parser.add_argument("--used", help="spares that a change has taken, one name a line")
     parser.add_argument("--clock", default="clk", help="the port on whose tree spare flops hang")
     parser.add_argument("--clock-buffer", action="append", default=[], help="a master of the clock tree's buffers")

@@ -14,6 +14,8 @@ from scan_shift import liberty_cells  # noqa: E402
 
 SPARE_CELL = re.compile(r"spare_m(\d{2,})_(\d{2})_(\w+)$")
 REACH = 25.0  # um
+MODULE_WIDTH = 2.97  # um, two rows of the spare plan
+MODULE_HEIGHT = 0.54
 
 # IMPLEMENTATIONS
 # A function and the spare kinds that carry it: the pins its inputs take, in
@@ -240,6 +242,8 @@ def main():
     parser.add_argument("--constant", action="append", default=[])
     parser.add_argument("--registers", action="append", default=[],
                         help="pattern of registers whose nearby modules are counted (repeat)")
+    parser.add_argument("--lef", action="append", default=[], help="cell LEF for the registers' sizes (repeat)")
+    parser.add_argument("--freed", required=True, help="list of freed cells to write (empty when none)")
     parser.add_argument("--wire-rc", nargs=2, type=float, default=[32.3, 0.173],
                         help="ohm and fF a micron of signal wire")
     parser.add_argument("--commands", required=True)
@@ -387,6 +391,20 @@ def main():
         estimates.append((net, "new" if net in new_nets else "branch", len(points), length, delay))
 
     # MODULES IN REACH
+    # From each register's centre to the module's box, as the spare plan
+    # measures.
+    sizes = {}
+    for path in arguments.lef:
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", Path(path).read_text(), re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+
+    def centre(instance):
+        x, y, master = places[instance]
+        width, height = sizes.get(master, (0.0, 0.0))
+        return (x + width / 2, y + height / 2)
+
     patterns = [re.compile(pattern) for pattern in arguments.registers]
     registers = [name for name, (master, _) in old.cells.items()
                  if old.kind(master) == "sequential" and any(p.match(name) for p in patterns)]
@@ -396,12 +414,12 @@ def main():
     used_cells = {mapping.choice[name][0] for name in mapping.order}
     near = set()
     for module, members in modules.items():
-        xs = [spares[member]["x"] / 1000 for member in members]
-        ys = [spares[member]["y"] / 1000 for member in members]
+        left = min(spares[member]["x"] for member in members) / 1000
+        bottom = min(spares[member]["y"] for member in members) / 1000
         for register in registers:
-            x, y = places[register][:2]
-            gap_x = max(min(xs) - x, 0, x - (max(xs) + 1.5))
-            gap_y = max(min(ys) - y, 0, y - (max(ys) + 0.54))
+            x, y = centre(register)
+            gap_x = max(left - x, 0, x - (left + MODULE_WIDTH))
+            gap_y = max(bottom - y, 0, y - (bottom + MODULE_HEIGHT))
             if gap_x + gap_y <= REACH:
                 near.add(module)
                 break
@@ -446,13 +464,27 @@ def main():
         lines.append(f"{net:28s} {kind:7s} {count:5d} {length:12.1f} {delay:16.2f}")
     lines.append(f"total length           {sum(e[3] for e in estimates):.1f} um")
     lines.append("")
+    lines.append("existing net                 driver")
+    for net in sorted(connections):
+        if net in new_nets or re.match(r"spare_m\d+_(lo|hi)$", net):
+            continue
+        name, pin = old.driver.get(net, ("?", "?"))
+        master = old.cells[name][0] if name in old.cells else "port"
+        lines.append(f"{net:28s} {name}/{pin} ({master})")
+    lines.append("")
+    lines.append("pins taken off their nets (nets opened)")
+    for instance, pin, before, after in moves:
+        if before and before != "-" and not re.match(r"spare_m\d+_(lo|hi)$", before):
+            lines.append(f"  {instance}/{pin} off {before}, now on {after}")
+    lines.append("")
     lines.append("tie pins cut")
     for instance, pin, before, after in moves:
         if before and re.match(r"spare_m\d+_(lo|hi)$", before):
             lines.append(f"  {instance}/{pin} off {before}")
-    lines += [f"freed {name} {cells[name][0]}" for name in freed]
     lines += [f"difference {fault}" for fault in faults]
+    lines.append(f"freed cells: {' '.join(freed) if freed else 'none'}")
     Path(arguments.report).write_text("\n".join(lines) + "\n")
+    Path(arguments.freed).write_text("".join(f"{name}\n" for name in freed))
     print("\n".join(lines[:12]))
     if faults:
         raise SystemExit(1)
@@ -460,10 +492,11 @@ def main():
         raise SystemExit("the change frees cells, which this script does not yet tie off")
 
     # LAYOUT COMMANDS
-    out = ["set block [ord::get_db_block]", "set spare_touched {}", ""]
+    out = ["set block [ord::get_db_block]", "set spare_touched {}", "set spare_new_nets {}", ""]
     out.append("# NEW NETS")
     for net in new_nets:
         out.append(f"odb::dbNet_create $block {tcl_name(net)}")
+        out.append(f"lappend spare_new_nets {tcl_name(net)}")
     out.append("")
     out.append("# PINS")
     for instance, pin, before, after in moves:

@@ -293,12 +293,12 @@ max = 167.5
 
 # METAL-ONLY CHANGE
 # Every cell keeps its master and place, fill included, and the layers
-# that the change does not need keep every wire and via. The plan (run
-# record Release 1.6 on the spares) derives the bound on the nets rerouted.
+# that the change does not need keep every wire and via. The specification
+# (section Release 1.6 in metal) derives the bound on the nets rerouted.
 [frozen]
 start = "build/fsc_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["V0", "V4", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "Release 1.6 takes spare cells of the Release 1.5 top in the lower metal and via layers alone"
 
 [[goal]]
@@ -319,4 +319,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 56
+max = 55
