@@ -717,14 +717,16 @@ handoff_step = start=$$EPOCHREALTIME; $(2); status=$$?; \
 	awk -v step="$(1)" -v start=$$start -v end=$$EPOCHREALTIME 'BEGIN { printf "%-20s %7.1f s\n", step, end - start }' >> $(HANDOFF)/steps.log; \
 	test $$status -eq 0
 
-# HANDOFF_TOP names a changed top (fsc_top_eco) in place of the base's.
-HANDOFF_TOP ?= fsc_top
+# The top handed off is Release 1.6's, made in metal on the Release 1.5
+# top, unless HANDOFF_TOP names the base's (fsc_top) or one that make eco
+# lays out (fsc_top_eco).
+HANDOFF_TOP ?= fsc_top_metal
 handoff_folder = $(if $(filter top,$(1)),$(HANDOFF_TOP),fsc_$(1))
 
 handoff: final-slice final-peak
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	$(call handoff_step,layout-top,$(MAKE) VIEWS_FROM=final final-top $(if $(filter fsc_top_eco,$(HANDOFF_TOP)),eco))
+	$(call handoff_step,layout-top,$(MAKE) VIEWS_FROM=final final-top $(if $(filter fsc_top_eco,$(HANDOFF_TOP)),eco)$(if $(filter fsc_top_metal,$(HANDOFF_TOP)),metal))
 	for level in $(LEVELS); do for corner in $(CORNERS); do \
 	    folder=fsc_$$level; if [ $$level = top ]; then folder=$(HANDOFF_TOP); fi; \
 	    $(call handoff_step,model-$$level-$$corner,LEVEL=$$level BUILD_DIR=$(abspath $(BUILD))/$$folder \
@@ -750,13 +752,14 @@ handoff: final-slice final-peak
 # The README's picture, drawn from the top's routed layout and the
 # partitions' own, with the partitions, their SRAMs, the keep-out, the top's
 # cells, the rows blocked for want of a spare within reach, and the spare
-# modules of every level.
+# modules of every level, those that Release 1.6 takes in their own colour.
 PICTURE_LEFS = $(BUILD)/views/fsc_slice.lef $(BUILD)/views/fsc_peak.lef \
     $(shell echo 'source flow/settings/common.tcl; puts $$sram_lef' | tclsh)
 
 picture:
-	$(MAKE) VIEWS_FROM=final final-top $(if $(filter fsc_top_eco,$(HANDOFF_TOP)),eco)
+	$(MAKE) VIEWS_FROM=final final-top $(if $(filter fsc_top_eco,$(HANDOFF_TOP)),eco)$(if $(filter fsc_top_metal,$(HANDOFF_TOP)),metal)
 	python3 scripts/layout_picture.py $(BUILD)/$(HANDOFF_TOP)/final.def $(BUILD)/fsc_slice/final.def doc/layout.png \
-	    --peak-def $(BUILD)/fsc_peak/final.def $(foreach lef,$(PICTURE_LEFS),--lef $(lef))
+	    --peak-def $(BUILD)/fsc_peak/final.def $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) \
+	    $(if $(filter fsc_top_metal,$(HANDOFF_TOP)),--used $(METAL_TOP)/spares_used.lst)
 
 .PHONY: counters spare-check spare-power spare-check-fault spare-stage-fault bench budget-check budget-check-fault flat-check-fault hold-cells hold-cells-fault cases check-floorplan check-floorplan-fault ci-function ci-early ci picture four-state handoff latency flat-timing signoff scan-shift-fault

@@ -16,6 +16,7 @@ COLOURS = {
     "keepout": (200, 60, 60),
     "blocked": (110, 50, 50),
     "spare": (250, 240, 80),
+    "used": (40, 230, 240),
     "edge": (235, 235, 235),
 }
 
@@ -50,6 +51,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--peak-def", help="the peak partition's DEF, for its spare modules")
+    parser.add_argument("--used", help="spares that a change has taken, one name a line")
     parser.add_argument("--scale", type=float, default=2.0, help="pixels per um")
     arguments = parser.parse_args()
 
@@ -108,12 +110,15 @@ def main():
             if match:
                 cx, cy = corners.get(match[1], (x, y))
                 corners[match[1]] = (min(cx, x), min(cy, y))
-        return corners.values()
-    for x, y in modules(components):
-        fill(x, y, x + 3.0, y + 3.0, COLOURS["spare"])
-    inside = {"fsc_slice": list(modules(slice_components))}
+        return corners
+    taken = set()
+    if arguments.used:
+        taken = {re.match(r"(spare_m\d+)_", name)[1] for name in open(arguments.used).read().split()}
+    for module, (x, y) in modules(components).items():
+        fill(x, y, x + 3.0, y + 3.0, COLOURS["used" if module in taken else "spare"])
+    inside = {"fsc_slice": list(modules(slice_components).values())}
     if arguments.peak_def:
-        inside["fsc_peak"] = list(modules(read_def(arguments.peak_def)[1]))
+        inside["fsc_peak"] = list(modules(read_def(arguments.peak_def)[1]).values())
     for name, master, x, y, _ in components:
         for sx, sy in inside.get(master, []):
             fill(x + sx, y + sy, x + sx + 3.0, y + sy + 3.0, COLOURS["spare"])
