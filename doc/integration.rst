@@ -164,13 +164,16 @@ Hand-off views
 ``make handoff`` builds the views from a clean checkout into
 ``build/handoff/``. The top is laid out on the partitions' final views, and
 each file is named after its level (for example ``fsc_slice_slow.lib``).
-The views are those of the Release 1.5 base, in which ``fsc_slice``,
-``fsc_peak`` and ``fsc_top`` are all laid out from the RTL that holds the
-function of Release 1.4. A top changed later by an engineering change
-(*Hydroid-FSC specification*, section Engineering changes) is handed off in
-place of the base's with ``make HANDOFF_TOP=fsc_top_eco handoff`` and
-``ECO_PATCH`` naming the change's patch, with the partitions' views
-unchanged.
+The views are those of Release 1.6: the partitions of the Release 1.5
+base, laid out from the RTL that holds the function of Release 1.4, and the
+top of Release 1.6, which is the Release 1.5 top changed in its metal and
+via layers (*Hydroid-FSC specification*, section Release 1.6 in metal). Its
+GDS, DEF, netlist (with the spares that the change takes connected) and
+SPEF are the changed top's, and its LEF and Liberty models are written again
+from its final layout. ``make HANDOFF_TOP=fsc_top handoff`` hands off the
+Release 1.5 top instead. A top that ``make eco`` changes in its base layers
+is handed off with ``make HANDOFF_TOP=fsc_top_eco handoff``, with the
+partitions' views unchanged.
 
 Older releases are rebuilt from their commits. On a checkout of 226be34
 ``make handoff`` builds the Release 1.4 views (the changed top with the
@@ -259,15 +262,27 @@ scan chains), an inverter, two buffers, NAND2, NOR2, XOR2, XNOR2, AND2, OR2,
 AOI21 and OAI21, all RVT, and its own tie-low and tie-high cells. The cells
 are named ``spare_mNN_KK_KIND`` and their inputs are tied to the module's
 ``spare_mNN_lo`` and ``spare_mNN_hi`` nets. Their outputs are open, so the
-netlists of the hand-off hold the spares unconnected. A change of the chip
-that reaches into the block can use the top's 52 modules. The slice's 31
+netlists of the hand-off hold the spares unconnected, except the 21 that
+Release 1.6 takes. A change of the chip that reaches into the block can use
+the top's 52 modules. The slice's 31
 and the peak's 32 modules belong to those partitions and serve a change of
 the partition's own layout, which applies to every instance of it. A change
 that uses spares must list them for the block's checks (``SPARE_USED``).
 
-The top's modules, with each flop's clock leaf in the final layout (the
-table is written by ``scripts/spare_table.py`` from the floorplan's list and
-the final DEF):
+Release 1.6 takes 21 cells of five top modules for REVISION and STATUS[2]:
+in m27 the NAND2, NOR2 and OR2, in m28 the scan flop (now on the chain of
+``scan_out[114]`` between ``u_ring_port.access_addr[0]`` and ``[1]``), NAND2,
+NOR2, AND2, OR2, AOI21 and OAI21, in m30 the NAND2, NOR2 and OR2, in m31 the
+inverter, NAND2, NOR2, AND2, OR2, AOI21 and OAI21, and in m49 the NAND2. The
+list is ``build/fsc_top_metal/spares_used.lst``. Eight modules lie within
+25 um of the configuration registers and the ring port's reply registers
+(m26 to m32 and m49). Three of them are untouched, and the eight still hold
+3 NAND2, 4 NOR2, 6 AND2, 4 OR2, 6 AOI21, 6 OAI21, 7 inverters, 16 buffers,
+8 XOR2, 8 XNOR2 and 7 scan flops for the next change.
+
+The top's modules, with each flop's clock leaf in the final layout of
+Release 1.5 (the table is written by ``scripts/spare_table.py`` from the
+floorplan's list and the final DEF):
 
 =========  =======  =======  =======  =======  ==================
 module     x (um)   y (um)   x1 (um)  y1 (um)  flop clock net
