@@ -743,7 +743,7 @@ handoff: final-slice final-peak
 	$(call handoff_step,gds-check,python3 scripts/check_handoff_gds.py $(BUILD)/$(HANDOFF_TOP)/final.gds --top fsc_top \
 	    $(foreach block,$(BOXES_top),--partition $(block)=$(BUILD)/$(block)/final.gds) \
 	    --black-box '$(HANDOFF_BLACK_BOXES)' | tee $(HANDOFF)/gds_check.log)
-	$(call handoff_step,copy,$(foreach level,$(LEVELS),$(foreach view,gds v spef,\
+	$(call handoff_step,copy,$(foreach level,$(LEVELS),$(foreach view,gds v spef def,\
 	    cp $(BUILD)/$(call handoff_folder,$(level))/final.$(view) $(HANDOFF)/fsc_$(level).$(view) &&)) true)
 	$(call handoff_step,manifest,python3 scripts/handoff_manifest.py $(HANDOFF) --rc-rules $(HANDOFF_RC_RULES) \
 	    $(foreach level,$(LEVELS),--level fsc_$(level)) --top fsc_top --black-box '$(HANDOFF_BLACK_BOXES)')

@@ -192,6 +192,7 @@ Liberty   every   slow,         one session a corner on the final database and i
                   fast          the top linking in the partitions' models of the
                                 same corner
 netlist   every   none          final netlist, fill and tap cells included
+DEF       every   none          final placement and routing
 SPEF      every   one for all   extraction of the final layout
 SDC       every   func, shift   the level's constraints read on the final database
                                 and written out, standing alone

@@ -87,6 +87,13 @@ date        commit   run               stage reached   WNS (ps)   TNS (ps)  hold
 2026-12-23  63d1da0  release, slice    SIGNOFF PASS    +42.7      0         +2.9       0         0      3,697         Release 1.5
 2026-12-23  63d1da0  release, peak     SIGNOFF PASS    +26.5      0         +5.0       0         0      4,010         Release 1.5
 2026-12-23  63d1da0  release, top      SIGNOFF PASS    +78.2      0         +4.4       0         0      4,451         Release 1.5
+2026-12-23  trial    metal T1, m49     GDS             +79.6      0         +4.4       0         0      4,451         Release 1.6 on the spares
+2026-12-23  trial    metal T2, M3 top  stopped         n/a        n/a       n/a        n/a       n/a    n/a           Release 1.6 on the spares
+2026-12-23  trial    metal T3, m28     GDS             n/a        n/a       n/a        0         n/a    4,451         Release 1.6 on the spares
+2026-12-23  3336e2e  release, slice    SIGNOFF PASS    +42.7      0         +2.9       0         0      3,697         Release 1.6
+2026-12-23  3336e2e  release, peak     SIGNOFF PASS    +26.5      0         +5.0       0         0      4,010         Release 1.6
+2026-12-23  3336e2e  release, top 1.5  SIGNOFF PASS    +78.2      0         +4.4       0         0      4,451         Release 1.6
+2026-12-23  3336e2e  release, top 1.6  SIGNOFF PASS    +80.4      0         +4.4       0         0      4,451         Release 1.6
 ==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ==================================================
 
 CI on a clean checkout (``.ci/run``, empty HOME) passed in 12 min 48 s at

@@ -46,3 +46,20 @@ fsc_top,setup_slack_ns,0.078177
 fsc_top,synth_cells,13781
 fsc_top,timed_endpoints,33962
 fsc_top,wire_length_um,720653
+fsc_top_metal,added_cells,16785
+fsc_top_metal,aspect_ratio,1.44
+fsc_top_metal,bench_cycles,9060
+fsc_top_metal,bench_samples_per_cycle,64
+fsc_top_metal,cell_area_um2,4450.56
+fsc_top_metal,core_area_um2,71689.9
+fsc_top_metal,die_area_um2,72900
+fsc_top_metal,excepted_endpoints,566
+fsc_top_metal,exceptions,26
+fsc_top_metal,hold_slack_ns,0.004392
+fsc_top_metal,max_delays_ns,7.8815
+fsc_top_metal,period_ns,0.941
+fsc_top_metal,power_mw,164.354
+fsc_top_metal,setup_slack_ns,0.080426
+fsc_top_metal,synth_cells,13775
+fsc_top_metal,timed_endpoints,33966
+fsc_top_metal,wire_length_um,721297

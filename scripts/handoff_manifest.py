@@ -75,6 +75,8 @@ for design in args.level:
         rows.append((path.name, "liberty", design, corner, estimate, model))
     rows.append((f"{design}.v", "netlist", design, "-", "no",
                  "write_verilog of the final database, fill and tap cells included"))
+    rows.append((f"{design}.def", "def", design, "-", "no",
+                 "write_def of the final database, placement and routing"))
     rows.append((f"{design}.spef", "spef", design, "rc (the rules' only corner)", "no",
                  "extract_parasitics of the final database with rcx_patterns.rules"))
     for mode in MODES:
