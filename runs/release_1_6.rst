@@ -146,9 +146,10 @@ Hand-off
 Release 1.6: its netlist and SPEF equal ``build/fsc_top_metal``'s, the
 netlist holds the used spares connected, and its LEF and Liberty models
 were written again from the changed top. The run's hand-off held no DEF.
-DEF was added to the hand-off after the release commit, and ``make
-handoff`` was run again on the same build at that commit (figures below in
-the commit that records it).
+DEF was added to the hand-off after the release commit (a13fa44), and
+``make handoff`` was run again on the same build at that commit: 56 s, no
+layout stage rerun, 30 views with the three DEFs in the manifest, and the
+top's DEF, netlist and SPEF equal to ``build/fsc_top_metal``'s.
 
 Unchecked and open
 ------------------
