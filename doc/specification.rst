@@ -1387,8 +1387,10 @@ does not close timing, the change needs a new layout of the top.
 Sign-off of a change
 --------------------
 
-``make signoff`` signs off the base's three levels and does not build a
-changed top, so a change brings its own sign-off configuration. It takes the
+``make signoff`` signs off the base's three levels and, from Release 1.6,
+the top changed in metal (section `Release 1.6 in metal`_), but builds no
+top changed by ``make eco``, so such a change brings its own sign-off
+configuration. It takes the
 locked limits of ``fsc_top``, the changed RTL and bench and the new
 reference netlist. Its ``[frozen]`` table starts from the base's final top
 and keeps the ports, pins, pin order, outline, placement and clock tree. The
@@ -1405,10 +1407,11 @@ and the equivalence check fails on any swept cell whose function was still
 needed. Sign-off counts no fill cell among these figures.
 
 The project's own checks on a changed top are make targets of their own
-(``ECO_CHECKS`` in the Makefile): the four-state, latency and counter
-benches on the patched copy, scan shift through every chain, the floorplan
-check, flat timing and the budget check with the unchanged partitions, and
-the hold delay cell count. ``make signoff`` does not run them.
+(``ECO_CHECKS`` in the Makefile, on the top that ``CHANGED_TOP`` names):
+the four-state, latency and counter benches on the patched copy, scan shift
+through every chain, the floorplan check, flat timing and the budget check
+with the unchanged partitions, and the hold delay cell count. ``make
+signoff`` runs them on the Release 1.6 top.
 
 
 How Release 1.4 was made
