@@ -46,6 +46,7 @@
       "rtl/top/fsc_config_regs.v",
       "rtl/top/fsc_frame_counter.v",
       "rtl/top/fsc_peak_side.v",
+      "rtl/top/fsc_revision.v",
       "rtl/top/fsc_ring_node.v",
       "rtl/top/fsc_ring_port.v",
       "rtl/top/fsc_seed_out.v",

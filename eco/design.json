@@ -27,6 +27,7 @@
     "build/eco/src/rtl/top/fsc_config_regs.v",
     "build/eco/src/rtl/top/fsc_frame_counter.v",
     "build/eco/src/rtl/top/fsc_peak_side.v",
+    "build/eco/src/rtl/top/fsc_revision.v",
     "build/eco/src/rtl/top/fsc_ring_node.v",
     "build/eco/src/rtl/top/fsc_ring_port.v",
     "build/eco/src/rtl/top/fsc_seed_out.v",

@@ -39,15 +39,19 @@ EVENT_PROTECTED_WRITE = 4
 EVENT_HOLD_WEAK = 5        # CTRL.hold_weak = 1 before word m, stream stopped
 EVENT_SEND_WEAK = 6        # CTRL.hold_weak = 0 before word m, stream stopped
 EVENT_TIMED_CTRL = 7       # CTRL.hold_weak = bit 4, performed at edge k + 8 + offset
-EVENT_TIMED_CLEAR = 8      # WEAK_HELD cleared, performed at edge k + 8 + offset
+EVENT_TIMED_CLEAR = 8      # WEAK_HELD (bit 4 = 0) or STATUS[2] cleared, performed at edge k + 8 + offset
 EVENT_CHECK = 9            # WEAK_HELD read before word m, expected in bits [31:16]
 EVENT_CLEAR_COUNTS = 10    # SKIPPED and SEEDS cleared before word m, stream stopped
+# Release 1.6: STATUS[2]. Codes 9 and 11 also read STATUS, with the expected
+# STATUS[2] in bit 4, and code 11 writes STATUS with bits [31:16].
+EVENT_STATUS_WRITE = 11    # protected write, then STATUS written, before word m
 WEAK_FLAG = 0x8
 
 # With word m taken at edge k, the seed released at word m is loaded at edge
 # k + 8. A CTRL write performed at edge k + 7 or earlier decides it, and a
 # WEAK_HELD clear performed at edge k + 9 or earlier still counts it (at
-# k + 9 the clear and the count meet and leave 1).
+# k + 9 the clear and the count meet and leave 1). A clear of STATUS[2]
+# meets the held seed at the same edges.
 CTRL_LAST_OFFSET = -1
 CLEAR_LAST_OFFSET = 1
 
@@ -67,6 +71,10 @@ def event_offset(code):
 
 def timed_event(code, value, offset):
     return code | value << 4 | (offset & 0xFF) << 8
+
+
+def status_write(value):
+    return EVENT_STATUS_WRITE | value << 16
 
 HEADER = Path(__file__).resolve().parent.parent / "rtl" / "fsc_defines.vh"
 
@@ -377,6 +385,7 @@ class Result:
     skipped: int = 0
     seed_count: int = 0
     weak_held: int = 0
+    weak_seen: int = 0
     events: list = field(default_factory=list)
     requests: list = field(default_factory=list)
     segments: list = field(default_factory=list)
@@ -418,9 +427,16 @@ def run(stream, config, words, events, steady=False):
             elif kind == EVENT_TIMED_CTRL and (event_offset(code) <= CTRL_LAST_OFFSET) == before:
                 hold_weak = bool(event_value(code))
             elif kind == EVENT_TIMED_CLEAR and (event_offset(code) <= CLEAR_LAST_OFFSET) == before:
-                result.weak_held = 0
+                if event_value(code):
+                    result.weak_seen = 0
+                else:
+                    result.weak_held = 0
             elif kind == EVENT_CHECK and before:
-                result.events[number] = (m, EVENT_CHECK | result.weak_held << 16)
+                result.events[number] = (m, EVENT_CHECK | result.weak_seen << 4 | result.weak_held << 16)
+            elif kind == EVENT_STATUS_WRITE and before:
+                result.events[number] = (m, code & ~0x10 | result.weak_seen << 4)
+                if code >> 18 & 1:
+                    result.weak_seen = 0
             elif kind == EVENT_CLEAR_COUNTS and before:
                 result.skipped = 0
                 result.seed_count = 0
@@ -430,6 +446,7 @@ def run(stream, config, words, events, steady=False):
             result.skipped = 0
             result.seed_count = 0
             result.weak_held = 0
+            result.weak_seen = 0
             hold_weak = False
         result.segments.append((start, end))
         length = end - start
@@ -449,6 +466,7 @@ def run(stream, config, words, events, steady=False):
                 if released is not None and hold_weak and released.seed & WEAK_FLAG:
                     result.held.append((start + n, released.seed, frame - 2, released))
                     result.weak_held = min(result.weak_held + 1, 0xFFFF)
+                    result.weak_seen = 1
                 elif released is not None:
                     result.seeds.append((start + n, released.seed, frame - 2, released))
                     result.seed_count = min(result.seed_count + 1, 0xFFFF)
@@ -616,7 +634,7 @@ def check_file(path):
     if result.weak_held != case.weak_held:
         failures.append(f"WEAK_HELD file {case.weak_held}, model {result.weak_held}")
     if result.events != case.events:
-        failures.append("WEAK_HELD checks in the event table differ from the model")
+        failures.append("WEAK_HELD and STATUS checks in the event table differ from the model")
     return case, result, failures
 
 

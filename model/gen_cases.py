@@ -21,6 +21,9 @@ SIZE_LIMIT = 60000
 BUSY_WORDS = 100
 DROP_WORDS = 24
 EVENT_MARGIN = 24
+# Words that a held seed keeps clear of a ring reset or protected write
+# event, whose STATUS read runs beside the stream.
+STATUS_MARGIN = 600
 
 
 # PILOT SYNTHESIS
@@ -285,7 +288,7 @@ class Case:
         events = sorted(self.events, key=lambda event: event[0])
         result = model.run(stream, self.config, words, events, steady=self.gap_seed == 0)
         problems = check_pilots(self, result) + check_engine(self, result)
-        problems += check_events(self, result) + check_ties(self, stream)
+        problems += check_events(self, result) + check_status(result) + check_ties(self, stream)
         case = model.CaseFile(self.config, self.noise_seed, self.noise_bits, self.gap_seed,
                               self.gap_mask, words, overrides,
                               [(m0, seed) for m0, seed, _, _ in result.seeds],
@@ -459,6 +462,45 @@ def check_events(case, result):
         for m0, _, _, _ in result.seeds + result.held:
             if m - EVENT_MARGIN < m0 < m:
                 problems.append(f"event {code} at word {m} follows the seed of word {m0}")
+    return problems
+
+
+def check_status(result):
+    """The testbench must know STATUS[2] at every STATUS read that no code 9 or 11 sets.
+
+    It takes STATUS[2] from codes 9 and 11, from a timed clear of it and from
+    a core reset, and a held seed can only set it, so a held seed while its
+    copy is 0 leaves the copy unknown until the next of those.
+    """
+    problems = []
+    held = sorted(m0 for m0, _, _, _ in result.held)
+    at_word = {}
+    for m, code in result.events:
+        at_word.setdefault(m, []).append(code)
+    copy = 0
+    known = True
+    for m in sorted(set(at_word) | set(held)):
+        timed = None
+        for code in at_word.get(m, []):
+            kind = model.event_code(code)
+            if code in (model.EVENT_DISABLE, model.EVENT_RING_RESET, model.EVENT_PROTECTED_WRITE):
+                late = code != model.EVENT_DISABLE and any(m <= h < m + STATUS_MARGIN for h in held)
+                if not known or (late and not copy):
+                    problems.append(f"event {code} at word {m} reads STATUS[2] that the testbench cannot know")
+            elif code == model.EVENT_CORE_RESET:
+                copy, known = 0, True
+            elif kind in (model.EVENT_CHECK, model.EVENT_STATUS_WRITE):
+                copy, known = model.event_value(code), True
+                if kind == model.EVENT_STATUS_WRITE and code >> 18 & 1:
+                    copy = 0
+            elif kind == model.EVENT_TIMED_CLEAR and model.event_value(code):
+                timed = int(model.event_offset(code) <= model.CLEAR_LAST_OFFSET)
+        if m in held and not copy and timed is None:
+            known = False
+        if timed is not None:
+            copy, known = timed, True
+    if not known:
+        problems.append("STATUS[2] at the end is unknown to the testbench")
     return problems
 
 
@@ -702,7 +744,7 @@ CLEAR_OFFSETS = range(-1, 4)
 
 
 def ring():
-    """One pilot and a protected write, then CTRL.hold_weak and WEAK_HELD (Release 1.4).
+    """One pilot and a protected write, then CTRL.hold_weak and WEAK_HELD (Release 1.4) and STATUS[2] (Release 1.6).
 
     Weak pilots of an exact metric between THRESHOLD and twice it. The frame
     of pilot f releases its seed at word 256 (f + 2) of its segment, and the
@@ -732,10 +774,16 @@ def ring():
 
     # Weak seed sent while hold_weak is 0, then held, a strong one sent between
     add(1, "weak")
+    case.event(release(1) + 16, model.EVENT_CHECK)
     case.event(release(1) + 32, model.EVENT_HOLD_WEAK)
     add(2, "held")
     add(3, "seed", strong=True)
     add(4, "held")
+
+    # STATUS[1] and STATUS[2] cleared each on its own, then both
+    case.event(release(2) + 16, model.status_write(0x2))
+    case.event(release(3) + 16, model.status_write(0x4))
+    case.event(release(4) + 16, model.status_write(0x6))
 
     # CTRL writes performed at every offset from the edge that loads the seed,
     # first to 0 while it is 1, then back to 1
@@ -757,27 +805,39 @@ def ring():
         case.event(release(frame) + 16, model.EVENT_CHECK)
         frame += 1
 
+    # STATUS[2] clears performed at the same offsets
+    for offset in CLEAR_OFFSETS:
+        add(frame, "held")
+        case.event(release(frame), model.timed_event(model.EVENT_TIMED_CLEAR, 1, offset))
+        case.event(release(frame) + 16, model.EVENT_CHECK)
+        frame += 1
+
     # Two more held seeds, counted from the last clear
     for _ in range(2):
         add(frame, "held")
         frame += 1
     case.event(release(frame - 1) + 16, model.EVENT_CHECK)
+    case.event(release(frame - 1) + 24, model.status_write(0x2))
 
-    # A disable keeps hold_weak and the count
+    # A disable keeps hold_weak, the count and STATUS[2]
     start = release(frame - 1) + 40
     case.event(start, model.EVENT_DISABLE)
     add(0, "held")
     add(1, "seed", strong=True)
+    add(2, "held")
     case.event(release(0) + 16, model.EVENT_CHECK)
+    case.event(release(1) + 16, model.status_write(0x6))
+    case.event(release(2) + 16, model.EVENT_CHECK)
 
-    # A core reset clears both
-    start = release(1) + 40
+    # A core reset clears all three
+    start = release(2) + 40
     case.event(start, model.EVENT_CORE_RESET)
     case.event(start + 16, model.EVENT_CHECK)
     add(0, "weak")
     case.event(release(0) + 32, model.EVENT_HOLD_WEAK)
     add(1, "held")
-    return case, release(1) + 16
+    case.event(release(1) + 16, model.EVENT_CHECK)
+    return case, release(1) + 32
 
 
 def lost_words(case, first_frame):

@@ -12,6 +12,7 @@ module fsc_tb;
     localparam integer FAIL_LIMIT    = 40;
     localparam [31:0]  CASE_MAGIC    = 32'h4653_4301;
     localparam [31:0]  ID_BASE       = 32'h4653_4300;
+    localparam [31:0]  REVISION      = 32'h0000_0107;
     localparam [3:0]   NODE_ID       = 4'h3;
     localparam real    RING_PERIOD   = 4.0;
     localparam real    RING_PHASE    = 1.3171;
@@ -28,6 +29,7 @@ module fsc_tb;
     localparam [7:0] REG_SEEDS     = 8'h06;
     localparam [7:0] REG_WEAK_HELD = 8'h07;
     localparam [7:0] REG_TMPL_XI   = 8'h10;
+    localparam [7:0] REG_REVISION  = 8'h1E;
     localparam [7:0] REG_ID        = 8'h1F;
 
     localparam [7:0] ST_DONE       = 8'h00;
@@ -565,6 +567,7 @@ module fsc_tb;
     reg        model_enable = 1'b0;
     reg        model_hold_weak = 1'b0;
     reg        model_sticky = 1'b0;
+    reg        model_weak_seen = 1'b0;
     reg [15:0] model_frame = 16'd1024;
     reg [5:0]  model_holdoff = 6'd32;
     reg [12:0] model_threshold = 13'd512;
@@ -577,6 +580,7 @@ module fsc_tb;
             model_enable = 1'b0;
             model_hold_weak = 1'b0;
             model_sticky = 1'b0;
+            model_weak_seen = 1'b0;
             model_frame = 16'd1024;
             model_holdoff = 6'd32;
             model_threshold = 13'd512;
@@ -588,7 +592,7 @@ module fsc_tb;
 
     function automatic bit is_mapped(input [7:0] address);
         is_mapped = (address <= REG_WEAK_HELD) || (address >= REG_TMPL_XI && address <= REG_TMPL_XI + 8'd3) ||
-                    (address == REG_ID);
+                    (address == REG_REVISION) || (address == REG_ID);
     endfunction
 
     function automatic bit is_protected(input [7:0] address);
@@ -599,10 +603,11 @@ module fsc_tb;
     function automatic [31:0] model_value(input [7:0] address);
         case (address)
             REG_CTRL:      model_value = {30'h0, model_hold_weak, model_enable};
-            REG_STATUS:    model_value = {30'h0, model_sticky, model_enable};
+            REG_STATUS:    model_value = {29'h0, model_weak_seen, model_sticky, model_enable};
             REG_FRAME:     model_value = {16'h0, model_frame};
             REG_HOLDOFF:   model_value = {26'h0, model_holdoff};
             REG_THRESHOLD: model_value = {19'h0, model_threshold};
+            REG_REVISION:  model_value = REVISION;
             REG_ID:        model_value = ID_BASE + case_taps;
             REG_SKIPPED,
             REG_SEEDS,
@@ -619,7 +624,10 @@ module fsc_tb;
                     model_enable = value[0];
                     model_hold_weak = value[1];
                 end
-                REG_STATUS:    if (value[1]) model_sticky = 1'b0;
+                REG_STATUS: begin
+                    if (value[1]) model_sticky = 1'b0;
+                    if (value[2]) model_weak_seen = 1'b0;
+                end
                 REG_FRAME:     model_frame = (value[15:0] < 16'd256) ? 16'd256 : value[15:0];
                 REG_HOLDOFF:   model_holdoff = (value[5:0] < 6'd2) ? 6'd2 : value[5:0];
                 REG_THRESHOLD: model_threshold = value[12:0];
@@ -646,18 +654,20 @@ module fsc_tb;
             8'h11:         register_name = "TMPL_XQ";
             8'h12:         register_name = "TMPL_YI";
             8'h13:         register_name = "TMPL_YQ";
+            REG_REVISION:  register_name = "REVISION";
             REG_ID:        register_name = "ID";
             default:       register_name = $sformatf("address %h", address);
         endcase
     endfunction
 
     // CHECKED ACCESSES
-    task automatic check_read(input [7:0] address);
+    // A read carries write data too, which the core must ignore.
+    task automatic check_read_carrying(input [7:0] address, input [31:0] value);
         reg [7:0]  status;
         reg [31:0] data;
         reg [31:0] expected;
         begin
-            ring_transfer(OP_READ, address, 32'h0, status, data);
+            ring_transfer(OP_READ, address, value, status, data);
             expected = model_value(address);
             if (!is_mapped(address)) begin
                 if (status !== ST_UNMAPPED || data !== 32'h0) begin
@@ -672,6 +682,10 @@ module fsc_tb;
                 end
             end
         end
+    endtask
+
+    task automatic check_read(input [7:0] address);
+        check_read_carrying(address, 32'h0);
     endtask
 
     task automatic check_write(input [7:0] address, input [31:0] value);
@@ -964,13 +978,14 @@ module fsc_tb;
         end
     endtask
 
-    // RELEASE 1.4 EVENTS
-    // Codes 5 to 10 hold their kind in bits [3:0]. Codes 7 and 8 carry a value in
+    // RELEASE 1.4 AND 1.6 EVENTS
+    // Codes 5 to 11 hold their kind in bits [3:0]. Codes 7 and 8 carry a value in
     // bit 4 and a signed offset in bits [15:8], and code 9 the expected WEAK_HELD
-    // in bits [31:16].
+    // in bits [31:16]. Codes 9 and 11 carry the expected STATUS[2] in bit 4, and
+    // code 11 the STATUS write data in bits [31:16].
     localparam integer EDGE_MARGIN_PS = 50;
 
-    // A CTRL write (code 7) or a WEAK_HELD clear (code 8) that the core performs
+    // A CTRL write (code 7) or a WEAK_HELD or STATUS[2] clear (code 8) that the core performs
     // at edge k + 8 + offset, where edge k samples the next stream word, a frame
     // start. The node raises access_req at the ring edge that samples byte 7 of a
     // packet sent with the handshake idle, and the core performs the write at
@@ -1029,6 +1044,12 @@ module fsc_tb;
                 value = {30'h0, code[4], model_enable};
                 model_write(REG_CTRL, value);
                 expected = model_value(REG_CTRL);
+            end else if (code[4]) begin
+                // Bit 1 stays 0, so STATUS[1] is kept.
+                address = REG_STATUS;
+                value = 32'hFFFF_FFFD;
+                expected = {29'h0, offset == 1, model_sticky, model_enable};
+                model_weak_seen = offset <= 1;
             end else begin
                 address = REG_WEAK_HELD;
                 value = 32'hA5A5_0000 + code;
@@ -1064,6 +1085,18 @@ module fsc_tb;
                     if (data !== code[31:16]) begin
                         fail($sformatf("WEAK_HELD reads %0d before word %0d, expected %0d", data, words_sent, code[31:16]));
                     end
+                    model_weak_seen = code[4];
+                    check_read(REG_STATUS);
+                end
+                4'd11: begin
+                    if (!model_enable) begin
+                        fail("case asks for a protected write while disabled");
+                    end
+                    model_weak_seen = code[4];
+                    check_write(REG_THRESHOLD, {19'h0, ~model_threshold});
+                    check_read(REG_STATUS);
+                    check_write(REG_STATUS, code[31:16]);
+                    check_read_carrying(REG_STATUS, 32'hFFFF_FFFF);
                 end
                 4'd10: begin
                     check_write(REG_SKIPPED, 32'h0000_0001);
@@ -1133,6 +1166,7 @@ module fsc_tb;
             for (index = 0; index < 4; index = index + 1) begin
                 check_read(REG_TMPL_XI + index[7:0]);
             end
+            check_read(REG_REVISION);
             check_read(REG_ID);
         end
     endtask
@@ -1143,7 +1177,7 @@ module fsc_tb;
             check_read(8'h08);
             check_read(8'h0F);
             check_read(8'h14);
-            check_read(8'h1E);
+            check_read(8'h1D);
             check_read(8'h20);
             check_read(8'h83);
             check_read(8'hFF);
@@ -1152,6 +1186,24 @@ module fsc_tb;
             check_write(8'h22, 32'h0000_0001);
             check_read(REG_STATUS);
             check_read(REG_CTRL);
+        end
+    endtask
+
+    // REVISION is read-only, and a write is answered 0x00 with its value. The
+    // addresses one bit away from it are not mapped, except ID.
+    task automatic ring_revision;
+        integer index;
+        begin
+            check_read(REG_REVISION);
+            check_write(REG_REVISION, 32'hFFFF_FFFF);
+            check_write(REG_REVISION, 32'h0);
+            check_read(REG_REVISION);
+            for (index = 1; index < 8; index = index + 1) begin
+                check_read(REG_REVISION ^ (8'h01 << index));
+                check_write(REG_REVISION ^ (8'h01 << index), REVISION);
+            end
+            check_read(REG_REVISION);
+            check_read(REG_STATUS);
         end
     endtask
 
@@ -1209,11 +1261,13 @@ module fsc_tb;
         begin
             check_write(REG_CTRL, 32'h0000_0001);
             check_read(REG_STATUS);
-            // Release 1.4: CTRL.hold_weak and WEAK_HELD are not protected.
+            // Release 1.4 and 1.6: CTRL.hold_weak, WEAK_HELD and REVISION are not protected.
             check_write(REG_CTRL, 32'h0000_0003);
             check_read(REG_STATUS);
             check_read(REG_CTRL);
             check_write(REG_WEAK_HELD, 32'h0000_00FF);
+            check_read(REG_STATUS);
+            check_write(REG_REVISION, 32'h0000_0A5A);
             check_read(REG_STATUS);
             check_write(REG_CTRL, 32'h0000_0001);
             check_read(REG_CTRL);
@@ -1416,6 +1470,7 @@ module fsc_tb;
         begin
             ring_reset_values();
             ring_unmapped();
+            ring_revision();
             ring_write_patterns();
             ring_protection();
             ring_forwarding();

@@ -51,6 +51,7 @@ module fsc_config_regs #(
     localparam [7:0] ADDR_TMPL_XQ       = 8'h11;
     localparam [7:0] ADDR_TMPL_YI       = 8'h12;
     localparam [7:0] ADDR_TMPL_YQ       = 8'h13;
+    localparam [7:0] ADDR_REVISION      = 8'h1E;
     localparam [7:0] ADDR_ID            = 8'h1F;
 
     localparam [1:0] STATUS_DONE        = 2'h0;
@@ -58,6 +59,8 @@ module fsc_config_regs #(
     localparam [1:0] STATUS_NO_REGISTER = 2'h3;
 
     localparam [31:0]          ID_VALUE        = 32'h4653_4300 + TAPS;
+    localparam [7:0]           REVISION_MAJOR  = 8'h01;
+    localparam [7:0]           REVISION_MINOR  = 8'h07;
     localparam [FRAME_W-1:0]   FRAME_WORDS_MIN = 256;
     localparam [HOLDOFF_W-1:0] HOLDOFF_MIN     = 2;
 
@@ -75,6 +78,7 @@ module fsc_config_regs #(
             ADDR_SKIPPED,
             ADDR_SEEDS,
             ADDR_WEAK_HELD,
+            ADDR_REVISION,
             ADDR_ID: begin
                 mapped         = 1'b1;
                 protected_addr = 1'b0;
@@ -111,6 +115,7 @@ module fsc_config_regs #(
 
     // CONTROL AND STATUS
     reg write_ignored;
+    reg weak_seen;
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -133,6 +138,16 @@ module fsc_config_regs #(
             write_ignored <= 1'b1;
         else if (write & (access_addr == ADDR_STATUS) & access_wdata[1])
             write_ignored <= 1'b0;
+    end
+
+    // A held seed wins over a clear in the same cycle.
+    always @(posedge clk) begin
+        if (!rst_n)
+            weak_seen <= 1'b0;
+        else if (seed_held)
+            weak_seen <= 1'b1;
+        else if (write & (access_addr == ADDR_STATUS) & access_wdata[2])
+            weak_seen <= 1'b0;
     end
 
     // The copies beside the slices and the peak load one cycle after a write.
@@ -300,11 +315,20 @@ module fsc_config_regs #(
             weak_held <= weak_held + 1'b1;
     end
 
+    // REVISION
+    wire [7:0] revision_minor;
+
+    fsc_revision #(
+        .MINOR (REVISION_MINOR)
+    ) u_revision (
+        .minor (revision_minor)
+    );
+
     // READ
     always @(*) begin
         case (access_addr)
             ADDR_CTRL:          read_data = {30'd0, hold_weak, enable};
-            ADDR_STATUS:        read_data = {30'd0, write_ignored, enable};
+            ADDR_STATUS:        read_data = {29'd0, weak_seen, write_ignored, enable};
             ADDR_FRAME_WORDS:   read_data = {{(32-FRAME_W){1'b0}}, frame_words};
             ADDR_HOLDOFF_WORDS: read_data = {{(32-HOLDOFF_W){1'b0}}, holdoff_words};
             ADDR_THRESHOLD:     read_data = {{(32-METRIC_W){1'b0}}, threshold};
@@ -315,6 +339,7 @@ module fsc_config_regs #(
             ADDR_TMPL_XQ:       read_data = {{(32-TAPS){1'b0}}, tmpl_xq};
             ADDR_TMPL_YI:       read_data = {{(32-TAPS){1'b0}}, tmpl_yi};
             ADDR_TMPL_YQ:       read_data = {{(32-TAPS){1'b0}}, tmpl_yq};
+            ADDR_REVISION:      read_data = {16'h0000, REVISION_MAJOR, revision_minor};
             ADDR_ID:            read_data = ID_VALUE;
             default:            read_data = 32'd0;
         endcase
