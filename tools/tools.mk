@@ -66,7 +66,7 @@ comma := ,
 # FOUR-STATE SIMULATION
 # $(1) is the bench's plusargs, $(2) the log file. The simulator runs the
 # bench in four states, so an unknown control output after reset fails it.
-run_four_state = $(SIMULATOR) sim -f tb/bench.f --top fsc_tb --seed 1 $(1) +period_ns=0.941 > $(2) 2>&1
+run_four_state = $(SIMULATOR) sim -f tb/bench.f $(TIE_MODELS) --top fsc_tb --seed 1 $(1) +period_ns=0.941 > $(2) 2>&1
 
 # UNIT BENCHES
 # $(1) is the file list, $(2) the bench's top module, $(3) the log file.
