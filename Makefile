@@ -367,8 +367,10 @@ budget-check-fault:
 	@echo "budget check fails on the first budgets' reports and on every planted fault, as it must"
 
 # No control output may be unknown once both resets have acted; the bench
-# checks it, and these runs give it four states.
+# checks it, and these runs give it four states. The bench's file list
+# predates the revision tie cells, whose models come on top of it.
 FOUR_STATE_RUNS := resets disable ring
+TIE_MODELS := tb/models/TIEHIx1_ASAP7_75t_R.v tb/models/TIELOx1_ASAP7_75t_R.v
 
 four-state:
 	@mkdir -p $(CI)/four_state
@@ -379,14 +381,20 @@ four-state:
 	@echo "four-state runs passed: $(FOUR_STATE_RUNS)"
 
 # The floorplan check must fail on a slice with an output pin on the east
-# edge, a turned SRAM and too many SLVT cells.
+# edge, a turned SRAM and too many SLVT cells, and on a floorplan that keeps
+# its outline but only the 348 rows of the Release 1.6 slice, with that as
+# its only fault.
 check-floorplan-fault: place-slice
 	@mkdir -p $(CI)/fault
-	python3 scripts/plant_floorplan_fault.py $(BUILD)/fsc_slice/place.def $(CI)/fault/place.def
+	python3 scripts/plant_floorplan_fault.py $(BUILD)/fsc_slice/place.def $(CI)/fault/place.def \
+	    $(BUILD)/fsc_slice/floorplan.def $(CI)/fault/floorplan.def
 	! $(FLOORPLAN_CHECK) slice $(CI)/fault/place.def > $(CI)/fault/check.log
 	grep -q "FAIL slice: pin_sides: cand_metric\[0\]" $(CI)/fault/check.log
 	grep -q "FAIL slice: macro_orientation" $(CI)/fault/check.log
 	grep -q "FAIL slice: slvt" $(CI)/fault/check.log
+	! $(FLOORPLAN_CHECK) slice $(BUILD)/fsc_slice/place.def --floorplan $(CI)/fault/floorplan.def > $(CI)/fault/outline.log
+	grep -q "FAIL slice: utilization: [0-9.]*% at the floorplan, target 52.0% within 0.5 points" $(CI)/fault/outline.log
+	test "$$(grep -c '^FAIL' $(CI)/fault/outline.log)" -eq 1
 	@echo "floorplan check fails on the planted faults, as it must"
 
 # The scan shift must fail on a slice whose chain 5 is cut in the middle,
@@ -418,11 +426,32 @@ SPARE_LEFS_slice = --lef $(shell echo 'source flow/settings/common.tcl; puts $$s
 SPARE_LEFS_top = $(BLOCK_LEFS)
 spare_run = $(SPARE_CHECK) $(1) $(2) --list $(BUILD)/fsc_$(1)/spares.lst $(SPARE_LEFS_$(1))
 
+# Tie wiring may reach M3 and no higher (specification, section Spare cells).
+SPARE_TIE_LAYER := M3
+
 spare-check:
 	@mkdir -p $(SPARE_DIR)
 	status=0; $(foreach level,$(LEVELS),\
-	    $(call spare_run,$(level),$(BUILD)/fsc_$(level)/$(SPARE_STAGE).def) | tee $(SPARE_DIR)/$(level).rpt || status=1;) \
+	    $(call spare_run,$(level),$(BUILD)/fsc_$(level)/$(SPARE_STAGE).def) --tie-layer-max $(SPARE_TIE_LAYER) \
+	    | tee $(SPARE_DIR)/$(level).rpt || status=1;) \
 	    exit $$status
+
+# The tie wiring check must fail on a copy of the routed slice in which one
+# M3 wire of module 03's low tie net is moved to M4, and on one in which its
+# high tie net has no wiring, each with that as its only fault.
+spare-tie-fault:
+	@mkdir -p $(SPARE_DIR)/fault
+	awk '/^    - spare_m03_lo /{ net = 1 } net && !done && / (ROUTED|NEW) M3 /{ sub(/ M3 /, " M4 "); done = 1 } /;$$/{ net = 0 } { print }' \
+	    $(BUILD)/fsc_slice/final.def > $(SPARE_DIR)/fault/tie.def
+	! cmp -s $(BUILD)/fsc_slice/final.def $(SPARE_DIR)/fault/tie.def
+	! $(call spare_run,slice,$(SPARE_DIR)/fault/tie.def) --tie-layer-max $(SPARE_TIE_LAYER) > $(SPARE_DIR)/fault/tie.log
+	grep -qx "FAIL: spare_m03_lo is wired up to M4, above M3" $(SPARE_DIR)/fault/tie.log
+	test "$$(grep -c '^FAIL' $(SPARE_DIR)/fault/tie.log)" -eq 1
+	python3 scripts/plant_spare_fault.py $(BUILD)/fsc_slice/final.def $(SPARE_DIR)/fault/unrouted.def --unroute spare_m03_hi
+	! $(call spare_run,slice,$(SPARE_DIR)/fault/unrouted.def) --tie-layer-max $(SPARE_TIE_LAYER) > $(SPARE_DIR)/fault/unrouted.log
+	grep -qx "FAIL: spare_m03_hi has no wiring" $(SPARE_DIR)/fault/unrouted.log
+	test "$$(grep -c '^FAIL' $(SPARE_DIR)/fault/unrouted.log)" -eq 1
+	@echo "tie wiring check fails on the planted wire and on an unrouted tie net, as it must"
 
 # The spares' power at the typical corner, flops and the rest apart, from
 # each level's final netlist and extraction.
@@ -457,19 +486,16 @@ spare-check-fault: place-slice
 	@echo "spare check fails on the planted faults, as it must"
 
 # Function checks on the RTL, with coverage and mutants at the top, whose
-# draw covers every module of every level, and the bench of Release 1.6 on
-# its patched copy.
+# draw covers every module of every level.
 ci-function:
 	$(SIGNOFF) run signoff/fsc_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/fsc_top
 	$(SIGNOFF) run signoff/fsc_slice.toml --only lock,design,bench --out $(CI)/fsc_slice
 	$(SIGNOFF) run signoff/fsc_peak.toml --only lock,design,bench --out $(CI)/fsc_peak
-	$(MAKE) eco-source eco-counters
-	$(SIGNOFF) run signoff/fsc_top_metal.toml --only design,bench --out $(CI)/fsc_top_metal
 
 # The status counters run to their stop at the configuration registers
 # alone, since the bench's runs are far too short to reach 65,535.
-COUNTER_FILES := +incdir+rtl rtl/top/fsc_config_regs.v rtl/fsc_clock_gate.v \
-    tb/models/ICGx1_ASAP7_75t_R.v tests/counter_tb.sv
+COUNTER_FILES := +incdir+rtl rtl/top/fsc_config_regs.v rtl/top/fsc_revision.v rtl/fsc_clock_gate.v \
+    tb/models/ICGx1_ASAP7_75t_R.v $(TIE_MODELS) tests/counter_tb.sv
 
 counters:
 	@mkdir -p $(BUILD)/counters
@@ -483,7 +509,7 @@ ci-early: place-slice place-peak place-top
 	$(SIGNOFF) run signoff/fsc_peak.toml --early $(BUILD)/fsc_peak/place.def --out $(CI)/fsc_peak.early
 	$(SIGNOFF) run signoff/fsc_top.toml --early $(BUILD)/fsc_top/place.def --out $(CI)/fsc_top.early
 
-ci: ci-function four-state latency flow-ci ci-early check-floorplan check-floorplan-fault scan-shift-fault budget-check-fault flat-check-fault hold-cells-fault spare-check-fault spare-stage-fault
+ci: ci-function four-state latency flow-ci ci-early check-floorplan check-floorplan-fault scan-shift-fault budget-check-fault flat-check-fault hold-cells-fault spare-check-fault spare-stage-fault revision-stage-fault
 
 # Every level to GDS, the whole sign-off command at each (the partitions
 # first, since the top's levels check reads their runs), and the project's own
@@ -494,18 +520,17 @@ ci: ci-function four-state latency flow-ci ci-early check-floorplan check-floorp
 # with the run's result.
 SUMMARY := $(BUILD)/signoff.summary
 OWN_CHECKS := four-state latency counters scan-shift-slice scan-shift-peak scan-shift-top check-floorplan flat-timing \
-    budget-check hold-cells spare-check spare-power
-SIGNOFF_CONFIGS := fsc_slice fsc_peak fsc_top fsc_top_metal
+    budget-check hold-cells spare-check spare-tie-fault spare-power
+SIGNOFF_CONFIGS := fsc_slice fsc_peak fsc_top
 
 signoff: final-slice final-peak
 	$(MAKE) VIEWS_FROM=final final-top
-	$(MAKE) VIEWS_FROM=final metal
 	@rm -f $(SUMMARY)
 	for config in $(SIGNOFF_CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml --record > $(BUILD)/signoff_$$config.log 2>&1; \
 	    echo "$$config: $$(grep '^SIGNOFF' $(BUILD)/signoff_$$config.log | tail -1)" >> $(SUMMARY); \
 	done
-	for check in $(OWN_CHECKS) $(METAL_CHECKS); do \
+	for check in $(OWN_CHECKS); do \
 	    if $(MAKE) VIEWS_FROM=final SCAN_STAGE=final FLAT_STAGE=final $$check > $(BUILD)/signoff_$$check.log 2>&1; \
 	    then echo "$$check: PASS" >> $(SUMMARY); else echo "$$check: FAIL" >> $(SUMMARY); fi; \
 	done
@@ -521,7 +546,7 @@ signoff: final-slice final-peak
 # database. flow/function_eco.tcl then places, routes and repairs only what
 # changed and writes the changed top to build/fsc_top_eco. Release 1.4 was
 # made so (commit 226be34 holds its patch and sign-off configuration).
-ECO_PATCH ?= eco/release_1_6.patch
+ECO_PATCH ?=
 ECO_SRC := $(BUILD)/eco/src
 ECO_COPY := Makefile design.json rtl tb model tests constraints flow scripts tools
 ECO_TOP := $(BUILD)/fsc_top_eco
@@ -559,7 +584,7 @@ $(ECO_TOP)/final.md5: $(ECO_TOP)/patch.tcl FORCE
 
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.md5
 	LEVEL=top BUILD_DIR=$(abspath $(@D)) ECO_START=$(abspath $(BUILD)/fsc_top/final.odb) ECO_COMMANDS=$(abspath $(@D)/patch.tcl) \
-	    $(call run_layout,flow/function_eco.tcl,$(@D)/final.log)
+	    REVISION_LIST=$(abspath $(BUILD)/fsc_top/revision.lst) $(call run_layout,flow/function_eco.tcl,$(@D)/final.log)
 
 # The change starts from the signed-off base's top, laid out on the routed
 # partitions' views.
@@ -624,11 +649,13 @@ hold-cells-eco:
 # base's final database, routes only the new connections and writes the
 # changed top to build/fsc_top_metal. scripts/metal_diff.py then counts the
 # cells, nets and masks that differ from the base's top.
-METAL_CHANGE ?= eco/release_1_6_spares.txt
+# Release 1.6 was made so on the Release 1.5 top (commit 3336e2e holds its
+# change list, patch and sign-off configuration).
+METAL_CHANGE ?=
 # The change starts from the signed-off top, which the release run of the
-# base left with these checksums (make metal-base-sums wrote them), so a
+# base left with these checksums (make metal-base-sums writes them), so a
 # rebuilt base that differs stops the layout.
-METAL_BASE_SUMS ?= eco/release_1_5_top.md5
+METAL_BASE_SUMS ?=
 METAL_TOP := $(BUILD)/fsc_top_metal
 METAL_REGISTERS := --registers 'u_config_regs\.' --registers 'u_ring_port\.reply_'
 TECH_LEF = $(shell echo 'source flow/settings/common.tcl; puts $$tech_lef' | tclsh)
@@ -651,10 +678,11 @@ $(METAL_TOP)/final.md5: $(METAL_TOP)/map.tcl FORCE
 	$(call stamp,$< $(BUILD)/fsc_top/final.def flow/metal_eco.tcl flow/merge_gds.py $(ECO_FLOW) $(TIMING_VIEWS_top) $(MEAN_INPUTS_top) $(GDS_top))
 
 $(METAL_TOP)/final.gds: $(METAL_TOP)/final.md5
+	@test -n "$(METAL_BASE_SUMS)" || { echo "METAL_BASE_SUMS names no checksums of the base"; exit 1; }
 	md5sum --check --strict --quiet $(METAL_BASE_SUMS)
 	LEVEL=top BUILD_DIR=$(abspath $(@D)) ECO_START=$(abspath $(BUILD)/fsc_top/final.odb) ECO_COMMANDS=$(abspath $(@D)/map.tcl) \
 	    SPARE_LIST=$(abspath $(BUILD)/fsc_top/spares.lst) SPARE_USED=$(abspath $(@D)/spares_used.lst) \
-	    $(call run_layout,flow/metal_eco.tcl,$(@D)/final.log)
+	    REVISION_LIST=$(abspath $(BUILD)/fsc_top/revision.lst) $(call run_layout,flow/metal_eco.tcl,$(@D)/final.log)
 
 metal-map: $(METAL_TOP)/map.tcl
 
@@ -702,6 +730,53 @@ METAL_CHECKS = $(ECO_CHECKS) spare-check-metal metal-faults
 
 .PHONY: metal metal-map metal-base-sums spare-check-metal spare-check-one metal-faults
 
+# REVISION IN METAL
+# REVISION's minor number is set in metal by moving each bit that changes
+# from its tie cell to the partner beside it (specification, section
+# Revision in metal). scripts/revision_change.py writes the moves for
+# REVISION_MINOR, flow/metal_eco.tcl makes them and routes the bits' nets
+# again with M2 and M3 open (the global router needs a vertical layer, and
+# the detailed router finds no access to the ports with M2 as its top
+# layer), and scripts/metal_diff.py
+# fails on a layer beyond M1, V1 and M2 or on another net rerouted. The
+# patched copy, which must read the same value, is synthesized, and the
+# sign-off configuration fsc_top_revision checks the frozen layers, the
+# goals and the layout, and proves the netlist equal to the patched RTL.
+REVISION_MINOR ?= 0x08
+REVISION_PATCH ?= eco/revision_trial.patch
+REVISION_MASKS ?= M1,V1,M2
+REVISION_TOP := $(BUILD)/fsc_top_revision
+REVISION_CHECKS ?= frozen,goals,equiv,rtl,structure,placement,routing,lvs,drc,slack
+
+revision-trial:
+	grep -q "^+ *localparam \[7:0\] *REVISION_MINOR *= 8'h$$(printf %02x $(REVISION_MINOR));" $(REVISION_PATCH) || \
+	    { echo "$(REVISION_PATCH) does not set REVISION_MINOR to $(REVISION_MINOR)"; exit 1; }
+	$(MAKE) VIEWS_FROM=final final-top
+	@mkdir -p $(REVISION_TOP)
+	python3 scripts/revision_change.py $(BUILD)/fsc_top/revision.lst $(BUILD)/fsc_top/final.def $(REVISION_MINOR) \
+	    --commands $(REVISION_TOP)/map.tcl --nets $(REVISION_TOP)/nets.lst
+	: > $(REVISION_TOP)/spares_used.lst
+	LEVEL=top BUILD_DIR=$(abspath $(REVISION_TOP)) ECO_START=$(abspath $(BUILD)/fsc_top/final.odb) \
+	    ECO_COMMANDS=$(abspath $(REVISION_TOP)/map.tcl) METAL_TOP_LAYER=M3 \
+	    SPARE_LIST=$(abspath $(BUILD)/fsc_top/spares.lst) SPARE_USED=$(abspath $(REVISION_TOP)/spares_used.lst) \
+	    REVISION_LIST=$(abspath $(BUILD)/fsc_top/revision.lst) REVISION_EXPECT=$(REVISION_MINOR) \
+	    $(call run_layout,flow/metal_eco.tcl,$(REVISION_TOP)/final.log)
+	python3 scripts/metal_diff.py $(BUILD)/fsc_top/final.def $(REVISION_TOP)/final.def --tech-lef $(TECH_LEF) \
+	    --expect-nets $(REVISION_TOP)/nets.lst --allow-masks $(REVISION_MASKS) > $(REVISION_TOP)/layout_changes.rpt; \
+	    status=$$?; cat $(REVISION_TOP)/layout_changes.rpt; exit $$status
+	$(MAKE) VIEWS_FROM=final ECO_PATCH=$(REVISION_PATCH) eco-synth
+	$(SIGNOFF) run signoff/fsc_top_revision.toml --only $(REVISION_CHECKS) --out $(BUILD)/signoff/fsc_top_revision \
+	    > $(REVISION_TOP)/signoff.log 2>&1; status=$$?; tail -n 30 $(REVISION_TOP)/signoff.log; exit $$status
+
+# The revision stage check must stop on planted faults of the placed top.
+revision-stage-fault: place-top
+	@mkdir -p $(CI)/revision
+	LEVEL=top BUILD_DIR=$(abspath $(BUILD))/fsc_top $(call run_layout,tests/revision_stage_fault.tcl,$(CI)/revision/stage.log)
+	grep -qx "REVISION STAGE CHECK FAULTS PASS" $(CI)/revision/stage.log
+	@echo "revision stage check stops on the planted faults, as it must"
+
+.PHONY: revision-trial revision-stage-fault
+
 # HAND-OFF VIEWS
 # The views for chip integration, from the final layout of every level, with
 # the top laid out on the routed partitions' views. Every timing model is
@@ -717,10 +792,9 @@ handoff_step = start=$$EPOCHREALTIME; $(2); status=$$?; \
 	awk -v step="$(1)" -v start=$$start -v end=$$EPOCHREALTIME 'BEGIN { printf "%-20s %7.1f s\n", step, end - start }' >> $(HANDOFF)/steps.log; \
 	test $$status -eq 0
 
-# The top handed off is Release 1.6's, made in metal on the Release 1.5
-# top, unless HANDOFF_TOP names the base's (fsc_top) or one that make eco
-# lays out (fsc_top_eco).
-HANDOFF_TOP ?= fsc_top_metal
+# The top handed off is the base's, unless HANDOFF_TOP names one changed in
+# metal (fsc_top_metal) or one that make eco lays out (fsc_top_eco).
+HANDOFF_TOP ?= fsc_top
 handoff_folder = $(if $(filter top,$(1)),$(HANDOFF_TOP),fsc_$(1))
 
 handoff: final-slice final-peak
@@ -762,4 +836,4 @@ picture:
 	    --peak-def $(BUILD)/fsc_peak/final.def $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) \
 	    $(if $(filter fsc_top_metal,$(HANDOFF_TOP)),--used $(METAL_TOP)/spares_used.lst)
 
-.PHONY: counters spare-check spare-power spare-check-fault spare-stage-fault bench budget-check budget-check-fault flat-check-fault hold-cells hold-cells-fault cases check-floorplan check-floorplan-fault ci-function ci-early ci picture four-state handoff latency flat-timing signoff scan-shift-fault
+.PHONY: counters spare-check spare-tie-fault spare-power spare-check-fault spare-stage-fault bench budget-check budget-check-fault flat-check-fault hold-cells hold-cells-fault cases check-floorplan check-floorplan-fault ci-function ci-early ci picture four-state handoff latency flat-timing signoff scan-shift-fault

@@ -46,6 +46,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # SPARE CELLS
 # Fixed before the placer runs (flow/spares.tcl).
 insert_spares
+place_revision_ties
 
 # PINS
 # A pin with a stretch of its own is left out of its side's list.

@@ -33,6 +33,9 @@ puts "metal ECO: [llength $changed] nets connected"
 # Every wire stays. The router adds the new nets and the branches to the
 # changed ones, in the lowest layers that carry them, and trims the wire
 # left at a pin that changed net.
+if {[info exists ::env(METAL_TOP_LAYER)]} {
+    set metal_eco_top_layer $::env(METAL_TOP_LAYER)
+}
 set_routing_layers -signal $route_bottom_layer-$metal_eco_top_layer
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build_dir/metal_congestion.rpt
@@ -99,7 +102,7 @@ foreach pin $ends {
     puts $out [get_full_name $pin]
 }
 close $out
-foreach corner $loaded_corners {
+foreach corner [expr {[llength $ends] ? $loaded_corners : {}}] {
     foreach kind {max min} {
         report_checks -to $ends -path_delay $kind -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
             -format end > $build_dir/metal_paths_${corner}_$kind.rpt

@@ -89,6 +89,9 @@ proc save_stage {stage} {
     global build_dir
     if {$stage ne "floorplan"} {
         check_spares $stage
+        if {$::level eq "top"} {
+            check_revision_ties $stage
+        }
     }
     write_db $build_dir/$stage.odb
     write_def $build_dir/$stage.def

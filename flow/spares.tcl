@@ -205,7 +205,18 @@ proc spare_place_module {levels_name index slot} {
     }
     $low setDoNotTouch 1
     $high setDoNotTouch 1
-    return [list $start [lindex $ys 0] [expr {$start + $width_max}] [expr {[lindex $ys end] + $height}]]
+    set box [list $start [lindex $ys 0] [expr {$start + $width_max}] [expr {[lindex $ys end] + $height}]]
+
+    # Tie wiring stays below these layers, so that taking a spare input
+    # changes only the lowest masks.
+    set tech [$db getTech]
+    set halo [expr {round($::spare_blocked_halo * [$block getDbUnitsPerMicron])}]
+    lassign $box x0 y0 x1 y1
+    foreach layer $::spare_blocked_layers {
+        odb::dbObstruction_create $block [$tech findLayer $layer] \
+            $x0 [expr {$y0 - $halo}] $x1 [expr {$y1 + $halo}]
+    }
+    return $box
 }
 
 # Manhattan distance from a point to a box, all in database units.
@@ -508,4 +519,241 @@ proc check_spares {stage} {
         error "spares: [llength $faults] faults after stage $stage"
     }
     puts "spares: $count spare cells unchanged after stage $stage"
+}
+
+# REVISION TIE CELLS
+# Each bit of REVISION's minor number comes from a tie cell that the RTL
+# instantiates. A partner of the other value stands beside it with its
+# output open, so a metal-only release moves the bit's net from one to the
+# other. M3 is blocked over each pair, so the bit's wire leaves the pair on
+# M2 and the move changes V1 and M2 only.
+proc place_revision_ties {} {
+    global revision_ties revision_place revision_pitch revision_blocked_layers build_dir
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set tech [$db getTech]
+    set dbu [$block getDbUnitsPerMicron]
+
+    set ties [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp $revision_ties [$inst getName] -> bit]} {
+            dict set ties $bit $inst
+        }
+    }
+    if {[lsort -integer [dict keys $ties]] ne {0 1 2 3 4 5 6 7}} {
+        error "revision: tie cells for bits [lsort -integer [dict keys $ties]], 0 to 7 wanted"
+    }
+
+    # PLACE
+    # One row, bit 0 to the west, nearest the configuration registers.
+    set row [lindex [$block getRows] 0]
+    set site_width [[$row getSite] getWidth]
+    set height [[$row getSite] getHeight]
+    set origin [[$row getBBox] xMin]
+    set pitch [expr {round($revision_pitch * $dbu)}]
+    set pair 0
+    dict for {bit inst} $ties {
+        set pair [expr {max($pair, 2 * [[$inst getMaster] getWidth])}]
+    }
+    set width [expr {7 * $pitch + $pair}]
+    lassign [lmap value $revision_place { expr {round($value * $dbu)} }] target_x target_y
+    set best {}
+    dict for {y level} [spare_free_rows] {
+        lassign $level orient spans
+        foreach span $spans {
+            lassign $span a b
+            set low [expr {$origin + (($a - $origin + $site_width - 1) / $site_width) * $site_width}]
+            set high [expr {$origin + (($b - $width - $origin) / $site_width) * $site_width}]
+            if {$high < $low} continue
+            set start [expr {$origin + round(double($target_x - $width / 2 - $origin) / $site_width) * $site_width}]
+            set start [expr {min(max($start, $low), $high)}]
+            set cost [expr {abs($start + $width / 2 - $target_x) + abs($y + $height / 2 - $target_y)}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $start $y $orient]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "revision: no free row span of [expr {$width / double($dbu)}] um"
+    }
+    lassign $best cost start y orient
+    set half_width [expr {[[$tech findLayer M2] getWidth] / 2}]
+
+    set out [open $build_dir/revision.lst w]
+    foreach bit {0 1 2 3 4 5 6 7} {
+        set tie [dict get $ties $bit]
+        set master [[$tie getMaster] getName]
+        if {[string match TIEHI* $master]} {
+            set other [string map {TIEHI TIELO} $master]
+        } else {
+            set other [string map {TIELO TIEHI} $master]
+        }
+        set partner [odb::dbInst_create $block [$db findMaster $other] revision_partner_$bit]
+        set x [expr {$start + $bit * $pitch}]
+        foreach inst [list $tie $partner] {
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            $inst setDoNotTouch 1
+            set x [expr {$x + [[$inst getMaster] getWidth]}]
+        }
+        foreach layer $revision_blocked_layers {
+            odb::dbObstruction_create $block [$tech findLayer $layer] \
+                [expr {$start + $bit * $pitch}] $y $x [expr {$y + $height}]
+        }
+        # Each pin reaches an M2 track that the other does not. Over the
+        # pair those tracks are blocked, so the bit's wire runs on a track
+        # that both pins reach and the move keeps it.
+        foreach track [revision_unshared_tracks $tie $partner $y $height $orient] {
+            odb::dbObstruction_create $block [$tech findLayer M2] \
+                [expr {$start + $bit * $pitch}] [expr {$track - $half_width}] $x [expr {$track + $half_width}]
+        }
+        set net [revision_output_net $tie]
+        if {$net eq "NULL"} {
+            error "revision: [$tie getName] drives no net"
+        }
+        $net setDoNotTouch 1
+        puts $out [join [list $bit [$tie getName] $master [$partner getName] $other $orient \
+            {*}[$tie getLocation] {*}[$partner getLocation] [$net getName] [revision_value $master]]]
+    }
+    close $out
+    puts [format "revision: 8 tie pairs at %.3f %.3f um" [expr {$start / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# The M2 tracks of the row at y that one output pin of the pair reaches and
+# the other does not, leaving out those beside the rails.
+proc revision_unshared_tracks {tie partner y height orient} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set grid [$block findTrackGrid [$tech findLayer M2]]
+    set half_width [expr {[[$tech findLayer M2] getWidth] / 2}]
+    set spans {}
+    foreach inst [list $tie $partner] {
+        set low Inf
+        set high -Inf
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getSigType] ne "SIGNAL"} continue
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[[$box getTechLayer] getName] ne "M1"} continue
+                    if {$orient eq "R0"} {
+                        set box_low [$box yMin]
+                        set box_high [$box yMax]
+                    } elseif {$orient eq "MX"} {
+                        set box_low [expr {$height - [$box yMax]}]
+                        set box_high [expr {$height - [$box yMin]}]
+                    } else {
+                        error "revision: row orientation $orient"
+                    }
+                    set low [expr {min($low, $y + $box_low)}]
+                    set high [expr {max($high, $y + $box_high)}]
+                }
+            }
+        }
+        lappend spans [list $low $high]
+    }
+    set tracks {}
+    foreach track [$grid getGridY] {
+        if {$track - $half_width < $y + 2 * $half_width || $track + $half_width > $y + $height - 2 * $half_width} continue
+        set reached 0
+        foreach span $spans {
+            lassign $span low high
+            if {$track - $half_width >= $low && $track + $half_width <= $high} {
+                incr reached
+            }
+        }
+        if {$reached == 1} {
+            lappend tracks $track
+        }
+    }
+    return $tracks
+}
+
+proc revision_value {master} {
+    return [expr {[string match TIEHI* $master] ? 1 : 0}]
+}
+
+# The net on a tie cell's output that reaches another pin, or NULL.
+proc revision_output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            return $net
+        }
+    }
+    return NULL
+}
+
+# Stops the stage when a revision cell is missing, moved, turned, resized,
+# no longer fixed or dont_touch, when a bit's net is not driven by exactly
+# one cell of its pair, and when the bits do not read the minor number: the
+# floorplan's, or REVISION_EXPECT where a change sets another.
+proc check_revision_ties {stage} {
+    global build_dir
+    set list_file $build_dir/revision.lst
+    if {[info exists ::env(REVISION_LIST)]} {
+        set list_file $::env(REVISION_LIST)
+    }
+    if {![file exists $list_file]} {
+        error "revision: $list_file is missing"
+    }
+    set block [ord::get_db_block]
+    set faults {}
+    set minor 0
+    set wanted {}
+    set in [open $list_file r]
+    while {[gets $in line] >= 0} {
+        lassign [split $line] bit tie_name tie_master partner_name partner_master orient \
+            tie_x tie_y partner_x partner_y net_name value
+        set minor [expr {$minor | $value << $bit}]
+        dict set wanted $bit [list $tie_name $tie_master $tie_x $tie_y $partner_name $partner_master \
+            $partner_x $partner_y $orient $net_name]
+    }
+    close $in
+    if {[dict size $wanted] != 8} {
+        error "revision: $list_file lists [dict size $wanted] bits, 8 wanted"
+    }
+    if {[info exists ::env(REVISION_EXPECT)]} {
+        set minor [expr {$::env(REVISION_EXPECT)}]
+    }
+    dict for {bit entry} $wanted {
+        lassign $entry tie_name tie_master tie_x tie_y partner_name partner_master partner_x partner_y orient net_name
+        set drivers {}
+        foreach name [list $tie_name $partner_name] master [list $tie_master $partner_master] \
+            x [list $tie_x $partner_x] y [list $tie_y $partner_y] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                lappend faults "$name is missing"
+                continue
+            }
+            if {[[$inst getMaster] getName] ne $master} {
+                lappend faults "$name is now [[$inst getMaster] getName]"
+            }
+            if {[$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch]} {
+                lappend faults "$name is no longer fixed and dont_touch"
+            }
+            if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+                lappend faults "$name moved to [$inst getLocation] [$inst getOrient]"
+            }
+            set net [revision_output_net $inst]
+            if {$net eq "NULL"} continue
+            if {[$net getName] ne $net_name} {
+                lappend faults "$name drives [$net getName], not bit $bit's net $net_name"
+            }
+            lappend drivers [revision_value $master]
+        }
+        if {[llength $drivers] != 1} {
+            lappend faults "bit $bit is driven by [llength $drivers] cells of its pair"
+        } elseif {[lindex $drivers 0] != ($minor >> $bit & 1)} {
+            lappend faults "bit $bit reads [lindex $drivers 0], the minor number [format 0x%02x $minor] wants [expr {$minor >> $bit & 1}]"
+        }
+    }
+    if {[llength $faults]} {
+        foreach fault $faults {
+            puts "revision: $fault"
+        }
+        error "revision: [llength $faults] faults after stage $stage"
+    }
+    puts "revision: the tie pairs hold minor number [format 0x%02x $minor] after stage $stage"
 }

@@ -13,7 +13,7 @@ import sys
 # Outlines, utilization and channels are the specification's floorplan table.
 TARGETS = {
     "slice": {
-        "die": (108.0, 96.3),
+        "die": (108.0, 97.38),
         "utilization": 52.0,
         "signal_layers": "M1-M5",
         "pdn_pin_layer": "M5",
@@ -27,7 +27,7 @@ TARGETS = {
         "chains": ["FSC_SLICE_CHAINS"],
     },
     "peak": {
-        "die": (54.0, 111.9),
+        "die": (54.0, 115.68),
         "utilization": 58.0,
         "signal_layers": "M1-M6",
         "pdn_pin_layer": "M6",
@@ -45,8 +45,8 @@ TARGETS = {
         "pins": [("stream_*", "south"), ("clk", "south"), ("rst_n", "south"), ("seed_*", "east"),
                  ("ring_*", "east"), ("scan_*", "west")],
         "macros": {"fsc_slice": ("N", 4), "fsc_peak": ("N", 1)},
-        "places": {"u_slice2": (6.048, 12.0), "u_slice3": (144.108, 12.0), "u_slice0": (24.12, 120.288),
-                   "u_slice1": (144.108, 120.288), "u_peak": (264.096, 56.544)},
+        "places": {"u_slice2": (6.048, 12.0), "u_slice3": (144.108, 12.0), "u_slice0": (24.12, 121.344),
+                   "u_slice1": (144.108, 121.344), "u_peak": (264.096, 56.544)},
         "keepout": (117.1, 77.5, 25.0, 25.0),
         "keepout_layers": ["M1", "M2", "M3", "M4", "M5"],
         "keepout_margin": 2.0,
@@ -61,9 +61,10 @@ SLVT_LIMIT = 32.0
 # points; the places above are those track positions.
 PLACE_TOLERANCE = 0.002
 
-# The synthesized netlist is held to the planned utilization within this many
-# points, and the placed one, with its repair buffers, below a routable ceiling.
-UTILIZATION_TOLERANCE = 3.0
+# The synthesized netlist with the spares is held to the planned utilization
+# within this many points, and the placed one, with its repair buffers, below
+# a routable ceiling.
+UTILIZATION_TOLERANCE = 0.5
 PLACED_CEILING = 15.0
 
 
@@ -231,15 +232,17 @@ def check(level, def_path, floorplan_path, lefs, settings_dir, header, fails):
     # Standard-cell area over the core less macros and hard blockages; taps are left out.
     if "utilization" in target:
         wanted = target["utilization"]
+        if floorplan_path is None:
+            fail("utilization", "no floorplan DEF given, so the utilization at the floorplan is not read")
         for stage, path in (("floorplan", floorplan_path), ("placed", def_path)):
             if path is None:
                 continue
             staged = design if path == def_path else read_def(path)
             utilization, used, free = utilization_of(staged, sizes, classes)
-            print(f"{level}: {stage} utilization {utilization:.1f}% ({used:.0f} um2 of {free:.0f} um2), target {wanted}%")
+            print(f"{level}: {stage} utilization {utilization:.2f}% ({used:.1f} um2 of {free:.1f} um2), target {wanted}%")
             if stage == "floorplan" and abs(utilization - wanted) > UTILIZATION_TOLERANCE:
-                fail("utilization", f"{utilization:.1f}% at the floorplan, target {wanted}% within {UTILIZATION_TOLERANCE} points",
-                     f"{utilization:.1f}%")
+                fail("utilization", f"{utilization:.2f}% at the floorplan, target {wanted}% within {UTILIZATION_TOLERANCE} points",
+                     f"{utilization:.2f}%")
             if stage == "placed" and utilization > wanted + PLACED_CEILING:
                 fail("utilization", f"{utilization:.1f}% placed, above {wanted + PLACED_CEILING}%")
 

@@ -89,6 +89,8 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--list", type=int, default=40, help="nets to list by name")
     parser.add_argument("--expect-nets", help="file of the nets the change may reroute, one a line")
+    parser.add_argument("--allow-masks", help="the layers that the change may touch, as M1,V1,M2; "
+                        "another changed layer or a net rerouted beyond --expect-nets then fails")
     arguments = parser.parse_args()
 
     first = sections(arguments.before)
@@ -165,8 +167,14 @@ def main():
     lines += [f"removed {name}" for name in removed[:arguments.list]]
     lines += [f"resized {name}" for name in resized[:arguments.list]]
     lines += [f"moved {name}" for name in moved[:arguments.list]]
+    failed = bool(added or removed or resized or moved or not supply_same or gone_nets)
+    if arguments.allow_masks is not None:
+        allowed = set(arguments.allow_masks.split(","))
+        beyond = [layer for layer in masks if layer not in allowed]
+        lines.append(f"masks beyond {arguments.allow_masks}: {' '.join(beyond) if beyond else 'none'}")
+        failed = failed or bool(beyond) or bool(unexpected)
     print("\n".join(lines))
-    if added or removed or resized or moved or not supply_same or gone_nets:
+    if failed:
         sys.exit(1)
 
 

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Write a copy of a placed slice DEF with three floorplan faults, for the check's own test."""
+"""Write copies of a slice's placed and floorplan DEFs with floorplan faults, for the check's own test."""
 
 import re
 import sys
 
 source, target = sys.argv[1], sys.argv[2]
 text = open(source).read()
+floorplan_source, floorplan_target = (sys.argv[3], sys.argv[4]) if len(sys.argv) > 4 else (None, None)
 
 # One north-edge output pin moves to the east edge, among bank 2's pins.
 pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
@@ -27,3 +28,15 @@ turned = re.sub(r"(- \S+ \w+_ASAP7_75t_)(?:L|R)( )", r"\1SL\2", components[1])
 text = text[:components.start(1)] + turned + text[components.end(1):]
 
 open(target, "w").write(text)
+
+# The floorplan keeps its outline but loses its top four rows, which leaves
+# the 348 rows of the Release 1.6 slice.
+if floorplan_source:
+    plan = open(floorplan_source).read()
+    rows = sorted({int(m[1]) for m in re.finditer(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", plan, re.M)})
+    if len(rows) < 5:
+        sys.exit("too few rows in " + floorplan_source)
+    dropped = set(rows[-4:])
+    plan = "".join(line for line in plan.splitlines(True)
+                   if not (line.startswith("ROW ") and int(line.split()[4]) in dropped))
+    open(floorplan_target, "w").write(plan)

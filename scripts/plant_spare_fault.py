@@ -10,6 +10,7 @@ parser.add_argument("target")
 fault = parser.add_mutually_exclusive_group(required=True)
 fault.add_argument("--drop-module", metavar="MODULE", help="take a module's cells and tie nets out")
 fault.add_argument("--open", metavar="CELL/PIN", help="take one spare input off its tie net")
+fault.add_argument("--unroute", metavar="NET", help="take a net's wiring away, keeping its pins")
 arguments = parser.parse_args()
 text = open(arguments.source).read()
 
@@ -40,6 +41,15 @@ if arguments.drop_module:
         sys.exit(f"{nets} tie nets of {arguments.drop_module} in {arguments.source}, 2 expected")
     replace("NETS", body, nets)
     print(f"took out {arguments.drop_module}: {cells} cells and {nets} nets")
+
+# UNROUTED NET
+elif arguments.unroute:
+    body, count = re.subn(rf"^( *- {re.escape(arguments.unroute)} [^;+]*\+ USE SIGNAL)[^;]*;", r"\1 ;",
+                          section("NETS")[2], flags=re.M)
+    if count != 1:
+        sys.exit(f"{arguments.unroute} is {count} nets in {arguments.source}, 1 expected")
+    replace("NETS", body, 0)
+    print(f"took the wiring of {arguments.unroute} away")
 
 # OPEN INPUT
 else:

@@ -9,6 +9,7 @@ import sys
 SPARE_CELL = re.compile(r"spare_m(\d{2,})_(\d{2})_(\w+)$")
 TIE_NET = re.compile(r"spare_m(\d{2,})_(lo|hi)$")
 TIE_CELLS = {"TIELOx1": ("L", "lo"), "TIEHIx1": ("H", "hi")}
+METAL = re.compile(r"M(\d+)$")
 NOT_STANDARD = ("FILLER", "DECAP", "TAPCELL")  # fill, decap and tap masters
 ORIENTS = {"N", "S", "FN", "FS", "E", "W", "FE", "FW"}
 TURNED = {"E", "W", "FE", "FW"}
@@ -97,8 +98,26 @@ def parse_component(tokens):
     return name, master, status, x, y, orient
 
 
+def via_layers(tech_lef, via_lines, fails):
+    # The metals of each via, by name.
+    metals = {}
+    try:
+        text = open(tech_lef).read()
+    except OSError as error:
+        fails.append(f"cannot read technology LEF {tech_lef}: {error.strerror}")
+        text = ""
+    for match in re.finditer(r"^VIA\s+(\S+).*?\n(.*?)^END\s+\1", text, re.S | re.M):
+        metals[match[1]] = {int(layer[1:]) for layer in re.findall(r"^\s*LAYER\s+(M\d+)\s*;", match[2], re.M)}
+    for item in " ".join(via_lines).split(";"):
+        words = item.split()
+        if len(words) > 1 and words[0] == "-":
+            metals[words[1]] = {int(layer[1:]) for layer in re.findall(r"\b(M\d+)\b", item)}
+    return metals
+
+
 def read_def(path, fails):
-    design = {"units": None, "components": [], "nets": {}, "declared": {}, "read": collections.Counter()}
+    design = {"units": None, "components": [], "nets": {}, "declared": {}, "read": collections.Counter(),
+              "tie_wiring": {}, "via_lines": []}
     unparsed = []
     section = None
     pending = []
@@ -110,6 +129,10 @@ def read_def(path, fails):
         design["read"]["NETS"] += 1
         if net_name.startswith("spare_m") or any(cell.startswith("spare_m") for cell, _ in pins):
             design["nets"][net_name] = pins
+
+    def take_layers(net_name, line):
+        if TIE_NET.match(net_name):
+            design["tie_wiring"].setdefault(net_name, []).append(line)
 
     def take_pins(tokens, number, line):
         # Returns True once the net's statement is closed on this line.
@@ -134,6 +157,7 @@ def read_def(path, fails):
                 return True
             elif token == "+":
                 routing = True
+                take_layers(net[0], " ".join(tokens[i:]))
                 return tokens[-1] == ";"
             else:
                 unparsed.append((number, line))
@@ -181,6 +205,10 @@ def read_def(path, fails):
                 section = None
                 continue
 
+            if section == "VIAS":
+                design["via_lines"].append(line)
+                continue
+
             # COMPONENTS
             if section == "COMPONENTS":
                 pending.extend(words)
@@ -210,6 +238,7 @@ def read_def(path, fails):
                     unparsed.append((number, line))
                     continue
                 elif routing:
+                    take_layers(net[0], line)
                     closed = words[-1] == ";"
                 else:
                     closed = take_pins(words, number, line)
@@ -476,6 +505,35 @@ def check(arguments, fails):
     print(f"{'spare inputs':20s}{tied} on their module's tie nets, {floating} open, {other} on other nets")
     print(f"{'spare outputs':20s}{outputs_open} open, {outputs_used} on nets")
     print(f"{'tie nets':20s}{tie_nets} for {len(modules)} modules")
+
+    # TIE WIRING
+    # The highest metal of each tie net, so that taking a spare input is
+    # known to change no mask above it. A wire names its layer, and a via
+    # its definition in the DEF or the technology LEF.
+    via_metals = via_layers(arguments.tech_lef, design["via_lines"], fails)
+    tops = {}
+    for name, lines in design["tie_wiring"].items():
+        metals = set()
+        for token in " ".join(lines).replace("(", " ").replace(")", " ").split():
+            if METAL.match(token):
+                metals.add(int(token[1:]))
+            elif token in via_metals:
+                metals.update(via_metals[token])
+        if metals:
+            tops[name] = max(metals)
+    unrouted = sorted(name for name, pins in design["nets"].items() if TIE_NET.match(name) and name not in tops)
+    if tops:
+        spread = ", ".join(f"M{layer} {count}" for layer, count in sorted(collections.Counter(tops.values()).items()))
+        print(f"{'tie wiring':20s}highest M{max(tops.values())} (nets by highest layer: {spread}), {len(unrouted)} unrouted")
+    else:
+        print(f"{'tie wiring':20s}none routed")
+    if arguments.tie_layer_max:
+        limit = int(arguments.tie_layer_max.lstrip("M"))
+        for name in unrouted[:5]:
+            fails.append(f"{name} has no wiring")
+        for name, layer in sorted(tops.items()):
+            if layer > limit:
+                fails.append(f"{name} is wired up to M{layer}, above {arguments.tie_layer_max}")
     if arguments.freed is not None:
         try:
             with open(arguments.freed) as handle:
@@ -509,6 +567,9 @@ def main():
     parser.add_argument("--share-min", type=float, required=True)
     parser.add_argument("--share-max", type=float, required=True)
     parser.add_argument("--reach", type=float, required=True)
+    parser.add_argument("--tie-layer-max", help="the highest metal that tie wiring may use, on a routed DEF")
+    parser.add_argument("--tech-lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                           "platforms/asap7/lef/asap7_tech_1x_201209.lef"))
     arguments = parser.parse_args()
     fails = []
     check(arguments, fails)

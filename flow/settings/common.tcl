@@ -167,3 +167,12 @@ set spare_dense {}
 # Spare flops hang on a leaf of this clock's tree.
 set spare_clock clk
 set spare_keep_clear {}
+# In Release 1.5 the router took the tie nets of every module up to M3 and
+# about half of them to M4, and the change of Release 1.6 had to cut M4 and
+# V3 for one spare flop's tie. M4 is blocked over each module. Blocked over
+# the module alone, one slice tie net still stepped out below it to M4, so
+# the blockage reaches 0.5 um above and below. Reaching 1 um beyond on every
+# side, it came within spacing of the wires to the SRAM pins beside the
+# slice's strips (39 violations).
+set spare_blocked_layers {M4}
+set spare_blocked_halo 0.5

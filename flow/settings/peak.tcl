@@ -3,7 +3,7 @@ set block_gds {}
 set unconstrained_waived {}
 
 # FLOORPLAN
-set die_size {54.0 111.9}
+set die_size {54.0 115.68}
 set core_margin 1.08
 set pin_layer_horizontal M4
 set pin_layer_vertical M5

@@ -3,7 +3,7 @@ set block_gds {}
 set unconstrained_waived {}
 
 # FLOORPLAN
-set die_size {108.0 96.3}
+set die_size {108.0 97.38}
 set core_margin 1.08
 set pin_layer_vertical M3
 set pin_layer_edge M4
@@ -26,9 +26,9 @@ set sram_places {
 # soft blockages keep global placement out of them.
 set soft_blockages {
     {6.75 1.08 40.48 6.144}
-    {6.75 90.144 40.48 95.22}
+    {6.75 90.144 40.48 96.3}
     {84.24 1.08 100.96 6.144}
-    {84.24 90.144 100.96 95.22}
+    {84.24 90.144 100.96 96.3}
 }
 
 # The word and read data of banks 0 and 2 sit on the west and east edges,
@@ -108,6 +108,11 @@ set eco_design_rounds 1
 # for a period 0.078 ps over the clock's at the top, so the slice keeps 10 ps
 # of setup inside.
 set eco_setup_margin 10
+# Sign-off read the hold of bank 1's wd_in[3] 6.1 ps worse than the flow
+# did at the fast corner (-1.2 against +4.9 ps in the first Release 1.7
+# layout), as the SRAM's timing views are typical only, so the routed repair
+# keeps 8 ps for hold.
+set eco_hold_margin 8
 
 # PLACEMENT
 set place_options {-routability_driven}

@@ -11,12 +11,14 @@ set core_margin 1.08
 # Partitions by lower-left corner, all R0, so every slice has the same pins.
 # Each corner lies on the top's M3 and M4 tracks (the peak's on M5 and M4),
 # so every partition pin has access points. The lower row stands on the
-# 12 um south band, and the channels between partitions are 11.988 um.
+# 12 um south band. The channel between the rows is 11.964 um, the widest
+# within 12 um that keeps the upper row on the M4 tracks, and the others are
+# 11.988 um.
 set partitions {
     u_slice2 {6.048 12.0}
     u_slice3 {144.108 12.0}
-    u_slice0 {24.12 120.288}
-    u_slice1 {144.108 120.288}
+    u_slice0 {24.12 121.344}
+    u_slice1 {144.108 121.344}
     u_peak   {264.096 56.544}
 }
 set partition_halo 1.0
@@ -166,6 +168,14 @@ set spare_max_modules 52
 set spare_dense {
     {250.0 146.0 322.0 194.0 24.0 16.0}
 }
+
+# REVISION TIE CELLS
+# The eight pairs stand in one row by the configuration registers, with
+# room between them for the bits' wires to climb beside the blocked M3.
+set revision_ties {u_revision\.g_minor\\?\[(\d+)\\?\]\.g_tie\.u_tie$}
+set revision_place {282.0 184.0}
+set revision_pitch 0.756
+set revision_blocked_layers {M3}
 
 # METAL-ONLY CHANGE
 # A change on the spares is routed in the lowest layers that carry it, as
