@@ -31,6 +31,12 @@ Rows 83 to 98 come from a review of the Release 1.6 plan (section Release
 gate list, mapping report and the frozen table of its sign-off
 configuration) by a reader who had no part in it and read only the request
 for the change and the section Spare cells besides.
+Rows 99 to 114 come from a review of the Release 1.7 floorplans, the
+revision scheme and the spare tie wiring (sections Outline and partitions,
+Sizes and margins, Spare cells and Revision in metal of the *Hydroid-FSC
+specification* as first written, with the flow, checks and layouts of the
+working build and the first revision trial) by a reader who had no part in
+them.
 
 .. list-table::
    :header-rows: 1
@@ -856,3 +862,112 @@ for the change and the section Spare cells besides.
      - The plan says the script stops on a change that frees cells; the spare
        check prints the freed-cell list (none here).
      - ``make spare-check-metal``
+   * - 99
+     - The first revision trial changed five masks (M1, V1, M2, V2, M3), while
+       the plan and the trial's configuration speak of V1 and M2 on M2 alone:
+       one bit's wire ran on an M2 track that only the tie cell's pin reaches.
+     - serious
+     - The M2 tracks that one pin of a pair reaches and the other does not are
+       blocked over each pair; the plan allows M1, V1 and M2 and says why M3
+       stays open to the router. The second trial still joined one bit through
+       M3, which stays open.
+     - ``make revision-trial`` (fails on V2 and M3, listed)
+   * - 100
+     - A move of V1 alone is possible if the wire leaves over the partner and
+       the M2 stub is kept, which the plan rules out for the wrong reason.
+     - serious
+     - The plan gives the M1 pads and the router's trim as the reason; a
+       V1-only move was not tried and stands open.
+     - none (open)
+   * - 101
+     - The trial target cannot fail on a bad result: extra masks, reroutes
+       beyond the change and a minor number that differs from the patch all
+       pass.
+     - serious
+     - The DEF comparison fails on masks beyond the allowed ones and on other
+       nets rerouted; the target checks the patch's value and ends with the
+       sign-off run. A checksum guard on the base was not added, since the
+       trial starts from the base just built.
+     - ``make revision-trial``
+   * - 102
+     - The revision stage check accepts any driver, a wrong value, swapped nets
+       and a moved partner, and was never seen to fail.
+     - serious
+     - The list holds each pair's places, net and value; the check compares the
+       driver with the minor number (the floorplan's or REVISION_EXPECT) and
+       runs at every top stage.
+     - ``make revision-stage-fault`` (four faults)
+   * - 103
+     - The plan says the bench follows REVISION_MINOR, but the bench holds the
+       value itself and the trial's patch changes the RTL alone.
+     - serious
+     - The procedure patches the bench too; the trial runs no bench, and its
+       equivalence checks carry the proof.
+     - trial sign-off (equiv, rtl)
+   * - 104
+     - The new slice fails sign-off's hold by 1.2 ps at an SRAM input, and flat
+       timing and the budget check were not run on the new outlines.
+     - serious
+     - The slice's routed repair keeps 8 ps for hold. The release run ran every
+       check.
+     - release run of 7c41b2e
+   * - 105
+     - The plan cites a run record of the trial that does not exist.
+     - minor
+     - Written, with the failing runs.
+     - run record *Release 1.7 base*
+   * - 106
+     - A second metal release cannot start from the first one's database.
+     - minor
+     - Stated in the plan as not yet supported.
+     - none (open)
+   * - 107
+     - The spare areas in the derivation table include the tie cells, which the
+       floorplan check does not count.
+     - minor
+     - The table gives 46.6 and 48.1 um2 and says that tie cells are left out.
+     - document fix
+   * - 108
+     - The cell sizes per cell mix counts with and without spares.
+     - minor
+     - 0.150 and 0.145 um2 on one basis.
+     - document fix
+   * - 109
+     - Three more rows give 52.17%, and the channel between the rows is 11.964
+       um.
+     - minor
+     - Corrected.
+     - document fix
+   * - 110
+     - The planted floorplan fault keeps the new outline, and the check skips
+       the floorplan band silently without a floorplan file.
+     - minor
+     - Reworded; the check fails without the file at a level with a target.
+     - ``make check-floorplan-fault``
+   * - 111
+     - The router reports uncounted M4 spacing markers beside the new
+       blockages, and no change on the spares was tried over them.
+     - minor
+     - Recorded; sign-off's DRC passes. The markers were not listed and no such
+       change was tried.
+     - none (open)
+   * - 112
+     - The tie layer reading knows only some wire and via names, and its
+       unrouted branch was never seen to fail.
+     - minor
+     - Vias are read from the DEF and the technology LEF, any wire statement
+       counts, and an unrouted tie net is planted.
+     - ``make spare-tie-fault``
+   * - 113
+     - The README's targets and the budgets document still give the old
+       outlines.
+     - minor
+     - Updated.
+     - document fix
+   * - 114
+     - The plan says nothing of the scheme's effect on scan, timing and
+       equivalence, and one timing shift in the trial is unexplained.
+     - minor
+     - A paragraph in Revision in metal; the trial's flow timing is recorded
+       with its difference from the base untraced.
+     - document fix

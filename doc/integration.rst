@@ -151,11 +151,34 @@ west      ``scan_en``, ``scan_in[120:0]``, ``scan_out[120:0]``             M4, M
 north     none
 ========= ================================================================ ==========
 
-Pins on one layer keep a spacing of at least 0.144 um. The 1,539 south pins
-run from x 2.0 to 281.4 um of the 324 um edge, with ``stream_valid`` near the
-middle (x 150 to 170 um). On the east edge the seed ports lie at y 170 to
-176 um and the ring ports at y 184.8 to 189.8 um. The scan ports run along
-the whole west edge.
+Pins on one layer keep a spacing of at least 0.144 um. In Release 1.7 the
+1,539 south pins run from x 2.0 to 286.0 um of the 324 um edge, with
+``stream_valid`` near the middle (x 169.9 um). On the east edge the seed data
+lie at y 170.1 to 175.6 um, ``seed_valid`` at 182.2 um and the ring ports at
+y 190.0 to 193.1 um. The scan ports run along the west edge from y 2.0 to
+222.9 um. The pins moved with the new partition outlines (section
+Partitions), and a chip floorplan made for Release 1.6 must take their new
+places from the LEF of the hand-off.
+
+
+Partitions
+==========
+
+The block holds four instances of the slice and one of the peak partition,
+all R0. Release 1.7 derived their outlines again from the final netlists with
+the spare cells (*Hydroid-FSC specification*, section Sizes and margins).
+
+============ ============= ================= ===========================
+instance     outline (um)  lower left (um)   Release 1.6
+============ ============= ================= ===========================
+``u_slice2`` 108 x 97.38   6.048, 12.0       108 x 96.3 at 6.048, 12.0
+``u_slice3`` 108 x 97.38   144.108, 12.0     108 x 96.3 at 144.108, 12.0
+``u_slice0`` 108 x 97.38   24.12, 121.344    108 x 96.3 at 24.12, 120.288
+``u_slice1`` 108 x 97.38   144.108, 121.344  108 x 96.3 at 144.108, 120.288
+``u_peak``   54 x 115.68   264.096, 56.544   54 x 111.9 at 264.096, 56.544
+============ ============= ================= ===========================
+
+The block's outline, keep-out and edges stay those of Release 1.6.
 
 
 Hand-off views
@@ -164,18 +187,15 @@ Hand-off views
 ``make handoff`` builds the views from a clean checkout into
 ``build/handoff/``. The top is laid out on the partitions' final views, and
 each file is named after its level (for example ``fsc_slice_slow.lib``).
-The views are those of Release 1.6: the partitions of the Release 1.5
-base, laid out from the RTL that holds the function of Release 1.4, and the
-top of Release 1.6, which is the Release 1.5 top changed in its metal and
-via layers (*Hydroid-FSC specification*, section Release 1.6 in metal). Its
-GDS, DEF, netlist (with the spares that the change takes connected) and
-SPEF are the changed top's, and its LEF and Liberty models are written again
-from its final layout. ``make HANDOFF_TOP=fsc_top handoff`` hands off the
-Release 1.5 top instead. A top that ``make eco`` changes in its base layers
-is handed off with ``make HANDOFF_TOP=fsc_top_eco handoff``, with the
-partitions' views unchanged.
+The views are those of Release 1.7, every level laid out from the RTL that
+holds the function of Release 1.6. A top that ``make metal`` changes on the
+spares is handed off with ``make HANDOFF_TOP=fsc_top_metal handoff``, and
+one that ``make eco`` changes in its base layers with ``make
+HANDOFF_TOP=fsc_top_eco handoff``, with the partitions' views unchanged.
 
-Older releases are rebuilt from their commits. On a checkout of 226be34
+Older releases are rebuilt from their commits. On a checkout of 3336e2e
+``make handoff`` builds the Release 1.6 views (the top changed in metal with
+the Release 1.5 partitions). On a checkout of 226be34
 ``make handoff`` builds the Release 1.4 views (the changed top with the
 partitions of Release 1.3), and ``make HANDOFF_TOP=fsc_top handoff`` those
 of Release 1.3, which commit 400420e also builds.
@@ -263,93 +283,105 @@ scan chains), an inverter, two buffers, NAND2, NOR2, XOR2, XNOR2, AND2, OR2,
 AOI21 and OAI21, all RVT, and its own tie-low and tie-high cells. The cells
 are named ``spare_mNN_KK_KIND`` and their inputs are tied to the module's
 ``spare_mNN_lo`` and ``spare_mNN_hi`` nets. Their outputs are open, so the
-netlists of the hand-off hold the spares unconnected, except the 21 that
-Release 1.6 takes. A change of the chip that reaches into the block can use
-the top's 52 modules. The slice's 31
+netlists of the hand-off hold the spares unconnected. Release 1.7 takes no
+spare. A change of the chip that reaches into the block can use the top's
+52 modules. M4 is blocked over each module and 0.5 um above and below it,
+so the tie wiring stays in M1 to M3 and taking a spare input cuts wires in
+M2 and M3 alone. The slice's 31
 and the peak's 32 modules belong to those partitions and serve a change of
 the partition's own layout, which applies to every instance of it. A change
 that uses spares must list them for the block's checks (``SPARE_USED``).
 
-Release 1.6 takes 21 cells of five top modules for REVISION and STATUS[2]:
-in m27 the NAND2, NOR2 and OR2, in m28 the scan flop (now on the chain of
-``scan_out[114]`` between ``u_ring_port.access_addr[0]`` and ``[1]``), NAND2,
-NOR2, AND2, OR2, AOI21 and OAI21, in m30 the NAND2, NOR2 and OR2, in m31 the
-inverter, NAND2, NOR2, AND2, OR2, AOI21 and OAI21, and in m49 the NAND2. The
-list is ``build/fsc_top_metal/spares_used.lst``. Eight modules lie within
-25 um of the configuration registers and the ring port's reply registers
-(m26 to m32 and m49). Three of them are untouched, and the eight still hold
-3 NAND2, 4 NOR2, 6 AND2, 4 OR2, 6 AOI21, 6 OAI21, 7 inverters, 16 buffers,
-8 XOR2, 8 XNOR2 and 7 scan flops for the next change.
+Six modules lie within 25 um of the configuration registers and the ring
+port's reply registers (m26 to m30 and m47), with the tie pairs of REVISION
+beside them (section REVISION in metal).
 
 The top's modules, with each flop's clock leaf in the final layout of
-Release 1.5 (the table is written by ``scripts/spare_table.py`` from the
+Release 1.7 (the table is written by ``scripts/spare_table.py`` from the
 floorplan's list and the final DEF):
 
-=========  =======  =======  =======  =======  ==================
+=========  =======  =======  =======  =======  ===================
 module     x (um)   y (um)   x1 (um)  y1 (um)  flop clock net
-=========  =======  =======  =======  =======  ==================
-spare_m00  1.998    6.210    4.968    6.750    clknet_leaf_18_clk
-spare_m01  38.016   6.210    40.986   6.750    clknet_leaf_31_clk
-spare_m02  72.954   6.210    75.924   6.750    clknet_leaf_31_clk
-spare_m03  109.998  6.210    112.968  6.750    clknet_leaf_29_clk
-spare_m04  146.016  6.210    148.986  6.750    clknet_leaf_28_clk
-spare_m05  182.034  6.210    185.004  6.750    clknet_leaf_30_clk
-spare_m06  217.998  6.210    220.968  6.750    clknet_leaf_42_clk
-spare_m07  254.016  6.210    256.986  6.750    clknet_leaf_41_clk
-spare_m08  290.034  6.210    293.004  6.750    clknet_leaf_45_clk
-spare_m09  1.998    114.210  4.968    114.750  clknet_leaf_83_clk
-spare_m10  38.016   114.210  40.986   114.750  clknet_leaf_32_clk
-spare_m11  72.954   114.210  75.924   114.750  clknet_leaf_82_clk
-spare_m12  109.998  114.210  112.968  114.750  clknet_leaf_21_clk
-spare_m13  146.016  114.210  148.986  114.750  clknet_leaf_61_clk
-spare_m14  182.034  114.210  185.004  114.750  clknet_leaf_62_clk
-spare_m15  217.998  114.210  220.968  114.750  clknet_leaf_52_clk
-spare_m16  254.016  114.210  256.986  114.750  clknet_leaf_49_clk
-spare_m17  1.998    222.210  4.968    222.750  clknet_leaf_87_clk
-spare_m18  38.016   222.210  40.986   222.750  clknet_leaf_87_clk
-spare_m19  72.954   222.210  75.924   222.750  clknet_leaf_72_clk
-spare_m20  109.998  222.210  112.968  222.750  clknet_leaf_71_clk
-spare_m21  146.016  222.210  148.986  222.750  clknet_leaf_73_clk
-spare_m22  182.034  222.210  185.004  222.750  clknet_leaf_74_clk
-spare_m23  217.998  222.210  220.968  222.750  clknet_leaf_77_clk
-spare_m24  254.016  222.210  256.986  222.750  clknet_leaf_94_clk
-spare_m25  290.034  222.210  293.004  222.750  clknet_leaf_92_clk
-spare_m26  260.010  153.630  262.980  154.170  clknet_leaf_66_clk
-spare_m27  260.496  169.830  263.466  170.370  clknet_leaf_93_clk
-spare_m28  284.526  169.830  287.496  170.370  clknet_leaf_91_clk
-spare_m29  308.502  169.830  311.472  170.370  clknet_leaf_96_clk
-spare_m30  260.496  185.760  263.466  186.300  clknet_leaf_93_clk
-spare_m31  284.526  185.760  287.496  186.300  clknet_leaf_90_clk
-spare_m32  308.502  185.760  311.472  186.300  clknet_leaf_97_clk
-spare_m33  319.842  54.540   322.812  55.080   clknet_leaf_43_clk
-spare_m34  126.684  39.420   129.654  39.960   clknet_leaf_34_clk
-spare_m35  10.692   156.060  13.662   156.600  clknet_leaf_86_clk
-spare_m36  136.782  156.060  139.752  156.600  clknet_leaf_67_clk
-spare_m37  319.248  104.220  322.218  104.760  clknet_leaf_53_clk
-spare_m38  266.760  43.740   269.730  44.280   clknet_leaf_39_clk
-spare_m39  1.188    54.540   4.158    55.080   clknet_leaf_20_clk
-spare_m40  126.684  65.340   129.654  65.880   clknet_leaf_35_clk
-spare_m41  14.688   188.460  17.658   189.000  clknet_leaf_88_clk
-spare_m42  258.768  71.820   261.738  72.360   clknet_leaf_37_clk
-spare_m43  133.272  186.300  136.242  186.840  clknet_leaf_69_clk
-spare_m44  310.662  28.620   313.632  29.160   clknet_leaf_44_clk
-spare_m45  319.842  132.300  322.812  132.840  clknet_leaf_95_clk
-spare_m46  316.656  203.580  319.626  204.120  clknet_leaf_99_clk
-spare_m47  12.690   130.140  15.660   130.680  clknet_leaf_84_clk
-spare_m48  314.064  2.700    317.034  3.240    clknet_leaf_45_clk
-spare_m49  270.756  201.420  273.726  201.960  clknet_leaf_94_clk
-spare_m50  115.182  76.680   118.152  77.220   clknet_leaf_35_clk
-spare_m51  286.794  37.260   289.764  37.800   clknet_leaf_39_clk
-=========  =======  =======  =======  =======  ==================
+=========  =======  =======  =======  =======  ===================
+spare_m00  1.998    6.210    4.968    6.750    clknet_leaf_30_clk
+spare_m01  38.016   6.210    40.986   6.750    clknet_leaf_29_clk
+spare_m02  72.954   6.210    75.924   6.750    clknet_leaf_57_clk
+spare_m03  109.998  6.210    112.968  6.750    clknet_leaf_52_clk
+spare_m04  146.016  6.210    148.986  6.750    clknet_leaf_114_clk
+spare_m05  182.034  6.210    185.004  6.750    clknet_leaf_113_clk
+spare_m06  217.998  6.210    220.968  6.750    clknet_leaf_112_clk
+spare_m07  254.016  6.210    256.986  6.750    clknet_leaf_111_clk
+spare_m08  290.034  6.210    293.004  6.750    clknet_leaf_126_clk
+spare_m09  1.998    114.210  4.968    114.750  clknet_leaf_36_clk
+spare_m10  38.016   114.210  40.986   114.750  clknet_leaf_38_clk
+spare_m11  72.954   114.210  75.924   114.750  clknet_leaf_48_clk
+spare_m12  109.998  114.210  112.968  114.750  clknet_leaf_60_clk
+spare_m13  146.016  114.210  148.986  114.750  clknet_leaf_100_clk
+spare_m14  182.034  114.210  185.004  114.750  clknet_leaf_101_clk
+spare_m15  217.998  114.210  220.968  114.750  clknet_leaf_105_clk
+spare_m16  254.016  114.210  256.986  114.750  clknet_leaf_106_clk
+spare_m17  1.998    222.210  4.968    222.750  clknet_leaf_20_clk
+spare_m18  38.016   222.210  40.986   222.750  clknet_leaf_20_clk
+spare_m19  72.954   222.210  75.924   222.750  clknet_leaf_25_clk
+spare_m20  109.998  222.210  112.968  222.750  clknet_leaf_27_clk
+spare_m21  146.016  222.210  148.986  222.750  clknet_leaf_71_clk
+spare_m22  182.034  222.210  185.004  222.750  clknet_leaf_71_clk
+spare_m23  217.998  222.210  220.968  222.750  clknet_leaf_76_clk
+spare_m24  254.016  222.210  256.986  222.750  clknet_leaf_87_clk
+spare_m25  290.034  222.210  293.004  222.750  clknet_leaf_94_clk
+spare_m26  260.010  153.630  262.980  154.170  clknet_leaf_81_clk
+spare_m27  260.010  169.830  262.980  170.370  clknet_leaf_78_clk
+spare_m28  260.496  185.760  263.466  186.300  clknet_leaf_88_clk
+spare_m29  284.526  185.760  287.496  186.300  clknet_leaf_92_clk
+spare_m30  308.502  185.760  311.472  186.300  clknet_leaf_97_clk
+spare_m31  319.842  54.540   322.812  55.080   clknet_leaf_127_clk
+spare_m32  319.248  104.220  322.218  104.760  clknet_leaf_86_clk
+spare_m33  126.684  39.420   129.654  39.960   clknet_leaf_119_clk
+spare_m34  10.692   156.060  13.662   156.600  clknet_leaf_16_clk
+spare_m35  136.782  156.060  139.752  156.600  clknet_leaf_19_clk
+spare_m36  266.760  43.740   269.730  44.280   clknet_leaf_124_clk
+spare_m37  1.188    54.540   4.158    55.080   clknet_leaf_35_clk
+spare_m38  319.842  147.420  322.812  147.960  clknet_leaf_98_clk
+spare_m39  126.684  65.340   129.654  65.880   clknet_leaf_58_clk
+spare_m40  14.688   188.460  17.658   189.000  clknet_leaf_17_clk
+spare_m41  258.768  71.820   261.738  72.360   clknet_leaf_123_clk
+spare_m42  133.272  186.300  136.242  186.840  clknet_leaf_22_clk
+spare_m43  310.662  28.620   313.632  29.160   clknet_leaf_127_clk
+spare_m44  316.656  203.580  319.626  204.120  clknet_leaf_97_clk
+spare_m45  12.690   130.140  15.660   130.680  clknet_leaf_37_clk
+spare_m46  314.064  2.700    317.034  3.240    clknet_leaf_126_clk
+spare_m47  270.756  201.420  273.726  201.960  clknet_leaf_88_clk
+spare_m48  115.182  76.680   118.152  77.220   clknet_leaf_58_clk
+spare_m49  286.794  37.260   289.764  37.800   clknet_leaf_124_clk
+spare_m50  1.188    80.460   4.158    81.000   clknet_leaf_34_clk
+spare_m51  270.756  15.660   273.726  16.200   clknet_leaf_111_clk
+=========  =======  =======  =======  =======  ===================
 
+
+REVISION in metal
+=================
+
+REVISION reads 32'h0000_0107 in Release 1.7 (*Hydroid-FSC interface*,
+section Registers). Its minor number in [7:0] comes from eight tie cells,
+one a bit, each with a partner of the other value beside it, in one row
+from (279.18, 183.87) um. A later release can set the minor number in metal
+by moving each bit that changes from its tie cell to the partner, with no
+spare taken (*Hydroid-FSC specification*, section Revision in metal, for
+the scheme and the procedure). A trial from 0x07 to 0x08 on the routed
+Release 1.7 top changed M1, V1 and M2 at three bits and V2 and M3 as well at
+the fourth (run record *Release 1.7 base: outlines, tie wiring and the
+revision trial*), so such a release must plan on five masks until the
+procedure keeps to M2.
 
 
 Open items
 ==========
 
-Release 1.5 is signed off (run record *Release 1.5*): the sign-off command
-passed at every level in ``make signoff`` and with ``--release``, and the
-project's own checks passed on the final layouts. The layout figures in
-these notes are those of its release run unless they name another. No
-route is planned yet for the monitor's wires out of the keep-out, because
-the block uses M1 to M7 all around it. The README keeps the state.
+Release 1.6 stays the signed-off release (run record *Release 1.6*).
+Release 1.7 passes the sign-off command at every level in ``make signoff``
+and with ``--release`` (run record *Release 1.7*), and the project's own
+checks but one: the hold delay cell count is over its limits at the top and
+in the design. The layout figures in these notes are those of the Release
+1.7 release run unless they name another. No route is planned yet for the
+monitor's wires out of the keep-out, because the block uses M1 to M7 all
+around it. The README keeps the state.

@@ -116,10 +116,11 @@ slice       2,988.4 / 0.52 + 4,213.4 = 9,960.3 um2    108 x 96.3 um    108 x 96.
 peak        3,346.3 / 0.58 = 5,769.5 um2              54 x 113.5 um    54 x 111.9 um
 =========== ========================================= ================ ================
 
-The slice is built at its derived outline and runs at 52.1% at the
-floorplan. The peak partition keeps 54 x 111.9 um, at 58.9% within the
-check's 3 points. The top's 324 x 225 um follow from the partitions, the
-keep-out and the rows (see Sizes and margins).
+These outlines served Releases 1.0 to 1.6. With the spare cells of
+Release 1.5 the partitions stood at 53.0% (slice) and 60.0% (peak) at the
+floorplan, so Release 1.7 derives both outlines again from the final
+netlists with the spares, and the top is laid out again around them (see
+Sizes and margins).
 
 
 Function
@@ -590,23 +591,23 @@ Outline and partitions
 
 The die is 324 x 225 um. It holds the four slices in two rows, the peak
 partition east of them and the keep-out in the column between the lower
-slices. The slice is built at the outline derived at RTL freeze, and the top
-was laid out again around it. The first cut's slice, with its three SRAMs in
+slices. From Release 1.7 the partition outlines are derived from the final
+netlists with the spare cells, and the top is laid out around them. The first cut's slice, with its three SRAMs in
 one column along the west side, did not route within M1 to M5 at
 108 x 100 um (run record *Slice floorplan trials for routing within M1 to
 M5*).
 
-============================ ========== ================== ===========
-object                       size (um)  lower left (um)    orientation
-============================ ========== ================== ===========
-die                          324 x 225  0, 0
-keep-out (placement, M1-M5)  25 x 25    117.1, 77.5
-``u_slice2``                 108 x 96.3 6.048, 12.0        R0
-``u_slice3``                 108 x 96.3 144.108, 12.0      R0
-``u_slice0``                 108 x 96.3 24.12, 120.288     R0
-``u_slice1``                 108 x 96.3 144.108, 120.288   R0
-``u_peak``                   54 x 111.9 264.096, 56.544    R0
-============================ ========== ================== ===========
+============================ =========== ================= ===========
+object                       size (um)   lower left (um)   orientation
+============================ =========== ================= ===========
+die                          324 x 225   0, 0
+keep-out (placement, M1-M5)  25 x 25     117.1, 77.5
+``u_slice2``                 108 x 97.38 6.048, 12.0       R0
+``u_slice3``                 108 x 97.38 144.108, 12.0     R0
+``u_slice0``                 108 x 97.38 24.12, 121.344    R0
+``u_slice1``                 108 x 97.38 144.108, 121.344  R0
+``u_peak``                   54 x 115.68 264.096, 56.544   R0
+============================ =========== ================= ===========
 
 - Each partition corner lies on the top's routing tracks, so that every
   partition pin has an access point. Slice corners lie on the M3 tracks in x
@@ -678,7 +679,7 @@ bank   lower left (um)  orientation   pin edge faces          sign bits
   spacing rule between the macros' edge shapes.
 - Only M5 crosses a macro. Soft placement blockages cover the bands above and
   below the SRAMs (x 6.75 to 40.48 um and 84.24 to 100.96 um, y 1.08 to
-  6.144 um and 90.144 to 95.22 um). The cells that the placer had put there
+  6.144 um and 90.144 to 96.3 um). The cells that the placer had put there
   took the tracks of the crossing nets.
 - This is arrangement V2 of the nine judged in the run record *Slice
   floorplan trials for routing within M1 to M5*, section *Arrangements from
@@ -687,11 +688,48 @@ bank   lower left (um)  orientation   pin edge faces          sign bits
 Sizes and margins
 -----------------
 
-The slice outline follows from its cell area at RTL freeze. At 52% the
-2,988.4 um2 of cells need 5,746.9 um2 of core, and the three SRAMs add
-4,213.4 um2, which gives 9,960.3 um2. We kept the width of 108 um, whose
-core of 105.84 um takes the two strips, the three SRAMs and 43.76 um of
-middle logic.
+Release 1.7 derives each partition's core from its final synthesized cell
+area with the spare cells, at 52% in the slice and 58% in the peak
+partition. The cell area is what the floorplan check counts in the
+floorplan's database: the synthesized netlist before the scan flops are
+swapped in, with the spare modules, and without taps and tie cells (the
+kit's tie cells are of their own classes). Utilization is that
+area over the core less macros and hard blockages. The cores stand 1.08 um
+(four rows) inside the outline and are cut to whole rows (0.27 um) and sites
+(0.054 um).
+
+=========== ============= ========= ================= ============= ================= ============
+partition   cell area     target    core needed       rows built    outline           floorplan
+=========== ============= ========= ================= ============= ================= ============
+slice       3,034.9 um2   52%       5,836.3 um2       352 x         108 x 97.38 um    51.92%
+            (46.6 um2 in            + 4,213.4 um2     105.84 um     (10,517 um2)
+            31 modules)             of SRAMs
+peak        3,407.1 um2   58%       5,874.3 um2       420 x         54 x 115.68 um    57.96%
+            (48.1 um2 in                              51.84 um      (6,247 um2)
+            32 modules)
+=========== ============= ========= ================= ============= ================= ============
+
+Both keep their width, which the SRAMs and the top's columns fix, and grow in
+height. The slice needs 5,836.3 / 105.84 = 55.14 um of rows beside the
+SRAMs' 4,213.4 um2, so 10,049.7 / 105.84 = 94.95 um of core, which is 352
+rows (95.04 um, four more than Release 1.6's 348). Its outline grows by the
+same 1.08 um, from 96.3 to 97.38 um, and keeps the 1.26 um above the last
+row. Three more rows would give 52.17%, four give 51.92%, nearer the
+target. The peak partition needs 5,874.3 / 51.84 = 113.32 um, which is 420
+rows (113.4 um, 14 more than the 406 of Release 1.6), and its outline grows
+from 111.9 to 115.68 um with 1.2 um above the last row. The grids and the
+reach place as many spare modules as before (31 and 32), so the spare area
+does not move the result. Both stay within their die goals (10,700 and
+6,300 um2).
+
+The floorplan check holds the utilization at the floorplan within 0.5
+points of the target (51.5% to 52.5% and 57.5% to 58.5%), so a later layout
+cannot drift back unseen, and after placement below the target plus 15
+points. ``make check-floorplan-fault`` (in ``make ci``) shows it failing on
+the slice's floorplan cut back to the 348 rows of Release 1.6 (52.95%).
+
+The slice's width of 108 um takes the two strips, the three SRAMs and
+43.76 um of middle logic:
 
 ================= ============ ========= ==========================
 x (um)            object       width     holds
@@ -707,16 +745,16 @@ x (um)            object       width     holds
 106.92 to 108     core margin  1.08
 ================= ============ ========= ==========================
 
-The core height is then 9,960.3 / 105.84 = 94.11 um, and with the margins
-of 1.08 um the outline is 96.27 um, rounded up to 96.3 um. Cut to whole
-rows the core holds 348 rows (93.96 um). The 84 um SRAMs at y = 6.144 um
-leave bands of 5.06 um below and 4.90 um above them, up to the last row.
-The slice takes 10,400 um2 against the goal of at most 10,700 um2.
+The 84 um SRAMs at y = 6.144 um leave bands of 5.06 um below and 5.98 um
+above them, up to the last row. The slice takes 10,517 um2 against the goal
+of at most 10,700 um2, and the peak partition 6,247 um2 against 6,300 um2.
 
 The height of the die follows from the rows. The south band of 12 um, two
-slices of 96.3 um and a channel of 11.988 um give 216.588 um. The channel is
-the widest on the M3 tracks within the 12 um limit (333 x 0.036 um), and
-the same width serves every channel. The width follows from the lower row,
+slices of 97.38 um and a channel of 11.964 um give 218.724 um. The channels
+beside a partition's west or east edge are 11.988 um, the widest on the M3
+tracks within the 12 um limit (333 x 0.036 um). The channel between the
+rows is 11.964 um, the widest within 12 um that keeps the upper row on the
+M4 tracks (2,528 x 0.048 um from the die's edge). The width follows from the lower row,
 from the west:
 
 ======================== ========== ====================
@@ -735,73 +773,50 @@ east strip               5.904      324
 
 The keep-out is centred 40% in from the west edge, so its place moves with
 the width. At 324 um the strips at both ends come to about 6 um. A height of
-225 um leaves 8.412 um above the upper row and gives an aspect of
+225 um leaves 6.276 um above the upper row and gives an aspect of
 324 / 225 = 1.44 (goal 1.35 to 1.45) and 72,900 um2 (goal at most
 74,000 um2).
 
 The keep-out is centred at (0.4 x 324, 0.4 x 225) = (129.6, 90.0), so its
 lower left corner is at (117.1, 77.5) and its upper right at (142.1, 102.5).
 ``u_slice2`` stands 3.052 um west of it and ``u_slice3`` 2.008 um east of it,
-both on the M3 tracks. The upper row starts at y = 12 + 96.3 + 11.988 =
-120.288 um. ``u_slice1`` stands above ``u_slice3`` at x = 144.108 um, and
+both on the M3 tracks. The upper row starts at y = 12 + 97.38 + 11.964 =
+121.344 um. ``u_slice1`` stands above ``u_slice3`` at x = 144.108 um, and
 ``u_slice0`` one channel west of it at x = 144.108 - 11.988 - 108 =
 24.12 um. The peak partition stands one channel east of the slices at
-x = 264.096 um and spans y 56.544 to 168.444 um, so 51.8 um of its west
-edge face ``u_slice3``, 12 um the channel between the rows and 48.2 um
+x = 264.096 um and spans y 56.544 to 172.224 um, so 52.8 um of its west
+edge face ``u_slice3``, 11.964 um the channel between the rows and 50.9 um
 ``u_slice1``.
 
 ==================================== ========== ==========================
 gap                                  width      limit
 ==================================== ========== ==========================
-between the rows (y 108.3 to         11.988 um  at most 12 um
-120.288)
+between the rows (y 109.38 to        11.964 um  at most 12 um
+121.344)
 ``u_slice0`` to ``u_slice1``         11.988 um  at most 12 um
 ``u_slice3`` to ``u_peak``           11.988 um  at most 12 um
 ``u_slice1`` to ``u_peak``           11.988 um  at most 12 um
 ``u_slice2`` to ``u_slice3``         30.06 um   none, holds the keep-out
 keep-out to ``u_slice2`` (east)      3.052 um   at least 2 um
 keep-out to ``u_slice3`` (west)      2.008 um   at least 2 um
-keep-out to the upper row            17.788 um  at least 2 um
+keep-out to the upper row            18.844 um  at least 2 um
 ==================================== ========== ==========================
 
 The column between ``u_slice2`` and ``u_slice3`` holds the keep-out and the
 top logic beside, above and below it, so it is not a plain channel, and the
 floorplan check exempts a gap that holds the keep-out from the 12 um limit.
 
-The top keeps 72,900 - 41,602 - 6,043 - 625 = 24,631 um2 of the die outside
-the partitions and the keep-out for its own 13,700 cells and the buffers of
+The top keeps 72,900 - 42,068 - 6,247 - 625 = 23,960 um2 of the die outside
+the partitions and the keep-out for its own 13,800 cells and the buffers of
 its long wires.
 
-Utilization is standard-cell area over the core less macros and hard
-blockages. The core of each partition is its outline less a margin of
-1.08 um (four rows) on every side, cut down to whole rows (0.27 um) and sites
-(0.054 um). The cell area is that of the final synthesized netlist at
-32 taps, and the placed figure adds the repair buffers.
-
-=========== =============== ============ =========== ======== ============== =========== ========
-partition   core            macros       placeable   target   cell area      floorplan   placed
-=========== =============== ============ =========== ======== ============== =========== ========
-slice       105.84 x 93.96  4,213.4 um2  5,731 um2   52%      2,988 um2      52.1%       59.1%
-            (9,944.7 um2)   (3 SRAMs)                         (20,598 cells)
-peak        51.84 x 109.62  none         5,683 um2   58%      3,346 um2      58.9%       67.0%
-            (5,682.7 um2)                                     (22,338 cells)
-=========== =============== ============ =========== ======== ============== =========== ========
-
-The floorplan check holds the utilization at the floorplan within 3 points of
-the target, and after placement below the target plus 15 points. It counts
-the spare cells. With them, Release 1.5 reads 53.0% at the floorplan and
-59.8% placed in the slice, and 60.0% and 67.9% in the peak.
-
-The peak partition takes 0.150 um2 a cell against 0.145 um2 in the slice,
-because a larger share of its cells are flip-flops (4,992 of 22,338, against
-3,053 of 20,598). Its valid map, window registers and re-correlator take most
+The peak partition takes 0.150 um2 a cell against 0.145 um2 in the slice
+(spares counted), because a larger share of its cells are flip-flops (4,992
+of 22,331, against 3,053 of 20,595). Its valid map, window registers and re-correlator take most
 of the area. In the first-cut outline of 52 x 86 um it ran at 81% at the
-floorplan. At 58% it needs about 3,379 / 0.58 = 5,830 um2 of core. We first
-took 60 x 100 um, which left a 4 um channel to ``u_slice3``, and the top's
-router could not bring the peak's west-edge nets through it. The outline of
-54 x 111.9 um gives 5,683 um2 and 59.5% at the first synthesis (58.9% with
-the final netlist), within the 3 points of the check. It takes 6,043 um2
-against the goal of at most 6,300 um2.
+floorplan. A first outline of 60 x 100 um left a 4 um channel to
+``u_slice3``, and the top's router could not bring the peak's west-edge nets
+through it, so the peak keeps its width of 54 um.
 
 The slice edges are checked at N = 32, the largest accepted length. The
 floorplan check holds every pin group to its edge, bank by bank.
@@ -837,7 +852,7 @@ peak edge     pins                                           count   layer      
 north         64 seed data, seed valid, frame_skipped,       230     M5         33.1 of 54 um
               enable, 16 frame words, 6 hold-off,
               13 threshold, 4N templates
-west          384 read return, 8 lost address, lost valid,   554     M4         79.8 of 111.9 um
+west          384 read return, 8 lost address, lost valid,   554     M4         79.8 of 115.68 um
               4 x 13 metric, 4 x 3 lag, 4 x 8 address,
               candidate valid, frame_start, 4 read request,
               8 read address, 24 scan in, 24 scan out,
@@ -1156,6 +1171,27 @@ and the second row's the tie-high cell (14 pins). Every output is left
 open. The cells are named ``spare_mNN_KK_KIND`` and the tie nets
 ``spare_mNN_lo`` and ``spare_mNN_hi``.
 
+A change that takes a spare input cuts that pin's tie wiring, so the tie
+wiring should not reach above the layers that the change's own wires need.
+In Release 1.5 the router took every tie net to M3 or M4 (to M4 28 of the
+slice's 62, 32 of the peak's 64 and 49 of the top's 104), and Release 1.6
+had to change V3 and M4 to cut one spare flop's tie. From Release 1.7, M4 is blocked over each module and
+0.5 um above and below it, so the tie wiring stays in M1 to M3. A blockage
+over the module alone left one slice tie net that stepped out 0.1 um below
+its module to M4, and one reaching 1 um beyond on every side came within
+spacing of the wires to the SRAM pins beside the slice's strips (39
+routing violations). Taking a spare input then cuts wires in M2 and M3 and
+their vias, which are layers that every change's new wiring takes anyway
+(the flow routes a change from M2 up).
+
+M2 alone is not reached. The flow routes no signal wire in M1, because M1
+wires broke the kit's V0.M1.AUX.3 rule beside the cells' contacts, so a tie
+net can join pins in one M2 track only, and the pins of a module's row
+share no M2 track. In the second row the A pin of XNOR2x1 starts at
+y = 0.121 um and the B pin of XOR2x1 ends at 0.149 um, while the M2 tracks
+lie at 0.117 and 0.153 um, so the net needs a second track and joins the
+two through M3.
+
 The spare flop sits on an ungated leaf of ``clk`` with D, SE and SI tied
 low, its QN open, and off the scan chains. Neither of the two ways of
 keeping a spare flop out of the way works here:
@@ -1250,8 +1286,10 @@ fsc_top    x 3.5 + 36i, y 6.5 + 108j         x 250 to 322, y 146 to 194,  52
   reach adds 19 more, up to the limit of 52 that the area bound sets (2% of
   Release 1.4's 4,359.2 um2 of cells is 54 modules, and 52 leave room for a
   smaller cell area after layout). The free rows still beyond reach (189.2
-  um2 in 345 row pieces, mostly south of the peak partition, at the west
-  edge and beside the keep-out) are blocked.
+  um2 in 345 row pieces in Release 1.5, mostly south of the peak partition,
+  at the west edge and beside the keep-out) are blocked. In Release 1.7 the
+  grid keeps 26 points, the dense box 5 and the reach adds 21, and 93.1 um2
+  in 259 pieces are blocked.
 
 ========== ========= ========== ============== ==========
 level      modules   spare area cell area,     share
@@ -1290,16 +1328,111 @@ The check
 ``make spare-check`` (in ``make signoff``) reads each level's final DEF and
 reports the modules and spare cells by kind, their area and share of the
 level's standard-cell area, the largest distance from a standard cell (fill,
-tap and decap cells aside) to its nearest module, and that every spare input
-is tied and every output open. It fails on a module that differs from the
+tap and decap cells aside) to its nearest module, that every spare input
+is tied and every output open, and the highest metal of each level's tie
+wiring. It fails on a module that differs from the
 mix or from the floorplan's list, a share outside 1% to 2%, a distance over
 25 um, a floating or foreign input, a spare flop's clock off an ungated
-leaf, an output on a net, and a tie net that reaches beyond its module.
+leaf, an output on a net, a tie net that reaches beyond its module, and
+tie wiring above M3 or missing. ``make spare-tie-fault`` (in ``make
+signoff``) shows it failing on a copy of the routed slice with one M3 wire of
+a tie net moved to M4.
 ``make spare-check-fault`` (in ``make ci``) shows it failing on a placed
 slice with a module taken out and with a spare input left floating, and
 ``make spare-stage-fault`` shows the stage check stopping on a moved, a
 resized and a reconnected spare.
 
+
+Revision in metal
+=================
+
+REVISION reads 32'h0000_0107 in Release 1.7, major number 1 in [15:8] and
+minor number 7 in [7:0] (*Hydroid-FSC interface*, section Registers). The
+minor number is drawn so that a later metal-only release sets it without
+spare cells and in the fewest masks.
+
+Scheme
+------
+
+- Each bit of the minor number comes from one kit tie cell that the RTL
+  instantiates (``u_config_regs.u_revision.g_minor[i].g_tie.u_tie``, TIEHIx1
+  for a 1 and TIELOx1 for a 0). Synthesis keeps instantiated cells, so the
+  constant is not folded into the read logic, and the bit is a net of its
+  own from the tie cell to its readers.
+- The floorplan places the eight tie cells FIRM and dont_touch in one row
+  beside the configuration registers (from x = 279.18 um, y = 183.87 um in
+  Release 1.7), 0.756 um apart, and puts beside each a partner of the other
+  value (``revision_partner_i``), FIRM, dont_touch and with its output open.
+  Each bit's net is dont_touch, so no repair buffers it.
+- M3 is blocked over each pair, so the bit's wire leaves the pair on M2 and
+  climbs beside it. The two cells' output pins lie 0.162 um apart in one
+  row. Of the M2 tracks over the row, TIEHIx1's pin reaches one that
+  TIELOx1's does not, and the other way round (in a flipped row the tracks
+  0.045 and 0.225 um above the row's edge). Those two tracks are blocked
+  over each pair, so the bit's wire runs on a track that both pins reach.
+  Without that, one bit of the first trial moved its M2 wire to another
+  track and changed V2 and M3.
+- The floorplan writes each pair, its places, the bit's net and its value
+  to ``revision.lst``. Every stage after the floorplan stops when a revision
+  cell is missing, moved, turned, resized or no longer fixed, when a bit's
+  net is not driven by exactly one cell of its pair or is driven by another
+  bit's cell, and when the bits do not read the minor number (the
+  floorplan's, or ``REVISION_EXPECT`` in a change). ``make
+  revision-stage-fault`` (in ``make ci``) shows it stopping on a moved
+  partner, a bit driven by both cells, a bit moved without a new minor
+  number and two bits' nets swapped.
+
+Setting a new minor number moves each bit that changes from its tie cell to
+its partner: the pin of the one cell leaves the bit's net and the other's
+joins it. No cell is added, removed, moved or resized, and no spare is
+taken. The move needs a V1 cut on the new pin, with its M1 pad on the pin's
+bar, and the M2 wire that joins it to the net's wire, and the router takes
+the old pin's V1 and M2 stub away, so the plan is M1, V1 and M2. The flow
+routes no signal wire in M1 (section Spare cells, Ties and flops), so a pin
+is reached through V1 from M2. A move of V1 alone, keeping the stub over a
+wire that already runs over the partner's pin, was not tried.
+
+Procedure
+---------
+
+#. Change ``REVISION_MINOR`` in ``rtl/top/fsc_config_regs.v`` and the
+   REVISION value of the bench (``tb/fsc_tb.sv``) as a patch to the base's
+   sources. The model and the counter bench do not read REVISION.
+#. ``make revision-trial REVISION_MINOR=0xNN REVISION_PATCH=PATCH`` starts
+   from the base's routed top. ``scripts/revision_change.py`` reads
+   ``revision.lst`` and the final DEF and writes the moves.
+   ``flow/metal_eco.tcl`` makes them and routes the changed nets again with
+   M2 and M3 open (the global router needs a layer of each direction),
+   keeping every other wire. ``scripts/metal_diff.py`` counts the cells,
+   nets and masks that differ from the base and fails on a layer beyond M1,
+   V1 and M2 or on any other net rerouted, and the patched copy is
+   synthesized as the reference. The target stops when the patch does not
+   set the minor number that it is given, and the stage check stops when
+   the bits do not read it.
+#. The sign-off configuration freezes the base's cells and every layer but
+   M1, V1 and M2, checks the layout and proves the netlist equal to the
+   patched RTL (``signoff/fsc_top_revision.toml`` holds the trial's). The
+   target runs it at its end.
+
+The procedure starts from the base's routed top and counts against it. A
+second metal release that follows a first one must start from the first
+one's database, which the target does not yet take.
+
+The revision cells hold no state, so the scan chains are the same before
+and after a move. The bit nets are constants, so faults on the read logic
+along them cannot be tested by scan, and a move changes which of them are
+untestable. Static timing takes a tie output as constant, so arcs that a
+value blocks before a move can be live after it, and the change's sign-off
+times the whole top again. The equivalence checks match registers, so the
+partners, whose outputs are open, are unmatched cells there.
+
+A trial from 0x07 to 0x08 on the routed Release 1.7 top, not released, is in
+the run record *Release 1.7 base: outlines, tie wiring and the revision
+trial*. Three of the four bits moved in M1, V1 and M2 (the M1 being the
+VIA12s' pads on the pins' bars). The router joined the fourth, from a
+tie-low cell to its tie-high partner, on the next track through M3, so the
+trial changed V2 and M3 too and fails the frozen check. Its netlist is
+proved equal to the RTL that reads 0x08.
 
 Engineering changes
 ===================
@@ -1387,10 +1520,10 @@ does not close timing, the change needs a new layout of the top.
 Sign-off of a change
 --------------------
 
-``make signoff`` signs off the base's three levels and, from Release 1.6,
-the top changed in metal (section `Release 1.6 in metal`_), but builds no
-top changed by ``make eco``, so such a change brings its own sign-off
-configuration. It takes the
+``make signoff`` signs off the base's three levels. It builds no top
+changed by ``make eco`` or ``make metal`` (Release 1.6 signed off its top
+changed in metal, section `How Release 1.6 was made`_), so such a change
+brings its own sign-off configuration. It takes the
 locked limits of ``fsc_top``, the changed RTL and bench and the new
 reference netlist. Its ``[frozen]`` table starts from the base's final top
 and keeps the ports, pins, pin order, outline, placement and clock tree. The
@@ -1469,8 +1602,12 @@ from the same RTL with spare cells designed into every level for later
 changes.
 
 
-Release 1.6 in metal
-====================
+How Release 1.6 was made
+========================
+
+Release 1.7 holds this change in its RTL of record. The section stays as
+the record of the first change made on the spare cells; its patch, change
+list and sign-off configuration are kept at commit 3336e2e.
 
 Release 1.6 adds REVISION at 0x1E and the sticky flag STATUS[2], weak seed
 held (*Hydroid-FSC interface*, sections Registers and Changes from Release

@@ -94,6 +94,16 @@ date        commit   run               stage reached   WNS (ps)   TNS (ps)  hold
 2026-12-23  3336e2e  release, peak     SIGNOFF PASS    +26.5      0         +5.0       0         0      4,010         Release 1.6
 2026-12-23  3336e2e  release, top 1.5  SIGNOFF PASS    +78.2      0         +4.4       0         0      4,451         Release 1.6
 2026-12-23  3336e2e  release, top 1.6  SIGNOFF PASS    +80.4      0         +4.4       0         0      4,451         Release 1.6
+2026-12-23  trial    T1 slice, M4 box  GDS             +34.7      0         +5.1       0         0      n/a           Release 1.7 base: outlines, tie wiring and the revision trial
+2026-12-23  trial    T2 slice, 1 um    detailed route  n/a        n/a       n/a        0         42     n/a           Release 1.7 base: outlines, tie wiring and the revision trial
+2026-12-23  trial    T3 slice          SIGNOFF FAIL    +38.6      0         -1.2       0         0      3,684         Release 1.7 base: outlines, tie wiring and the revision trial
+2026-12-23  trial    T3 top            SIGNOFF FAIL    n/a        n/a       n/a        0         0      n/a           Release 1.7 base: outlines, tie wiring and the revision trial
+2026-12-23  trial    REV1, 0x08        GDS             n/a        n/a       n/a        0         0      n/a           Release 1.7 base: outlines, tie wiring and the revision trial
+2026-12-23  trial    REV2, 0x08        GDS             -1.3       -1.3      +10.1      0         0      n/a           Release 1.7 base: outlines, tie wiring and the revision trial
+2026-12-23  trial    REV3, M2 top      stopped         n/a        n/a       n/a        n/a       n/a    n/a           Release 1.7 base: outlines, tie wiring and the revision trial
+2026-12-23  7c41b2e  release, slice    SIGNOFF PASS    +38.6      0         +3.2       0         0      3,686         Release 1.7
+2026-12-23  7c41b2e  release, peak     SIGNOFF PASS    +17.6      0         +4.6       0         0      4,025         Release 1.7
+2026-12-23  7c41b2e  release, top      SIGNOFF PASS    +62.7      0         +4.8       0         0      4,511         Release 1.7
 ==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ==================================================
 
 CI on a clean checkout (``.ci/run``, empty HOME) passed in 12 min 48 s at
