@@ -826,7 +826,8 @@ handoff: final-slice final-peak
 # The README's picture, drawn from the top's routed layout and the
 # partitions' own, with the partitions, their SRAMs, the keep-out, the top's
 # cells, the rows blocked for want of a spare within reach, and the spare
-# modules of every level, those that Release 1.6 takes in their own colour.
+# modules of every level, with those that a change in metal takes in their
+# own colour.
 PICTURE_LEFS = $(BUILD)/views/fsc_slice.lef $(BUILD)/views/fsc_peak.lef \
     $(shell echo 'source flow/settings/common.tcl; puts $$sram_lef' | tclsh)
 
