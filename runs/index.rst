@@ -123,9 +123,9 @@ at 485cc89 (with the stage check's planted faults of the spares), and in
 11 min 43 s at 3336e2e (run record *Release 1.6*, beside its release run)
 and 12 min 51 s at d3709fe, both with the Release 1.6 patched copy's bench
 through the sign-off command and its counter bench, and in 13 min 19 s at
-08cc8dc (run record *Release 1.7*, after its release run, with the tie
-wiring check's and the revision stage check's planted faults and without
-the patched copy's checks): lock,
+08cc8dc (run record *Release 1.7*, after its release run, with the
+revision stage check's planted faults and without the patched copy's
+checks): lock,
 design, bench, coverage and mutants at the top, lock, design and bench at
 each partition, the four-state runs, the latency bench, the slice through
 placement with its modes, equivalence proof and scan shift, the early checks
