@@ -104,6 +104,7 @@ date        commit   run               stage reached   WNS (ps)   TNS (ps)  hold
 2026-12-23  7c41b2e  release, slice    SIGNOFF PASS    +38.6      0         +3.2       0         0      3,686         Release 1.7
 2026-12-23  7c41b2e  release, peak     SIGNOFF PASS    +17.6      0         +4.6       0         0      4,025         Release 1.7
 2026-12-23  7c41b2e  release, top      SIGNOFF PASS    +62.7      0         +4.8       0         0      4,511         Release 1.7
+2026-12-23  25388f7  H1, top margin 8  slack only      +63.9      0         +0.8       0         0      n/a           Release 1.7 base: outlines, tie wiring and the revision trial
 ==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ==================================================
 
 CI on a clean checkout (``.ci/run``, empty HOME) passed in 12 min 48 s at

@@ -143,7 +143,10 @@ launch, and their hold slack without delay cells fell from +7.7 to +25.8 ps
 to -1.5 to +4.4 ps, under the top's hold margin of 10 ps. The stream inputs'
 count moved between two top layouts of the same floorplan from 2,905 to
 2,214 with the slices' hold margin alone changed, so part of it is the
-layout's own spread. No fix was found within the release: a later layout
+layout's own spread. A trial after the release run (H1, on 25388f7) lowered
+the top's hold margin from 10 to 8 ps: the top took 6,054 cells (still over
+5,900) and the design 13,671, and sign-off's hold at the top fell from +4.8
+to +0.8 ps, so the margin stays. No fix was found within the release: a later layout
 could balance the top to the slices' read data registers rather than to
 their mean, or lower the top's margin where sign-off reads no worse than
 the flow. The miss stands listed with these figures.
