@@ -12,7 +12,7 @@ module fsc_tb;
     localparam integer FAIL_LIMIT    = 40;
     localparam [31:0]  CASE_MAGIC    = 32'h4653_4301;
     localparam [31:0]  ID_BASE       = 32'h4653_4300;
-    localparam [31:0]  REVISION      = 32'h0000_0107;
+    localparam [31:0]  REVISION      = 32'h0000_0108;
     localparam [3:0]   NODE_ID       = 4'h3;
     localparam real    RING_PERIOD   = 4.0;
     localparam real    RING_PHASE    = 1.3171;
