@@ -219,7 +219,7 @@ address    name             bits                                             res
 0x11       TMPL_XQ          [N-1:0] template of pilot X, Q                   0            RW, protected
 0x12       TMPL_YI          [N-1:0] template of pilot Y, I                   0            RW, protected
 0x13       TMPL_YQ          [N-1:0] template of pilot Y, Q                   0            RW, protected
-0x1E       REVISION         32'h0000_0107, [15:8] major 1, [7:0] minor 7     constant     R
+0x1E       REVISION         32'h0000_0108, [15:8] major 1, [7:0] minor 8     constant     R
 0x1F       ID               32'h4653_4300 + N (32'h4653_4320 at N = 32)      constant     R
 ========== ================ ================================================ ============ =================
 
@@ -264,8 +264,8 @@ address    name             bits                                             res
   alone and 32'h6 both. A write of WEAK_HELD leaves STATUS[2] alone. A core
   reset clears both bits, and a disable or enable leaves them as they are.
 - REVISION gives the release, major number in [15:8] and minor number in
-  [7:0]. It reads 32'h0000_0107 in Release 1.7 and read 32'h0000_0106 in
-  Release 1.6.
+  [7:0]. It reads 32'h0000_0108 in Release 1.8, and read 32'h0000_0107 in
+  Release 1.7 and 32'h0000_0106 in Release 1.6.
 - A write to REVISION or ID changes nothing and is answered 0x00 with the
   register's value, also while CTRL.enable = 1.
 - Template bit t = 1 stands for -1 and 0 for +1. The templates and the
@@ -306,6 +306,13 @@ Release 1.5 in these points only:
   now clears STATUS[2] too, and one that compares the whole of STATUS with a
   value must mask bit 2.
 - ID and every other register are as in Release 1.5.
+
+Changes from Release 1.7
+------------------------
+
+Release 1.8 changes the value of REVISION alone. It reads 32'h0000_0108
+(minor number 8), where Release 1.7 read 32'h0000_0107. Every other
+register and every reply are as in Release 1.7.
 
 Changes from Release 1.6
 ------------------------
