@@ -26,14 +26,15 @@ VIEWS_top := $(foreach block,slice peak,$(BUILD)/views/fsc_$(block).lef $(BUILD)
 # Every corner's view times the top from the clock tree on.
 TIMING_VIEWS_top = $(foreach block,slice peak,$(foreach corner,$(CORNERS),$(BUILD)/views/fsc_$(block)_$(corner).lib))
 # The top's clock tree brings each partition's registers level with the top
-# registers beside its ports, from the mean latency inside that its views give.
-CTS_INPUTS_top = flow/partition_clocks.tcl $(foreach block,slice peak,$(BUILD)/views/fsc_$(block)_slow.latency)
+# registers beside its ports, from the latency inside of the partition
+# registers on its port paths that its views give.
+CTS_INPUTS_top = flow/partition_clocks.tcl $(foreach block,slice peak,$(foreach corner,slow fast,$(BUILD)/views/fsc_$(block)_$(corner).latency $(BUILD)/views/fsc_$(block)_$(corner).ports))
 # Its port delays count from the earlier of its own registers' mean and the
 # whole block's, partitions' registers included, for hold (open.tcl).
 MEAN_INPUTS_top = $(foreach block,slice peak,$(BUILD)/views/fsc_$(block).registers $(foreach corner,slow fast,$(BUILD)/views/fsc_$(block)_$(corner).latency))
 GDS_top := $(foreach block,slice peak,$(BUILD)/fsc_$(block)/final.gds)
 
-FLOW_COMMON = flow/open.tcl flow/spares.tcl flow/partition_budgets.tcl flow/settings/common.tcl flow/settings/$*.tcl tools/layout_options.tcl
+FLOW_COMMON = flow/open.tcl flow/extract.tcl flow/spares.tcl flow/partition_budgets.tcl flow/settings/common.tcl flow/settings/$*.tcl tools/layout_options.tcl
 # The top's layout flow bounds every partition input by its budget, which
 # it reads from the partitions' constraints.
 BUDGETS_top := constraints/fsc_slice_func.sdc constraints/fsc_peak_func.sdc
@@ -177,7 +178,7 @@ CORNERS := slow typical fast
 $(BUILD)/fsc_%/views.md5: $(BUILD)/fsc_%/$$(VIEWS_FROM_$$*).odb FORCE
 	$(call stamp,$(@D)/$(VIEWS_FROM_$*).def flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS),$(VIEWS_FROM_$*))
 
-$(BUILD)/views/fsc_%.lef $(BUILD)/views/fsc_%.registers $(foreach corner,$(CORNERS),$(BUILD)/views/fsc_%_$(corner).lib $(BUILD)/views/fsc_%_$(corner).latency) &: $(BUILD)/fsc_%/views.md5
+$(BUILD)/views/fsc_%.lef $(BUILD)/views/fsc_%.registers $(foreach corner,$(CORNERS),$(BUILD)/views/fsc_%_$(corner).lib $(BUILD)/views/fsc_%_$(corner).latency $(BUILD)/views/fsc_%_$(corner).ports) &: $(BUILD)/fsc_%/views.md5
 	@mkdir -p $(@D)
 	for corner in $(CORNERS); do \
 	    LEVEL=$* BUILD_DIR=$(abspath $(BUILD)/fsc_$*) VIEWS_DIR=$(abspath $(@D)) \
@@ -366,6 +367,46 @@ budget-check-fault:
 	grep -q "FAIL: .*u_peak has no timed path" $(CI)/budget_paths.log
 	@echo "budget check fails on the first budgets' reports and on every planted fault, as it must"
 
+# HOLD CORRELATION
+# The flow's fast-corner hold on each level's final layout, timed as its
+# routed repair times it, against sign-off's at sign-off's 50 worst hold
+# endpoints (func mode). The check fails on a gap over 2 ps, on an endpoint
+# that the flow does not time and on a line it cannot read. It reads the
+# sign-off runs of make signoff.
+CORRELATION_DIR ?= $(BUILD)/correlation
+CORRELATION_GAP := 2
+CORRELATION_SIGNOFF = $(BUILD)/signoff/fsc_$(1)/timing/func/FF/sta.tsv
+CORRELATION_CHECK := python3 scripts/hold_correlation.py
+
+hold-correlation:
+	@mkdir -p $(CORRELATION_DIR)
+	status=0; for level in $(LEVELS); do \
+	    LEVEL=$$level BUILD_DIR=$(abspath $(BUILD))/fsc_$$level CORR_STAGE=final \
+	    CORR_REPORT=$(abspath $(CORRELATION_DIR))/$$level.txt \
+	    $(call run_layout,flow/hold_correlation.tcl,$(CORRELATION_DIR)/$$level.log) || exit 1; \
+	    $(CORRELATION_CHECK) $(BUILD)/signoff/fsc_$$level/timing/func/FF/sta.tsv flow=$(CORRELATION_DIR)/$$level.txt \
+	        --max-gap $(CORRELATION_GAP) > $(CORRELATION_DIR)/$$level.table || status=1; \
+	    tail -n 3 $(CORRELATION_DIR)/$$level.table; \
+	done; exit $$status
+
+# The check must fail on a copy of the slice's flow report in which sign-off's
+# worst endpoint reads 3 ps better, and on one without that endpoint, each
+# with that as its only fault.
+hold-correlation-fault:
+	@mkdir -p $(CORRELATION_DIR)/fault
+	worst=$$(sed -n 2p $(CORRELATION_DIR)/slice.table | awk '{ print $$1 }'); \
+	awk -v end="$$worst" '$$1 == end { $$2 = sprintf("%.2f", $$2 + 3) } { print }' $(CORRELATION_DIR)/slice.txt > $(CORRELATION_DIR)/fault/shifted.txt; \
+	! $(CORRELATION_CHECK) $(call CORRELATION_SIGNOFF,slice) flow=$(CORRELATION_DIR)/fault/shifted.txt --max-gap $(CORRELATION_GAP) \
+	    > $(CORRELATION_DIR)/fault/shifted.log; \
+	grep -q "^FAIL: 1 of 50 endpoints in flow differ from sign-off by more than $(CORRELATION_GAP) ps" $(CORRELATION_DIR)/fault/shifted.log; \
+	test "$$(grep -c '^FAIL' $(CORRELATION_DIR)/fault/shifted.log)" -eq 1; \
+	awk -v end="$$worst" '$$1 != end' $(CORRELATION_DIR)/slice.txt > $(CORRELATION_DIR)/fault/missing.txt; \
+	! $(CORRELATION_CHECK) $(call CORRELATION_SIGNOFF,slice) flow=$(CORRELATION_DIR)/fault/missing.txt --max-gap $(CORRELATION_GAP) \
+	    > $(CORRELATION_DIR)/fault/missing.log; \
+	grep -qF "FAIL: $$worst has no hold slack in flow" $(CORRELATION_DIR)/fault/missing.log; \
+	test "$$(grep -c '^FAIL' $(CORRELATION_DIR)/fault/missing.log)" -eq 1
+	@echo "hold correlation check fails on a shifted and on a missing endpoint, as it must"
+
 # No control output may be unknown once both resets have acted; the bench
 # checks it, and these runs give it four states. The bench's file list
 # predates the revision tie cells, whose models come on top of it.
@@ -520,7 +561,7 @@ ci: ci-function four-state latency flow-ci ci-early check-floorplan check-floorp
 # with the run's result.
 SUMMARY := $(BUILD)/signoff.summary
 OWN_CHECKS := four-state latency counters scan-shift-slice scan-shift-peak scan-shift-top check-floorplan flat-timing \
-    budget-check hold-cells spare-check spare-tie-fault spare-power
+    budget-check hold-cells hold-correlation hold-correlation-fault spare-check spare-tie-fault spare-power
 SIGNOFF_CONFIGS := fsc_slice fsc_peak fsc_top
 
 signoff: final-slice final-peak
@@ -837,4 +878,4 @@ picture:
 	    --peak-def $(BUILD)/fsc_peak/final.def $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) \
 	    $(if $(filter fsc_top_metal,$(HANDOFF_TOP)),--used $(METAL_TOP)/spares_used.lst)
 
-.PHONY: counters spare-check spare-tie-fault spare-power spare-check-fault spare-stage-fault bench budget-check budget-check-fault flat-check-fault hold-cells hold-cells-fault cases check-floorplan check-floorplan-fault ci-function ci-early ci picture four-state handoff latency flat-timing signoff scan-shift-fault
+.PHONY: hold-correlation hold-correlation-fault counters spare-check spare-tie-fault spare-power spare-check-fault spare-stage-fault bench budget-check budget-check-fault flat-check-fault hold-cells hold-cells-fault cases check-floorplan check-floorplan-fault ci-function ci-early ci picture four-state handoff latency flat-timing signoff scan-shift-fault

@@ -9,8 +9,7 @@ source [file join [file dirname [info script]] open.tcl]
 set corner $::env(CLOCK_CORNER)
 open_stage final $corner
 set ::clock_tree_built 1
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef [file rootname $::env(CLOCK_REPORT)].spef
+extract_like_signoff $build_dir/final.def [file rootname $::env(CLOCK_REPORT)].spef
 read_spef [file rootname $::env(CLOCK_REPORT)].spef
 set misses [read_constraints func]
 if {$misses} {

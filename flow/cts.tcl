@@ -176,8 +176,11 @@ if {[info exists partition_clock_levels]} {
         puts $line
         puts $balance $line
     }
-    close $balance
     estimate_parasitics -placement
+    foreach line [report_port_groups] {
+        puts $balance $line
+    }
+    close $balance
 }
 save_report $build_dir/cts_tree_skew.rpt report_clock_skew -digits 1
 report_corner_slack $build_dir/cts_tree_slack.rpt

@@ -30,6 +30,54 @@ foreach corner $loaded_corners {
 }
 report_corner_slack $build_dir/${stage}_before_slack.rpt
 
+# CHANGED CELLS
+# Cells that a repair added, resized or moved get their nets routed again;
+# the others stay locked in place. Returns the router's violation count.
+proc route_changed_cells {before stage} {
+    global build_dir route_iterations route_seed
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+            && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq
+            [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $changed] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "[expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets to route again"
+    global_route -end_incremental
+    check_placement
+    if {![dict size $changed]} {
+        return 0
+    }
+    detailed_route -output_drc $build_dir/${stage}_drc.rpt -droute_end_iter $route_iterations \
+        -or_seed $route_seed -verbose 1
+    return [count_route_violations $build_dir/${stage}_drc.rpt]
+}
+
 # ROUTED REPAIR
 # Where the layout tool has a repair of its own for routed designs (a hook in
 # tools/), it takes the place of the sequence below. It repairs on a fresh
@@ -42,11 +90,35 @@ if {[info commands repair_routed_design] ne ""} {
     set antennas [check_antennas -report_file $build_dir/${stage}_antenna.rpt]
     puts "after the routed repair: $violations violations, $antennas antenna faults"
     save_stage $stage
-
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/$stage.spef
+    extract_like_signoff $build_dir/$stage.def $build_dir/$stage.spef
     foreach corner $loaded_corners {
         read_spef -corner $corner $build_dir/$stage.spef
+    }
+    report_corner_slack $build_dir/${stage}_repair_slack.rpt
+
+    # HOLD ON SIGN-OFF'S PARASITICS
+    # The routed repair times its rounds on the layout tool's extraction,
+    # which reads hold better than sign-off. Ends under the level's margin on
+    # the open extraction get hold cells here, and only their nets are
+    # routed again.
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= $signoff_hold_rounds} {incr round} {
+        set worst [worst_slack -min -corner fast]
+        if {$worst >= $signoff_hold_margin} break
+        set before [dict create]
+        foreach inst [$block getInsts] {
+            dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        }
+        global_route -start_incremental
+        repair_hold $signoff_hold_margin $eco_setup_margin
+        incr violations [route_changed_cells $before $stage]
+        incr antennas [check_antennas -report_file $build_dir/${stage}_antenna.rpt]
+        save_stage $stage
+        extract_like_signoff $build_dir/$stage.def $build_dir/$stage.spef
+        foreach corner $loaded_corners {
+            read_spef -corner $corner $build_dir/$stage.spef
+        }
+        puts [format "hold on sign-off's parasitics, round %d: %.1f -> %.1f ps" $round $worst [worst_slack -min -corner fast]]
     }
     report_corner_slack $build_dir/${stage}_slack.rpt
     report_timing_summary $build_dir/${stage}_timing.rpt

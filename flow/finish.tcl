@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] open.tcl]
 
 set_thread_count $closing_threads
-open_stage eco
+open_stage eco {slow fast}
 
 # FILL
 # Fill cells hold only the rails, so they go in after routing and every row
@@ -16,12 +16,23 @@ save_stage final
 write_verilog $build_dir/final.v
 report_utilization $build_dir/final_utilization.rpt
 
-# PARASITICS
-# Flat timing reads the final layout's own extraction under each instance.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-if {$open_supplies || $illegal} {
-    error "after fill: $open_supplies open supply pins, $illegal macro faults"
+# PARASITICS AND TIMING AFTER FILL
+# Flat timing and the views read the final layout's own extraction under
+# each instance.
+extract_like_signoff $build_dir/final.def $build_dir/final.spef
+set ::clock_tree_built 1
+set ::bounds_count_latency 1
+foreach corner $loaded_corners {
+    read_spef -corner $corner $build_dir/final.spef
+}
+set misses [read_constraints func]
+foreach corner $loaded_corners {
+    read_spef -corner $corner $build_dir/final.spef
+}
+report_corner_slack $build_dir/final_slack.rpt
+report_timing_summary $build_dir/final_timing.rpt
+if {$open_supplies || $illegal || $misses} {
+    error "after fill: $open_supplies open supply pins, $illegal macro faults, $misses SDC misses"
 }
 
 # GDS

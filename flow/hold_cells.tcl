@@ -19,8 +19,7 @@ proc read_wires {} {
     }
 }
 if {$stage in {route eco final}} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef [file rootname $report_file].spef
+    extract_like_signoff $build_dir/$stage.def [file rootname $report_file].spef
 }
 read_wires
 set misses [read_constraints func]

@@ -58,6 +58,26 @@ proc set_wire_values {} {
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
 }
 
+# EXTRACTION
+# The layout tool's own extraction read about 13% more wire capacitance than
+# the open extractor that sign-off runs, and the slice's fast-corner hold up
+# to 7 ps better (run record "Release 1.8"). Every routed stage is therefore
+# timed on the open extractor's parasitics of its DEF, the repairs inside the
+# routed repair aside.
+proc extract_like_signoff {def spef} {
+    global flow_dir tech_lef cell_lefs sram_lef block_views platform_dir via_resistance closing_threads
+    set ::env(EXTRACT_LEFS) [concat [list $tech_lef] $cell_lefs [list $sram_lef] [lmap block $block_views { string cat $block .lef }]]
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    set ::env(EXTRACT_RULES) $platform_dir/rcx_patterns.rules
+    set ::env(EXTRACT_VIA_RESISTANCE) $via_resistance
+    file delete $spef
+    exec openroad -no_splash -no_init -threads $closing_threads -exit $flow_dir/extract.tcl > [file rootname $spef]_extract.log 2>@1
+    if {![file exists $spef]} {
+        error "no parasitics from $def"
+    }
+}
+
 # STAGE CHECKPOINTS
 # From the clock tree on, where the layout tool can price its estimates by
 # the extraction rules (a hook in tools/), they foretell the extraction. By

@@ -12,12 +12,37 @@
 # nothing, and the report says so. The mean latency inside is read by
 # read_partition_latency of partition_budgets.tcl.
 
+# The partition registers that exchange data with the top stand this far
+# from the mean over all its registers (the views' .ports file, in ps), and
+# the balance counts from them: the read data registers of the Release 1.7
+# slice launched 9.5 ps before the slice's mean at the fast corner.
+proc read_port_offsets {file} {
+    set channel [open $file]
+    set offsets [dict create]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^offset ([-0-9.]+) } $line -> value]} {
+            dict set offsets all $value
+        } elseif {[regexp {^group (\S+) (input|output) (\d+) ([-0-9.]+)$} $line -> bus direction count value]} {
+            dict set offsets "$bus $direction" $value
+        } elseif {[string trim $line] ne ""} {
+            close $channel
+            error "$file: unparsed line: $line"
+        }
+    }
+    close $channel
+    if {![dict exists $offsets all]} {
+        error "$file holds no offset"
+    }
+    return $offsets
+}
+
 # Arrival of the rising clock edge at a pin, given by name, at the slow
-# corner and midway between early and late, as the port budgets count it.
-proc mid_clock_arrival {pin} {
+# corner unless told, and midway between early and late, as the port budgets
+# count it.
+proc mid_clock_arrival {pin {corner slow}} {
     set scene {}
     if {[llength $::loaded_corners] > 1} {
-        set scene {-scene slow}
+        set scene [list -scene $corner]
     }
     with_output_to_variable text [list report_arrival {*}$scene -digits 3 [get_pins $pin]]
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -53,7 +78,8 @@ proc balance_partition_clocks {} {
     set views [file dirname $build_dir]/views
     set lines {}
     foreach {instance level} $partition_clock_levels {
-        set inside [read_partition_latency $views/fsc_${level}_slow.latency]
+        set offsets [read_port_offsets $views/fsc_${level}_slow.ports]
+        set inside [expr {[read_partition_latency $views/fsc_${level}_slow.latency] + [dict get $offsets all]}]
         set side 0.0
         set registers [port_register_clocks $instance]
         foreach clock $registers {
@@ -84,8 +110,52 @@ proc balance_partition_clocks {} {
         foreach cell $cells {
             set_dont_touch $cell
         }
-        lappend lines [format "%-9s top registers %4d at %6.1f ps; inside %6.1f ps; partition registers %6.1f -> %6.1f ps; %d delay cells" \
+        lappend lines [format "%-9s top registers %4d at %6.1f ps; port registers inside %6.1f ps; partition registers %6.1f -> %6.1f ps; %d delay cells" \
             $instance [llength $registers] $side $inside $before $after [llength $cells]]
+    }
+    return $lines
+}
+
+# After the balance: for each port group of each partition and each corner,
+# the top registers' mean arrival less that of the partition registers
+# across the group (ps), where the hold of a group's paths starts.
+proc report_port_groups {} {
+    global partition_clock_levels build_dir
+    set views [file dirname $build_dir]/views
+    set lines {}
+    foreach {instance level} $partition_clock_levels {
+        foreach corner {slow fast} {
+            set offsets [read_port_offsets $views/fsc_${level}_$corner.ports]
+            set inside [read_partition_latency $views/fsc_${level}_$corner.latency]
+            set pin_arrival [mid_clock_arrival $instance/clk $corner]
+            dict for {key offset} $offsets {
+                if {$key eq "all"} continue
+                lassign $key bus direction
+                set pins [get_pins -quiet $instance/$bus]
+                if {$pins eq ""} {
+                    set pins [get_pins -quiet $instance/$bus\[*\]]
+                }
+                if {$pins eq ""} continue
+                if {$direction eq "output"} {
+                    set ends [get_fanout -from $pins -endpoints_only]
+                } else {
+                    set ends [get_fanin -to $pins -startpoints_only]
+                }
+                set arrivals {}
+                foreach end $ends {
+                    set register [get_cells -quiet -of_objects $end]
+                    if {$register eq "" || [get_full_name $register] eq $instance} continue
+                    set clock [get_pins -quiet -of_objects $register -filter "name == CLK"]
+                    if {$clock eq ""} continue
+                    lappend arrivals [mid_clock_arrival [get_full_name $clock] $corner]
+                }
+                if {![llength $arrivals]} continue
+                set top [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+                set partition [expr {$pin_arrival + $inside + $offset}]
+                lappend lines [format "%-9s %-4s %-16s %-6s top %4d at %6.1f ps; partition %6.1f ps; top less partition %+6.1f ps" \
+                    $instance $corner $bus $direction [llength $arrivals] $top $partition [expr {$top - $partition}]]
+            }
+        }
     }
     return $lines
 }

@@ -64,6 +64,10 @@ set tap_distance 25
 set place_threads 4
 set place_seed 1
 
+# EXTRACTION
+# Resistance of one cut (ohm): the platform's via values, with V9 as V8.
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # TIMING REPAIR
 set setup_margin 0
 
@@ -124,11 +128,19 @@ set route_repair_rounds 2
 set route_slack_limit 20
 
 # ECO
-# The routed block is repaired to the flow's hold margin on its extracted
-# wires, keeping this much setup slack, in at most eco_rounds rounds of the
-# routed repair.
+# The routed repair times on the layout tool's own extraction, which reads
+# hold better than sign-off's by extraction_hold_gap on average at a level's
+# 50 worst ends (fast corner). It aims at the margin on sign-off's
+# parasitics plus that gap, and the repair on the open extraction after it
+# takes every end left under signoff_hold_margin up to it. With sign-off's
+# parasitics the flow read the 50 worst ends within 0.6 ps of sign-off at
+# every level (run record "Release 1.8"); the margin covers that and the
+# hold inside a partition placed at the top, which flat timing reads.
+set signoff_hold_margin 3
+set signoff_hold_rounds 2
+set extraction_hold_gap 1
 set eco_setup_margin 0
-set eco_hold_margin $hold_margin
+set eco_hold_margin [expr {$signoff_hold_margin + $extraction_hold_gap}]
 set eco_rounds 3
 set eco_slew_margin 0
 set eco_load_margin 0

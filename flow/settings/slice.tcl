@@ -108,11 +108,10 @@ set eco_design_rounds 1
 # for a period 0.078 ps over the clock's at the top, so the slice keeps 10 ps
 # of setup inside.
 set eco_setup_margin 10
-# Sign-off read the hold of bank 1's wd_in[3] 6.1 ps worse than the flow
-# did at the fast corner (-1.2 against +4.9 ps in the first Release 1.7
-# layout), as the SRAM's timing views are typical only, so the routed repair
-# keeps 8 ps for hold.
-set eco_hold_margin 8
+# The layout tool's extraction read the slice's hold 2.7 ps better than
+# sign-off on average, and 5 to 7 ps better at the SRAM inputs.
+set extraction_hold_gap 3
+set eco_hold_margin [expr {$signoff_hold_margin + $extraction_hold_gap}]
 
 # PLACEMENT
 set place_options {-routability_driven}

@@ -117,12 +117,12 @@ set route_slack_limit 80
 # repairs slew and load with 20% to spare.
 set eco_slew_margin 20
 set eco_load_margin 20
-# Sign-off's timing clocked a register on the slices' read data 9.4 ps later
-# than the flow's at the fast corner, and read the scan hop into it 8.6 ps
-# worse (-1.1 against +7.5 ps, run record "Hold delay cells"), so the routed
-# repair keeps 10 ps for hold. Three rounds ended with pins still at their
-# limits, so the top gets five.
-set eco_hold_margin 10
+# The layout tool's extraction read the top's hold 2.5 ps better than
+# sign-off on average, and up to 6.7 ps better at the slices' read data
+# registers. Three rounds ended with pins still at their limits, so the top
+# gets five.
+set extraction_hold_gap 3
+set eco_hold_margin [expr {$signoff_hold_margin + $extraction_hold_gap}]
 set eco_rounds 5
 set eco_setup_margin 5
 
