@@ -51,3 +51,12 @@ proc repair_routed_design {setup_margin hold_margin rounds report} {
     drt::check_drc -output_file $report -fixed_pairs off
     return [count_route_violations $report]
 }
+
+# MARKERS AMONG FIXED SHAPES
+# The router leaves the spacing of supply shapes to blockages out of its
+# count, and the design rule check lists them only with fixed pairs on.
+# Returns the marker count.
+proc report_fixed_markers {report} {
+    drt::check_drc -output_file $report -fixed_pairs on
+    return [count_route_violations $report]
+}
