@@ -526,6 +526,52 @@ spare-check-fault: place-slice
 	test "$$(grep -c '^FAIL' $(CI)/spares/open.log)" -eq 1
 	@echo "spare check fails on the planted faults, as it must"
 
+# ROUTER MARKERS BESIDE BLOCKAGES
+# The router leaves markers between supply shapes and blockages out of its
+# count. flow/route_markers.tcl lists every marker of a level's layout, and
+# scripts/route_markers.py gives each one's rule, layer, box, nearest spare
+# module and blockage. It fails on a marker that involves a signal net or
+# lies beside no blockage, and on a list that differs from the count of the
+# level's last routing. MARKER_SIGNOFF names a folder with each level's run
+# of sign-off's DRC (fsc_LEVEL, from --only drc), whose items are compared
+# with the markers' places.
+MARKER_DIR := $(BUILD)/markers
+MARKER_STAGE ?= final
+MARKER_SIGNOFF ?=
+MARKER_LIST = python3 scripts/route_markers.py $(foreach lef,$(CELL_LEFS),--lef $(lef))
+marker_drc = $(if $(MARKER_SIGNOFF),--drc $(MARKER_SIGNOFF)/fsc_$(1)/drc/violations.txt --windows $(MARKER_SIGNOFF)/fsc_$(1)/drc)
+
+route-markers:
+	@mkdir -p $(MARKER_DIR)
+	for level in $(LEVELS); do \
+	    LEVEL=$$level BUILD_DIR=$(abspath $(BUILD))/fsc_$$level MARKER_STAGE=$(MARKER_STAGE) \
+	    MARKER_REPORT=$(abspath $(MARKER_DIR))/$$level.drc $(call run_layout,flow/route_markers.tcl,$(MARKER_DIR)/$$level.log) || exit 1; \
+	done
+	status=0; $(foreach level,$(LEVELS),\
+	    $(MARKER_LIST) $(MARKER_DIR)/$(level).drc $(BUILD)/fsc_$(level)/$(MARKER_STAGE).def --log $(BUILD)/fsc_$(level)/eco.log \
+	    $(call marker_drc,$(level)) --list $(MARKER_DIR)/$(level).lst | tee $(MARKER_DIR)/$(level).rpt || status=1;) \
+	    exit $$status
+
+# The marker list must fail on the slice's markers with a signal net put
+# into the first one, and with the last one taken out, each with that as its
+# only fault.
+route-markers-fault:
+	@mkdir -p $(MARKER_DIR)/fault
+	sed '0,/srcs: net:VSS obstruction:/s//srcs: net:VSS net:_00001_/' $(MARKER_DIR)/slice.drc > $(MARKER_DIR)/fault/net.drc
+	! cmp -s $(MARKER_DIR)/slice.drc $(MARKER_DIR)/fault/net.drc
+	! $(MARKER_LIST) $(MARKER_DIR)/fault/net.drc $(BUILD)/fsc_slice/$(MARKER_STAGE).def --log $(BUILD)/fsc_slice/eco.log \
+	    --list $(MARKER_DIR)/fault/net.lst > $(MARKER_DIR)/fault/net.log
+	grep -q "^FAIL: marker 1 .* involves net:_00001_, not a supply net against a blockage$$" $(MARKER_DIR)/fault/net.log
+	test "$$(grep -c '^FAIL' $(MARKER_DIR)/fault/net.log)" -eq 1
+	head -n -3 $(MARKER_DIR)/slice.drc > $(MARKER_DIR)/fault/short.drc
+	! $(MARKER_LIST) $(MARKER_DIR)/fault/short.drc $(BUILD)/fsc_slice/$(MARKER_STAGE).def --log $(BUILD)/fsc_slice/eco.log \
+	    --list $(MARKER_DIR)/fault/short.lst > $(MARKER_DIR)/fault/short.log
+	grep -q "^FAIL: [0-9]* markers listed, the router left [0-9]* uncounted" $(MARKER_DIR)/fault/short.log
+	test "$$(grep -c '^FAIL' $(MARKER_DIR)/fault/short.log)" -eq 1
+	@echo "marker list fails on a planted signal net and on a missing marker, as it must"
+
+.PHONY: route-markers route-markers-fault
+
 # Function checks on the RTL, with coverage and mutants at the top, whose
 # draw covers every module of every level.
 ci-function:
