@@ -553,8 +553,8 @@ route-markers:
 	    exit $$status
 
 # The marker list must fail on the slice's markers with a signal net put
-# into the first one, and with the last one taken out, each with that as its
-# only fault.
+# into the first one, with the last one taken out, and against a sign-off
+# item planted on the first one's box, each with that as its only fault.
 route-markers-fault:
 	@mkdir -p $(MARKER_DIR)/fault
 	sed '0,/srcs: net:VSS obstruction:/s//srcs: net:VSS net:_00001_/' $(MARKER_DIR)/slice.drc > $(MARKER_DIR)/fault/net.drc
@@ -568,7 +568,13 @@ route-markers-fault:
 	    --list $(MARKER_DIR)/fault/short.lst > $(MARKER_DIR)/fault/short.log
 	grep -q "^FAIL: [0-9]* markers listed, the router left [0-9]* uncounted" $(MARKER_DIR)/fault/short.log
 	test "$$(grep -c '^FAIL' $(MARKER_DIR)/fault/short.log)" -eq 1
-	@echo "marker list fails on a planted signal net and on a missing marker, as it must"
+	awk '/bbox = / && !done { gsub(/[(),-]/, " "); print $$NF ".S.5", $$3, $$4, $$5, $$6; done = 1 }' $(MARKER_DIR)/slice.drc \
+	    > $(MARKER_DIR)/fault/signoff.txt
+	! $(MARKER_LIST) $(MARKER_DIR)/slice.drc $(BUILD)/fsc_slice/$(MARKER_STAGE).def --log $(BUILD)/fsc_slice/eco.log \
+	    --drc $(MARKER_DIR)/fault/signoff.txt --list $(MARKER_DIR)/fault/signoff.lst > $(MARKER_DIR)/fault/signoff.log
+	grep -q "^FAIL: marker 1 .* meets sign-off's M4.S.5 at 0.000 um$$" $(MARKER_DIR)/fault/signoff.log
+	test "$$(grep -c '^FAIL' $(MARKER_DIR)/fault/signoff.log)" -eq 1
+	@echo "marker list fails on a planted signal net, a missing marker and a sign-off item at a marker, as it must"
 
 .PHONY: route-markers route-markers-fault
 
