@@ -68,6 +68,11 @@ comma := ,
 # bench in four states, so an unknown control output after reset fails it.
 run_four_state = $(SIMULATOR) sim -f tb/bench.f $(TIE_MODELS) --top fsc_tb --seed 1 $(1) +period_ns=0.941 > $(2) 2>&1
 
+# ROUTER MARKERS
+# $(1) is a routing stage's log. The router's last count of the markers that
+# it leaves out among fixed shapes and blockages.
+uncounted_markers = $(shell grep -o '[0-9]* violation(s) among cells, or of supplies at pads, fill and blockages, are not counted' $(1) | tail -1 | cut -d' ' -f1)
+
 # UNIT BENCHES
 # $(1) is the file list, $(2) the bench's top module, $(3) the log file.
 run_unit_bench = $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1
