@@ -532,9 +532,9 @@ spare-check-fault: place-slice
 # scripts/route_markers.py gives each one's rule, layer, box, nearest spare
 # module and blockage. It fails on a marker that involves a signal net or
 # lies beside no blockage, and on a list that differs from the count of the
-# level's last routing. MARKER_SIGNOFF names a folder with each level's run
-# of sign-off's DRC (fsc_LEVEL, from --only drc), whose items are compared
-# with the markers' places.
+# level's last routing (uncounted_markers in tools/tools.mk). MARKER_SIGNOFF
+# names a folder with each level's run of sign-off's DRC (fsc_LEVEL, from
+# --only drc), whose items are compared with the markers' places.
 MARKER_DIR := $(BUILD)/markers
 MARKER_STAGE ?= final
 MARKER_SIGNOFF ?=
@@ -548,7 +548,7 @@ route-markers:
 	    MARKER_REPORT=$(abspath $(MARKER_DIR))/$$level.drc $(call run_layout,flow/route_markers.tcl,$(MARKER_DIR)/$$level.log) || exit 1; \
 	done
 	status=0; $(foreach level,$(LEVELS),\
-	    $(MARKER_LIST) $(MARKER_DIR)/$(level).drc $(BUILD)/fsc_$(level)/$(MARKER_STAGE).def --log $(BUILD)/fsc_$(level)/eco.log \
+	    $(MARKER_LIST) $(MARKER_DIR)/$(level).drc $(BUILD)/fsc_$(level)/$(MARKER_STAGE).def --expect "$(call uncounted_markers,$(BUILD)/fsc_$(level)/eco.log)" \
 	    $(call marker_drc,$(level)) --list $(MARKER_DIR)/$(level).lst | tee $(MARKER_DIR)/$(level).rpt || status=1;) \
 	    exit $$status
 
@@ -559,24 +559,45 @@ route-markers-fault:
 	@mkdir -p $(MARKER_DIR)/fault
 	sed '0,/srcs: net:VSS obstruction:/s//srcs: net:VSS net:_00001_/' $(MARKER_DIR)/slice.drc > $(MARKER_DIR)/fault/net.drc
 	! cmp -s $(MARKER_DIR)/slice.drc $(MARKER_DIR)/fault/net.drc
-	! $(MARKER_LIST) $(MARKER_DIR)/fault/net.drc $(BUILD)/fsc_slice/$(MARKER_STAGE).def --log $(BUILD)/fsc_slice/eco.log \
+	! $(MARKER_LIST) $(MARKER_DIR)/fault/net.drc $(BUILD)/fsc_slice/$(MARKER_STAGE).def --expect "$(call uncounted_markers,$(BUILD)/fsc_slice/eco.log)" \
 	    --list $(MARKER_DIR)/fault/net.lst > $(MARKER_DIR)/fault/net.log
 	grep -q "^FAIL: marker 1 .* involves net:_00001_, not a supply net against a blockage$$" $(MARKER_DIR)/fault/net.log
 	test "$$(grep -c '^FAIL' $(MARKER_DIR)/fault/net.log)" -eq 1
 	head -n -3 $(MARKER_DIR)/slice.drc > $(MARKER_DIR)/fault/short.drc
-	! $(MARKER_LIST) $(MARKER_DIR)/fault/short.drc $(BUILD)/fsc_slice/$(MARKER_STAGE).def --log $(BUILD)/fsc_slice/eco.log \
+	! $(MARKER_LIST) $(MARKER_DIR)/fault/short.drc $(BUILD)/fsc_slice/$(MARKER_STAGE).def --expect "$(call uncounted_markers,$(BUILD)/fsc_slice/eco.log)" \
 	    --list $(MARKER_DIR)/fault/short.lst > $(MARKER_DIR)/fault/short.log
 	grep -q "^FAIL: [0-9]* markers listed, the router left [0-9]* uncounted" $(MARKER_DIR)/fault/short.log
 	test "$$(grep -c '^FAIL' $(MARKER_DIR)/fault/short.log)" -eq 1
 	awk '/bbox = / && !done { gsub(/[(),-]/, " "); print $$NF ".S.5", $$3, $$4, $$5, $$6; done = 1 }' $(MARKER_DIR)/slice.drc \
 	    > $(MARKER_DIR)/fault/signoff.txt
-	! $(MARKER_LIST) $(MARKER_DIR)/slice.drc $(BUILD)/fsc_slice/$(MARKER_STAGE).def --log $(BUILD)/fsc_slice/eco.log \
+	! $(MARKER_LIST) $(MARKER_DIR)/slice.drc $(BUILD)/fsc_slice/$(MARKER_STAGE).def --expect "$(call uncounted_markers,$(BUILD)/fsc_slice/eco.log)" \
 	    --drc $(MARKER_DIR)/fault/signoff.txt --list $(MARKER_DIR)/fault/signoff.lst > $(MARKER_DIR)/fault/signoff.log
 	grep -q "^FAIL: marker 1 .* meets sign-off's M4.S.5 at 0.000 um$$" $(MARKER_DIR)/fault/signoff.log
 	test "$$(grep -c '^FAIL' $(MARKER_DIR)/fault/signoff.log)" -eq 1
 	@echo "marker list fails on a planted signal net, a missing marker and a sign-off item at a marker, as it must"
 
-.PHONY: route-markers route-markers-fault
+# Sign-off's DRC runs its deck on a sample of windows, which holds only
+# some of the markers, so the same deck also runs on the layout around every
+# marker (2 um beyond it), taken from each level's GDS. Every item of a
+# marker's metal that touches its box fails the list. The levels run side by
+# side with make -j3.
+MARKER_CLIPS := $(MARKER_DIR)/clips
+
+$(MARKER_CLIPS)/%.lyrdb: FORCE
+	@test -n "$(MARKER_SIGNOFF)" || { echo "MARKER_SIGNOFF names no run of sign-off's DRC"; exit 1; }
+	@mkdir -p $(@D)
+	$(MARKER_LIST) $(MARKER_DIR)/$*.drc $(BUILD)/fsc_$*/$(MARKER_STAGE).def --list $(@D)/$*_clips.lst \
+	    --clip $(BUILD)/fsc_$*/final.gds $(abspath $(@D))/$*.gds > $(@D)/$*_clips.log
+	klayout -b -r $(abspath $(MARKER_SIGNOFF))/fsc_$*/drc/deck.drc -rd in_gds=$(abspath $(@D))/$*.gds \
+	    -rd report_file=$(abspath $@) > $(@D)/$*_deck.log 2>&1
+
+route-markers-clips: $(foreach level,$(LEVELS),$(MARKER_CLIPS)/$(level).lyrdb)
+	status=0; $(foreach level,$(LEVELS),\
+	    $(MARKER_LIST) $(MARKER_DIR)/$(level).drc $(BUILD)/fsc_$(level)/$(MARKER_STAGE).def --expect "$(call uncounted_markers,$(BUILD)/fsc_$(level)/eco.log)" \
+	    --drc $(MARKER_CLIPS)/$(level).lyrdb --list $(MARKER_CLIPS)/$(level).lst | tee $(MARKER_CLIPS)/$(level).rpt || status=1;) \
+	    exit $$status
+
+.PHONY: route-markers route-markers-fault route-markers-clips
 
 # Function checks on the RTL, with coverage and mutants at the top, whose
 # draw covers every module of every level.

@@ -48,22 +48,10 @@ def read_markers(path, fails):
     return [marker for marker in markers if marker["box"] is not None and marker["sources"] is not None]
 
 
-def router_count(path, fails):
-    """The router's own figure of uncounted markers, from its last word on them in a stage log."""
-    try:
-        text = open(path).read()
-    except OSError as error:
-        fails.append(f"cannot read {path}: {error.strerror}")
-        return None
-    counts = re.findall(r"(\d+) violation\(s\) among cells, or of supplies at pads, fill and blockages, are not counted", text)
-    if not counts:
-        fails.append(f"{path}: no count of uncounted markers")
-        return None
-    return int(counts[-1])
-
-
 # SIGN-OFF DRC
 def read_drc_items(path, fails):
+    if path.endswith(".lyrdb"):
+        return read_drc_database(path, fails)
     items = []
     try:
         lines = open(path).read().splitlines()
@@ -79,6 +67,60 @@ def read_drc_items(path, fails):
         except (ValueError, IndexError):
             fails.append(f"{path}:{number}: unparsed line: {line.strip()}")
     return items
+
+
+def read_drc_database(path, fails):
+    """Items of a KLayout report database, each as its rule and the box around its shape."""
+    try:
+        import klayout.db as kdb
+        import klayout.rdb as krdb
+    except ImportError:
+        fails.append(f"the klayout module is missing, so {path} cannot be read")
+        return []
+    database = krdb.ReportDatabase("")
+    try:
+        database.load(path)
+    except RuntimeError as error:
+        fails.append(f"cannot read {path}: {error}")
+        return []
+    rules = {category.rdb_id(): category.name().split()[0] for category in database.each_category()
+             if category.name().split()}
+    items = []
+    for item in database.each_item():
+        for value in item.each_value():
+            text = value.to_s().split(": ", 1)[-1]
+            for kind in (kdb.DEdgePair, kdb.DPolygon, kdb.DBox, kdb.DEdge):
+                try:
+                    box = kind.from_s(text).bbox()
+                except RuntimeError:
+                    continue
+                if not box.empty():
+                    items.append((rules.get(item.category_id(), "?"), (box.left, box.bottom, box.right, box.top)))
+                break
+    return items
+
+
+def write_clips(gds, boxes, out, margin, fails):
+    """The layout around every marker, as one GDS for the deck."""
+    try:
+        import klayout.db as kdb
+    except ImportError:
+        fails.append("the klayout module is missing, so no clip can be written")
+        return
+    layout = kdb.Layout()
+    layout.read(gds)
+    region = kdb.Region()
+    for x0, y0, x1, y1 in boxes:
+        region.insert(kdb.DBox(x0 - margin, y0 - margin, x1 + margin, y1 + margin).to_itype(layout.dbu))
+    clips = [polygon.bbox() for polygon in region.merged().each()]
+    source = layout.top_cell().cell_index()
+    top = layout.create_cell("marker_clips")
+    for cell in layout.multi_clip(source, clips):
+        top.insert(kdb.CellInstArray(cell, kdb.Trans()))
+    options = kdb.SaveLayoutOptions()
+    options.select_cell(top.cell_index())
+    layout.write(out, options)
+    print(f"clips {len(clips)} around {len(boxes)} markers, {margin} um beyond each, in {out}")
 
 
 def read_windows(folder, fails):
@@ -236,16 +278,19 @@ def box_text(box):
 
 def main():
     parser = argparse.ArgumentParser(description="List the router's markers beside blockages with the nearest spare module.")
-    parser.add_argument("report", help="check_drc report of every marker, fixed shapes included")
+    parser.add_argument("report", help="the layout tool's report of every marker, fixed shapes included")
     parser.add_argument("def_file", metavar="def", help="the same layout's DEF")
     parser.add_argument("--lef", action="append", default=[], help="cell LEF (default: the kit's standard cells)")
-    parser.add_argument("--log", help="stage log whose uncounted figure the list must match")
+    parser.add_argument("--expect", help="markers that the router left out of its count, which the list must match")
     parser.add_argument("--gap", type=float, default=0.1, help="largest gap (um) from a marker to its blockage")
     parser.add_argument("--drc", help="sign-off DRC's marker places (violations.txt) to compare")
     parser.add_argument("--near", type=float, default=0.0,
                         help="a sign-off item of the marker's metal within this gap (um) fails the marker; "
                              "0 takes only items that touch the marker's box")
     parser.add_argument("--windows", help="sign-off DRC's folder, whose windows tell which markers the deck saw")
+    parser.add_argument("--clip", nargs=2, metavar=("GDS", "OUT"),
+                        help="write the layout of GDS around every marker to OUT, for the deck")
+    parser.add_argument("--clip-margin", type=float, default=2.0, help="clip this far (um) beyond each marker")
     parser.add_argument("--list", help="write the per-marker list here instead of the standard output")
     args = parser.parse_args()
 
@@ -313,7 +358,8 @@ def main():
         rows.append((number, marker["rule"], marker["layer"], box, supply, module, module_gap, blockage_text, owner, where,
                      drc_text, seen))
 
-    lines = [f"{'#':>3} {'rule':<24} {'layer':<5} {'marker box (um)':<40} {'net':<4} {'spare':<10} {'um':>6}  "
+    lines = [f"# Generated by scripts/route_markers.py from {args.report} and {args.def_file}.",
+             f"{'#':>3} {'rule':<24} {'layer':<5} {'marker box (um)':<40} {'net':<4} {'spare':<10} {'um':>6}  "
              f"blockage (um), owner, side; nearest sign-off item of the layer (um); in a deck window"]
     for number, rule, layer, box, supply, module, module_gap, blockage_text, owner, where, drc_text, seen in rows:
         lines.append(f"{number:>3} {rule.replace(' ', '_'):<24} {layer:<5} {box_text(box):<40} {supply:<4} {module:<10} "
@@ -335,16 +381,19 @@ def main():
           f"(of {len(beside)} of {len(modules)} modules), beside other blockages "
           f"{sum(1 for row in rows if not row[8].startswith('spare_m'))}")
 
+    if args.clip:
+        write_clips(args.clip[0], [marker["box"] for marker in markers], args.clip[1], args.clip_margin, fails)
     if args.drc:
         print(f"sign-off DRC items {len(items)}, of a marker's metal within {args.near} um of it "
               f"{sum(1 for row in rows if row[10] not in ('-', 'none') and float(row[10].split()[1]) <= args.near)}")
     if args.windows:
         print(f"deck windows {len(windows)}, markers inside them {sum(1 for row in rows if row[11] == 'yes')}")
 
-    if args.log:
-        expected = router_count(args.log, fails)
-        if expected is not None and expected != len(markers):
-            fails.append(f"{len(markers)} markers listed, the router left {expected} uncounted ({args.log})")
+    if args.expect is not None:
+        if not args.expect.isdigit():
+            fails.append(f"no count of the router's uncounted markers (given '{args.expect}')")
+        elif int(args.expect) != len(markers):
+            fails.append(f"{len(markers)} markers listed, the router left {args.expect} uncounted")
     for fail in fails:
         print(f"FAIL: {fail}")
     print("MARKERS FAIL" if fails else "MARKERS PASS")
