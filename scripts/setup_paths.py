@@ -135,15 +135,16 @@ def anatomy(start, end, group, slack, launch, capture):
             break
     if first is None:
         raise ValueError(f"no launch found for {start}")
+    # A max delay path without clock latency has no capture clock path.
     edge = capture[0]["time"]
-    capture_pin = next(row for row in reversed(capture) if row["pin"])
-    capture_latency = capture_pin["time"] - edge
+    capture_pin = next((row for row in reversed(capture) if row["pin"]), None)
+    capture_latency = capture_pin["time"] - edge if capture_pin else None
     extras = {row["text"]: row["delay"] for row in capture if not row["pin"]}
 
     data = launch[first:]
     with_inputs = any(row["pin"] and not row["fanout"] and row is not data[-1] for row in data)
     cells = collections.Counter()
-    cell_delay = wire_delay = external = 0.0
+    cell_delay = wire_delay = external = load = 0.0
     depth = hold = repair = ports = 0
     for row in data:
         if row["text"] == "input external delay":
@@ -153,6 +154,7 @@ def anatomy(start, end, group, slack, launch, capture):
             continue
         if row["fanout"] or row["cell"] in ("in", "out"):
             cell_delay += row["delay"]
+            load += float(row["cap"] or 0.0)
             if row["cell"] in ("in", "out"):
                 continue
             instance = instance_of(row["pin"])
@@ -170,8 +172,9 @@ def anatomy(start, end, group, slack, launch, capture):
             wire_delay += row["delay"]
     return {
         "start": start, "end": end, "group": group, "slack": slack, "arrival": data[-1]["time"],
-        "launch": launch_latency, "capture": capture_latency, "skew": capture_latency - launch_latency,
-        "depth": depth, "cell": cell_delay, "wire": wire_delay if with_inputs else None,
+        "launch": launch_latency, "capture": capture_latency,
+        "skew": None if capture_latency is None else capture_latency - launch_latency,
+        "depth": depth, "cell": cell_delay, "load": load, "wire": wire_delay if with_inputs else None,
         "external": external, "hold": hold, "repair": repair, "ports": ports, "vt": cells,
         "uncertainty": -extras.get("clock uncertainty", 0.0), "crpr": extras.get("clock reconvergence pessimism", 0.0),
         "setup": -extras.get("library setup time", 0.0),
@@ -179,19 +182,25 @@ def anatomy(start, end, group, slack, launch, capture):
 
 
 # RETIMING
-def retime(folder, mode, corner, work, count):
+def retime(folder, mode, corner, work, count, ends=()):
     timing = Path(folder) / "timing" / mode / corner
     script = (timing / "sta.tcl").read_text()
     libs = re.search(r"^set ::so::libs \[list (.*)\]$", script, re.M).group(1)
     libs = re.findall(r'"([^"]+)"', libs)
     odb = re.search(r'^set ::so::odb "([^"]+)"', script, re.M).group(1)
     spef = re.search(r'^set ::so::spef "([^"]*)"', script, re.M).group(1)
-    out = Path(work) / "setup_detail.rpt"
+    out = Path(work) / ("setup_ends.rpt" if ends else "setup_detail.rpt")
     out.parent.mkdir(parents=True, exist_ok=True)
+    asked = Path(work) / "setup_ends.lst"
+    if ends:
+        if asked.exists() and asked.read_text() != "\n".join(ends):
+            out.unlink(missing_ok=True)
+        asked.write_text("\n".join(ends))
     if out.exists() and out.stat().st_mtime > (timing / "sta.tsv").stat().st_mtime:
         return out
     env = dict(os.environ, PATHS_LIBS=" ".join(libs), PATHS_ODB=odb, PATHS_SPEF=spef,
-               PATHS_SDC=str(timing / "effective.sdc"), PATHS_OUT=str(out), PATHS_COUNT=str(count))
+               PATHS_SDC=str(timing / "effective.sdc"), PATHS_OUT=str(out), PATHS_COUNT=str(count),
+               PATHS_TO=" ".join(ends))
     with open(out.with_suffix(".log"), "w") as log:
         subprocess.run(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", str(HERE / "worst_paths.tcl")],
                        env=env, stdout=log, stderr=subprocess.STDOUT, check=True)
@@ -231,6 +240,8 @@ def main():
     parser.add_argument("--corner", default="SS")
     parser.add_argument("--count", type=int, default=10)
     parser.add_argument("--retime", metavar="DIR", help="time each run again into DIR/LABEL for wire delay")
+    parser.add_argument("--to", action="append", default=[], metavar="PIN",
+                        help="compare the worst path to this endpoint pin instead (needs --retime; repeatable)")
     parser.add_argument("--width", type=int, default=44, help="longest register name in the tables")
     args = parser.parse_args()
 
@@ -240,11 +251,16 @@ def main():
         timing = Path(folder) / "timing" / args.mode / args.corner
         facts = read_facts(timing / "sta.tsv")
         report = timing / "setup.rpt"
+        if args.to and not args.retime:
+            sys.exit("--to needs --retime")
         if args.retime:
-            report = retime(folder, args.mode, args.corner, Path(args.retime) / label, args.count)
+            report = retime(folder, args.mode, args.corner, Path(args.retime) / label, args.count, args.to)
         paths = sorted(read_paths(report), key=lambda path: path["slack"])[:args.count]
+        if args.to:
+            order = {pin: index for index, pin in enumerate(args.to)}
+            paths.sort(key=lambda path: order.get(path["end"] + "/D", len(order)))
         worst = facts["worst"]["max"]
-        if paths and abs(paths[0]["slack"] - worst) > 0.0005:
+        if paths and not args.to and abs(paths[0]["slack"] - worst) > 0.0005:
             sys.exit(f"{label}: the report's worst path {paths[0]['slack']:.4f} ns is not sign-off's {worst:.4f} ns")
         runs.append((label, folder, facts, paths))
 
@@ -280,7 +296,7 @@ def main():
     print(rst_table(header, rows))
     print()
 
-    header = ["#", "run", "arrival", "launch", "capture", "skew", "CRPR", "setup", "depth", "cell", "wire", "ext",
+    header = ["#", "run", "arrival", "launch", "capture", "skew", "CRPR", "setup", "depth", "cell", "load", "wire", "ext",
               "hold", "repair", "port", "SL/L/R"]
     rows = []
     for rank in range(args.count):
@@ -288,7 +304,8 @@ def main():
             if rank < len(paths):
                 path = paths[rank]
                 rows.append([rank + 1, label, ps(path["arrival"]), ps(path["launch"]), ps(path["capture"]),
-                             ps(path["skew"], True), ps(path["crpr"]), ps(path["setup"]), path["depth"], ps(path["cell"]), ps(path["wire"]),
+                             ps(path["skew"], True), ps(path["crpr"]), ps(path["setup"]), path["depth"], ps(path["cell"]),
+                             f"{path['load']:.1f}", ps(path["wire"]),
                              ps(path["external"]), path["hold"], path["repair"], path["ports"], vt_text(path["vt"])])
     print(rst_table(header, rows))
     print()
@@ -297,7 +314,10 @@ def main():
               "SL share"]
     rows = []
     for label, _, _, paths in runs:
-        mean = lambda key: statistics.mean(path[key] for path in paths)
+        def mean(key):
+            values = [path[key] for path in paths if path[key] is not None]
+            return statistics.mean(values) if values else None
+
         wires = [path["wire"] for path in paths if path["wire"] is not None]
         vt = sum((path["vt"] for path in paths), collections.Counter())
         rows.append([label, ps(mean("slack"), True), ps(mean("arrival")), ps(mean("launch")), ps(mean("capture")),

@@ -16,5 +16,9 @@ set_cmd_units -time ns -capacitance fF -resistance kohm
 read_sdc $::env(PATHS_SDC)
 
 report_worst_slack -max -digits 6 > $::env(PATHS_OUT).worst
-report_checks -path_delay max -group_path_count $::env(PATHS_COUNT) -endpoint_path_count 1 -sort_by_slack \
+
+# PATHS_TO names endpoint pins to compare across layouts, else the worst are taken.
+set ends {}
+if {[info exists ::env(PATHS_TO)] && $::env(PATHS_TO) ne ""} { set ends [list -to [get_pins $::env(PATHS_TO)]] }
+report_checks -path_delay max {*}$ends -group_path_count $::env(PATHS_COUNT) -endpoint_path_count 1 -sort_by_slack \
     -format full_clock_expanded -fields {input_pins slew cap fanout} -digits 4 > $::env(PATHS_OUT)
