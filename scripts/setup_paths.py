@@ -182,6 +182,9 @@ def anatomy(start, end, group, slack, launch, capture):
 
 
 # RETIMING
+# The sign-off run's own timing script names the Liberty files (its patched
+# copies among them), the database and the SPEF that it timed, so they are
+# taken from there rather than from the project's settings.
 def retime(folder, mode, corner, work, count, ends=()):
     timing = Path(folder) / "timing" / mode / corner
     script = (timing / "sta.tcl").read_text()
