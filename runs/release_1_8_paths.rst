@@ -5,9 +5,9 @@ Every level's setup slack at sign-off fell from Release 1.6 to Release 1.7
 (slice +42.7 to +38.6, peak +26.5 to +17.6, top +80.4 to +62.7 ps), and the
 slice's static IR drop rose from 0.37% to 0.50%. The Release 1.7 record left
 both unexplained (run record *Release 1.7*, section Against Release 1.6).
-We laid out Release 1.6 again, timed its ten worst setup paths at every
-level beside those of the current layout, and traced the slice's drop to
-the cells that cause it.
+We laid out Release 1.6 and Release 1.7 again, timed the ten worst setup
+paths at every level beside those of the current layout, and traced the
+slice's drop to the cells that cause it.
 
 The partitions' synthesized netlists are the same in both releases, so
 every difference below comes from the layout.
@@ -30,21 +30,29 @@ The current layout is the main build at cc899ed, whose partitions read the
 Release 1.7 figures at sign-off. Its top was synthesized with REVISION at
 32'h0000_0108, so it is not the Release 1.7 top (below). We took its sign-off
 slack runs as they stood and ran ``--only ir`` on its slice, whose final
-DEF has the MD5 sum b0c7a8ea.
+DEF has the MD5 sum b0c7a8ea. We also laid out Release 1.7 again on a
+checkout of 5d0adef. Its slice and peak final DEFs equal the current ones
+bit for bit, so the current partitions are Release 1.7's, and their flow
+logs are quoted from that rebuild. Its top was signed off with ``--only
+slack`` on ``fsc_top``.
 
-==================  ==============  ==============  ==========================
-level               Release 1.6     current         Release 1.7 record
-==================  ==============  ==============  ==========================
-slice, setup (SS)   +42.7 ps        +38.6 ps        +38.6 ps
-slice, hold (FF)    +2.9 ps         +3.2 ps         +3.2 ps
-peak, setup (SS)    +26.5 ps        +17.6 ps        +17.6 ps
-peak, hold (FF)     +5.0 ps         +4.6 ps         +4.6 ps
-top, setup (SS)     +80.4 ps        +54.8 ps        +62.7 ps
-top, hold (FF)      +4.4 ps         +5.5 ps         +4.8 ps
-slice IR drop       0.369% (VSS)    0.503% (VDD)    0.50%
-==================  ==============  ==============  ==========================
+==================  ==============  ==============  ==============  ==============
+level               Release 1.6     Release 1.7     current         Release 1.7
+                    rebuilt         rebuilt                         record
+==================  ==============  ==============  ==============  ==============
+slice, setup (SS)   +42.7 ps        same DEF as     +38.6 ps        +38.6 ps
+                                    current
+slice, hold (FF)    +2.9 ps                         +3.2 ps         +3.2 ps
+peak, setup (SS)    +26.5 ps        same DEF as     +17.6 ps        +17.6 ps
+                                    current
+peak, hold (FF)     +5.0 ps                         +4.6 ps         +4.6 ps
+top, setup (SS)     +80.4 ps        +62.7 ps        +54.8 ps        +62.7 ps
+top, hold (FF)      +4.4 ps         +4.8 ps         +5.5 ps         +4.8 ps
+slice IR drop       0.369% (VSS)    same DEF as     0.503% (VDD)    0.50%
+                                    current
+==================  ==============  ==============  ==============  ==============
 
-Every Release 1.6 figure equals its release record. The shift mode never
+Every rebuilt figure equals its release record. The shift mode never
 binds. Its worst setup slack at SS is +3.33 and +3.35 ns at the slice, +3.46
 and +3.44 ns at the peak and +394 and +390 ps at the top (Release 1.6 and
 current). Everything below is func mode at SS.
@@ -106,7 +114,11 @@ hold delay cells (HB)          1,360 / 1,581    1,207 / 1,293    4,498 / 5,139
 =============================  ===============  ===============  ===============
 
 (Release 1.6 / current. Register latencies are sign-off's slow corner
-figures. Cell counts leave out fillers, taps and ties.)
+figures. Cell counts leave out fillers, taps and ties.) The rebuilt Release
+1.7 top reads +62.7, +116.6, +213.7 and +325.3 ps at the same ranks, with 2
+endpoints within 10 ps of the worst, a mean register latency of 452.7 ps,
+4.5% SLVT and 6,589 HB cells, which is the hold delay cell count of its
+record.
 
 Slice
 -----
@@ -192,7 +204,13 @@ the same path group, set by where the clock tree splits. Wire delay on the
 worst path fell, so the taller outline is not the cause.
 
 The SLVT share fell from 19.5% to 13.6% of the slice's cells, mostly away
-from these paths (their share is 35% and 37% over the ten). The square
+from these paths (their share is 35% and 37% over the ten). The flow logs
+show where. At the global route, Release 1.6's repair found 246 endpoints
+under its margin of 20 ps and changed the Vt of 9,439 cells in two rounds,
+both of which ended short. Release 1.7's found 192, changed 4,170, and its
+second round found nothing to do. The flow's own routed figure fell with
+sign-off's (+34.3 to +29.6 ps), so the loss is not a difference between the
+flow's timing and sign-off's. The square
 registers (real_square and imag_square) lost 36 to 45 ps on average and explain the
 1000th endpoint's fall, but their worst stays above +51 ps.
 
@@ -280,11 +298,14 @@ The loss is in cell delay on two paths:
   from 730.5 to 834.3 ps. Release 1.6's worst path into reduced[29] started at
   u_measure.u_format.timing_q[31] (+121.8 ps).
 
-Release 1.6's worst endpoint (divisor_q[15], +26.5 ps from
-u_measure.phase[0]) is at +34.1 ps now, from u_measure.step[4]. So the peak
-did not lose everywhere. Which adder chains came out with SLVT cells differs
-between the layouts, and the peak's stages after placement do not reach back
-to paths above their margins.
+The flow saw the loss from the global route on (+15.8 against +9.1 ps after
+its repair, and +20.9 against +13.5 ps routed). Release 1.6's worst endpoint
+(divisor_q[15], +26.5 ps from u_measure.phase[0]) is at +34.1 ps now, from
+u_measure.step[4], so the peak did not lose everywhere. Which adder chains
+came out with SLVT cells differs between the layouts. Release 1.6's repair
+changed the Vt of 1,239 cells at placement, 43 at the clock tree and 1,134 at
+the global route, and Release 1.7's changed 1, 2,066 and 2,169. The stages
+after that do not reach back to paths above their margins.
 
 What could recover it:
 
@@ -300,28 +321,41 @@ What could recover it:
 Top
 ---
 
+The rebuilt Release 1.7 top (5d0adef) reads +62.7 ps at sign-off, as its
+record does, so the top is given in three layouts.
+
 ==  ===  =================================  ===========================================  ======
 #   run  startpoint                         endpoint                                     slack
 ==  ===  =================================  ===========================================  ======
 1   1.6  stream_data[156]                   u_stream_stage.g_lane[0].lane_data[156]      +80.4
+1   1.7  stream_valid                       g_side[3].u_side.u_stage_gate.u_icg          +62.7
 1   cur  stream_valid                       u_stream_stage.u_frame_counter.position[2]   +54.8
 2   1.6  stream_valid                       g_side[3].u_side.u_stage_gate.u_icg          +82.5
+2   1.7  stream_valid                       g_side[1].u_side.u_stage_gate.u_icg          +70.5
 2   cur  stream_valid                       u_stream_stage.u_frame_counter.position[0]   +54.8
 3   1.6  stream_data[488]                   u_stream_stage.g_lane[1].lane_data[104]      +88.4
+3   1.7  stream_valid                       g_side[2].u_side.u_stage_gate.u_icg          +77.4
 3   cur  stream_valid                       u_stream_stage.u_frame_counter.position[8]   +55.0
 4   1.6  stream_valid                       g_side[1].u_side.u_stage_gate.u_icg          +95.7
+4   1.7  stream_valid                       u_stream_stage.g_lane[3].u_gate.u_icg        +80.9
 4   cur  stream_valid                       u_stream_stage.u_frame_counter.position[13]  +55.0
 5   1.6  stream_valid                       u_stream_stage.g_lane[1].u_gate.u_icg        +96.1
+5   1.7  stream_valid                       u_stream_stage.g_lane[2].u_gate.u_icg        +81.8
 5   cur  stream_valid                       u_stream_stage.u_frame_counter.position[10]  +55.1
 6   1.6  stream_valid                       g_side[0].u_side.u_stage_gate.u_icg          +96.3
+6   1.7  stream_valid                       u_stream_stage.g_lane[1].u_gate.u_icg        +85.5
 6   cur  stream_valid                       u_stream_stage.u_frame_counter.position[3]   +55.2
 7   1.6  stream_valid                       g_side[2].u_side.u_stage_gate.u_icg          +97.0
+7   1.7  stream_valid                       g_side[0].u_side.u_stage_gate.u_icg          +89.2
 7   cur  stream_valid                       u_stream_stage.u_frame_counter.position[1]   +55.3
 8   1.6  stream_data[171]                   u_stream_stage.g_lane[0].lane_data[171]      +97.6
+8   1.7  stream_data[171]                   u_stream_stage.g_lane[0].lane_data[171]      +107.3
 8   cur  stream_valid                       u_stream_stage.u_frame_counter.position[6]   +55.6
 9   1.6  g_side[2].u_side.return_data[303]  u_peak_side.hist_rd_data[303]                +98.6
+9   1.7  stream_valid                       u_stream_stage.g_lane[0].u_gate.u_icg        +112.0
 9   cur  stream_valid                       u_stream_stage.u_frame_counter.position[11]  +55.7
 10  1.6  g_side[2].u_side.return_data[23]   u_peak_side.hist_rd_data[23]                 +113.1
+10  1.7  stream_data[145]                   u_stream_stage.g_lane[0].lane_data[145]      +116.6
 10  cur  stream_valid                       u_stream_stage.u_frame_counter.position[12]  +55.8
 ==  ===  =================================  ===========================================  ======
 
@@ -329,79 +363,114 @@ Top
 #   run  arrival  launch  capture  skew    CRPR  setup  depth  cell   load  wire  ext    hold  repair  SL/L/R
 ==  ===  =======  ======  =======  ======  ====  =====  =====  =====  ====  ====  =====  ====  ======  ============
 1   1.6  1220.8   479.0   434.3    -44.7   0.0   45.8   7      381.1  50.6  30.6  330.0  2     5       2/1/4 (29%)
+1   1.7  1084.8   492.4   304.2    -188.2  0.0   69.4   7      226.6  95.0  35.8  330.0  0     5       4/1/2 (57%)
 1   cur  1233.7   486.8   397.4    -89.4   0.0   21.7   14     381.9  63.5  34.9  330.0  1     11      11/3/0 (79%)
 2   1.6  1052.3   479.0   280.8    -198.2  0.0   58.7   7      215.2  59.2  28.2  330.0  0     5       3/2/2 (43%)
+2   1.7  1028.9   492.4   259.3    -233.1  0.0   72.7   6      187.5  78.7  19.0  330.0  0     4       4/1/1 (67%)
 2   cur  1234.0   486.8   397.7    -89.1   0.0   21.6   14     381.8  63.5  35.3  330.0  1     11      11/3/0 (79%)
 3   1.6  1192.7   479.0   407.4    -71.6   0.0   39.1   7      363.3  35.0  20.4  330.0  4     3       0/4/3 (0%)
+3   1.7  1034.3   492.4   274.2    -218.2  0.0   75.2   6      167.6  81.6  44.4  330.0  0     3       6/0/0 (100%)
 3   cur  1234.2   486.8   398.1    -88.7   0.0   21.6   14     382.0  63.5  35.3  330.0  1     11      11/3/0 (79%)
 4   1.6  997.8    479.0   261.3    -217.7  0.0   80.6   6      171.4  37.2  17.6  330.0  0     4       3/1/2 (50%)
+4   1.7  1036.2   492.4   273.5    -218.9  0.0   69.2   7      173.6  84.6  40.2  330.0  0     5       7/0/0 (100%)
 4   cur  1235.4   486.8   397.5    -89.3   0.0   19.9   14     384.0  63.4  34.6  330.0  1     11      11/3/0 (79%)
 5   1.6  992.2    479.0   240.4    -238.6  0.0   64.9   6      159.2  44.5  23.9  330.0  0     5       3/2/1 (50%)
+5   1.7  1034.1   492.4   270.9    -221.5  0.0   67.9   7      173.6  84.6  38.0  330.0  0     5       7/0/0 (100%)
 5   cur  1234.1   486.8   398.2    -88.6   0.0   21.7   14     382.2  63.5  35.2  330.0  1     11      11/3/0 (79%)
 6   1.6  996.9    479.0   267.1    -211.9  0.0   86.7   6      165.5  42.1  22.6  330.0  0     4       3/2/1 (50%)
+6   1.7  1003.8   492.4   246.7    -245.7  0.0   70.1   6      147.9  74.2  33.5  330.0  0     4       6/0/0 (100%)
 6   cur  1233.5   486.8   397.5    -89.3   0.0   21.6   14     381.7  63.4  34.9  330.0  1     11      11/3/0 (79%)
 7   1.6  1028.7   479.0   281.4    -197.6  0.0   68.4   5      179.0  58.7  40.8  330.0  0     4       3/1/1 (60%)
+7   1.7  1037.3   492.4   281.2    -211.2  0.0   67.5   6      190.5  79.6  24.4  330.0  0     4       4/1/1 (67%)
 7   cur  1233.3   486.8   397.5    -89.3   0.0   21.6   14     381.7  63.4  34.8  330.0  1     11      11/3/0 (79%)
 8   1.6  1202.6   479.0   434.2    -44.8   0.0   46.7   6      367.4  42.9  26.2  330.0  2     4       1/1/4 (17%)
+8   1.7  1192.5   492.4   427.5    -64.9   0.0   40.5   6      344.6  43.4  25.5  330.0  1     5       1/1/4 (17%)
 8   cur  1233.6   486.8   397.8    -89.0   0.0   21.4   14     381.4  63.4  35.2  330.0  1     11      11/3/0 (79%)
 9   1.6  1228.1   466.8   411.5    -55.3   23.9  21.6   13     724.0  71.0  37.4  0.0    5     6       4/0/10 (29%)
+9   1.7  1001.9   492.4   272.5    -219.9  0.0   71.3   6      147.9  74.2  31.6  330.0  0     4       6/0/0 (100%)
 9   cur  1233.4   486.8   397.8    -89.0   0.0   21.5   14     381.5  63.4  35.0  330.0  1     11      11/3/0 (79%)
 10  1.6  1217.7   471.3   418.0    -53.3   23.9  23.9   11     681.4  85.5  64.9  0.0    2     7       1/2/9 (8%)
+10  1.7  1184.3   492.4   427.0    -65.4   0.0   38.9   7      335.3  40.2  26.5  330.0  0     7       0/2/5 (0%)
 10  cur  1233.3   486.8   397.8    -89.0   0.0   21.5   14     381.6  63.4  34.8  330.0  1     11      11/3/0 (79%)
 ==  ===  =======  ======  =======  ======  ====  =====  =====  =====  ====  ====  =====  ====  ======  ============
 
 (ext is the input delay of 330 ps that the port budget gives the outside.)
 
-All ten worst paths of the current top run from the input stream_valid to
-the frame counter's position registers. Followed with ``--to``,
-position[2] reads +170.7 ps in Release 1.6 and +54.8 ps now, so this is a
-new worst path group worth 115.9 ps on one path:
+The top's worst paths start at the inputs in every layout, and mostly at
+stream_valid, which fans out from its pin on the south edge (169.9, 0.0 um)
+to the stage clock gates of every slice side and lane and to the frame
+counter. Its input delay counts from the mean clock arrival at the
+registers (launch column), so a later tree costs these paths directly.
+Three endpoints followed across the layouts with ``--to`` show how the
+worst branch moves:
 
-==================  ==========  ==========
-figure              1.6         cur
-==================  ==========  ==========
-slack               +170.7      +54.8
-arrival             1114.1      1233.7
-launch (reference)  479.0       486.8
-capture             402.2       397.4
-skew                -76.8       -89.4
-setup time          30.1        21.7
-cells               10          14
-cell delay          260.2       381.9
-wire delay          44.8        34.9
-repair buffers      7           11
-hold delay cells    0           1
-==================  ==========  ==========
+====================================  =========  =========  =========
+endpoint                              1.6        1.7        cur
+====================================  =========  =========  =========
+g_side[3].u_side.u_stage_gate.u_icg   +82.5      +62.7      +151.0
+u_frame_counter.position[2]           +170.7     +139.3     +54.8
+g_lane[0].lane_data[156]              +80.4      +173.7     +269.2
+====================================  =========  =========  =========
 
-The port (169.9, 0.0 um) and the counter (297.5, 173 to 182 um) stand where
-they stood, and the wire delay fell by 9.9 ps. The extra 121.7 ps of cell
-delay is buffering. In the current layout the net passes two stacks of
-four buffers, each stack within a few um, one at (170.8 to 171.5, 119.3 to
-119.9 um) in the channel between the slice rows, the first of them an
-HB1xp67, and one at (253.3, 167.9 to 173.9 um). Their delays are 16 to 29
-ps each, about 180 ps for the eight. Release 1.6 drove the same distance
-with seven buffers, BUFx12f and BUFx6f among them. The OR3 that merges the
-stream_valid net also moved from beside the port's column (168.8, 110.4 um)
-to beside the counter (266.0, 174.4 um), so the whole distance is now
-carried by the port's own net. Clock skew takes 12.6 ps more (reference
-+7.8 ps, capture -4.8 ps), of which the shorter setup time pays back 8.4
-ps.
+Release 1.6 to Release 1.7 (-17.7 ps) is the stage clock gate of slice side
+3, 19.8 ps worse on the same path:
 
-The 4,498 to 5,139 hold delay cells of the top (HB count of the sign-off
-cell list) do not reach these paths beyond the one HB1xp67.
+- The reference arrival rose by 13.4 ps (479.0 to 492.4 ps). This is the
+  rise of the top's clock latency that the Release 1.7 record names, and it
+  delays every input path alike.
+- Cell and wire delay rose by 11.4 and 7.6 ps, at seven cells in both, as
+  the path drives 95.0 against 59.2 fF. The gate's setup time rose by 10.7
+  ps with the slower edge.
+- The gate's own clock arrives 23.4 ps later, which pays back part of it.
+
+The current top (-7.9 ps more) was laid out from other top RTL, and the
+repair buffered stream_valid differently again. The stage gate went to
++151.0 ps, and the frame counter's branch, +139.3 ps in Release 1.7, went
+to +54.8 ps, so all ten of its worst paths end at position[*]:
+
+==================  ==========  ==========  ==========
+position[2]         1.6         1.7         cur
+==================  ==========  ==========  ==========
+slack               +170.7      +139.3      +54.8
+arrival             1114.1      1153.3      1233.7
+launch (reference)  479.0       492.4       486.8
+capture             402.2       415.0       397.4
+setup time          30.1        35.2        21.7
+cells               10          9           14
+cell delay          260.2       294.9       381.9
+wire delay          44.8        36.0        34.9
+repair buffers      7           6           11
+hold delay cells    0           0           1
+==================  ==========  ==========  ==========
+
+The port and the counter (297.5, 173 to 182 um) stand where they stood,
+and the wire delay fell. The extra cell delay is buffering. In the current
+layout the net passes two stacks of four buffers, one at (170.8 to 171.5,
+119.3 to 119.9 um) in the channel between the slice rows, the first of them
+an HB1xp67, and one at (253.3, 167.9 to 173.9 um). Their delays are 16 to
+29 ps each, about 180 ps for the eight. Release 1.6 drove the same
+distance with seven buffers, BUFx12f and BUFx6f among them. The OR3 that
+takes stream_valid also moved from beside the port's column (168.8, 110.4
+um) to beside the counter (266.0, 174.4 um), so the whole distance is now
+carried by the port's own net.
+
+Hold delay cells rose from 4,498 to 6,589 (Release 1.7) and 5,139
+(current), but they reach these paths only as the one HB1xp67.
 
 What could recover it:
 
 - The routed repair keeps no setup margin at the top (``eco_setup_margin
-  0``), so it leaves a stack like these as long as the path is positive.
-  ``set eco_setup_margin 60`` in the top's settings would let the last
-  repair work on the stream_valid tree. Not tried.
-- One buffer of the first stack is an HB1xp67 under a design repair name
-  (load_slew32301). The hold cell recovery only makes HB2 to HB4 cells
+  0``), so it leaves any buffering of stream_valid that stays positive.
+  ``set eco_setup_margin 100`` in the top's settings would let the last
+  repair work on the whole stream_valid tree, whose branches sit between
+  +55 and +150 ps. Not tried.
+- The 13.4 ps of reference arrival follow the partitions' later mean
+  latency, which the top's tree matches (run record *Release 1.7*, section
+  Against Release 1.6). Any partition change that brings its mean arrival
+  back earlier gives it back at every input.
+- One buffer of the current first stack is an HB1xp67 under a design repair
+  name (load_slew32301). The hold cell recovery only makes HB2 to HB4 cells
   smaller, so some other step sized it so. Which one was not traced.
-
-This top is not the Release 1.7 top. Release 1.7's record reads +62.7 ps, and
-its own worst paths were not timed here.
 
 Slice IR drop
 -------------
@@ -489,12 +558,10 @@ traced.
 Failed or not checked
 ---------------------
 
-- Which repair stage made the current partitions' Vt mix could not be read:
-  the main build's flow logs were replaced by a later layout while we
-  worked, so no flow log of the current layout is quoted. Every current
-  figure above is from its sign-off folders.
-- The Release 1.7 top was not timed, so the top's loss from +80.4 to +62.7
-  ps is explained only as far as the current top (+54.8 ps) shares it.
+- The main build's flow logs were replaced by a later layout while we
+  worked. The partitions' logs are quoted from the Release 1.7 rebuild,
+  whose DEFs equal the current ones, and no flow log of the current top is
+  quoted. Every other current figure is from its sign-off folders.
 - None of the recovery settings was tried. Their gains are not estimated.
 - The window power is the standard cells' TT power from the ir run's power
   list, which gives each SRAM 3.0 mW. The ir solver loads each SRAM with 9.0
@@ -503,6 +570,8 @@ Failed or not checked
 - The cell and wire split depends on our second timing of each folder. It
   matched sign-off's worst slack at every level, but only the worst path is
   checked against sign-off.
-- The 4,498 and 5,139 hold delay cells are HB cells in the sign-off cell
-  lists. The project's hold delay cell check (6,589 at the Release 1.7 top)
-  was not run on either layout.
+- The hold delay cell counts are HB cells in the sign-off cell lists. They
+  equal the project's check at the Release 1.7 top (6,589), but the check
+  itself was not run on any of these layouts.
+- The Release 1.7 partitions were not signed off again, since their DEFs
+  equal the current ones. Only the rebuilt Release 1.7 top was.
