@@ -67,7 +67,7 @@ and from ``setup.rpt`` the sign-off run's own five worst paths. The sign-off
 report lists output pins only, so cell and wire delay cannot be split from
 it. With ``--retime`` the script times each folder's database, SPEF and
 written constraints once more with input pins (``scripts/worst_paths.tcl``)
-and stops when that worst path is more than 0.5 ps from sign-off's. All six
+and stops when that worst path is more than 0.5 ps from sign-off's. All seven
 folders matched to the last digit. ``--to`` times named endpoints in every
 run, so that one endpoint can be followed across layouts.
 
