@@ -370,9 +370,13 @@ budget-check-fault:
 # HOLD CORRELATION
 # The flow's fast-corner hold on each level's final layout, timed as its
 # routed repair times it, against sign-off's at sign-off's 50 worst hold
-# endpoints (func mode). The check fails on a gap over 2 ps, on an endpoint
-# that the flow does not time and on a line it cannot read. It reads the
-# sign-off runs of make signoff.
+# endpoints (func mode), once on the parasitics that the flow's reports and
+# views use and once on the layout tool's own extraction, which the routed
+# repair's rounds use. The check fails on a gap over 2 ps in the first, on a
+# mean gap in the second over the level's extraction_hold_gap (on which the
+# routed repair's margin rests) by more than 1 ps, on an endpoint that the
+# flow does not time, on a line it cannot read and on a sign-off run of
+# another layout. It reads the sign-off runs of make signoff.
 CORRELATION_DIR ?= $(BUILD)/correlation
 CORRELATION_GAP := 2
 CORRELATION_SIGNOFF = $(BUILD)/signoff/fsc_$(1)/timing/func/FF/sta.tsv
@@ -381,31 +385,46 @@ CORRELATION_CHECK := python3 scripts/hold_correlation.py
 hold-correlation:
 	@mkdir -p $(CORRELATION_DIR)
 	status=0; for level in $(LEVELS); do \
-	    LEVEL=$$level BUILD_DIR=$(abspath $(BUILD))/fsc_$$level CORR_STAGE=final \
-	    CORR_REPORT=$(abspath $(CORRELATION_DIR))/$$level.txt \
-	    $(call run_layout,flow/hold_correlation.tcl,$(CORRELATION_DIR)/$$level.log) || exit 1; \
-	    $(CORRELATION_CHECK) $(BUILD)/signoff/fsc_$$level/timing/func/FF/sta.tsv flow=$(CORRELATION_DIR)/$$level.txt \
-	        --max-gap $(CORRELATION_GAP) > $(CORRELATION_DIR)/$$level.table || status=1; \
-	    tail -n 3 $(CORRELATION_DIR)/$$level.table; \
+	    for source in flow tool; do \
+	        env LEVEL=$$level BUILD_DIR=$(abspath $(BUILD))/fsc_$$level CORR_STAGE=final \
+	        CORR_REPORT=$(abspath $(CORRELATION_DIR))/$${level}_$$source.txt \
+	        $$(test $$source = tool && echo CORR_EXTRACT=tool CORR_SPEF=$(abspath $(CORRELATION_DIR))/$${level}_tool.spef) \
+	        $(call run_layout,flow/hold_correlation.tcl,$(CORRELATION_DIR)/$${level}_$$source.log) || exit 1; \
+	    done; \
+	    gap=$$(echo "set build_dir build/x; set build_root build; source flow/settings/common.tcl; source flow/settings/$$level.tcl; puts [expr {\$$extraction_hold_gap + 1}]" | tclsh) || exit 1; \
+	    $(CORRELATION_CHECK) $(BUILD)/signoff/fsc_$$level/timing/func/FF/sta.tsv flow=$(CORRELATION_DIR)/$${level}_flow.txt \
+	        tool=$(CORRELATION_DIR)/$${level}_tool.txt --max-gap $(CORRELATION_GAP) --judge flow --mean-max tool=$$gap \
+	        --signoff-report $(BUILD)/signoff/fsc_$$level/report.json --layout $(BUILD)/fsc_$$level/final.def \
+	        > $(CORRELATION_DIR)/$$level.table || status=1; \
+	    tail -n 4 $(CORRELATION_DIR)/$$level.table; \
 	done; exit $$status
 
 # The check must fail on a copy of the slice's flow report in which sign-off's
-# worst endpoint reads 3 ps better, and on one without that endpoint, each
-# with that as its only fault.
+# worst endpoint reads 3 ps better, on one without that endpoint, with the
+# slice's extraction gap taken as 1 ps less than measured, and on a layout
+# that sign-off did not time, each with that as its only fault.
+CORRELATION_CASE = $(CORRELATION_CHECK) $(call CORRELATION_SIGNOFF,slice) --max-gap $(CORRELATION_GAP) --judge flow
+
 hold-correlation-fault:
 	@mkdir -p $(CORRELATION_DIR)/fault
 	worst=$$(sed -n 2p $(CORRELATION_DIR)/slice.table | awk '{ print $$1 }'); \
-	awk -v end="$$worst" '$$1 == end { $$2 = sprintf("%.2f", $$2 + 3) } { print }' $(CORRELATION_DIR)/slice.txt > $(CORRELATION_DIR)/fault/shifted.txt; \
-	! $(CORRELATION_CHECK) $(call CORRELATION_SIGNOFF,slice) flow=$(CORRELATION_DIR)/fault/shifted.txt --max-gap $(CORRELATION_GAP) \
-	    > $(CORRELATION_DIR)/fault/shifted.log; \
+	awk -v end="$$worst" '$$1 == end { $$2 = sprintf("%.2f", $$2 + 3) } { print }' $(CORRELATION_DIR)/slice_flow.txt > $(CORRELATION_DIR)/fault/shifted.txt; \
+	! $(CORRELATION_CASE) flow=$(CORRELATION_DIR)/fault/shifted.txt > $(CORRELATION_DIR)/fault/shifted.log; \
 	grep -q "^FAIL: 1 of 50 endpoints in flow differ from sign-off by more than $(CORRELATION_GAP) ps" $(CORRELATION_DIR)/fault/shifted.log; \
 	test "$$(grep -c '^FAIL' $(CORRELATION_DIR)/fault/shifted.log)" -eq 1; \
-	awk -v end="$$worst" '$$1 != end' $(CORRELATION_DIR)/slice.txt > $(CORRELATION_DIR)/fault/missing.txt; \
-	! $(CORRELATION_CHECK) $(call CORRELATION_SIGNOFF,slice) flow=$(CORRELATION_DIR)/fault/missing.txt --max-gap $(CORRELATION_GAP) \
-	    > $(CORRELATION_DIR)/fault/missing.log; \
+	awk -v end="$$worst" '$$1 != end' $(CORRELATION_DIR)/slice_flow.txt > $(CORRELATION_DIR)/fault/missing.txt; \
+	! $(CORRELATION_CASE) flow=$(CORRELATION_DIR)/fault/missing.txt > $(CORRELATION_DIR)/fault/missing.log; \
 	grep -qF "FAIL: $$worst has no hold slack in flow" $(CORRELATION_DIR)/fault/missing.log; \
-	test "$$(grep -c '^FAIL' $(CORRELATION_DIR)/fault/missing.log)" -eq 1
-	@echo "hold correlation check fails on a shifted and on a missing endpoint, as it must"
+	test "$$(grep -c '^FAIL' $(CORRELATION_DIR)/fault/missing.log)" -eq 1; \
+	mean=$$(grep "^tool: " $(CORRELATION_DIR)/slice.table | sed 's/.*mean +*\([-0-9.]*\) ps.*/\1/'); \
+	! $(CORRELATION_CASE) flow=$(CORRELATION_DIR)/slice_flow.txt tool=$(CORRELATION_DIR)/slice_tool.txt \
+	    --mean-max tool=$$(echo "$$mean - 1" | bc) > $(CORRELATION_DIR)/fault/gap.log; \
+	grep -q "^FAIL: tool reads hold" $(CORRELATION_DIR)/fault/gap.log; \
+	test "$$(grep -c '^FAIL' $(CORRELATION_DIR)/fault/gap.log)" -eq 1
+	! $(CORRELATION_CASE) flow=$(CORRELATION_DIR)/slice_flow.txt --signoff-report $(BUILD)/signoff/fsc_slice/report.json \
+	    --layout $(BUILD)/fsc_peak/final.def > $(CORRELATION_DIR)/fault/layout.log
+	grep -q "^FAIL: sign-off's run in .* did not time" $(CORRELATION_DIR)/fault/layout.log
+	@echo "hold correlation check fails on a shifted and a missing endpoint, a gap over the setting and another layout, as it must"
 
 # No control output may be unknown once both resets have acted; the bench
 # checks it, and these runs give it four states. The bench's file list

@@ -111,8 +111,11 @@ if {[info commands repair_routed_design] ne ""} {
         }
         global_route -start_incremental
         repair_hold $signoff_hold_margin $eco_setup_margin
+        unset_case_analysis [get_ports scan_en]
+        repair_design {*}$repair_design_options -slew_margin $eco_slew_margin -cap_margin $eco_load_margin
+        set_case_analysis 0 [get_ports scan_en]
         incr violations [route_changed_cells $before $stage]
-        incr antennas [check_antennas -report_file $build_dir/${stage}_antenna.rpt]
+        set antennas [check_antennas -report_file $build_dir/${stage}_antenna.rpt]
         save_stage $stage
         extract_like_signoff $build_dir/$stage.def $build_dir/$stage.spef
         foreach corner $loaded_corners {
@@ -120,6 +123,16 @@ if {[info commands repair_routed_design] ne ""} {
         }
         puts [format "hold on sign-off's parasitics, round %d: %.1f -> %.1f ps" $round $worst [worst_slack -min -corner fast]]
     }
+    # Ends left under the margin are reported; a negative one stops the stage.
+    set held [open $build_dir/${stage}_signoff_hold.rpt w]
+    foreach corner $loaded_corners {
+        puts $held [format "%-5s hold %6.1f ps, margin %.1f ps" $corner [worst_slack -min -corner $corner] $signoff_hold_margin]
+        if {[worst_slack -min -corner $corner] < 0} {
+            close $held
+            error "hold on sign-off's parasitics misses at the $corner corner"
+        }
+    }
+    close $held
     report_corner_slack $build_dir/${stage}_slack.rpt
     report_timing_summary $build_dir/${stage}_timing.rpt
 } else {
@@ -216,8 +229,7 @@ if {[info commands repair_routed_design] ne ""} {
     save_stage $stage
 
     # TIMING ON EXTRACTED WIRES
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/$stage.spef
+    extract_like_signoff $build_dir/$stage.def $build_dir/$stage.spef
     foreach corner $loaded_corners {
         read_spef -corner $corner $build_dir/$stage.spef
     }
@@ -286,8 +298,7 @@ if {[info commands repair_routed_design] ne ""} {
         }
         incr antennas [check_antennas -report_file $build_dir/${stage}_antenna.rpt]
         save_stage $stage
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-        write_spef $build_dir/$stage.spef
+        extract_like_signoff $build_dir/$stage.def $build_dir/$stage.spef
         foreach corner $loaded_corners {
             read_spef -corner $corner $build_dir/$stage.spef
         }

@@ -31,6 +31,17 @@ foreach corner $loaded_corners {
 }
 report_corner_slack $build_dir/final_slack.rpt
 report_timing_summary $build_dir/final_timing.rpt
+
+# The top's port groups after routing, against the partitions' registers
+# (partition_clocks.tcl).
+if {[info exists partition_clock_levels]} {
+    source $flow_dir/partition_clocks.tcl
+    set groups [open $build_dir/final_port_groups.rpt w]
+    foreach line [report_port_groups] {
+        puts $groups $line
+    }
+    close $groups
+}
 if {$open_supplies || $illegal || $misses} {
     error "after fill: $open_supplies open supply pins, $illegal macro faults, $misses SDC misses"
 }

@@ -11,6 +11,13 @@ set corner [expr {[info exists ::env(CORR_CORNER)] ? $::env(CORR_CORNER) : "fast
 set spef [expr {[info exists ::env(CORR_SPEF)] ? $::env(CORR_SPEF) : "$build_dir/$stage.spef"}]
 open_stage $stage $loaded
 estimate_like_extraction
+
+# With CORR_EXTRACT=tool the layout tool's own extraction of the stage is
+# timed, which the routed repair times its rounds on.
+if {[info exists ::env(CORR_EXTRACT)] && $::env(CORR_EXTRACT) eq "tool"} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+}
 set ::clock_tree_built 1
 set ::bounds_count_latency 1
 

@@ -89,8 +89,7 @@ puts "after detailed routing: $violations violations, $antennas antenna faults"
 save_stage route
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/route.spef
+extract_like_signoff $build_dir/route.def $build_dir/route.spef
 read_spef $build_dir/route.spef
 report_corner_slack $build_dir/route_slack.rpt
 report_timing_summary $build_dir/route_timing.rpt

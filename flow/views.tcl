@@ -96,6 +96,9 @@ foreach port [get_ports *] {
 }
 lassign [mean_of_arrivals [dict values $register_clocks]] all_count all_mean
 lassign [mean_of_arrivals [lmap cell [dict keys $port_registers] { dict get $register_clocks $cell }]] port_count port_mean
+if {!$port_count || !$all_count} {
+    error "no registers on the port paths of $design at the $corner corner"
+}
 set ports [open $views_dir/${design}_$corner.ports w]
 puts $ports [format "offset %.1f registers %d of %d" [expr {$port_mean - $all_mean}] $port_count $all_count]
 dict for {key cells} $groups {

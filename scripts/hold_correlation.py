@@ -9,6 +9,8 @@ beyond --max-gap.
 """
 
 import argparse
+import hashlib
+import json
 import sys
 
 
@@ -55,7 +57,24 @@ def main():
     parser.add_argument("--worst", type=int, default=50)
     parser.add_argument("--max-gap", type=float, help="fail where |flow - sign-off| exceeds this (ps)")
     parser.add_argument("--judge", help="the LABEL that --max-gap judges (default: the first)")
+    parser.add_argument("--mean-max", action="append", default=[],
+                        help="LABEL=PS: fail where that report's mean gap over the worst endpoints exceeds PS")
+    parser.add_argument("--signoff-report", help="sign-off's report.json, whose inputs must hold --layout")
+    parser.add_argument("--layout", help="the DEF that the flow's reports time")
     args = parser.parse_args()
+
+    if args.signoff_report or args.layout:
+        try:
+            with open(args.signoff_report) as report:
+                inputs = json.load(report)["inputs"]
+            with open(args.layout, "rb") as layout:
+                digest = hashlib.sha256(layout.read()).hexdigest()
+        except (OSError, TypeError, KeyError, ValueError) as error:
+            print(f"FAIL: cannot compare the layout with sign-off's inputs: {error}")
+            return 1
+        if digest not in inputs.values():
+            print(f"FAIL: sign-off's run in {args.signoff_report} did not time {args.layout}")
+            return 1
 
     try:
         signoff = read_signoff(args.signoff)
@@ -98,6 +117,14 @@ def main():
         if over:
             failures.append(f"{len(over)} of {len(gaps[judged])} endpoints in {judged} differ from sign-off "
                             f"by more than {args.max_gap} ps")
+    for item in args.mean_max:
+        label, _, limit = item.partition("=")
+        values = gaps.get(label)
+        if not values:
+            failures.append(f"no gaps for {label}")
+        elif sum(values) / len(values) > float(limit):
+            failures.append(f"{label} reads hold {sum(values) / len(values):+.2f} ps from sign-off on average, "
+                            f"over {limit} ps")
     for failure in failures:
         print(f"FAIL: {failure}")
     print("CORRELATION FAIL" if failures else "CORRELATION PASS")

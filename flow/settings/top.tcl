@@ -152,6 +152,7 @@ set partition_clock_levels {
 set partition_clock_cell BUFx2_ASAP7_75t_L
 set partition_clock_tolerance 8
 set partition_clock_limit 24
+set partition_clock_lag 15
 
 # HOLD REPAIR
 # On placement estimates the tree stage read the top registers' clocks about
