@@ -931,14 +931,40 @@ inputs need it most, ahead of the mean:
   earlier of the two means and its maximum delays from the later.
 
 Hold is repaired to a margin over the 8 ps uncertainty, which is the
-specification's least: 5 ps in the partitions, where sign-off read the
-slice's hold 3.3 ps worse than the layout flow in Release 1.2 (7.1 against
-10.4 ps), and 10 ps at the top, where sign-off clocked a read data register
-9.4 ps later than the flow and read the scan hop into it 8.6 ps worse. The
-top's tree is built without ``BUFx24``, whose one instance in the channel
-between u_slice0 and u_slice1 drew the static drop there to 2.05%. In
-Release 1.3 sign-off read hold 3.5 ps worse than the flow in the slice, 2.7
-ps in the peak partition and 6.5 ps at the top, within these margins.
+specification's least. Every routed stage is timed on the parasitics that
+sign-off extracts (OpenROAD's extraction of the stage's DEF with the kit's
+cut resistances). The layout tool's own extraction, on which the routed
+repair times its rounds, reads about 13% more wire capacitance, and read
+the fast-corner hold at sign-off's 50 worst endpoints better than sign-off
+did, on the Release 1.8 layouts of cc899ed:
+
+=========  ===========  ===========  ======================
+level      mean gap     largest gap  with sign-off's
+                                     parasitics, largest
+=========  ===========  ===========  ======================
+slice      +2.65 ps     +7.38 ps     0.61 ps
+peak       +0.76 ps     +2.14 ps     0.12 ps
+top        +2.52 ps     +6.70 ps     0.11 ps
+=========  ===========  ===========  ======================
+
+Loading the fast corner alone instead of both moved none of these by more
+than 0.01 ps, and fill moved the worst hold by 0.1 ps at most (the peak
+partition, 4.7 ps before fill and 4.6 after). The margins follow from the table. Sign-off's
+hold must stay positive, and the flow on sign-off's parasitics reads within
+0.63 ps of it, so the flow keeps 3 ps on those parasitics
+(``signoff_hold_margin``) at every level, which also covers the flow's
+fast-corner reading against sign-off's of a partition placed at the top
+(flat timing). The routed repair aims at 3 ps plus the level's mean gap,
+rounded up (``extraction_hold_gap``: 3 ps in the slice and at the top, 1 ps
+in the peak partition), and a repair on sign-off's parasitics after it
+takes every end still under 3 ps up to it, rerouting only the nets it
+changes. ``make hold-correlation`` checks both readings on the final
+layouts against sign-off's runs. In Release 1.7 the margins were flat
+figures (8 ps in the slice, 10 at the top), set from single endpoints where
+sign-off had read worse than the flow.
+
+The top's tree is built without ``BUFx24``, whose one instance in the
+channel between u_slice0 and u_slice1 drew the static drop there to 2.05%.
 
 Power
 =====
