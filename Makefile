@@ -653,7 +653,8 @@ ci: ci-function four-state latency flow-ci ci-early check-floorplan check-floorp
 # with the run's result.
 SUMMARY := $(BUILD)/signoff.summary
 OWN_CHECKS := four-state latency counters scan-shift-slice scan-shift-peak scan-shift-top check-floorplan flat-timing \
-    budget-check hold-cells hold-correlation hold-correlation-fault spare-check spare-tie-fault spare-power
+    budget-check hold-cells hold-correlation hold-correlation-fault spare-check spare-tie-fault spare-power \
+    route-markers route-markers-fault
 SIGNOFF_CONFIGS := fsc_slice fsc_peak fsc_top
 
 signoff: final-slice final-peak
@@ -664,7 +665,7 @@ signoff: final-slice final-peak
 	    echo "$$config: $$(grep '^SIGNOFF' $(BUILD)/signoff_$$config.log | tail -1)" >> $(SUMMARY); \
 	done
 	for check in $(OWN_CHECKS); do \
-	    if $(MAKE) VIEWS_FROM=final SCAN_STAGE=final FLAT_STAGE=final $$check > $(BUILD)/signoff_$$check.log 2>&1; \
+	    if $(MAKE) VIEWS_FROM=final SCAN_STAGE=final FLAT_STAGE=final MARKER_SIGNOFF=$(BUILD)/signoff $$check > $(BUILD)/signoff_$$check.log 2>&1; \
 	    then echo "$$check: PASS" >> $(SUMMARY); else echo "$$check: FAIL" >> $(SUMMARY); fi; \
 	done
 	cat $(SUMMARY)
