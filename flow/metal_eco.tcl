@@ -27,21 +27,32 @@ foreach inst [$block getInsts] {
 # nets. No cell is added, removed, moved or resized.
 source $::env(ECO_COMMANDS)
 set changed [lsort -unique $spare_touched]
-puts "metal ECO: [llength $changed] nets connected"
+if {![info exists spare_drawn]} {
+    set spare_drawn {}
+}
+puts "metal ECO: [llength $changed] nets connected, [llength $spare_drawn] nets drawn by the change"
 
 # ROUTING
 # Every wire stays. The router adds the new nets and the branches to the
 # changed ones, in the lowest layers that carry them, and trims the wire
 # left at a pin that changed net.
-if {[info exists ::env(METAL_TOP_LAYER)]} {
-    set metal_eco_top_layer $::env(METAL_TOP_LAYER)
+# The router rips up and routes again every net whose pins changed, a drawn
+# one too, so a change that draws its own wires is not routed at all.
+if {[llength $changed] && [llength $spare_drawn]} {
+    error "metal ECO: the router would redraw the change's own wires on [join $spare_drawn {, }]"
 }
-set_routing_layers -signal $route_bottom_layer-$metal_eco_top_layer
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $build_dir/metal_congestion.rpt
-detailed_route -output_drc $build_dir/metal_drc.rpt -droute_end_iter $route_iterations \
-    -or_seed $route_seed -verbose 1
-set violations [count_route_violations $build_dir/metal_drc.rpt]
+set violations 0
+if {[llength $changed]} {
+    if {[info exists ::env(METAL_TOP_LAYER)]} {
+        set metal_eco_top_layer $::env(METAL_TOP_LAYER)
+    }
+    set_routing_layers -signal $route_bottom_layer-$metal_eco_top_layer
+    global_route -start_incremental
+    global_route -end_incremental -congestion_report_file $build_dir/metal_congestion.rpt
+    detailed_route -output_drc $build_dir/metal_drc.rpt -droute_end_iter $route_iterations \
+        -or_seed $route_seed -verbose 1
+    set violations [count_route_violations $build_dir/metal_drc.rpt]
+}
 
 # CELLS
 set changes {}

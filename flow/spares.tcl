@@ -526,7 +526,8 @@ proc check_spares {stage} {
 # instantiates. A partner of the other value stands beside it with its
 # output open, so a metal-only release moves the bit's net from one to the
 # other. M3 is blocked over each pair, so the bit's wire leaves the pair on
-# M2 and the move changes V1 and M2 only.
+# M2, and the finish stage draws that wire over both pins, so the move
+# changes V1 alone.
 proc place_revision_ties {} {
     global revision_ties revision_place revision_pitch revision_blocked_layers build_dir
     set block [ord::get_db_block]
@@ -756,4 +757,322 @@ proc check_revision_ties {stage} {
         error "revision: [llength $faults] faults after stage $stage"
     }
     puts "revision: the tie pairs hold minor number [format 0x%02x $minor] after stage $stage"
+}
+
+# REVISION WIRES
+# Each bit's M2 wire is drawn over both pins of its pair on the track of the
+# bit's VIA12, so a later move takes that via to the partner's pin and
+# leaves every wire as it is. The router reaches a pin only at the access
+# points that it chose for the cell, so it cannot be left to make the move.
+
+# A net's wire as paths {layer type items}, each item being {point x y},
+# {point x y ext}, {via name} or {rect dx0 dy0 dx1 dy1}.
+proc revision_wire_paths {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set paths {}
+    set path {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_PATH} {
+            if {$path ne ""} {
+                lappend paths $path
+            }
+            set path [list [[$decoder getLayer] getName] [$decoder getWireType] {}]
+        } elseif {$op == $odb::dbWireDecoder_POINT} {
+            lset path 2 end+1 [list point {*}[$decoder getPoint]]
+        } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+            lset path 2 end+1 [list point {*}[$decoder getPoint_ext]]
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            lset path 2 end+1 [list via [[$decoder getTechVia] getName]]
+        } elseif {$op == $odb::dbWireDecoder_RECT} {
+            lset path 2 end+1 [list rect {*}[$decoder getRect]]
+        } else {
+            error "revision: [$net getName] has a wire item of kind $op, which the drawing does not take"
+        }
+    }
+    if {$path ne ""} {
+        lappend paths $path
+    }
+    return $paths
+}
+
+proc revision_write_paths {net paths} {
+    set tech [[ord::get_db] getTech]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [$net getWire]
+    foreach path $paths {
+        lassign $path layer type items
+        $encoder newPath [$tech findLayer $layer] $type
+        foreach item $items {
+            set values [lassign $item kind]
+            switch $kind {
+                point { $encoder addPoint {*}$values }
+                via { $encoder addTechVia [$tech findVia [lindex $values 0]] }
+                rect { $encoder addRect {*}$values }
+            }
+        }
+    }
+    $encoder end
+}
+
+# The M2 boxes of a net's wire {x0 y0 x1 y1}.
+proc revision_m2_boxes {net} {
+    set tech [[ord::get_db] getTech]
+    set half [expr {[[$tech findLayer M2] getWidth] / 2}]
+    set boxes {}
+    foreach path [revision_wire_paths $net] {
+        lassign $path layer type items
+        set points {}
+        set last {}
+        foreach item $items {
+            set values [lassign $item kind]
+            if {$kind eq "point"} {
+                lassign $values x y ext
+                if {$ext eq ""} {
+                    set ext $half
+                }
+                lappend points [list $x $y $ext]
+                set last [list $x $y]
+            } elseif {$kind eq "via"} {
+                lassign $last x y
+                foreach box [[$tech findVia [lindex $values 0]] getBoxes] {
+                    if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M2"} continue
+                    lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+            } elseif {$kind eq "rect" && $layer eq "M2"} {
+                lassign $last x y
+                lassign $values dx0 dy0 dx1 dy1
+                lappend boxes [list [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+            }
+        }
+        if {$layer ne "M2"} continue
+        foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+            lassign $a ax ay aext
+            lassign $b bx by bext
+            if {$ay == $by} {
+                lappend boxes [list [expr {min($ax, $bx) - ($ax < $bx ? $aext : $bext)}] [expr {$ay - $half}] \
+                    [expr {max($ax, $bx) + ($ax < $bx ? $bext : $aext)}] [expr {$ay + $half}]]
+            } else {
+                lappend boxes [list [expr {$ax - $half}] [expr {min($ay, $by) - ($ay < $by ? $aext : $bext)}] \
+                    [expr {$ax + $half}] [expr {max($ay, $by) + ($ay < $by ? $bext : $aext)}]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# The output pin's M1 boxes of a revision cell, placed.
+proc revision_pin_boxes {inst} {
+    set height [[$inst getMaster] getHeight]
+    lassign [$inst getLocation] x y
+    set boxes {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M1"} continue
+                switch [$inst getOrient] {
+                    R0 { set low [$box yMin]; set high [$box yMax] }
+                    MX { set low [expr {$height - [$box yMax]}]; set high [expr {$height - [$box yMin]}] }
+                    default { error "revision: [$inst getName] is turned [$inst getOrient]" }
+                }
+                lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + $low}] [expr {$x + [$box xMax]}] [expr {$y + $high}]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# The x centre of the pin's upright bar that takes a VIA12 on the track at
+# y, or "" when none does.
+proc revision_bar_x {inst y} {
+    set via [[[ord::get_db] getTech] findVia VIA12]
+    foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M1"} {
+            set pad_x [expr {[$box xMax] - [$box xMin]}]
+            set pad_low [$box yMin]
+            set pad_high [$box yMax]
+        }
+    }
+    foreach box [revision_pin_boxes $inst] {
+        lassign $box x0 y0 x1 y1
+        if {$x1 - $x0 >= $pad_x && $y0 <= $y + $pad_low && $y1 >= $y + $pad_high && $y1 - $y0 > $x1 - $x0} {
+            return [expr {($x0 + $x1) / 2}]
+        }
+    }
+    return ""
+}
+
+# The index of the VIA12 path that lands on a cell's output pin.
+proc revision_pin_via {paths inst} {
+    set index -1
+    foreach path $paths {
+        incr index
+        lassign $path layer type items
+        if {$layer ne "M1" || [llength $items] != 2} continue
+        lassign $items point via
+        if {[lindex $via 0] ne "via" || [lindex $via 1] ne "VIA12"} continue
+        lassign $point kind x y
+        foreach box [revision_pin_boxes $inst] {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                return $index
+            }
+        }
+    }
+    return -1
+}
+
+# The half width of VIA12's M2 pad, which every drawn wire covers at both
+# pins.
+proc revision_pad_half {} {
+    foreach box [[[[ord::get_db] getTech] findVia VIA12] getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M2"} {
+            return [expr {[$box xMax]}]
+        }
+    }
+}
+
+# Whether the net's own M2 covers the box.
+proc revision_covered {net x0 y0 x1 y1} {
+    set spans {}
+    foreach box [revision_m2_boxes $net] {
+        lassign $box a0 b0 a1 b1
+        if {$b0 <= $y0 && $b1 >= $y1 && $a1 > $x0 && $a0 < $x1} {
+            lappend spans [list $a0 $a1]
+        }
+    }
+    set reach $x0
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span a b
+        if {$a > $reach} break
+        set reach [expr {max($reach, $b)}]
+    }
+    return [expr {$reach >= $x1}]
+}
+
+# Other nets' M2 and M2 obstructions that touch the box.
+proc revision_m2_neighbours {net x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach other [$block getNets] {
+        if {$other eq $net} continue
+        set wire [$other getWire]
+        if {$wire ne "NULL"} {
+            set bbox [$wire getBBox]
+            if {$bbox ne "NULL" && [$bbox xMin] < $x1 && [$bbox xMax] > $x0 && [$bbox yMin] < $y1 && [$bbox yMax] > $y0} {
+                foreach box [revision_m2_boxes $other] {
+                    lassign $box a0 b0 a1 b1
+                    if {$a0 < $x1 && $a1 > $x0 && $b0 < $y1 && $b1 > $y0} {
+                        lappend found [$other getName]
+                    }
+                }
+            }
+        }
+        foreach swire [$other getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox getTechLayer] eq "NULL" || [[$sbox getTechLayer] getName] ne "M2"} continue
+                if {[$sbox xMin] < $x1 && [$sbox xMax] > $x0 && [$sbox yMin] < $y1 && [$sbox yMax] > $y0} {
+                    lappend found [$other getName]
+                }
+            }
+        }
+    }
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] ne "M2"} continue
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            lappend found obstruction
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Runs at the end of the top's layout, after the last routing. Every bit's
+# M2 wire gets a segment over both pins on the track of its VIA12, reaching
+# past each pin by the via's M2 pad. The stage stops when a partner's pin
+# does not take a via on that track, or when another net or an obstruction
+# lies on the track or within spacing of the new segment.
+proc draw_revision_wires {} {
+    global build_dir
+    set list_file $build_dir/revision.lst
+    if {[info exists ::env(REVISION_LIST)]} {
+        set list_file $::env(REVISION_LIST)
+    }
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set m2 [$tech findLayer M2]
+    set half [expr {[$m2 getWidth] / 2}]
+    set spacing [$m2 getSpacing]
+    # End-to-end spacing of M2 in the kit's rules, beyond the LEF's plain
+    # spacing, keeps another wire's end clear of the new segment's.
+    set end_spacing 31
+    set pad [revision_pad_half]
+    set in [open $list_file r]
+    set drawn 0
+    while {[gets $in line] >= 0} {
+        lassign [split $line] bit tie_name tie_master partner_name partner_master orient \
+            tie_x tie_y partner_x partner_y net_name value
+        set net [$block findNet $net_name]
+        set cells [list [$block findInst $tie_name] [$block findInst $partner_name]]
+        set driver [lindex $cells [expr {[revision_output_net [lindex $cells 0]] eq "NULL"}]]
+        set other [lindex $cells [expr {[lindex $cells 0] eq $driver}]]
+        set paths [revision_wire_paths $net]
+        set index [revision_pin_via $paths $driver]
+        if {$index < 0} {
+            error "revision: bit $bit has no VIA12 on [$driver getName]"
+        }
+        lassign [lindex $paths $index 2 0] kind x y
+        set other_x [revision_bar_x $other $y]
+        if {$other_x eq ""} {
+            error "revision: bit $bit's track [expr {$y / 1000.0}] um takes no via on [$other getName]"
+        }
+        set x0 [expr {min($x, $other_x) - $pad}]
+        set x1 [expr {max($x, $other_x) + $pad}]
+        set near [revision_m2_neighbours $net [expr {$x0 - $end_spacing}] [expr {$y - $half - $spacing + 1}] \
+            [expr {$x1 + $end_spacing}] [expr {$y + $half + $spacing - 1}]]
+        if {[llength $near]} {
+            error "revision: bit $bit's segment at [expr {$y / 1000.0}] um meets [join $near {, }]"
+        }
+        set encoder [odb::dbWireEncoder]
+        $encoder append [$net getWire]
+        $encoder newPath $m2 ROUTED
+        $encoder addPoint [expr {$x0 + $half}] $y
+        $encoder addPoint [expr {$x1 - $half}] $y
+        $encoder end
+        if {![revision_covered $net $x0 [expr {$y - $half}] $x1 [expr {$y + $half}]]} {
+            error "revision: bit $bit's drawn segment does not cover both pins"
+        }
+        incr drawn
+    }
+    close $in
+    puts "revision: $drawn bit wires drawn over both pins of their pairs"
+}
+
+# Moves a bit's VIA12 from one cell's pin to the other's on the same track,
+# after the pins have changed net. The bit's M2 must already cover the new
+# via's pad, so that no wire changes.
+proc move_revision_via {net from to} {
+    set paths [revision_wire_paths $net]
+    set index [revision_pin_via $paths $from]
+    if {$index < 0} {
+        error "revision: [$net getName] has no VIA12 on [$from getName]"
+    }
+    lassign [lindex $paths $index 2 0] kind x y
+    set new_x [revision_bar_x $to $y]
+    if {$new_x eq ""} {
+        error "revision: [$to getName] takes no via on the track at [expr {$y / 1000.0}] um"
+    }
+    set pad [revision_pad_half]
+    set half [expr {[[[[ord::get_db] getTech] findLayer M2] getWidth] / 2}]
+    if {![revision_covered $net [expr {$new_x - $pad}] [expr {$y - $half}] [expr {$new_x + $pad}] [expr {$y + $half}]]} {
+        error "revision: [$net getName] has no M2 over [$to getName], so the move would change M2"
+    }
+    lset paths $index 2 0 [list point $new_x $y]
+    revision_write_paths $net $paths
 }

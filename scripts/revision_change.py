@@ -42,7 +42,7 @@ def main():
         sys.exit(f"minor number {arguments.minor} is out of range")
 
     outputs = read_connections(arguments.def_file)
-    lines = ["set block [ord::get_db_block]", "set spare_touched {}", "set spare_new_nets {}", ""]
+    lines = ["set block [ord::get_db_block]", "set spare_touched {}", "set spare_new_nets {}", "set spare_drawn {}", ""]
     moved = []
     old_minor = 0
     for entry in open(arguments.revision_list):
@@ -61,7 +61,9 @@ def main():
         other, other_master = (partner, partner_master) if cell == tie else (tie, tie_master)
         other_pin = "H" if other_master.startswith("TIEHI") else "L"
         # Both cells and the net are dont_touch, which bars the move, and
-        # are held again after it.
+        # are held again after it. The bit's VIA12 moves to the other pin
+        # under the M2 that the base drew over both, so the net is complete
+        # and needs no routing.
         lines += [f"# bit {bit}: {tie_value(master)} to {wanted}",
                   f"set net [$block findNet {{{net}}}]",
                   f"set from [$block findInst {{{cell}}}]",
@@ -69,8 +71,9 @@ def main():
                   "foreach object [list $net $from $to] { $object setDoNotTouch 0 }",
                   f"[$from findITerm {pin}] disconnect",
                   f"[$to findITerm {other_pin}] connect $net",
+                  "move_revision_via $net $from $to",
                   "foreach object [list $net $from $to] { $object setDoNotTouch 1 }",
-                  f"lappend spare_touched {{{net}}}", ""]
+                  f"lappend spare_drawn {{{net}}}", ""]
         moved.append(net)
     with open(arguments.commands, "w") as out:
         out.write("\n".join(lines))
