@@ -10,6 +10,8 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+if {$level eq "top"} { draw_revision_wires }
+
 set open_supplies [count_open_supplies]
 set illegal [count_illegal_macros]
 save_stage final
