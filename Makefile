@@ -867,20 +867,25 @@ METAL_CHECKS = $(ECO_CHECKS) spare-check-metal metal-faults
 # REVISION IN METAL
 # REVISION's minor number is set in metal by moving each bit that changes
 # from its tie cell to the partner beside it (specification, section
-# Revision in metal). scripts/revision_change.py writes the moves for
-# REVISION_MINOR, flow/metal_eco.tcl makes them and routes the bits' nets
-# again with M2 and M3 open (the global router needs a vertical layer, and
-# the detailed router finds no access to the ports with M2 as its top
-# layer), and scripts/metal_diff.py
-# fails on a layer beyond M1, V1 and M2 or on another net rerouted. The
-# patched copy, which must read the same value, is synthesized, and the
-# sign-off configuration fsc_top_revision checks the frozen layers, the
-# goals and the layout, and proves the netlist equal to the patched RTL.
+# Revision in metal). The finish stage draws each bit's M2 wire over both
+# pins of its pair, so the move takes the bit's VIA12 from one pin to the
+# other and changes no wire. scripts/revision_change.py writes the moves for
+# REVISION_MINOR and flow/metal_eco.tcl makes them without the router, which
+# would rip the bits' nets up and draw them anew. scripts/metal_diff.py fails
+# on another net changed or on a DEF statement beyond M1, V1 and M2 (a VIA12
+# is one statement on all three), and scripts/gds_xor.py fails on a mask
+# beyond V1 in the GDS. The patched copy, which must read the same value, is
+# synthesized, and the sign-off configuration fsc_top_revision checks the
+# frozen layers, the goals and the layout, proves the netlist equal to the
+# patched RTL and times it.
 REVISION_MINOR ?= 0x08
 REVISION_PATCH ?= eco/revision_trial.patch
 REVISION_MASKS ?= M1,V1,M2
+REVISION_GDS_MASKS ?= V1
 REVISION_TOP := $(BUILD)/fsc_top_revision
 REVISION_CHECKS ?= frozen,goals,equiv,rtl,structure,placement,routing,lvs,drc,slack
+KLAYOUT_TECH = $(shell echo 'source flow/settings/common.tcl; puts $$klayout_tech' | tclsh)
+GDS_XOR = python3 scripts/gds_xor.py --top fsc_top --tech $(KLAYOUT_TECH)
 
 revision-trial:
 	grep -q "^+ *localparam \[7:0\] *REVISION_MINOR *= 8'h$$(printf %02x $(REVISION_MINOR));" $(REVISION_PATCH) || \
@@ -891,13 +896,15 @@ revision-trial:
 	    --commands $(REVISION_TOP)/map.tcl --nets $(REVISION_TOP)/nets.lst
 	: > $(REVISION_TOP)/spares_used.lst
 	LEVEL=top BUILD_DIR=$(abspath $(REVISION_TOP)) ECO_START=$(abspath $(BUILD)/fsc_top/final.odb) \
-	    ECO_COMMANDS=$(abspath $(REVISION_TOP)/map.tcl) METAL_TOP_LAYER=M3 \
+	    ECO_COMMANDS=$(abspath $(REVISION_TOP)/map.tcl) \
 	    SPARE_LIST=$(abspath $(BUILD)/fsc_top/spares.lst) SPARE_USED=$(abspath $(REVISION_TOP)/spares_used.lst) \
 	    REVISION_LIST=$(abspath $(BUILD)/fsc_top/revision.lst) REVISION_EXPECT=$(REVISION_MINOR) \
 	    $(call run_layout,flow/metal_eco.tcl,$(REVISION_TOP)/final.log)
 	python3 scripts/metal_diff.py $(BUILD)/fsc_top/final.def $(REVISION_TOP)/final.def --tech-lef $(TECH_LEF) \
 	    --expect-nets $(REVISION_TOP)/nets.lst --allow-masks $(REVISION_MASKS) > $(REVISION_TOP)/layout_changes.rpt; \
 	    status=$$?; cat $(REVISION_TOP)/layout_changes.rpt; exit $$status
+	$(GDS_XOR) $(BUILD)/fsc_top/final.gds $(REVISION_TOP)/final.gds --allow $(REVISION_GDS_MASKS) \
+	    > $(REVISION_TOP)/gds_xor.rpt; status=$$?; cat $(REVISION_TOP)/gds_xor.rpt; exit $$status
 	$(MAKE) VIEWS_FROM=final ECO_PATCH=$(REVISION_PATCH) eco-synth
 	$(SIGNOFF) run signoff/fsc_top_revision.toml --only $(REVISION_CHECKS) --out $(BUILD)/signoff/fsc_top_revision \
 	    > $(REVISION_TOP)/signoff.log 2>&1; status=$$?; tail -n 30 $(REVISION_TOP)/signoff.log; exit $$status
@@ -909,7 +916,22 @@ revision-stage-fault: place-top
 	grep -qx "REVISION STAGE CHECK FAULTS PASS" $(CI)/revision/stage.log
 	@echo "revision stage check stops on the planted faults, as it must"
 
-.PHONY: revision-trial revision-stage-fault
+# The GDS comparison must fail on a copy of the base's top with one M3 box
+# planted over a revision pair, where M3 is blocked. It reads two full GDS files of the top,
+# which takes a few minutes, so CI does not run it.
+REVISION_GDS_FAULT := $(REVISION_TOP)/fault
+
+revision-gds-fault:
+	@mkdir -p $(REVISION_GDS_FAULT)
+	python3 scripts/plant_gds_shape.py $(BUILD)/fsc_top/final.gds $(REVISION_GDS_FAULT)/planted.gds --top fsc_top \
+	    --layer 30/0 --box 281.5 183.9 281.518 184.1
+	! $(GDS_XOR) $(BUILD)/fsc_top/final.gds $(REVISION_GDS_FAULT)/planted.gds --allow $(REVISION_GDS_MASKS) \
+	    > $(REVISION_GDS_FAULT)/gds_xor.rpt
+	grep -q "^M3 .* 1 in the change only.*NOT ALLOWED" $(REVISION_GDS_FAULT)/gds_xor.rpt
+	grep -qx "GDS XOR FAIL: M3 beyond $(REVISION_GDS_MASKS)" $(REVISION_GDS_FAULT)/gds_xor.rpt
+	@echo "the GDS comparison fails on the planted M3 box, as it must"
+
+.PHONY: revision-trial revision-stage-fault revision-gds-fault
 
 # HAND-OFF VIEWS
 # The views for chip integration, from the final layout of every level, with
