@@ -878,7 +878,7 @@ METAL_CHECKS = $(ECO_CHECKS) spare-check-metal metal-faults
 # synthesized, and the sign-off configuration fsc_top_revision checks the
 # frozen layers, the goals and the layout, proves the netlist equal to the
 # patched RTL and times it.
-REVISION_MINOR ?= 0x08
+REVISION_MINOR ?= 0x17
 REVISION_PATCH ?= eco/revision_trial.patch
 REVISION_MASKS ?= M1,V1,M2
 REVISION_GDS_MASKS ?= V1

@@ -3,7 +3,7 @@ design = "eco/design.json"
 patience = 3
 
 # A trial of the revision procedure, not a release: REVISION's minor number
-# set from 0x07 to 0x08 in metal on the Release 1.7 top (make
+# set from 0x08 to 0x17 in metal on the Release 1.8 top (make
 # revision-trial). The RTL of eco/revision_trial.patch, which reads the new
 # value, is the reference of the equivalence checks.
 [files]
@@ -295,12 +295,15 @@ max = 167.5
 # REVISION IN METAL
 # Every cell keeps its master and place, and the layers that the procedure
 # does not need keep every wire and via (specification, section Revision in
-# metal).
+# metal). The move takes each bit's VIA12 to the other pin of its pair. The
+# check counts a via on every layer that it spans, so M1 and M2 stay open
+# here although their masks do not change, which the GDS comparison of make
+# revision-trial shows.
 [frozen]
 start = "build/fsc_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["V0", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "the revision procedure moves bit nets between tie cells in M1, V1 and M2 alone"
+reason = "the revision procedure moves each bit's VIA12, one statement on M1, V1 and M2, between the pins of its tie pair"
 
 [[goal]]
 figure = "cells_added"
@@ -318,6 +321,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Five bits differ between 0x08 and 0x17.
 [[goal]]
 figure = "nets_rerouted"
-max = 4
+max = 5
