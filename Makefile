@@ -931,7 +931,19 @@ revision-gds-fault:
 	grep -qx "GDS XOR FAIL: M3 beyond $(REVISION_GDS_MASKS)" $(REVISION_GDS_FAULT)/gds_xor.rpt
 	@echo "the GDS comparison fails on the planted M3 box, as it must"
 
-.PHONY: revision-trial revision-stage-fault revision-gds-fault
+# Sign-off counts a cell as added when it gains its first connected pin and
+# as removed when it loses its last, so a move between two placed tie cells
+# reads as one cell added and one removed while placement and base_layers
+# find no change. The case shows that on a block of two tie cells.
+revision-count-case:
+	@mkdir -p $(CI)
+	$(SIGNOFF) run tests/cases/frozen_tie/frozen_tie.toml --only frozen,goals -v --out $(CI)/frozen_tie \
+	    > $(CI)/frozen_tie.log 2>&1 || true
+	grep -q "pass base_layers: 0 changes" $(CI)/frozen_tie.log
+	grep -q "^figures: cells_added=1 cells_removed=1 cells_resized=0 cells_moved=0" $(CI)/frozen_tie.log
+	@echo "sign-off counts one tie cell added and one removed where none was"
+
+.PHONY: revision-trial revision-stage-fault revision-gds-fault revision-count-case
 
 # HAND-OFF VIEWS
 # The views for chip integration, from the final layout of every level, with

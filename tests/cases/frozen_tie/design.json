@@ -1,0 +1,5 @@
+{
+  "top": "tie_pair",
+  "files": ["tests/cases/frozen_tie/tie_pair.v"],
+  "clocks": []
+}
