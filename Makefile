@@ -916,6 +916,15 @@ revision-stage-fault: place-top
 	grep -qx "REVISION STAGE CHECK FAULTS PASS" $(CI)/revision/stage.log
 	@echo "revision stage check stops on the planted faults, as it must"
 
+# The revision wires must stop a via move on the routed top before the
+# drawing and the drawing on an M2 obstruction planted over a partner's pin,
+# and pass on the routed top.
+revision-wire-fault: eco-top
+	@mkdir -p $(CI)/revision
+	LEVEL=top BUILD_DIR=$(abspath $(BUILD))/fsc_top $(call run_layout,tests/revision_wire_fault.tcl,$(CI)/revision/wires.log)
+	grep -qx "REVISION WIRE FAULTS PASS" $(CI)/revision/wires.log
+	@echo "the revision wires stop on the planted faults, as they must"
+
 # The GDS comparison must fail on a copy of the base's top with one M3 box
 # planted over a revision pair, where M3 is blocked. It reads two full GDS files of the top,
 # which takes a few minutes, so CI does not run it.
@@ -943,7 +952,7 @@ revision-count-case:
 	grep -q "^figures: cells_added=1 cells_removed=1 cells_resized=0 cells_moved=0" $(CI)/frozen_tie.log
 	@echo "sign-off counts one tie cell added and one removed where none was"
 
-.PHONY: revision-trial revision-stage-fault revision-gds-fault revision-count-case
+.PHONY: revision-trial revision-stage-fault revision-wire-fault revision-gds-fault revision-count-case
 
 # HAND-OFF VIEWS
 # The views for chip integration, from the final layout of every level, with
