@@ -918,7 +918,9 @@ revision-stage-fault: place-top
 
 # The revision wires must stop a via move on the routed top before the
 # drawing and the drawing on an M2 obstruction planted over a partner's pin,
-# and pass on the routed top.
+# and pass on the routed top. Give it VIEWS_FROM=final like every target of
+# the routed top, or the top is laid out again on the placed partitions'
+# views, and those views replace the routed ones.
 revision-wire-fault: eco-top
 	@mkdir -p $(CI)/revision
 	LEVEL=top BUILD_DIR=$(abspath $(BUILD))/fsc_top $(call run_layout,tests/revision_wire_fault.tcl,$(CI)/revision/wires.log)
