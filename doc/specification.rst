@@ -1398,6 +1398,13 @@ Scheme
   over each pair, so the bit's wire runs on a track that both pins reach.
   Without that, one bit of the first trial moved its M2 wire to another
   track and changed V2 and M3.
+- The finish stage, after the last routing, draws each bit's M2 wire over
+  both pins of its pair. On the track of the bit's VIA12 it adds an M2
+  segment from one pin's bar to the other's, reaching 0.014 um past each
+  bar centre, which is the half width of VIA12's M2 pad. The stage stops
+  when the partner's pin takes no via on that track, or when another net,
+  a supply wire or an obstruction lies on the segment or within 0.018 um of
+  its sides or 0.031 um of its ends (the M2 end-to-end spacing).
 - The floorplan writes each pair, its places, the bit's net and its value
   to ``revision.lst``. Every stage after the floorplan stops when a revision
   cell is missing, moved, turned, resized or no longer fixed, when a bit's
@@ -1410,13 +1417,23 @@ Scheme
 
 Setting a new minor number moves each bit that changes from its tie cell to
 its partner: the pin of the one cell leaves the bit's net and the other's
-joins it. No cell is added, removed, moved or resized, and no spare is
-taken. The move needs a V1 cut on the new pin, with its M1 pad on the pin's
-bar, and the M2 wire that joins it to the net's wire, and the router takes
-the old pin's V1 and M2 stub away, so the plan is M1, V1 and M2. The flow
+joins it, and the bit's VIA12 moves from the one pin's bar to the other's
+on the same track, under the drawn M2. No cell is added, removed, moved or
+resized, no spare is taken and no wire changes. The via's M1 pad
+(0.018 by 0.022 um) lies inside the pin's bar (0.018 um wide), and its M2
+pad inside the drawn segment, so of the masks only V1 changes. The flow
 routes no signal wire in M1 (section Spare cells, Ties and flops), so a pin
-is reached through V1 from M2. A move of V1 alone, keeping the stub over a
-wire that already runs over the partner's pin, was not tried.
+is reached through V1 from M2.
+
+The move is drawn, not routed. The detailed router rips up every net whose
+pins changed and routes it again from its global route, and it reaches a
+pin only at one of the access points that it chose for the cell. It keeps
+neither the old wire nor its track, and it connects the new pin wherever
+its new path comes out. The Release 1.7 trial's bit 3 fits that: a fresh
+path that reached the partner's pin on another track than the rest of the
+net, with M3 blocked over the pair, could join the two tracks only through
+M3 beside it. On the Release 1.8 top the router also added an M2 patch at
+a reader pin 1.9 um away, and it removed the drawn segments again.
 
 Procedure
 ---------
@@ -1427,18 +1444,34 @@ Procedure
 #. ``make revision-trial REVISION_MINOR=0xNN REVISION_PATCH=PATCH`` starts
    from the base's routed top. ``scripts/revision_change.py`` reads
    ``revision.lst`` and the final DEF and writes the moves.
-   ``flow/metal_eco.tcl`` makes them and routes the changed nets again with
-   M2 and M3 open (the global router needs a layer of each direction),
-   keeping every other wire. ``scripts/metal_diff.py`` counts the cells,
-   nets and masks that differ from the base and fails on a layer beyond M1,
-   V1 and M2 or on any other net rerouted, and the patched copy is
-   synthesized as the reference. The target stops when the patch does not
-   set the minor number that it is given, and the stage check stops when
-   the bits do not read it.
+   ``flow/metal_eco.tcl`` makes them, each pin change with its via move,
+   and runs no router. It stops when a bit's M2 does not already cover the
+   new via's pad. ``scripts/metal_diff.py`` counts the cells, nets and DEF
+   statements that differ from the base and fails on a statement beyond
+   M1, V1 and M2 (a VIA12 is one statement on all three) or on any other
+   net changed. ``scripts/gds_xor.py`` compares the two GDS files layer by
+   layer and fails on a layer beyond V1 that differs, and the patched copy
+   is synthesized as the reference. The target stops when the patch does
+   not set the minor number that it is given, and the stage check stops
+   when the bits do not read it.
 #. The sign-off configuration freezes the base's cells and every layer but
-   M1, V1 and M2, checks the layout and proves the netlist equal to the
-   patched RTL (``signoff/fsc_top_revision.toml`` holds the trial's). The
-   target runs it at its end.
+   M1, V1 and M2, checks the layout, proves the netlist equal to the
+   patched RTL and times it (``signoff/fsc_top_revision.toml`` holds the
+   trial's). Its frozen check counts a via on every layer that it spans, so
+   M1 and M2 cannot be frozen there, and the GDS comparison stands for
+   them. The target runs it at its end.
+
+The GDS comparison first compares every cell under the top, the
+partitions, SRAMs, kit cells and via cells among them, by its own shapes on
+each layer and by its instances. A cell that is the same in both files is
+the same wherever it is placed, so only the top's own shapes and instances
+that differ are looked at further. Around each of them, grown by 0.5 um,
+both tops are flattened and XORed on every layer. A partition or kit cell
+whose content differs fails the comparison outright. The SRAM cell is an
+empty placeholder in the GDS, so only its placements are compared. ``make
+revision-gds-fault`` shows the comparison failing on one M3 box planted in
+a copy of the base's GDS. It reads two full GDS files of the top, which
+takes minutes, so it is not part of ``make ci``.
 
 The procedure starts from the base's routed top and counts against it. A
 second metal release that follows a first one must start from the first
@@ -1459,6 +1492,15 @@ VIA12s' pads on the pins' bars). The router joined the fourth, from a
 tie-low cell to its tie-high partner, on the next track through M3, so the
 trial changed V2 and M3 too and fails the frozen check. Its netlist is
 proved equal to the RTL that reads 0x08.
+
+A trial from 0x08 to 0x17 on the routed Release 1.8 top, with the drawn
+wires and the via moves, is in the run record *Release 1.8 revision trial:
+the minor number in V1*. Its GDS differs from the base's in V1 alone, five
+cuts removed and five added, and its frozen check passes. Sign-off's goals
+count five cells added and five removed, because sign-off counts a cell only
+while one of its pins is connected. ``make revision-count-case`` shows that
+count on two tie cells, and the DEF comparison, which finds no cell added
+or removed, stands in for it.
 
 Engineering changes
 ===================
