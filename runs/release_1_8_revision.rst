@@ -132,8 +132,8 @@ Checks seen to fail
 
 - ``make revision-gds-fault``: one M3 box (281.5, 183.9) to (281.518,
   184.1 um), planted over pair 3 in a copy of the base's GDS, fails the
-  comparison (``GDS XOR FAIL: M3 beyond V1``) in 1 min 34 s, planting
-  included. It needs the routed top's GDS and takes minutes, so it stays out
+  comparison (``GDS XOR FAIL: M3 beyond V1``) in 1 min 42 s on the rebuilt
+  base, planting included. It needs the routed top's GDS and takes minutes, so it stays out
   of ``make ci``.
 - ``make revision-wire-fault``: a via move on the routed top before the
   drawing stops on bit 4, whose wire leaves its pair away from the partner
