@@ -100,7 +100,10 @@ if {[info commands repair_routed_design] ne ""} {
     # The routed repair times its rounds on the layout tool's extraction,
     # which reads hold better than sign-off. Ends under the level's margin on
     # the open extraction get hold cells here, and only their nets are
-    # routed again.
+    # routed again. A repair of slew and load here, on the nets that lost
+    # their wires, strung 12 buffers along a top net to the peak partition
+    # and missed its budget by 121 ps, so the slew and load of the new cells
+    # are left to sign-off's electrical check.
     set block [ord::get_db_block]
     for {set round 1} {$round <= $signoff_hold_rounds} {incr round} {
         set worst [worst_slack -min -corner fast]
@@ -111,9 +114,6 @@ if {[info commands repair_routed_design] ne ""} {
         }
         global_route -start_incremental
         repair_hold $signoff_hold_margin $eco_setup_margin
-        unset_case_analysis [get_ports scan_en]
-        repair_design {*}$repair_design_options -slew_margin $eco_slew_margin -cap_margin $eco_load_margin
-        set_case_analysis 0 [get_ports scan_en]
         incr violations [route_changed_cells $before $stage]
         set antennas [check_antennas -report_file $build_dir/${stage}_antenna.rpt]
         save_stage $stage
