@@ -94,6 +94,10 @@ if {[info commands repair_routed_design] ne ""} {
     foreach corner $loaded_corners {
         read_spef -corner $corner $build_dir/$stage.spef
     }
+    incr misses [read_constraints func]
+    foreach corner $loaded_corners {
+        read_spef -corner $corner $build_dir/$stage.spef
+    }
     report_corner_slack $build_dir/${stage}_repair_slack.rpt
 
     # HOLD ON SIGN-OFF'S PARASITICS
@@ -118,6 +122,15 @@ if {[info commands repair_routed_design] ne ""} {
         set antennas [check_antennas -report_file $build_dir/${stage}_antenna.rpt]
         save_stage $stage
         extract_like_signoff $build_dir/$stage.def $build_dir/$stage.spef
+
+        # The port delays count from the register nearest the mean clock
+        # arrival, which the new wires can change, so the constraints are
+        # read again as in a session of sign-off's. Kept from before, they
+        # read a stream input's hold 1.8 ps better than a new session.
+        foreach corner $loaded_corners {
+            read_spef -corner $corner $build_dir/$stage.spef
+        }
+        incr misses [read_constraints func]
         foreach corner $loaded_corners {
             read_spef -corner $corner $build_dir/$stage.spef
         }

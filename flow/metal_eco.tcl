@@ -80,8 +80,7 @@ save_stage $stage
 write_verilog $build_dir/final.v
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+extract_like_signoff $build_dir/final.def $build_dir/final.spef
 foreach corner $loaded_corners {
     read_spef -corner $corner $build_dir/final.spef
 }
