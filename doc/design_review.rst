@@ -37,6 +37,10 @@ Sizes and margins, Spare cells and Revision in metal of the *Hydroid-FSC
 specification* as first written, with the flow, checks and layouts of the
 working build and the first revision trial) by a reader who had no part in
 them.
+Rows 115 to 128 come from a review of the Release 1.8 hold balancing
+between the top and its partitions, the flow's correlation with sign-off
+and the drawing of the revision bits (the flow, checks, reports and trial
+records of the working build) by a reader who had no part in them.
 
 .. list-table::
    :header-rows: 1
@@ -971,3 +975,73 @@ them.
      - A paragraph in Revision in metal; the trial's flow timing is recorded
        with its difference from the base untraced.
      - document fix
+   * - 115
+     - The partition balance is made at the slow corner, and at the fast corner the top registers that take the slices' read data stand 8 to 22 ps after the slices' registers, which costs the read data outputs their hold cells.
+     - serious
+     - The tree stage adds a delay cell in front of a partition's pin while that lowers the port groups' fast-corner hold exposure, within 15 ps of the top at the slow corner. It added one cell in run L3 and none in the release layout, whose read data outputs took 202 cells (738 in L2) from that layout's tree, so the trim is not shown to cause the fall. The tree's estimate and the routed result differ by up to 11 ps, which a balance at the tree cannot remove (open).
+     - run record *Release 1.8 base*, ``make hold-cells``
+   * - 116
+     - The port registers' offset moves the balance by 0.6 ps, and its comment misread the Release 1.7 record.
+     - serious
+     - Comment corrected; the record gives the offset's size and attributes the cell counts run by run.
+     - run record *Release 1.8 base*
+   * - 117
+     - The balance and its report mix both directions of a port group, whose offsets call for opposite moves.
+     - serious
+     - The fast-corner exposure counts output groups by the capturing top registers' lateness and input groups by their earliness; the record gives the report's sign.
+     - document fix
+   * - 118
+     - The tree stage's report does not foretell the routed result, and the flow has no routed report of the port groups.
+     - minor
+     - The finish stage writes the port groups after routing (``final_port_groups.rpt``).
+     - run record *Release 1.8 base*
+   * - 119
+     - A partition with no port registers gives a silent offset of minus its mean, and groups without registers are left out unseen.
+     - minor
+     - The views stop on a partition without port registers. Groups without registers are still left out of the report.
+     - none for the groups (open)
+   * - 120
+     - The correlation check times the open extraction, equal to sign-off's by construction, so it cannot fail on the gap that the routed repair's margin rests on.
+     - serious
+     - The check also times the layout tool's own extraction and fails where its mean gap exceeds the level's setting by more than 1 ps.
+     - ``make hold-correlation-fault``
+   * - 121
+     - Not every routed stage is timed on the open extraction, as the commit said.
+     - serious
+     - The routed stage, the ECO's other rounds and the metal-only change now are. The functional ECO (``flow/function_eco.tcl``) still uses the layout tool's extraction.
+     - none for the functional ECO (open)
+   * - 122
+     - The hold repair on sign-off's parasitics can end short of its margin without a word, and adds no slew repair.
+     - minor
+     - It writes the corners' hold against the margin and stops on a negative one. A slew repair in it was tried and strung 12 buffers along a top net (run L3), so it was taken out again.
+     - run record *Release 1.8 base*
+   * - 123
+     - The top was not checked after the change, the margin of 3 ps has no stated basis, and the comments cite a record that did not exist.
+     - minor
+     - Top sign-off and its table run; the specification derives the margins; the record is written.
+     - run record *Release 1.8 base*
+   * - 124
+     - The correlation check can read a sign-off run of an older layout.
+     - minor
+     - It fails unless sign-off's inputs hold the layout's checksum.
+     - ``make hold-correlation-fault``
+   * - 125
+     - No run of the drawn-via procedure had a passing comparison or sign-off.
+     - serious
+     - Run to the end in the revision trial on the rebuilt base and again on the release top.
+     - run record *Release 1.8 revision trial*
+   * - 126
+     - The goals count the moves as cells added and removed.
+     - serious
+     - Shown on a block of two tie cells; listed as the tool's count in the pending list, with the DEF comparison standing in.
+     - ``make revision-count-case``
+   * - 127
+     - The release base carries the drawn wires only if the drawing is merged before its layout.
+     - serious
+     - Merged before the release run; the release top carries them.
+     - run record *Release 1.8*
+   * - 128
+     - The V1-only guard rests on the GDS comparison alone, its fault plants only an M3 box, and neither the drawing nor the move is checked for spacing by the router's checker.
+     - minor
+     - A planted M2 obstruction and a via moved before the drawing stop the drawing; the GDS fault stays an M3 box, and the router's checker is not run on the pairs.
+     - ``make revision-wire-fault``, ``make revision-gds-fault``

@@ -187,8 +187,10 @@ Hand-off views
 ``make handoff`` builds the views from a clean checkout into
 ``build/handoff/``. The top is laid out on the partitions' final views, and
 each file is named after its level (for example ``fsc_slice_slow.lib``).
-The views are those of Release 1.7, every level laid out from the RTL that
-holds the function of Release 1.6. A top that ``make metal`` changes on the
+The views are those of Release 1.8, every level laid out from the RTL that
+holds the function of Release 1.6 with REVISION reading 32'h0000_0108. The
+SPEF files are the extraction that sign-off runs (OpenROAD's, with the
+kit's cut resistances), and the timing views are written from it. A top that ``make metal`` changes on the
 spares is handed off with ``make HANDOFF_TOP=fsc_top_metal handoff``, and
 one that ``make eco`` changes in its base layers with ``make
 HANDOFF_TOP=fsc_top_eco handoff``, with the partitions' views unchanged.
@@ -283,8 +285,8 @@ scan chains), an inverter, two buffers, NAND2, NOR2, XOR2, XNOR2, AND2, OR2,
 AOI21 and OAI21, all RVT, and its own tie-low and tie-high cells. The cells
 are named ``spare_mNN_KK_KIND`` and their inputs are tied to the module's
 ``spare_mNN_lo`` and ``spare_mNN_hi`` nets. Their outputs are open, so the
-netlists of the hand-off hold the spares unconnected. Release 1.7 takes no
-spare. A change of the chip that reaches into the block can use the top's
+netlists of the hand-off hold the spares unconnected. Release 1.8 takes no
+spare, so every module of every level is left. A change of the chip that reaches into the block can use the top's
 52 modules. M4 is blocked over each module and 0.5 um above and below it,
 so the tie wiring stays in M1 to M3 and taking a spare input cuts wires in
 M2 and M3 alone. The slice's 31
@@ -361,27 +363,31 @@ spare_m51  270.756  15.660   273.726  16.200   clknet_leaf_111_clk
 REVISION in metal
 =================
 
-REVISION reads 32'h0000_0107 in Release 1.7 (*Hydroid-FSC interface*,
+REVISION reads 32'h0000_0108 in Release 1.8 (*Hydroid-FSC interface*,
 section Registers). Its minor number in [7:0] comes from eight tie cells,
 one a bit, each with a partner of the other value beside it, in one row
-from (279.18, 183.87) um. A later release can set the minor number in metal
-by moving each bit that changes from its tie cell to the partner, with no
-spare taken (*Hydroid-FSC specification*, section Revision in metal, for
-the scheme and the procedure). A trial from 0x07 to 0x08 on the routed
-Release 1.7 top changed M1, V1 and M2 at three bits and V2 and M3 as well at
-the fourth (run record *Release 1.7 base: outlines, tie wiring and the
-revision trial*), so such a release must plan on five masks until the
-procedure keeps to M2.
+beside the configuration registers. Each bit's M2 wire is drawn over both
+pins of its pair, so a later release sets the minor number by moving each
+changed bit's VIA12 from one pin to the other, with no spare taken, no cell
+added or moved and V1 as the only mask that changes (*Hydroid-FSC
+specification*, section Revision in metal, for the scheme and the
+procedure). The Release 1.8 trial from 0x08 to 0x17 changed V1 alone in the
+GDS, five cuts removed and five added (run record *Release 1.8 revision
+trial: the minor number in V1*). Sign-off's goals count such a move as
+cells added and removed, which the pending list holds as the tool's count.
+A second metal release must start from the first one's database, which the
+procedure does not take yet.
 
 
 Open items
 ==========
 
-Release 1.6 stays the signed-off release (run record *Release 1.6*).
-Release 1.7 passes the sign-off command at every level in ``make signoff``
-and with ``--release`` (run record *Release 1.7*), and the project's own
-checks but one: the hold delay cell count is over its limits at the top and
-in the design. The layout figures in these notes are those of the Release
-1.7 release run unless they name another. No route is planned yet for the
-monitor's wires out of the keep-out, because the block uses M1 to M7 all
-around it. The README keeps the state.
+Release 1.8 passes the sign-off command at every level in ``make signoff``
+and with ``--release`` (run record *Release 1.8*), with its hold delay
+cells within their limits; the project's hold correlation check fails at
+the top on the layout tool's own extraction, which the block's views and
+SPEF do not use (they come from the extraction that sign-off runs). The
+layout figures in these notes are those of the Release 1.8 release run
+unless they name another. No route is planned yet for the monitor's wires
+out of the keep-out, because the block uses M1 to M7 all around it. The
+README keeps the state.

@@ -1372,8 +1372,8 @@ resized and a reconnected spare.
 Revision in metal
 =================
 
-REVISION reads 32'h0000_0107 in Release 1.7, major number 1 in [15:8] and
-minor number 7 in [7:0] (*Hydroid-FSC interface*, section Registers). The
+REVISION reads 32'h0000_0108 in Release 1.8, major number 1 in [15:8] and
+minor number 8 in [7:0] (*Hydroid-FSC interface*, section Registers). The
 minor number is drawn so that a later metal-only release sets it without
 spare cells and in the fewest masks.
 
@@ -1497,10 +1497,12 @@ A trial from 0x08 to 0x17 on the routed Release 1.8 top, with the drawn
 wires and the via moves, is in the run record *Release 1.8 revision trial:
 the minor number in V1*. Its GDS differs from the base's in V1 alone, five
 cuts removed and five added, and its frozen check passes. Sign-off's goals
-count five cells added and five removed, because sign-off counts a cell only
-while one of its pins is connected. ``make revision-count-case`` shows that
-count on two tie cells, and the DEF comparison, which finds no cell added
-or removed, stands in for it.
+count five cells added and five removed, where its base_layers item finds
+the same cells in the same places. ``make revision-count-case`` shows that
+count on two tie cells that swap one output (one added, one removed, no
+change to placement or base_layers). The count is listed in the pending
+list as the tool's, and the DEF comparison, which finds no cell added or
+removed, stands in for it.
 
 Engineering changes
 ===================

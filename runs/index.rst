@@ -105,6 +105,12 @@ date        commit   run               stage reached   WNS (ps)   TNS (ps)  hold
 2026-12-23  7c41b2e  release, peak     SIGNOFF PASS    +17.6      0         +4.6       0         0      4,025         Release 1.7
 2026-12-23  7c41b2e  release, top      SIGNOFF PASS    +62.7      0         +4.8       0         0      4,511         Release 1.7
 2026-12-23  25388f7  H1, top margin 8  slack only      +63.9      0         +0.8       0         0      n/a           Release 1.7 base: outlines, tie wiring and the revision trial
+2026-12-23  cc899ed  R17, top 0x07     GDS             +62.7      0         +4.8       0         0      n/a           Release 1.8 base: hold delay cells and the flow's correlation with sign-off
+2026-12-23  cc899ed  L1, top           GDS             +54.8      0         +5.5       0         0      n/a           Release 1.8 base: hold delay cells and the flow's correlation with sign-off
+2026-12-23  7b51f7f  L2, slice         GDS             +38.6      0         +4.0       0         0      n/a           Release 1.8 base: hold delay cells and the flow's correlation with sign-off
+2026-12-23  7b51f7f  L2, top           GDS             +42.0      0         +3.2       0         0      n/a           Release 1.8 base: hold delay cells and the flow's correlation with sign-off
+2026-12-23  163bd15  L3, top           GDS             -120.8     -184.8    +3.0       0         0      n/a           Release 1.8 base: hold delay cells and the flow's correlation with sign-off
+2026-12-23  3a53b39  L4, top           GDS             +4.4       0         +1.4       0         0      n/a           Release 1.8 base: hold delay cells and the flow's correlation with sign-off
 ==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ==================================================
 
 CI on a clean checkout (``.ci/run``, empty HOME) passed in 12 min 48 s at

@@ -1,5 +1,5 @@
-Release 1.8: worst setup paths and the slice's IR drop against Release 1.6
-==========================================================================
+Release 1.8 worst paths and IR drop
+===================================
 
 Every level's setup slack at sign-off fell from Release 1.6 to Release 1.7
 (slice +42.7 to +38.6, peak +26.5 to +17.6, top +80.4 to +62.7 ps), and the

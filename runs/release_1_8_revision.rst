@@ -211,9 +211,9 @@ added_cells and power_mw have no figure under ``--only``.
 
 The goals count 5 cells added and 5 removed where the DEF comparison finds
 none added, removed, moved or resized, and so did REV1 through the router.
-Sign-off counts a netlist cell only while one of its pins is connected, so
-the partner that takes a bit counts as added and the tie cell that leaves
-it as removed, while base_layers finds the same cells in the same places.
+The figures read as if sign-off counted a netlist cell only while one of
+its pins is connected: the partner that takes a bit counts as added and the
+tie cell that leaves it as removed, while base_layers finds the same cells in the same places.
 ``make revision-count-case`` shows it on a block of two fixed tie cells that
 swap one output: placement and base_layers pass with no change, and the
 figures read one cell added and one removed. Release 1.6 counted 0 for 21

@@ -1,14 +1,14 @@
-Release 1.8 draft: markers beside the spare blockages and a trial on the spares
-===============================================================================
+Release 1.8 spares and router markers
+=====================================
 
-This draft covers two things. First, the router's uncounted M4 markers
+This record covers two things. First, the router's uncounted M4 markers
 beside the spare modules' blockages, which the run record *Release 1.7
 base: outlines, tie wiring and the revision trial* (section Tie wiring)
 counted but did not list. Second, a trial change on the top's spares over
 those blockages, which is not released. Every run is on the layouts of the
 flow at commit cc899ed in the working build, at 15 cores, unless it names
 another. The markers, the comparison with sign-off's DRC and the trial's
-checks come from the commits of this branch.
+checks come from the commits that added the marker list and the trial.
 
 Where the router writes them
 ----------------------------
