@@ -299,64 +299,64 @@ port's reply registers (m26 to m30 and m47), with the tie pairs of REVISION
 beside them (section REVISION in metal).
 
 The top's modules, with each flop's clock leaf in the final layout of
-Release 1.7 (the table is written by ``scripts/spare_table.py`` from the
+Release 1.8 (the table is written by ``scripts/spare_table.py`` from the
 floorplan's list and the final DEF):
 
 =========  =======  =======  =======  =======  ===================
 module     x (um)   y (um)   x1 (um)  y1 (um)  flop clock net
 =========  =======  =======  =======  =======  ===================
-spare_m00  1.998    6.210    4.968    6.750    clknet_leaf_30_clk
-spare_m01  38.016   6.210    40.986   6.750    clknet_leaf_29_clk
-spare_m02  72.954   6.210    75.924   6.750    clknet_leaf_57_clk
-spare_m03  109.998  6.210    112.968  6.750    clknet_leaf_52_clk
-spare_m04  146.016  6.210    148.986  6.750    clknet_leaf_114_clk
-spare_m05  182.034  6.210    185.004  6.750    clknet_leaf_113_clk
-spare_m06  217.998  6.210    220.968  6.750    clknet_leaf_112_clk
-spare_m07  254.016  6.210    256.986  6.750    clknet_leaf_111_clk
-spare_m08  290.034  6.210    293.004  6.750    clknet_leaf_126_clk
-spare_m09  1.998    114.210  4.968    114.750  clknet_leaf_36_clk
-spare_m10  38.016   114.210  40.986   114.750  clknet_leaf_38_clk
-spare_m11  72.954   114.210  75.924   114.750  clknet_leaf_48_clk
-spare_m12  109.998  114.210  112.968  114.750  clknet_leaf_60_clk
-spare_m13  146.016  114.210  148.986  114.750  clknet_leaf_100_clk
-spare_m14  182.034  114.210  185.004  114.750  clknet_leaf_101_clk
-spare_m15  217.998  114.210  220.968  114.750  clknet_leaf_105_clk
-spare_m16  254.016  114.210  256.986  114.750  clknet_leaf_106_clk
-spare_m17  1.998    222.210  4.968    222.750  clknet_leaf_20_clk
-spare_m18  38.016   222.210  40.986   222.750  clknet_leaf_20_clk
-spare_m19  72.954   222.210  75.924   222.750  clknet_leaf_25_clk
-spare_m20  109.998  222.210  112.968  222.750  clknet_leaf_27_clk
-spare_m21  146.016  222.210  148.986  222.750  clknet_leaf_71_clk
-spare_m22  182.034  222.210  185.004  222.750  clknet_leaf_71_clk
-spare_m23  217.998  222.210  220.968  222.750  clknet_leaf_76_clk
-spare_m24  254.016  222.210  256.986  222.750  clknet_leaf_87_clk
-spare_m25  290.034  222.210  293.004  222.750  clknet_leaf_94_clk
-spare_m26  260.010  153.630  262.980  154.170  clknet_leaf_81_clk
-spare_m27  260.010  169.830  262.980  170.370  clknet_leaf_78_clk
-spare_m28  260.496  185.760  263.466  186.300  clknet_leaf_88_clk
-spare_m29  284.526  185.760  287.496  186.300  clknet_leaf_92_clk
-spare_m30  308.502  185.760  311.472  186.300  clknet_leaf_97_clk
-spare_m31  319.842  54.540   322.812  55.080   clknet_leaf_127_clk
-spare_m32  319.248  104.220  322.218  104.760  clknet_leaf_86_clk
-spare_m33  126.684  39.420   129.654  39.960   clknet_leaf_119_clk
-spare_m34  10.692   156.060  13.662   156.600  clknet_leaf_16_clk
-spare_m35  136.782  156.060  139.752  156.600  clknet_leaf_19_clk
-spare_m36  266.760  43.740   269.730  44.280   clknet_leaf_124_clk
-spare_m37  1.188    54.540   4.158    55.080   clknet_leaf_35_clk
-spare_m38  319.842  147.420  322.812  147.960  clknet_leaf_98_clk
-spare_m39  126.684  65.340   129.654  65.880   clknet_leaf_58_clk
-spare_m40  14.688   188.460  17.658   189.000  clknet_leaf_17_clk
-spare_m41  258.768  71.820   261.738  72.360   clknet_leaf_123_clk
-spare_m42  133.272  186.300  136.242  186.840  clknet_leaf_22_clk
-spare_m43  310.662  28.620   313.632  29.160   clknet_leaf_127_clk
-spare_m44  316.656  203.580  319.626  204.120  clknet_leaf_97_clk
-spare_m45  12.690   130.140  15.660   130.680  clknet_leaf_37_clk
-spare_m46  314.064  2.700    317.034  3.240    clknet_leaf_126_clk
-spare_m47  270.756  201.420  273.726  201.960  clknet_leaf_88_clk
-spare_m48  115.182  76.680   118.152  77.220   clknet_leaf_58_clk
-spare_m49  286.794  37.260   289.764  37.800   clknet_leaf_124_clk
-spare_m50  1.188    80.460   4.158    81.000   clknet_leaf_34_clk
-spare_m51  270.756  15.660   273.726  16.200   clknet_leaf_111_clk
+spare_m00  1.998    6.210    4.968    6.750    clknet_leaf_15_clk
+spare_m01  38.016   6.210    40.986   6.750    clknet_leaf_19_clk
+spare_m02  72.954   6.210    75.924   6.750    clknet_leaf_21_clk
+spare_m03  109.998  6.210    112.968  6.750    clknet_leaf_21_clk
+spare_m04  146.016  6.210    148.986  6.750    clknet_leaf_32_clk
+spare_m05  182.034  6.210    185.004  6.750    clknet_leaf_32_clk
+spare_m06  217.998  6.210    220.968  6.750    clknet_leaf_58_clk
+spare_m07  254.016  6.210    256.986  6.750    clknet_leaf_58_clk
+spare_m08  290.034  6.210    293.004  6.750    clknet_leaf_60_clk
+spare_m09  1.998    114.210  4.968    114.750  clknet_leaf_22_clk
+spare_m10  38.016   114.210  40.986   114.750  clknet_leaf_23_clk
+spare_m11  72.954   114.210  75.924   114.750  clknet_leaf_28_clk
+spare_m12  109.998  114.210  112.968  114.750  clknet_leaf_29_clk
+spare_m13  146.016  114.210  148.986  114.750  clknet_leaf_101_clk
+spare_m14  182.034  114.210  185.004  114.750  clknet_leaf_102_clk
+spare_m15  217.998  114.210  220.968  114.750  clknet_leaf_74_clk
+spare_m16  254.016  114.210  256.986  114.750  clknet_leaf_75_clk
+spare_m17  1.998    222.210  4.968    222.750  clknet_leaf_46_clk
+spare_m18  38.016   222.210  40.986   222.750  clknet_leaf_47_clk
+spare_m19  72.954   222.210  75.924   222.750  clknet_leaf_49_clk
+spare_m20  109.998  222.210  112.968  222.750  clknet_leaf_80_clk
+spare_m21  146.016  222.210  148.986  222.750  clknet_leaf_80_clk
+spare_m22  182.034  222.210  185.004  222.750  clknet_leaf_79_clk
+spare_m23  217.998  222.210  220.968  222.750  clknet_leaf_86_clk
+spare_m24  254.016  222.210  256.986  222.750  clknet_leaf_85_clk
+spare_m25  290.034  222.210  293.004  222.750  clknet_leaf_95_clk
+spare_m26  260.010  153.630  262.980  154.170  clknet_leaf_68_clk
+spare_m27  260.010  169.830  262.980  170.370  clknet_leaf_70_clk
+spare_m28  260.496  185.760  263.466  186.300  clknet_leaf_70_clk
+spare_m29  284.526  185.760  287.496  186.300  clknet_leaf_94_clk
+spare_m30  308.502  185.760  311.472  186.300  clknet_leaf_99_clk
+spare_m31  319.842  54.540   322.812  55.080   clknet_leaf_59_clk
+spare_m32  319.248  104.220  322.218  104.760  clknet_leaf_71_clk
+spare_m33  126.684  39.420   129.654  39.960   clknet_leaf_38_clk
+spare_m34  10.692   156.060  13.662   156.600  clknet_leaf_44_clk
+spare_m35  136.782  156.060  139.752  156.600  clknet_leaf_84_clk
+spare_m36  266.760  43.740   269.730  44.280   clknet_leaf_54_clk
+spare_m37  1.188    54.540   4.158    55.080   clknet_leaf_20_clk
+spare_m38  319.842  147.420  322.812  147.960  clknet_leaf_72_clk
+spare_m39  126.684  65.340   129.654  65.880   clknet_leaf_111_clk
+spare_m40  14.688   188.460  17.658   189.000  clknet_leaf_45_clk
+spare_m41  258.768  71.820   261.738  72.360   clknet_leaf_77_clk
+spare_m42  133.272  186.300  136.242  186.840  clknet_leaf_82_clk
+spare_m43  310.662  28.620   313.632  29.160   clknet_leaf_59_clk
+spare_m44  316.656  203.580  319.626  204.120  clknet_leaf_100_clk
+spare_m45  12.690   130.140  15.660   130.680  clknet_leaf_41_clk
+spare_m46  314.064  2.700    317.034  3.240    clknet_leaf_60_clk
+spare_m47  270.756  201.420  273.726  201.960  clknet_leaf_93_clk
+spare_m48  115.182  76.680   118.152  77.220   clknet_leaf_111_clk
+spare_m49  286.794  37.260   289.764  37.800   clknet_leaf_57_clk
+spare_m50  1.188    80.460   4.158    81.000   clknet_leaf_20_clk
+spare_m51  270.756  15.660   273.726  16.200   clknet_leaf_57_clk
 =========  =======  =======  =======  =======  ===================
 
 
