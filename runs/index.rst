@@ -111,6 +111,10 @@ date        commit   run               stage reached   WNS (ps)   TNS (ps)  hold
 2026-12-23  7b51f7f  L2, top           GDS             +42.0      0         +3.2       0         0      n/a           Release 1.8 base: hold delay cells and the flow's correlation with sign-off
 2026-12-23  163bd15  L3, top           GDS             -120.8     -184.8    +3.0       0         0      n/a           Release 1.8 base: hold delay cells and the flow's correlation with sign-off
 2026-12-23  3a53b39  L4, top           GDS             +4.4       0         +1.4       0         0      n/a           Release 1.8 base: hold delay cells and the flow's correlation with sign-off
+2026-12-24  80c1272  release, slice    SIGNOFF PASS    +38.6      0         +4.0       0         0      3,684         Release 1.8
+2026-12-24  80c1272  release, peak     SIGNOFF PASS    +17.6      0         +4.6       0         0      4,025         Release 1.8
+2026-12-24  80c1272  release, top      SIGNOFF PASS    +34.0      0         +3.2       0         0      4,483         Release 1.8
+2026-12-24  80c1272  REV 0x08 to 0x17  SIGNOFF FAIL    +34.0      0         +3.2       0         0      4,483         Release 1.8 revision trial: the minor number in V1
 ==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ==================================================
 
 CI on a clean checkout (``.ci/run``, empty HOME) passed in 12 min 48 s at
