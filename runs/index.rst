@@ -136,7 +136,9 @@ and 12 min 51 s at d3709fe, both with the Release 1.6 patched copy's bench
 through the sign-off command and its counter bench, and in 13 min 19 s at
 08cc8dc (run record *Release 1.7*, after its release run, with the
 revision stage check's planted faults and without the patched copy's
-checks): lock,
+checks), and in 25 min 42 s at 80c1272 and 24 min 35 s at 6031c61 (run
+record *Release 1.8*, beside and after its release run, each on a machine
+shared with other runs): lock,
 design, bench, coverage and mutants at the top, lock, design and bench at
 each partition, the four-state runs, the latency bench, the slice through
 placement with its modes, equivalence proof and scan shift, the early checks
