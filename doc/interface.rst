@@ -166,8 +166,10 @@ byte      content
 16        reply status, replaced by the node
 ========= ===================================================================
 
-Each byte is forwarded from ``ring_in_*`` to ``ring_out_*`` one ``ring_clk``
-cycle later, through an input and an output register. A packet whose id is
+Each byte is forwarded from ``ring_in_*`` to ``ring_out_*`` through an input
+and an output register. A byte sampled at a ``ring_clk`` edge leaves the
+output register at the next edge. ``ring_out_data`` is 0 whenever
+``ring_out_strobe`` is 0. A packet whose id is
 not 4'h3, or whose op is neither 1 nor 2, passes unchanged. So do bytes beyond
 16. For a packet addressed to this node, bytes 0 to 11 pass unchanged and
 bytes 12 to 16 carry the reply.
@@ -268,7 +270,10 @@ address    name             bits                                             res
   Release 1.7 and 32'h0000_0106 in Release 1.6.
 - A write to REVISION or ID changes nothing and is answered 0x00 with the
   register's value, also while CTRL.enable = 1.
-- Template bit t = 1 stands for -1 and 0 for +1. The templates and the
+- Template bit t = 1 stands for -1 and 0 for +1. The seed's position, skew
+  and frequency assume pilots X and Y that are orthogonal in each half of
+  the pilot, and a cross-correlation between them biases these fields. The
+  templates and the
   configuration reach the slices and the peak partition through registers
   beside each of them and are static while enabled.
 - Any other address reads 0, ignores writes and is answered 0x03.
@@ -328,7 +333,8 @@ Resets
 
 Each reset enters through a two-flop synchronizer in its own domain. The
 first edge out of reset is the third rising edge of the domain's clock at
-which its reset port is high.
+which its reset port is high. The outputs take their reset values at the
+third rising edge of the domain's clock at which its reset port is low.
 
 A core reset alone (``rst_n`` low) does the following:
 

@@ -416,7 +416,9 @@ The tracking register TRK holds the candidate of the current frame:
 - At the frame boundary TRK moves to the closing register CLS with its flags
   and its age unchanged (the boundary word does not add to the age). The new
   word's candidate enters TRK. CLS keeps counting its age on the new frame's
-  words.
+  words. The requested flag is set when the engine takes the request, so a
+  request still waiting at the frame boundary moves to CLS and is served
+  from there.
 
 A register (TRK or CLS) whose age reaches HOLDOFF_WORDS, whose metric is at
 least THRESHOLD and which has not yet requested asks once for a measurement.
@@ -463,9 +465,11 @@ A measurement, from the request to the written slot, must take at most
 engine takes the request:
 
 - one cycle for the window check
-- b + 8 cycles to fetch the b blocks (3 or 4) and collect their returns
-- a cycles to align the window, one for each shift by four or by one sample
-  (0 to 5)
+- b + 8 cycles to fetch the b blocks (3 or 4 at N = 32, 2 or 3 at N = 16)
+  and collect their returns
+- a cycles to align the window, which is shifted by
+  s = (2j + N + 2) mod 16 samples, by four while four or more are left and
+  then by one, so a = floor(s/4) + s mod 4 (0 to 5)
 - 22 cycles of re-correlation and 27 to interpolate, run the CORDIC and write
   the slot
 
