@@ -184,10 +184,10 @@ records of the working build) by a reader who had no part in them.
        word, so its write is dropped. The pilot then wins the frame, but its
        window holds a dropped address, and no seed is sent in any frame.
      - serious
-     - A one-entry bypass register per slice keeps the dropped word and serves
-       later reads of it. Only a second drop in the same slice loses a word,
-       and the read return reports it.
-     - bench run false_peak
+     - Three bypass entries per slice keep the dropped words and serve later
+       reads of them. An entry is reused only for the third drop after its
+       own, when no window can need its word.
+     - bench runs false_peak, history_steady and history_gap
    * - 16
      - Old state survives a disable. A strong candidate kept through a
        disable, a template reload and an enable masks the new, weaker pilot,

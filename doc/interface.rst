@@ -374,14 +374,16 @@ Where requests meet
 ===================
 
 History read and write in one slice
-   The word written in the cycle of a read is kept in the slice's bypass
-   register, and a later read of its address returns it. A read therefore
-   returns the word last written at that address, unless a second write was
-   dropped in the same slice while the bypass still held an older word. That
-   older word is lost, the read return reports it (``rd_lost_valid``,
-   ``rd_lost_addr``), the peak partition marks it not valid and any window
-   that holds it is withheld. A read and a write of the same address in one
-   cycle return the old word and do not happen in use. The cycle rules are in
+   The word written in the cycle of a read is kept in one of the slice's
+   three bypass entries, and a later read of its address returns it. A read
+   therefore returns the word last written at that address, so every window
+   of a candidate that is measured is read whole, with or without gaps in
+   ``stream_valid``. An entry is reused for the third word kept after its own
+   in the slice, when no window can need its word any more. The read
+   return still reports a word replaced so (``rd_lost_valid``,
+   ``rd_lost_addr``), and the peak partition then marks it not valid. A read
+   and a write of the same address in one cycle return the old word and do
+   not happen in use. The cycle rules and the number of entries are in
    the *Hydroid-FSC specification*, section Memories and the history read.
 
 A template or configuration write while enabled

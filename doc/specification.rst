@@ -351,31 +351,55 @@ from a slice input register.
 The SRAM has one port. The peak partition reads the history with a request
 (slice, address) that reaches the slice input register two cycles later. A
 read takes that slice's SRAM cycle, so the word written in the same cycle is
-not lost but moved into a one-entry bypass register (``byp_valid``,
-``byp_addr``, ``byp_data``). Later reads of that address are served from the
-bypass. A word is lost only when a second write is dropped in the same slice
-while the bypass still holds an older word, and the read return then reports
-it.
+not lost but moved into one of three bypass entries (``entry_valid``,
+``entry_addr``, ``entry_data``). Later reads of that address are served from
+the entry until its address is written again or the third word dropped
+after it in the slice takes its entry.
 
-With ``wr`` the word valid, ``rd`` the read request and
-``hit = byp_valid and byp_addr == rd_addr``, each cycle at the slice input
-stage does the following:
+With ``wr`` the word valid, ``rd`` the read request and a hit when a valid
+entry holds ``rd_addr``, each cycle at the slice input stage does the
+following:
 
-- Write alone. The SRAM writes the word. A bypass entry at the same address is
-  superseded, so ``byp_valid`` is cleared.
-- Read that hits. The return is ``byp_data``. A write in the same cycle goes to
-  the SRAM as usual, and if it is to ``byp_addr`` the bypass is cleared after
-  the read has taken the old value.
-- Read that misses. The SRAM reads ``rd_addr`` and the return is its data. A
-  write in the same cycle is dropped into the bypass. If the bypass held a
-  word at another address, that word is lost, and the return carries
-  ``rd_lost_valid = 1`` and ``rd_lost_addr`` = the old ``byp_addr``.
+- Write alone. The SRAM writes the word, and an entry of the same address
+  is superseded and cleared.
+- Read that hits. The return is the entry's word. A write in the same cycle
+  goes to the SRAM as usual, and if it is to the entry's address the entry
+  is cleared after the read has taken the old value.
+- Read that misses. The SRAM reads ``rd_addr`` and the return is its data.
+  The write of the same cycle is dropped into the next entry in turn
+  (``next_entry``, round robin), and an entry of the write's address is
+  cleared. If the next entry held a word at another address, that word is
+  replaced, and the return carries ``rd_lost_valid = 1`` and
+  ``rd_lost_addr`` = its address.
 - A read and a write of the same address need a window 256 words old and do
   not happen in use. If they do, the read returns the SRAM's old data and the
-  write is dropped into the bypass as above.
+  write is dropped as above.
 
-``byp_valid`` is cleared while disabled and in reset. A read is still served
-while the slice is disabled, from the SRAM, because the bypass is empty then.
+Three entries are enough because a word replaced in turn was dropped three
+reads of its slice before, and by then no window can need it. A word u of
+slice s is needed only by the windows of candidates in words u-1 to u+1, and
+the read that dropped it belongs to a measurement M0 that started before
+their candidates reached the frame tracker (11 edges after sampling, while
+M0 runs for at least 60 cycles). Each measurement reads slice s at most once.
+The candidate c that is measured for such a window is the tracker's TRK or,
+after a frame boundary, its CLS. Between M0 and c's measurement the engine
+can run only the measurement that is in progress when c settles (M1) and one
+CLS measurement that goes first (M2), since a TRK request is cancelled when
+TRK is replaced and CLS asks once. Gaps in the stream add cycles but no
+measurements, and a frame of at least 256 words holds at most one boundary in
+that time. So slice s sees at most two more dropped words (from M1 and M2)
+before c's read, which hits word u in its entry, and the third entry in turn
+is word u's own. Reads of one slice are at least 60 cycles apart (a measured
+window keeps the engine for 59 + b + a cycles and reads b blocks on
+successive cycles), so the round-robin order is also the order of age.
+
+Five entries would keep every word until its address is written again on a
+steady stream (reads at 0, 60, 120, 180 and 240 cycles fall within the 256
+writes before an address repeats), but they add 1,568 registers to the
+slice's 3,053, over the 16 chains of 256 that full scan allows. Three add 784.
+
+``entry_valid`` is cleared while disabled and in reset. A read is still served
+while the slice is disabled, from the SRAM, because the entries are empty then.
 A slice drives zeros on ``rd_data``, ``rd_lost_valid`` and ``rd_lost_addr``
 when it was not read and throughout a reset, so the top combines the four
 returns with an OR.

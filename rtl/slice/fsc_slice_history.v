@@ -1,4 +1,4 @@
-// History memory of one slice with its bypass register and read return.
+// History memory of one slice with its bypass entries and read return.
 module fsc_slice_history (
     input  wire         clk,
     input  wire         reset_n,        // registered, active low
@@ -14,16 +14,34 @@ module fsc_slice_history (
     output reg  [7:0]   rd_lost_addr
 );
 
-    // BYPASS DECISION
-    reg         bypass_valid;
-    reg [7:0]   bypass_addr;
-    reg [383:0] bypass_data;
+    // A read that misses the entries takes the SRAM cycle, and the word
+    // written in that cycle goes into the next entry in turn. The word it
+    // replaces was dropped three reads of this slice before, and no window
+    // can need it any more (specification, section Memories and the history
+    // read), but it is still reported as lost.
+    localparam ENTRIES = 3;
 
-    wire bypass_hit   = bypass_valid & (bypass_addr == read_addr);
-    wire bypass_same  = bypass_valid & (bypass_addr == write_addr);
-    wire memory_read  = read & ~bypass_hit;
-    wire drop         = write & memory_read;
-    wire lost         = drop & bypass_valid & ~bypass_same;
+    // BYPASS DECISION
+    reg  [ENTRIES-1:0] entry_valid;
+    reg  [7:0]         entry_addr [0:ENTRIES-1];
+    reg  [383:0]       entry_data [0:ENTRIES-1];
+    reg  [ENTRIES-1:0] next_entry;      // one-hot, the oldest when all are full
+
+    wire [ENTRIES-1:0] hit_entry;
+    wire [ENTRIES-1:0] same_entry;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_match
+            assign hit_entry[entry]  = entry_valid[entry] & (entry_addr[entry] == read_addr);
+            assign same_entry[entry] = entry_valid[entry] & (entry_addr[entry] == write_addr);
+        end
+    endgenerate
+
+    wire bypass_hit  = |hit_entry;
+    wire memory_read = read & ~bypass_hit;
+    wire drop        = write & memory_read;
+    wire lost        = drop & |(next_entry & entry_valid & ~same_entry);
 
     // MEMORIES
     wire         memory_enable = write | memory_read;
@@ -45,36 +63,45 @@ module fsc_slice_history (
         end
     endgenerate
 
-    // BYPASS REGISTER
+    // BYPASS ENTRIES
+    // A write of an entry's address supersedes it, whether the word goes to
+    // the SRAM or into the next entry.
     always @(posedge clk) begin
-        if (!run)
-            bypass_valid <= 1'b0;
-        else if (drop)
-            bypass_valid <= 1'b1;
-        else if (write & bypass_same)
-            bypass_valid <= 1'b0;
+        if (!run) begin
+            entry_valid <= {ENTRIES{1'b0}};
+            next_entry  <= {{ENTRIES-1{1'b0}}, 1'b1};
+        end else begin
+            entry_valid <= (entry_valid & ~({ENTRIES{write}} & same_entry)) | ({ENTRIES{drop}} & next_entry);
+            if (drop)
+                next_entry <= {next_entry[ENTRIES-2:0], next_entry[ENTRIES-1]};
+        end
     end
 
-    wire bypass_clk;
+    generate
+        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_entry
+            wire entry_clk;
 
-    fsc_clock_gate u_bypass_gate (
-        .clk         (clk),
-        .enable      (drop | ~reset_n),
-        .test_enable (scan_en),
-        .gclk        (bypass_clk)
-    );
+            fsc_clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      ((drop & next_entry[entry]) | ~reset_n),
+                .test_enable (scan_en),
+                .gclk        (entry_clk)
+            );
 
-    always @(posedge bypass_clk) begin
-        bypass_addr <= write_addr;
-        bypass_data <= write_data;
-    end
+            always @(posedge entry_clk) begin
+                entry_addr[entry] <= write_addr;
+                entry_data[entry] <= write_data;
+            end
+        end
+    endgenerate
 
     // READ EDGE
-    reg       from_memory;
-    reg       from_bypass;
-    reg       lost_seen;
-    reg [7:0] lost_addr;
-    reg       return_full;
+    reg               from_memory;
+    reg               from_bypass;
+    reg [ENTRIES-1:0] hit_q;
+    reg               lost_seen;
+    reg [7:0]         lost_addr;
+    reg               return_full;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -90,8 +117,18 @@ module fsc_slice_history (
         end
     end
 
+    integer k;
+    reg [7:0] next_addr;
+
+    always @(*) begin
+        next_addr = 8'd0;
+        for (k = 0; k < ENTRIES; k = k + 1)
+            next_addr = next_addr | ({8{next_entry[k]}} & entry_addr[k]);
+    end
+
     always @(posedge clk) begin
-        lost_addr <= bypass_addr;
+        hit_q     <= hit_entry;
+        lost_addr <= next_addr;
     end
 
     // RETURN REGISTER
@@ -105,12 +142,20 @@ module fsc_slice_history (
         .gclk        (return_clk)
     );
 
+    reg [383:0] hit_data;
+
+    always @(*) begin
+        hit_data = 384'd0;
+        for (k = 0; k < ENTRIES; k = k + 1)
+            hit_data = hit_data | ({384{hit_q[k]}} & entry_data[k]);
+    end
+
     wire select_memory = from_memory & reset_n;
     wire select_bypass = from_bypass & reset_n;
     wire select_lost   = lost_seen & reset_n;
 
     always @(posedge return_clk) begin
-        rd_data       <= ({384{select_memory}} & memory_data) | ({384{select_bypass}} & bypass_data);
+        rd_data       <= ({384{select_memory}} & memory_data) | ({384{select_bypass}} & hit_data);
         rd_lost_valid <= select_lost;
         rd_lost_addr  <= {8{select_lost}} & lost_addr;
     end
