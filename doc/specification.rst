@@ -750,6 +750,13 @@ reach place as many spare modules as before (31 and 32), so the spare area
 does not move the result. Both stay within their die goals (10,700 and
 6,300 um2).
 
+The three bypass entries of each slice's history read (section Memories and
+the history read) raised the slice's cell area to 3,314.8 um2, which is
+56.71% of the same core. At 52% the slice would need 371 rows and an
+outline of 108 x 102.51 um (11,071 um2), over the die goal of 10,700 um2,
+and the top would grow past its own goal of 74,000 um2. The slice keeps its
+outline, and the floorplan check's miss stands in the pending list.
+
 The floorplan check holds the utilization at the floorplan within 0.5
 points of the target (51.5% to 52.5% and 57.5% to 58.5%), so a later layout
 cannot drift back unseen, and after placement below the target plus 15
@@ -983,8 +990,9 @@ hold must stay positive, and the flow on sign-off's parasitics reads within
 (``signoff_hold_margin``) at every level, which also covers the flow's
 fast-corner reading against sign-off's of a partition placed at the top
 (flat timing). The routed repair aims at 3 ps plus the level's mean gap,
-rounded up (``extraction_hold_gap``: 3 ps in the slice and at the top, 1 ps
-in the peak partition), and a repair on sign-off's parasitics after it
+rounded up (``extraction_hold_gap``: 3 ps in the slice, 1 ps in the peak
+partition and 7 ps at the top, where the mean at sign-off's 50 worst ends
+read 6.48 ps in Release 1.8), and a repair on sign-off's parasitics after it
 takes every end still under 3 ps up to it, rerouting only the nets it
 changes. ``make hold-correlation`` checks both readings on the final
 layouts against sign-off's runs. In Release 1.7 the margins were flat

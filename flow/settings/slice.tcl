@@ -115,7 +115,9 @@ set eco_hold_margin [expr {$signoff_hold_margin + $extraction_hold_gap}]
 
 # PLACEMENT
 set place_options {-routability_driven}
-set place_density 0.65
+# The bypass entries of the history read raised the cells to about 59% of
+# the free core, so the placer's target sits above that.
+set place_density 0.75
 
 # SCAN
 # Chains by clock: first scan port and chain count.

@@ -117,11 +117,11 @@ set route_slack_limit 80
 # repairs slew and load with 20% to spare.
 set eco_slew_margin 20
 set eco_load_margin 20
-# The layout tool's extraction read the top's hold 2.5 ps better than
-# sign-off on average, and up to 6.7 ps better at the slices' read data
-# registers. Three rounds ended with pins still at their limits, so the top
-# gets five.
-set extraction_hold_gap 3
+# At sign-off's worst hold ends, which the repair on sign-off's parasitics
+# leaves at its margin, the layout tool's extraction read the top's hold
+# 6.5 ps better than sign-off on average (up to 2.5 ps over all ends). Three
+# rounds ended with pins still at their limits, so the top gets five.
+set extraction_hold_gap 7
 set eco_hold_margin [expr {$signoff_hold_margin + $extraction_hold_gap}]
 set eco_rounds 5
 set eco_setup_margin 5
