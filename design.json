@@ -85,7 +85,7 @@
       "+test=after_reset",
       "+test=skew",
       "+test=ring",
-      "+test=false_peak",
+      "+test=false_peak,history_steady,history_gap",
       "+test=mixed"
     ]
   },

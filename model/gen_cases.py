@@ -16,10 +16,15 @@ THRESHOLD = 4 * round(512 * (TAPS / 24) ** 1.5 / 4)
 CHIP = 4
 SIZE_LIMIT = 60000
 
-# Words the measurement engine may stay busy after a request, and words after
-# a read during which the slice may drop its write into the bypass.
+# ENGINE TIMING
+# Without random gaps the engine's cycles are counted as words, which a
+# stopped stream can only make earlier. A measured window keeps the engine for
+# ENGINE_BASE + blocks + alignment cycles and a withheld one for
+# WITHHELD_CYCLES (found in simulation). With random gaps a measurement is
+# taken to keep it for at most BUSY_WORDS words.
+ENGINE_BASE = 59
+WITHHELD_CYCLES = 2
 BUSY_WORDS = 100
-DROP_WORDS = 24
 EVENT_MARGIN = 24
 # Words that a held seed keeps clear of a ring reset or protected write
 # event, whose STATUS read runs beside the stream.
@@ -286,9 +291,10 @@ class Case:
         stream = model.Stream(words, self.noise_seed, self.noise_bits)
         overrides = apply_pilots(stream, self.pilots, self.config.templates)
         events = sorted(self.events, key=lambda event: event[0])
-        result = model.run(stream, self.config, words, events, steady=self.gap_seed == 0)
+        result = model.run(stream, self.config, words, events)
         problems = check_pilots(self, result) + check_engine(self, result)
         problems += check_events(self, result) + check_status(result) + check_ties(self, stream)
+        problems += check_gaps(self, stream, words, events, result)
         case = model.CaseFile(self.config, self.noise_seed, self.noise_bits, self.gap_seed,
                               self.gap_mask, words, overrides,
                               [(m0, seed) for m0, seed, _, _ in result.seeds],
@@ -370,55 +376,61 @@ def check_pilots(case, result):
     return problems
 
 
-def check_engine(case, result):
-    """Reject cases whose outcome could depend on cycle timing the model does not see.
+def engine_cycles(position):
+    shift = (position % 16 + TAPS + 2) % 16
+    return ENGINE_BASE + len(model.window_blocks(position, TAPS)) + shift // 4 + shift % 4
 
-    On a steady stream the model follows every read and the bypass registers
-    exactly. With gaps it only bounds them, and a chain of drops that could
-    lose a word some window needs is rejected.
+
+def check_engine(case, result):
+    """Reject cases whose outcome could depend on cycle timing the model does not follow.
+
+    The model measures a request in the word where it settles. The design
+    makes it wait while the engine is busy, and cancels a waiting TRK request
+    whose candidate is replaced. That is harmless only when a later request
+    of the same frame is measured and cannot be cancelled itself, because its
+    result takes the slot either way.
     """
     problems = []
     steady = case.gap_seed == 0
     free = {}
-    reads = []
+    waiting = []
     ends = case.starts[1:] + [None]
     for request in result.requests:
         segment = request.segment
+        begin = max(request.word, free.get(segment, 0))
         if steady:
-            begin = request.begin
-        else:
-            begin = max(request.word, free.get(segment, 0))
+            busy = engine_cycles(request.candidate.position) if request.valid else WITHHELD_CYCLES
+            free[segment] = begin + busy
+        elif request.valid:
+            free[segment] = begin + BUSY_WORDS
         end = None if ends[segment] is None else ends[segment] - case.starts[segment]
-        waited = begin > request.word
         label = f"{request.register} request at word {request.start + request.word}"
-        if waited and request.register == "TRK" and request.replaced is not None:
-            problems.append(f"{label}: waits for the engine and may be cancelled")
+        if begin > request.word and request.register == "TRK" and request.replaced is not None:
+            waiting.append((request, label))
         if not request.valid and end is not None and begin + 3 >= end:
             problems.append(f"{label}: withheld too close to the end of its segment")
-        if request.valid and not steady:
-            free[segment] = begin + BUSY_WORDS
-            blocks = {}
-            for offset, slice_index in model.window_blocks(request.candidate.position, TAPS):
-                blocks[slice_index] = request.start + request.candidate.word + offset
-            first = request.start + request.word
-            reads.append((blocks, range(first, first + (begin - request.word) + DROP_WORDS)))
 
-    # A drop lost to a later read in the same slice must not be needed afterwards
-    for a, (blocks_a, drops_a) in enumerate(reads):
-        for b in range(a + 1, len(reads)):
-            blocks_b, drops_b = reads[b]
-            if drops_b.start > drops_a.stop + model.HISTORY_WORDS:
-                break
-            for c in range(b + 1, len(reads)):
-                blocks_c, drops_c = reads[c]
-                if drops_c.start > drops_a.stop + model.HISTORY_WORDS:
-                    break
-                for slice_index, word in blocks_c.items():
-                    if slice_index in blocks_a and slice_index in blocks_b \
-                            and word in drops_a and blocks_b[slice_index] != word:
-                        problems.append(f"history word {word} in slice {slice_index} "
-                                        f"may be lost before it is read")
+    cancellable = {id(request) for request, _ in waiting}
+    for request, label in waiting:
+        later = [other for other in result.requests
+                 if other.segment == request.segment and other.candidate.frame == request.candidate.frame
+                 and other.word > request.word and other.valid and id(other) not in cancellable]
+        if not request.valid or not later:
+            problems.append(f"{label}: waits for the engine and may be cancelled")
     return problems
+
+
+def check_gaps(case, stream, words, events, result):
+    """An exact stream gap must leave the seeds and counters as they are without it."""
+    if not any(model.event_code(code) == model.EVENT_STREAM_GAP for _, code in events):
+        return []
+    gapless = [(m, code) for m, code in events if model.event_code(code) != model.EVENT_STREAM_GAP]
+    twin = model.run(stream, case.config, words, gapless)
+    found = ([(m0, seed) for m0, seed, _, _ in result.seeds], result.skipped, result.seed_count)
+    expected = ([(m0, seed) for m0, seed, _, _ in twin.seeds], twin.skipped, twin.seed_count)
+    if found != expected:
+        return [f"seeds or counters differ from the gapless twin: {found} against {expected}"]
+    return []
 
 
 def check_ties(case, stream):
@@ -840,34 +852,34 @@ def ring():
     return case, release(1) + 32
 
 
-def lost_words(case, first_frame):
-    """Windows that need a word which a second history read has lost.
+def repeated_drops(case, first_frame):
+    """Windows that read a word from a bypass entry after another drop in the same slice.
 
     Pilot A settles at word 241 of a frame, and its third read drops word 257
-    into the bypass register of slice s. Pilot B replaces A, settles from CLS
-    and reads slice s again, so word 257 is lost and reported. Pilot C sits at
-    word 257 of slice s and settles while B is measured, so its window is
-    withheld and its frame has no seed.
+    into a bypass entry of slice s. Pilot B replaces A, settles from CLS and
+    reads slice s again, which drops a second word there. Pilot C sits at
+    word 257 of slice s and settles while B is measured, so its window reads
+    word 257 from the entry after both drops.
     """
     frame = first_frame
-    for lost_slice in range(4):
-        first = (lost_slice - 2) % 4
+    for drop_slice in range(4):
+        first = (drop_slice - 2) % 4
         case.add(Pilot(case.sample(frame, 180, 16 * first + 12), sent="X", expect="measured"))
-        case.normal(case.sample(frame, 245, 16 * lost_slice + 2 * (2 + lost_slice)), delay=0.0, rotation=0,
+        case.normal(case.sample(frame, 245, 16 * drop_slice + 2 * (2 + drop_slice)), delay=0.0, rotation=0,
                     phase=0, amplitude=18)
-        case.normal(case.sample(frame + 1, 1, 16 * lost_slice + 4), delay=0.0, rotation=0, phase=0,
-                    amplitude=18, expect="skip")
+        case.normal(case.sample(frame + 1, 1, 16 * drop_slice + 4), delay=0.0, rotation=0, phase=0,
+                    amplitude=18)
         frame += 2
     return frame
 
 
 def false_peak():
     # The header settles HOLDOFF words after it arrives, and its history read
-    # drops the words written about 14 words later into the bypass registers.
+    # drops the words written about 14 words later into the bypass entries.
     # The pilot sits at the same sample, so its window uses the same slices,
     # and its word distance from the header grows by one a frame. At sample
     # 30 the distances 75 to 77 make the pilot's window read slices 1, 2, then
-    # 3 and 0 from a bypass register, and at sample 2 the distances 76 to 78
+    # 3 and 0 from a bypass entry, and at sample 2 the distances 76 to 78
     # make it read slices 3 and 0, 1, then 2.
     case = Case("false_peak", 1111, holdoff=61)
     for frame in range(12):
@@ -875,8 +887,61 @@ def false_peak():
         case.add(Pilot(case.sample(frame, 20, sample), amplitude=16, sent="X",
                        expect="measured"))
         case.normal(case.sample(frame, 20 + distance, sample), delay=0.0, rotation=0, phase=0)
-    frame = lost_words(case, 12)
+    frame = repeated_drops(case, 12)
     return case, (frame + 2) * 256 + 16
+
+
+def balanced_templates(rng):
+    """Templates with as many ones as zeros in each lane, X and Y orthogonal in each half.
+
+    A lag that sees only zero samples then has a sign metric of 0, and an X
+    pilot alone has N squared.
+    """
+    half = TAPS // 2
+    while True:
+        templates = tuple(chip_template(rng) for _ in range(4))
+        if any(bits.bit_count() != half for bits in templates):
+            continue
+        pilot_x = complex_chips(*templates[:2])
+        pilot_y = complex_chips(*templates[2:])
+        side = max(correlation(chips, chips, shift) for chips in (pilot_x, pilot_y)
+                   for shift in range(CHIP, half + 1))
+        if side <= 0.5 and all(correlation(pilot_x, pilot_y, 0, taps) == 0
+                               for taps in (range(half), range(half, TAPS))):
+            return templates
+
+
+def quiet_case(name, seed):
+    """No noise, HOLDOFF 2 and THRESHOLD 256, so only the pilots placed give candidates."""
+    case = Case(name, seed, holdoff=2, noise_bits=0)
+    case.config.templates = balanced_templates(case.rng)
+    case.config.threshold = 256
+    return case
+
+
+def history_steady():
+    # C1 settles at word 249 and its reads of slice 3 and of slices 0 and 1
+    # drop words 263 to 265 into their bypass entries. C2 settles from CLS
+    # and its reads drop words 328 to 330 into the same slices. C3 needs word
+    # 263 of slice 3 and word 264 of slice 0 from the entries.
+    case = quiet_case("history_steady", 1313)
+    case.add(Pilot(case.sample(0, 247, 56), amplitude=14, sent="X", expect="measured"))
+    case.add(Pilot(case.sample(0, 255, 56), amplitude=14))
+    case.add(Pilot(case.sample(1, 8, 0), amplitude=14))
+    return case, 3 * 256 + 16
+
+
+def history_gap():
+    # C1 drops word 314 into a bypass entry of slice 3, which C3 needs. C2
+    # waits for the engine, and the gap lets it start before C3 replaces it,
+    # so its read of slice 3 drops another word there. Without the gap C2 is
+    # cancelled and only C3 reads after C1.
+    case = quiet_case("history_gap", 1414)
+    case.add(Pilot(case.sample(1, 42, 56), amplitude=14, sent="X", expect="measured"))
+    case.add(Pilot(case.sample(1, 46, 40), amplitude=14, flips=2, expect=None))
+    case.add(Pilot(case.sample(1, 59, 0), amplitude=14))
+    case.event(256 + 60, model.stream_gap(53))
+    return case, 3 * 256 + 16
 
 
 def mixed():
@@ -907,7 +972,7 @@ def mixed():
 
 
 GENERATORS = [workload, boundaries, gaps, frame_edge, disable, resets, frame300, after_reset,
-              skew, ring, false_peak, mixed]
+              skew, ring, false_peak, mixed, history_steady, history_gap]
 
 
 def main(names):

@@ -15,6 +15,7 @@ module fsc_slice_tb;
     localparam integer CYCLES     = 8000;
     localparam integer CHECK_FROM = 8;            // first edge whose outputs are judged
     localparam integer FAIL_LIMIT = 40;
+    localparam integer ENTRIES    = 3;            // bypass entries of the history
 
     localparam integer READ_NONE   = 0;
     localparam integer READ_MEMORY = 1;
@@ -82,6 +83,16 @@ module fsc_slice_tb;
     integer lost_reports = 0;
     integer reads_unknown = 0;
     reg     run_over = 1'b0;
+
+    // History events in the model, each of which must occur
+    integer count_hit = 0;
+    integer count_drop_free = 0;
+    integer count_drop_same = 0;
+    integer count_drop_own = 0;
+    integer count_superseded = 0;
+    integer count_lost = 0;
+    integer count_cleared = 0;
+    integer count_same_address = 0;
 
     task automatic finish_run;
         begin
@@ -281,10 +292,11 @@ module fsc_slice_tb;
     // HISTORY MODEL
     reg [383:0]       memory [0:255];
     reg               memory_known [0:255];
-    reg               bypass_valid = 1'b0;
-    reg [ADDR_W-1:0]  bypass_addr = 8'h00;
-    reg [383:0]       bypass_data = 384'h0;
-    reg               bypass_known = 1'b0;
+    reg               entry_valid [0:ENTRIES-1];
+    reg [ADDR_W-1:0]  entry_addr [0:ENTRIES-1];
+    reg [383:0]       entry_data [0:ENTRIES-1];
+    reg               entry_known [0:ENTRIES-1];
+    integer           next_entry = 0;
 
     integer           read_kind = READ_NONE;    // registered at the SRAM read edge
     reg [383:0]       read_data = 384'h0;
@@ -319,6 +331,12 @@ module fsc_slice_tb;
             memory[index_init] = 384'h0;
             memory_known[index_init] = 1'b0;
         end
+        for (index_init = 0; index_init < ENTRIES; index_init = index_init + 1) begin
+            entry_valid[index_init] = 1'b0;
+            entry_addr[index_init] = 8'h00;
+            entry_data[index_init] = 384'h0;
+            entry_known[index_init] = 1'b0;
+        end
     end
 
     // MODEL STEP
@@ -327,14 +345,18 @@ module fsc_slice_tb;
     task automatic step_model;
         reg                  run;
         reg                  write;
-        reg                  hit;
-        reg                  same;
         reg                  memory_read;
+        reg                  memory_write;
         reg                  drop;
         reg                  lost;
         reg                  datapath_loads;
         reg [METRIC_W+2:0]   result;
         integer              stage;
+        integer              entry;
+        integer              hit_entry;
+        integer              same_entry;
+        integer              drop_entry;
+        reg                  any_valid;
         begin
             hist_rst_n[clk_edge % 16] = rst_n;
             hist_enable[clk_edge % 16] = enable;
@@ -359,11 +381,31 @@ module fsc_slice_tb;
             // history access at the input stage
             run = model_enable && model_reset_n;
             write = model_valid && run;
-            hit = bypass_valid && (bypass_addr == model_read_addr);
-            same = bypass_valid && (bypass_addr == model_addr);
-            memory_read = model_read && !hit;
+            hit_entry = -1;
+            same_entry = -1;
+            any_valid = 1'b0;
+            for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
+                if (entry_valid[entry]) begin
+                    any_valid = 1'b1;
+                    if (entry_addr[entry] == model_read_addr) hit_entry = entry;
+                    if (entry_addr[entry] == model_addr) same_entry = entry;
+                end
+            end
+            memory_read = model_read && hit_entry < 0;
+            memory_write = write && !memory_read;
             drop = write && memory_read;
-            lost = drop && bypass_valid && !same;
+            drop_entry = next_entry;
+            lost = drop && entry_valid[drop_entry] && same_entry != drop_entry;
+
+            // events
+            if (model_read && hit_entry >= 0) count_hit = count_hit + 1;
+            if (drop && !entry_valid[drop_entry]) count_drop_free = count_drop_free + 1;
+            if (drop && same_entry >= 0 && same_entry != drop_entry) count_drop_same = count_drop_same + 1;
+            if (drop && same_entry == drop_entry) count_drop_own = count_drop_own + 1;
+            if (memory_write && same_entry >= 0) count_superseded = count_superseded + 1;
+            if (lost) count_lost = count_lost + 1;
+            if (!run && any_valid) count_cleared = count_cleared + 1;
+            if (write && model_read && model_read_addr == model_addr) count_same_address = count_same_address + 1;
 
             read_kind = READ_NONE;
             if (model_reset_n && memory_read) begin
@@ -372,28 +414,40 @@ module fsc_slice_tb;
                 read_known = memory_known[model_read_addr];
             end else if (model_reset_n && model_read) begin
                 read_kind = READ_BYPASS;
-                read_data = bypass_data;
-                read_known = bypass_known;
+                read_data = entry_data[hit_entry];
+                read_known = entry_known[hit_entry];
             end
             read_lost = model_reset_n && lost;
-            read_lost_addr = bypass_addr;
+            read_lost_addr = entry_addr[drop_entry];
             read_addr_seen = model_read_addr;
 
-            if (write && !memory_read) begin
+            if (memory_write) begin
                 memory[model_addr] = model_data;
                 memory_known[model_addr] = model_data_known;
             end
-            if (!run) begin
-                bypass_valid = 1'b0;
-            end else if (drop) begin
-                bypass_valid = 1'b1;
-            end else if (write && same) begin
-                bypass_valid = 1'b0;
+
+            // bypass entries
+            // Every write clears an entry of its address, a drop included, and
+            // the entries load the word register in every reset cycle.
+            if (write && same_entry >= 0) begin
+                entry_valid[same_entry] = 1'b0;
+            end
+            for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
+                if (!model_reset_n || (drop && entry == drop_entry)) begin
+                    entry_addr[entry] = model_addr;
+                    entry_data[entry] = model_data;
+                    entry_known[entry] = model_data_known;
+                end
             end
             if (drop) begin
-                bypass_addr = model_addr;
-                bypass_data = model_data;
-                bypass_known = model_data_known;
+                entry_valid[drop_entry] = 1'b1;
+                next_entry = (next_entry + 1) % ENTRIES;
+            end
+            if (!run) begin
+                for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
+                    entry_valid[entry] = 1'b0;
+                end
+                next_entry = 0;
             end
 
             // datapath registers
@@ -687,8 +741,31 @@ module fsc_slice_tb;
         end
     endtask
 
+    // Address of a valid bypass entry in the model, often the next one to
+    // be replaced, or -1
+    function automatic integer entry_address;
+        integer entry;
+        integer found;
+        begin
+            entry_address = -1;
+            found = 0;
+            if (entry_valid[next_entry] && chance(50)) begin
+                return entry_addr[next_entry];
+            end
+            for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
+                if (entry_valid[entry]) begin
+                    found = found + 1;
+                    if (pick(found) == 0) begin
+                        entry_address = entry_addr[entry];
+                    end
+                end
+            end
+        end
+    endfunction
+
     // WORD STREAM
     task automatic drive_words;
+        integer held;
         begin
             if (chance(2)) begin
                 gap_percent = pick(4) * 15;
@@ -702,11 +779,12 @@ module fsc_slice_tb;
                 new_word();
                 word_addr = address_count;
 
-                // Some words go to an address in use, so the bypass entry
-                // is overwritten or superseded.
-                if (chance(4)) begin
-                    if (bypass_valid && chance(60)) begin
-                        word_addr = bypass_addr;
+                // Some words go to an address in use, so a bypass entry
+                // is replaced or superseded.
+                if (chance(8)) begin
+                    held = entry_address();
+                    if (held >= 0 && chance(60)) begin
+                        word_addr = held[ADDR_W-1:0];
                     end else if (recent_count > 0) begin
                         word_addr = recent_addr[pick(recent_count)];
                     end
@@ -725,6 +803,7 @@ module fsc_slice_tb;
     // HISTORY READS
     task automatic drive_reads;
         integer choice;
+        integer held;
         begin
             if (chance(2)) begin
                 read_percent = 5 + pick(5) * 12;
@@ -740,10 +819,11 @@ module fsc_slice_tb;
             end
 
             choice = pick(100);
+            held = entry_address();
             if (!rd_req) begin
                 rd_addr = 8'($urandom);
-            end else if (choice < 30 && bypass_valid) begin
-                rd_addr = bypass_addr;
+            end else if (choice < 30 && held >= 0) begin
+                rd_addr = held[ADDR_W-1:0];
             end else if (choice < 70 && recent_count > 0) begin
                 rd_addr = recent_addr[pick(recent_count)];
             end else if (choice < 73 && word_valid) begin
@@ -805,11 +885,18 @@ module fsc_slice_tb;
         $display("candidates compared %0d (%0d lost to a reset or disable), idle outputs %0d, reads compared %0d (bypass %0d, lost reports %0d, %0d of unwritten rows)",
                  candidates_compared, candidates_lost, idle_compared, reads_compared, bypass_reads,
                  lost_reports, reads_unknown);
+        $display("history events: hits %0d, drops into a free entry %0d, drops clearing another entry of their address %0d, drops into the entry of their address %0d, entries superseded by the SRAM write %0d, words lost %0d, entries cleared while not running %0d, reads and writes of one address %0d",
+                 count_hit, count_drop_free, count_drop_same, count_drop_own, count_superseded,
+                 count_lost, count_cleared, count_same_address);
         if (candidates_compared == 0) begin
             fail("no candidate compared");
         end
         if (reads_compared == 0) begin
             fail("no read compared");
+        end
+        if (count_hit == 0 || count_drop_free == 0 || count_drop_same == 0 || count_drop_own == 0 ||
+            count_superseded == 0 || count_lost == 0 || count_cleared == 0 || count_same_address == 0) begin
+            fail("a history event did not occur");
         end
         finish_run();
     end

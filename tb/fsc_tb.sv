@@ -144,6 +144,7 @@ module fsc_tb;
     string     test_name = "";
     string     case_dir = "tests/cases/";
     reg        case_ready = 1'b0;
+    real       watchdog_end = 0.0;
     reg        verbose = 1'b0;
     integer    case_taps = 0;
     integer    word_total = 0;
@@ -155,21 +156,14 @@ module fsc_tb;
     integer    event_base = 0;
     reg [31:0] template_mask = 32'h0;
 
-    task automatic load_case;
+    task automatic load_case(input string name);
         string path;
         integer index;
         begin
             for (index = 0; index < CASE_MAX; index = index + 1) begin
                 case_mem[index] = 32'h0;
             end
-            if (!$value$plusargs("test=%s", test_name)) begin
-                fail("no +test=NAME given");
-                finish_run();
-            end
-            verbose = $test$plusargs("verbose");
-            if (!$value$plusargs("cases=%s", case_dir)) begin
-                case_dir = "tests/cases/";
-            end
+            test_name = name;
             path = {case_dir, test_name, ".hex"};
             $readmemh(path, case_mem);
             if (case_mem[0] !== CASE_MAGIC) begin
@@ -189,23 +183,25 @@ module fsc_tb;
                 fail($sformatf("word count %0d out of range", word_total));
                 finish_run();
             end
-            if (case_mem[10] < 1 || case_mem[10] > 6 || case_mem[9] == 32'h0) begin
+            if (case_mem[10] > 6 || case_mem[9] == 32'h0) begin
                 fail("bad noise parameters in the case");
                 finish_run();
             end
             $display("case %s: N=%0d words=%0d overrides=%0d seeds=%0d events=%0d",
                      test_name, case_taps, word_total, override_count, seed_count, event_count);
+            watchdog_end = $realtime + clk_period * word_total * (2.0 + case_mem[12]) + 200000.0 +
+                           20000.0 * event_count;
             case_ready = 1'b1;
         end
     endtask
 
     // WATCHDOG
-    real watchdog_ns = 0.0;
-
+    // Each case loaded moves the deadline on.
     initial begin
         wait (case_ready);
-        watchdog_ns = clk_period * word_total * (2.0 + case_mem[12]) + 200000.0 + 20000.0 * event_count;
-        #(watchdog_ns);
+        while ($realtime < watchdog_end) begin
+            #(watchdog_end - $realtime);
+        end
         fail("watchdog expired");
         finish_run();
     end
@@ -262,7 +258,11 @@ module fsc_tb;
             for (lane = 0; lane < 4; lane = lane + 1) begin
                 for (sample = 0; sample < 64; sample = sample + 1) begin
                     noise_state = xorshift(noise_state);
-                    level = ((noise_state >> 8) & ((1 << noise_bits) - 1)) - (1 << (noise_bits - 1));
+                    if (noise_bits == 0) begin
+                        level = 0;
+                    end else begin
+                        level = ((noise_state >> 8) & ((1 << noise_bits) - 1)) - (1 << (noise_bits - 1));
+                    end
                     next_word[384 * lane + 6 * sample +: 6] = level[5:0];
                 end
             end
@@ -1114,7 +1114,10 @@ module fsc_tb;
             if (verbose) begin
                 $display("event %0h before word %0d at edge %0d", code, words_sent, clk_edge);
             end
-            if (code[3:0] >= 4'd5) begin
+            // Code 12 holds stream_valid low for bits [31:16] cycles before word m.
+            if (code[3:0] == 4'd12) begin
+                stream_resume_edge = sample_edge[words_sent - 1] + 1 + code[31:16];
+            end else if (code[3:0] >= 4'd5) begin
                 ring_busy = 1'b1;
                 if (code[3:0] == 4'd7 || code[3:0] == 4'd8) begin
                     stream_resume_edge = 32'h7FFF_FFFF;
@@ -1505,93 +1508,136 @@ module fsc_tb;
         end
     endtask
 
-    // MAIN SEQUENCE
-    initial begin : main
+    // CASE SEQUENCE
+    // A case after the first starts from a reset of both domains, with the
+    // stream state and the seed checks of the last case cleared.
+    task automatic run_case(input string name, input bit again);
         integer    event_next;
         integer    stop;
         reg [31:0] skipped;
         reg [31:0] seeds;
         reg [31:0] weak_held;
+        begin
+            if (again) begin
+                @(negedge ring_clk);
+                rst_n = 1'b0;
+                ring_rst_n = 1'b0;
+                stream_mode = MODE_JUNK;
+                words_sent = 0;
+                words_stop = 0;
+                gap_left = 0;
+                override_next = 0;
+                stream_resume_edge = 0;
+                seed_next = 0;
+                seeds_matched = 0;
+                first_seed_edge = -1;
+                last_seed_word = -1;
+                counters_known = 1'b1;
+            end
+            model_reset();
+            load_case(name);
+            noise_state = case_mem[9];
+            gap_state = case_mem[11];
 
-        model_reset();
-        load_case();
-        noise_state = case_mem[9];
-        gap_state = case_mem[11];
-
-        // both domains in reset, outputs checked from the fourth ring edge on
-        stream_mode = MODE_JUNK;
-        repeat (5) @(negedge ring_clk);
-        monitor_on = 1'b1;
-        ring_monitor_on = 1'b1;
-        repeat (3) @(negedge ring_clk);
-        ring_rst_n = 1'b1;
-        repeat (3) @(negedge clk);
-        rst_n = 1'b1;
-        repeat (40) @(negedge ring_clk);
-
-        // The ring run enables the correlator on its own, so its stream stays idle.
-        check_identity();
-        if (test_name == "ring") begin
-            stream_mode = MODE_IDLE;
-            ring_directed_tests();
+            // both domains in reset, outputs checked from the fourth ring edge on
             stream_mode = MODE_JUNK;
-        end
-        program_configuration(1'b0);
-        counters_known = 1'b0;
-        stream_mode = MODE_IDLE;
-        repeat (2) @(negedge clk);
-        @(negedge ring_clk);
-        enable_correlator();
+            repeat (5) @(negedge ring_clk);
+            monitor_on = 1'b1;
+            ring_monitor_on = 1'b1;
+            repeat (3) @(negedge ring_clk);
+            ring_rst_n = 1'b1;
+            repeat (3) @(negedge clk);
+            rst_n = 1'b1;
+            repeat (40) @(negedge ring_clk);
 
-        // stream with events
-        event_next = 0;
-        forever begin
-            stop = word_total;
-            if (event_next < event_count && case_mem[event_base + 2 * event_next] < stop) begin
-                stop = case_mem[event_base + 2 * event_next];
+            // The ring run enables the correlator on its own, so its stream stays idle.
+            check_identity();
+            if (test_name == "ring") begin
+                stream_mode = MODE_IDLE;
+                ring_directed_tests();
+                stream_mode = MODE_JUNK;
             end
-            words_stop = stop;
-            stream_mode = MODE_WORDS;
-            wait (words_sent >= words_stop);
-            if (event_next < event_count && case_mem[event_base + 2 * event_next] <= words_sent) begin
-                run_event(case_mem[event_base + 2 * event_next + 1]);
-                event_next = event_next + 1;
-            end else if (words_sent >= word_total) begin
-                break;
-            end
-        end
+            program_configuration(1'b0);
+            counters_known = 1'b0;
+            stream_mode = MODE_IDLE;
+            repeat (2) @(negedge clk);
+            @(negedge ring_clk);
+            enable_correlator();
 
-        // drain and read the counters
-        @(negedge clk);
-        stream_mode = MODE_IDLE;
-        wait (!ring_busy);
-        repeat (400) @(negedge clk);
-        @(negedge ring_clk);
-        read_counter(REG_SKIPPED, skipped);
-        read_counter(REG_SEEDS, seeds);
-        if (skipped !== case_mem[20]) begin
-            fail($sformatf("SKIPPED reads %0d, expected %0d", skipped, case_mem[20]));
+            // stream with events
+            event_next = 0;
+            forever begin
+                stop = word_total;
+                if (event_next < event_count && case_mem[event_base + 2 * event_next] < stop) begin
+                    stop = case_mem[event_base + 2 * event_next];
+                end
+                words_stop = stop;
+                stream_mode = MODE_WORDS;
+                wait (words_sent >= words_stop);
+                if (event_next < event_count && case_mem[event_base + 2 * event_next] <= words_sent) begin
+                    run_event(case_mem[event_base + 2 * event_next + 1]);
+                    event_next = event_next + 1;
+                end else if (words_sent >= word_total) begin
+                    break;
+                end
+            end
+
+            // drain and read the counters
+            @(negedge clk);
+            stream_mode = MODE_IDLE;
+            wait (!ring_busy);
+            repeat (400) @(negedge clk);
+            @(negedge ring_clk);
+            read_counter(REG_SKIPPED, skipped);
+            read_counter(REG_SEEDS, seeds);
+            if (skipped !== case_mem[20]) begin
+                fail($sformatf("SKIPPED reads %0d, expected %0d", skipped, case_mem[20]));
+            end
+            if (seeds !== case_mem[21]) begin
+                fail($sformatf("SEEDS reads %0d, expected %0d", seeds, case_mem[21]));
+            end
+            if (seeds !== seeds_since_reset) begin
+                fail($sformatf("SEEDS reads %0d, %0d seeds seen since the last core reset", seeds, seeds_since_reset));
+            end
+            read_counter(REG_WEAK_HELD, weak_held);
+            if (weak_held !== case_mem[23]) begin
+                fail($sformatf("WEAK_HELD reads %0d, expected %0d", weak_held, case_mem[23]));
+            end
+            check_read(REG_STATUS);
+            check_weak_held_decode(skipped, seeds, weak_held);
+            check_counter_decode(skipped, seeds);
+            if (seed_next < seed_count) begin
+                fail($sformatf("only %0d of %0d seeds seen", seed_next, seed_count));
+            end
+            if (case_mem[22][0]) begin
+                report_rate();
+            end
+            $display("seeds matched %0d of %0d, SKIPPED %0d, SEEDS %0d, WEAK_HELD %0d", seeds_matched, seed_count, skipped, seeds, weak_held);
         end
-        if (seeds !== case_mem[21]) begin
-            fail($sformatf("SEEDS reads %0d, expected %0d", seeds, case_mem[21]));
+    endtask
+
+    // MAIN SEQUENCE
+    // +test names one case, or several separated by commas.
+    initial begin : main
+        string  test_list;
+        integer first;
+        integer index;
+
+        if (!$value$plusargs("test=%s", test_list)) begin
+            fail("no +test=NAME given");
+            finish_run();
         end
-        if (seeds !== seeds_since_reset) begin
-            fail($sformatf("SEEDS reads %0d, %0d seeds seen since the last core reset", seeds, seeds_since_reset));
+        verbose = $test$plusargs("verbose");
+        if (!$value$plusargs("cases=%s", case_dir)) begin
+            case_dir = "tests/cases/";
         end
-        read_counter(REG_WEAK_HELD, weak_held);
-        if (weak_held !== case_mem[23]) begin
-            fail($sformatf("WEAK_HELD reads %0d, expected %0d", weak_held, case_mem[23]));
+        first = 0;
+        for (index = 0; index <= test_list.len(); index = index + 1) begin
+            if (index == test_list.len() || test_list.getc(index) == ",") begin
+                run_case(test_list.substr(first, index - 1), first > 0);
+                first = index + 1;
+            end
         end
-        check_read(REG_STATUS);
-        check_weak_held_decode(skipped, seeds, weak_held);
-        check_counter_decode(skipped, seeds);
-        if (seed_next < seed_count) begin
-            fail($sformatf("only %0d of %0d seeds seen", seed_next, seed_count));
-        end
-        if (case_mem[22][0]) begin
-            report_rate();
-        end
-        $display("seeds matched %0d of %0d, SKIPPED %0d, SEEDS %0d, WEAK_HELD %0d", seeds_matched, seed_count, skipped, seeds, weak_held);
         finish_run();
     end
 
