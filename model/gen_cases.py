@@ -922,7 +922,7 @@ def quiet_case(name, seed):
 def history_steady():
     # C1 settles at word 249 and its reads of slice 3 and of slices 0 and 1
     # drop words 263 to 265 into their bypass entries. C2 settles from CLS
-    # and its reads drop words 328 to 330 into the same slices. C3 needs word
+    # and its reads drop words 329 to 331 into the same slices. C3 needs word
     # 263 of slice 3 and word 264 of slice 0 from the entries.
     case = quiet_case("history_steady", 1313)
     case.add(Pilot(case.sample(0, 247, 56), amplitude=14, sent="X", expect="measured"))
