@@ -924,11 +924,16 @@ def history_steady():
     # drop words 263 to 265 into their bypass entries. C2 settles from CLS
     # and its reads drop words 329 to 331 into the same slices. C3 needs word
     # 263 of slice 3 and word 264 of slice 0 from the entries.
+    # Frames 2 and 3 repeat it one slice lower, with C1 at address 252, so
+    # that slice 2's valid bit of address 252 is needed.
     case = quiet_case("history_steady", 1313)
     case.add(Pilot(case.sample(0, 247, 56), amplitude=14, sent="X", expect="measured"))
     case.add(Pilot(case.sample(0, 255, 56), amplitude=14))
     case.add(Pilot(case.sample(1, 8, 0), amplitude=14))
-    return case, 3 * 256 + 16
+    case.add(Pilot(case.sample(2, 252, 40), amplitude=14, sent="X", expect="measured"))
+    case.add(Pilot(case.sample(2, 255, 40), amplitude=14))
+    case.add(Pilot(case.sample(3, 12, 48), amplitude=14))
+    return case, 5 * 256 + 16
 
 
 def history_gap():
