@@ -115,6 +115,9 @@ date        commit   run               stage reached   WNS (ps)   TNS (ps)  hold
 2026-12-24  80c1272  release, peak     SIGNOFF PASS    +17.6      0         +4.6       0         0      4,025         Release 1.8
 2026-12-24  80c1272  release, top      SIGNOFF PASS    +34.0      0         +3.2       0         0      4,483         Release 1.8
 2026-12-24  80c1272  REV 0x08 to 0x17  SIGNOFF FAIL    +34.0      0         +3.2       0         0      4,483         Release 1.8 revision trial: the minor number in V1
+2026-12-24  2d109ce  mend, slice       SIGNOFF OPEN    +33.9      0         +3.3       0         0      4,113         History bypass mend
+2026-12-24  2d109ce  mend, peak        SIGNOFF PASS    +17.6      0         +4.6       0         0      4,026         History bypass mend
+2026-12-24  2d109ce  mend, top         SIGNOFF FAIL    +65.4      0         +3.2       0         0      4,454         History bypass mend
 ==========  =======  ================  ==============  =========  ========  =========  ========  =====  ============  ==================================================
 
 CI on a clean checkout (``.ci/run``, empty HOME) passed in 12 min 48 s at
