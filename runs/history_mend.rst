@@ -113,8 +113,9 @@ Not done or open
 
 - The top's mutant score (80%): the survivors are listed in the pending
   list. A second scenario in ``history_steady`` (frames 2 and 3) catches a
-  planted copy of the valid-map survivor, but the mutants were not run
-  again on it. No case was found that needs the third entry of slice 2.
+  planted copy of the valid-map survivor, and ``make ci`` on a clean clone
+  of a8d1ca8 read 83.3% (25 of 30). ``make ci`` passed there, with the
+  mutant miss open on the pending list. No case was found that needs the third entry of slice 2.
 - The top's IR drop over 2% at a BUFx12 of the clock tree in the west
   channel beside u_slice0. Its cause was not traced and no layout was tried
   against it.
