@@ -377,21 +377,26 @@ following:
 
 Three entries are enough because a word replaced in turn was dropped three
 reads of its slice before, and by then no window can need it. A word u of
-slice s is needed only by the windows of candidates in words u-1 to u+1, and
-the read that dropped it belongs to a measurement M0 that started before
-their candidates reached the frame tracker (11 edges after sampling, while
-M0 runs for at least 60 cycles). Each measurement reads slice s at most once.
-The candidate c that is measured for such a window is the tracker's TRK or,
-after a frame boundary, its CLS. Between M0 and c's measurement the engine
-can run only the measurement that is in progress when c settles (M1) and one
-CLS measurement that goes first (M2), since a TRK request is cancelled when
-TRK is replaced and CLS asks once. Gaps in the stream add cycles but no
-measurements, and a frame of at least 256 words holds at most one boundary in
-that time. So slice s sees at most two more dropped words (from M1 and M2)
-before c's read, which hits word u in its entry, and the third entry in turn
-is word u's own. Reads of one slice are at least 60 cycles apart (a measured
-window keeps the engine for 59 + b + a cycles and reads b blocks on
-successive cycles), so the round-robin order is also the order of age.
+slice s is needed only by the windows of candidates in words u-1 to u+1. The
+read that dropped it belongs to a measurement M0. A candidate in word u or
+u+1 reaches the frame tracker after M0 has started, since word u is written,
+and so dropped, only when word u+1 is sampled (section Pipeline). One in word
+u-1 can be there earlier only when the stream pauses after word u, and it is
+then TRK already, so after M0 at most one CLS measurement runs before it.
+Each measurement reads slice s at most once. For a candidate c in word u or
+u+1, the measurement of its window is the tracker's TRK or, after a frame
+boundary, its CLS. Between M0 and c's measurement the engine can run only
+the measurement that is in progress when c settles (M1) and one CLS
+measurement that goes first (M2), since a TRK request is cancelled when TRK
+is replaced and CLS asks once. Gaps in the stream add cycles but no
+measurements, and a frame of at least 256 words holds at most one boundary
+in that time. So slice s sees at most two more dropped words (from M1 and
+M2) before c's read, which hits word u in its entry, and the third entry in
+turn is word u's own. A measured window keeps the engine for 59 + b + a
+cycles (section Measurement engine) and reads its b blocks on successive
+cycles, so reads of one slice are at least 59 + b + a - (b - 1) = 60 + a
+cycles apart, 60 at least, and the round-robin order is also the order of
+age.
 
 Five entries would keep every word until its address is written again on a
 steady stream (reads at 0, 60, 120, 180 and 240 cycles fall within the 256
@@ -485,8 +490,10 @@ fields into the result slot. Its registers sit behind a clock gate that is
 open only while a measurement runs.
 
 A measurement, from the request to the written slot, must take at most
-90 cycles. As built it takes 58 + b + a cycles from the cycle in which the
-engine takes the request:
+90 cycles. As built it writes the slot 58 + b + a cycles after the cycle in
+which the engine takes the request, and the engine takes the next request
+in the cycle after that, so a measured window keeps the engine for
+59 + b + a cycles. The 58 + b + a are:
 
 - one cycle for the window check
 - b + 8 cycles to fetch the b blocks (3 or 4 at N = 32, 2 or 3 at N = 16)
@@ -497,8 +504,9 @@ engine takes the request:
 - 22 cycles of re-correlation and 27 to interpolate, run the CORDIC and write
   the slot
 
-At N = 32 that is 62 to 66 cycles, depending on the lag. A withheld window
-frees the engine after the check.
+At N = 32 that is 62 to 66 cycles to the slot, depending on the lag, and 63
+to 67 of engine time. A withheld window frees the engine after the check,
+2 cycles after it took the request.
 
 The closing frame's candidate is registered 11 cycles after word 0 of the next
 frame is sampled, settles at most 63 words later and can wait for one
@@ -506,8 +514,8 @@ measurement in progress, because CLS goes first. Its result must be in the
 slot when the frame start after that reaches the peak, which is FRAME_WORDS +
 3 cycles after the same word 0 on a steady stream. With the smallest frame of
 256 words this leaves 256 + 3 - 11 - 63 = 185 cycles for two measurements,
-which take at most 2 x 66 = 132 cycles at N = 32. Gaps in the stream only add
-cycles.
+which keep the engine for at most 2 x 67 = 134 cycles at N = 32. Gaps in
+the stream only add cycles.
 
 Results and seed release
 ------------------------
