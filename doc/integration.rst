@@ -187,9 +187,15 @@ Hand-off views
 ``make handoff`` builds the views from a clean checkout into
 ``build/handoff/``. The top is laid out on the partitions' final views, and
 each file is named after its level (for example ``fsc_slice_slow.lib``).
-The views are those of Release 1.8, every level laid out from the RTL that
-holds the function of Release 1.6 with REVISION reading 32'h0000_0108. The
-SPEF files are the extraction that sign-off runs (OpenROAD's, with the
+On a checkout of main the views are those of the design on main, which is
+not signed off (the README gives its state and misses). These notes describe
+Release 1.8, whose views ``make handoff`` builds on a checkout of 80c1272:
+every level laid out from the RTL that holds the function of Release 1.6
+with REVISION reading 32'h0000_0108. Like every release, Release 1.8 keeps
+one bypass entry a slice for the words that history reads drop, which can
+withhold a frame's largest candidate and lose its seed; the design on main
+keeps three (*Hydroid-FSC specification*, section Memories and the history
+read). The SPEF files are the extraction that sign-off runs (OpenROAD's, with the
 kit's cut resistances), and the timing views are written from it. A top that ``make metal`` changes on the
 spares is handed off with ``make HANDOFF_TOP=fsc_top_metal handoff``, and
 one that ``make eco`` changes in its base layers with ``make
